@@ -1,0 +1,521 @@
+Agung-RXL specification
+=======================
+
+Agung-RXL is the link receive layer of the memory cube's logic die. It takes
+eight 16-lane links from their PHYs at the south edge, descrambles, bit-aligns
+and deskews each lane, cuts the lane streams into 128-bit flits, checks each
+flit header, keeps the flits in SRAM and hands them to the vault switch at the
+north edge. Freed buffer space, the last accepted flit pointer and retry and
+retrain requests go back to the link transmit block over the token return port.
+
+The block is built as two levels. The partition ``rxl_link`` holds one link and
+is hardened once and placed eight times (``u_link0`` in the west to
+``u_link7`` in the east). The top ``agung_rxl`` holds the eight partitions and
+a strip of shared logic along the north edge: error counters, configuration,
+the register port and the token return.
+
+The ports and registers are given in the interface description (Agung-RXL
+interface). This document gives the function, the pipeline, the clocks, the
+floorplan and the budgets.
+
+Link format
+-----------
+
+Each link has 16 lanes at 17 Gb/s. The PHY delivers 16 bits per lane per
+``lclk`` cycle on ``phy_rxd``. Bit 0 of a lane word is the earliest in time.
+A bit time is one bit on every lane. One cycle carries 16 bit times.
+
+Lane striping
+~~~~~~~~~~~~~
+
+Flit bit *i* travels on lane *i* mod 16 at bit time *i* div 16 of the flit, so
+a flit takes 8 bit times and one cycle carries two flits. Flits follow each
+other with no gap.
+
+Scrambling
+~~~~~~~~~~
+
+Every lane is scrambled on its own with the sequence *s* of the polynomial
+x^15 + x^14 + 1, that is s[n] = s[n-14] XOR s[n-15]. The transmitter sends
+d[n] XOR s[n], and the receiver recovers d[n] by the same XOR. The receiver
+does not know the transmitter's state: it loads it from the line
+(polynomial synchronization) during training, while the transmitter sends
+scrambled zeros and every received bit is a bit of *s*.
+
+An all-zero state produces only zeros, so the receiver never accepts it as a
+seed. A lane whose PHY delivers constant zeros therefore never completes
+scrambler synchronization.
+
+Training
+~~~~~~~~
+
+All lanes of a link train together. The transmitter sends, after scrambling:
+
+#. at least 16 words of zeros on every lane;
+#. TS1 symbols, one 16-bit symbol per lane per word, with a sequence number
+   that counts from 0 to 31 and wraps, for at least 96 words and until the
+   partner's ``phy_lock`` bits are set (the transmitter may send more);
+#. 8 end-of-training (EOT) symbols on every lane;
+#. from 0 to 15 bit times of zeros, then flits back to back.
+
+The symbols, in lane bit order (bit 0 first in time):
+
+============  ======================  =========================================
+symbol        value                   use
+============  ======================  =========================================
+TS1           ``16'hB380 | seq``      bits 4:0 carry the sequence number, bits
+                                      15:5 the fixed pattern ``11'h59C``
+EOT           ``16'hC3A5``            end of training
+============  ======================  =========================================
+
+The TS1 pattern matches at no other offset of two consecutive TS1 symbols,
+and neither a TS1 followed by an EOT nor two EOT symbols contain the pattern at
+any offset but the TS1 symbol's own. The reference model's tests check this.
+
+The transmitter restarts training at step 1 whenever it receives a train
+message on the token return.
+
+Flit
+~~~~
+
+A flit has 128 bits. The header is in bits 63:0 and the payload in bits
+127:64.
+
+=========  ==========  ========================================================
+bits       field       meaning
+=========  ==========  ========================================================
+7:0        ``FRP``     forward retry pointer, counts flits modulo 256
+8          ``DATA``    1 for a data flit, 0 for a NULL flit
+9          ``MARK``    1 on the first data flit sent after a retry request or
+                       after retraining
+47:10      ``TAG``     passed to the vault switch unchanged
+63:48      ``CRC``     CRC-16 of bits 47:0
+127:64     payload     passed to the vault switch unchanged
+=========  ==========  ========================================================
+
+The CRC uses the polynomial x^16 + x^12 + x^5 + 1 with the register set to
+``16'hFFFF``. Bits 0 to 47 are shifted in, in that order, each into the
+register's most significant end: the feedback is register bit 15 XOR the data
+bit, the register shifts left by one, and ``16'h1021`` is XORed in when the
+feedback is 1. There is no final inversion. Register bit *k* is sent as flit bit
+48 + *k*. A flit of all zeros fails the check.
+
+Sequence and replay
+~~~~~~~~~~~~~~~~~~~
+
+The receiver holds the expected ``FRP`` (``16'h0`` after reset, 8 bits) and a
+retry-pending flag. It takes the two flits of a cycle in order, slot 0 first,
+and treats each by the first row that applies:
+
+=====================================================  =========================
+flit                                                   action
+=====================================================  =========================
+CRC fails, not retry-pending                           request a retry, enter
+                                                       retry-pending
+CRC fails, retry-pending                               discard
+NULL                                                   discard
+data, ``FRP`` expected, not retry-pending              accept
+data, ``FRP`` expected, retry-pending, ``MARK`` = 1    accept, leave retry-pending
+data, any other case, not retry-pending                request a retry, enter
+                                                       retry-pending
+data, any other case, retry-pending                    discard
+=====================================================  =========================
+
+An accepted flit is written to the receive buffer, and the expected ``FRP``
+advances by one. The last accepted ``FRP`` (the expected one less one) is
+reported as ``tk_rrp``. At most one retry is requested per cycle.
+
+A request that is lost, or a replay that is corrupted again, must not leave the
+receiver in retry-pending for ever. While retry-pending, a timer counts cycles,
+and when it reaches the retry time-out (``LCTRL.RETRY_TIMEOUT`` times 16
+cycles) another retry is requested. The timer restarts at each request and
+when the flit aligner locks.
+
+The transmitter rules that the receiver relies on:
+
+* every data flit costs one token when first sent, and a replay costs none;
+* at most 255 data flits are sent and not yet acknowledged by ``tk_rrp``, so
+  the expected ``FRP`` cannot come round again before the replay (with 256,
+  a lost NULL and 256 accepted flits give the same message as a first flit
+  lost and 255 discarded);
+* on a retry request, the transmitter replays from ``tk_rrp`` + 1 and sets
+  ``MARK`` on the first data flit of the replay;
+* after training, the transmitter sets ``MARK`` on its first data flit;
+* the transmitter keeps its token count through retraining, and starts again
+  from 256 tokens, ``FRP`` 0 and an empty replay window only on a reset
+  message (``tk_train`` and ``tk_retry`` together).
+
+Without the ``MARK`` bit a single corrupted NULL can start a chain of retries
+under continuous traffic: the first transmission of the expected flit ends
+retry-pending, and the replay that follows is out of order again.
+
+Tokens
+~~~~~~
+
+Each data flit that leaves the receive buffer returns one token, once. The far
+transmitter starts with 256 tokens per link and the buffer holds 256 flits, so
+the buffer cannot overflow while the transmitter keeps the rules above.
+Tokens are returned in every link state, also while the link is down or
+training, because the buffer drains in every state.
+
+Link states
+-----------
+
+Each link has three states, reported in ``LSTATUS.STATE``.
+
+=========  ===================================================================
+state      behaviour
+=========  ===================================================================
+down       ``phy_lock`` is 0, the lane units and the flit aligner are held
+           cleared, the buffer drains. Lasts 16 cycles and then as long as
+           ``LCTRL.ENABLE`` is 0, then train.
+train      the lanes synchronize, lock, deskew and wait for the end of
+           training. Ends in run, or in down after the train time-out
+           (``LCTRL.TRAIN_TIMEOUT`` times 256 cycles).
+run        the flit aligner hunts and locks, flits are checked and accepted.
+           Ends in down when hunting lasts 512 cycles, or on a retrain request
+           (``LCTRL.RETRAIN``) or when ``LCTRL.ENABLE`` is cleared.
+=========  ===================================================================
+
+Entering down from train or run sends one train message (``tk_train``), so
+that the partner restarts training. The expected ``FRP``, the retry-pending
+flag and the buffer's contents are kept through down and train, so the
+partner's replay after training continues the sequence. The link enters run
+with retry-pending set, and the partner's first data flit after training
+carries ``MARK``.
+
+After ``lrst_n`` every link starts in down and the top sends one reset message
+per link (``tk_train`` and ``tk_retry`` both 1), which tells the partner to
+start again from 256 tokens and ``FRP`` 0.
+
+Partition ``rxl_link``
+----------------------
+
+All logic of the partition runs on ``lclk``. The reset ``rst_n`` is
+synchronous and comes registered from the top. The pipeline, with the stage
+registers named by the unit that writes them:
+
+======================  ======  ==================================================
+unit                    cycles  registers
+======================  ======  ==================================================
+input capture           1       16 x 16 capture flops beside the PHY pins
+descrambler             1       descrambled word, 15-bit state per lane
+bit aligner             1       aligned symbol per lane (16:1 select of a
+                                32-bit window)
+deskew FIFO             2       ``DESKEW_DEPTH`` words per lane, read register
+flit select             1       flit pair (256 bits), 16:1 select
+header check, accept    1       accepted flits with their slot
+cut-through to output   1       ``vs_flit`` and ``vs_valid``
+======================  ======  ==================================================
+
+Input capture and descrambler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture flops take ``phy_rxd`` every cycle. Each lane's descrambler has
+three states:
+
+* seed: the state is loaded from the 15 latest received bits. A word whose
+  last 15 bits are all zero is not taken. The next state is check.
+* check: each received word is descrambled. Four words of zeros in a row move
+  the lane to run. A word that is not zero is a descrambler check failure, a
+  lane error, and the lane returns to seed.
+* run: every word is descrambled and passed on, until the link goes down.
+
+The state advances 16 steps per cycle: the next 16 sequence bits follow from
+the 15 held ones, and the new state is the last 15 of them.
+
+Bit aligner
+~~~~~~~~~~~
+
+The aligner keeps the last two descrambled words as a 32-bit window, the older
+word in bits 15:0. At offset *o* (0 to 15) the candidate symbol is window bits
+*o* + 15 to *o*. In every cycle all 16 offsets are compared with the TS1
+pattern (candidate bits 15:5). The lane locks when the same offset, the lowest
+that matches, has matched in 4 cycles in a row. The locked offset then selects
+the lane's symbol every cycle, and ``phy_lock`` for the lane is set.
+
+After lock and until the lane sees its first EOT symbol, each symbol must be a
+TS1 whose sequence number is one more (modulo 32) than the one before, or an
+EOT. Anything else is a TS1 mismatch and counts a lane error. After the first
+EOT the lane checks nothing more until the link goes down.
+
+Deskew FIFO
+~~~~~~~~~~~
+
+Each lane has a FIFO of ``DESKEW_DEPTH`` words of 16 bits in clock-gated flops
+(one clock gate per word). The link arms the FIFOs in the first cycle in which
+all 16 lanes are locked and every lane's symbol is a TS1 with a sequence number
+from 16 to 31. With a skew of at most ``DESKEW_DEPTH`` - 2 words (10 at the
+most), all lanes are then in the same 32-word period, so they all align on the
+same word.
+
+After arming, each lane writes its next TS1 symbol with sequence number 0 to
+address 0, and from then on writes every symbol, one address further each
+cycle, modulo ``DESKEW_DEPTH``. In the cycle after the last lane has written
+address 0, one read pointer for the link starts at 0 and advances every
+cycle. Copies of the read pointer sit in every lane, to keep the read selects
+local.
+
+A lane that has written ``DESKEW_DEPTH`` - 1 words after its sequence-0
+symbol while another lane has not yet written its own has overflowed, since
+its next write would overwrite address 0 before it is read. Each such lane
+counts a lane error and the link goes down. The tolerated skew is therefore
+``DESKEW_DEPTH`` - 2 words. Note that the skew is counted between the lanes
+after bit alignment, so it includes the up to 15 bit times of the alignment.
+
+Training ends at the first read word that follows at least 4 read words in
+which every lane holds the EOT symbol. The link then enters run.
+
+Flit aligner
+~~~~~~~~~~~~
+
+The flit aligner keeps each lane's last two read words as a 32-bit window and
+selects bits *o* + 15 to *o* with the global offset *o* (0 to 15). The selected
+bits are a flit pair: bit times *o* to *o* + 7 form flit 0 and bit times *o*
++ 8 to *o* + 15 form flit 1. The offset register is copied into every lane
+slice and loaded one cycle ahead of use, so that no single register drives
+the 256 select trees.
+
+The header CRC of both flits is checked in the following stage. The aligner:
+
+* hunts: it starts at offset 0 when the link enters run, waits 3 cycles for
+  the offset's results, and then locks after 4 cycles in a row in which both
+  headers pass. Any failing header moves it to the next offset. Hunting for
+  512 cycles takes the link down.
+* is locked: flits are checked against the sequence rules. 4 cycles in a row in
+  which both headers fail send it back to hunting, starting at the locked
+  offset.
+
+While hunting, flits are discarded silently and the retry state is kept.
+
+Receive flit buffer
+~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 256 flits in two ``fakeram7_64x256`` banks. A 256-bit word
+holds two flits, flit 2*w* in bits 127:0 and 2*w* + 1 in bits 255:128 of word
+*w* (modulo 128). Even words are in bank 0 and odd words in bank 1, at address
+*w* div 2. The read and write pointers count flits and are 9 bits wide, so 256
+flits held is full and not empty.
+
+Accepted flits are packed in order. In each cycle at most one word is written
+and one word read. A write wins a bank conflict and the read waits one cycle.
+A flit left without a partner waits one cycle in a carry register. If no
+partner comes, it is written as a half word and the word is written again,
+whole, when the partner arrives. The SRAM has no write mask, so a half word is
+never written over a word whose other slot holds an unread flit: the flit
+stays in the carry until that slot has been read.
+
+The read side reads words in order into an output queue of at least three
+flits, so that it can send two flits per cycle when the read pointer is odd.
+When the SRAM, the carry and the queue are empty, accepted flits go straight
+to the output register (cut-through), behind nothing, so order holds.
+
+Flits leave on ``vs_flit`` and ``vs_valid`` only against credits held: the
+switch gives credits on ``vs_credit`` (one per bit per cycle), the partition
+counts them, and each flit sent spends one. Sustained throughput, in and out
+together, is two flits per cycle.
+
+Latency
+~~~~~~~
+
+Latency is counted in ``lclk`` cycles from the cycle in which the last-arriving
+lane word of a flit is on ``phy_rxd`` to the cycle in which the flit is on
+``vs_flit`` with its ``vs_valid`` bit, with an empty buffer and credits held.
+
+========================================  =========
+stage                                     cycles
+========================================  =========
+capture                                   1
+descramble                                1
+bit align                                 1 or 2
+deskew write and read                     2
+flit select                               1 or 2
+header check and accept                   1
+cut-through to the output register        1
+top level (unregistered)                  0
+total                                     8 to 10
+========================================  =========
+
+The bit aligner and the flit aligner each take one cycle more when the flit's
+last bits sit in the older word of their window, which the training offsets
+decide. Through the SRAM a flit takes up to 3 cycles more, which the 12-cycle
+bound does not cover.
+
+Top ``agung_rxl``
+-----------------
+
+Link slices
+~~~~~~~~~~~
+
+One slice stands in the strip above each partition. It holds:
+
+* the boundary registers of the partition's ``cfg_``, ``sts_``, ``err_`` and
+  ``ret_`` signals;
+* the link's configuration register ``LCTRL``;
+* 16 lane error counters and the CRC error counter, 16 bits each, saturating
+  at ``16'hFFFF``, clock-gated;
+* a stage of the event path and of the read and write paths.
+
+Token return
+~~~~~~~~~~~~
+
+Each slice sends its link's events (tokens freed, the last accepted ``FRP``,
+retry and train requests) east, one way only, with a register stage every two
+partitions. All eight accumulators sit at the east end, beside the round-robin
+arbiter and the two-entry skid buffer that drives the ``tk_`` port, so no path
+crosses the strip and comes back in one cycle.
+
+An accumulator holds the tokens freed since its last message (at most 256),
+and a retry and a train flag. A link with tokens, a flag, or an accepted flit
+since its last message asks for a message. The arbiter grants one link per
+cycle, in round-robin order from the link after the last granted one. The
+message carries the link number, its tokens, its last accepted ``FRP`` and its
+flags, and clears them. Events of the grant cycle go into the next message.
+After ``lrst_n`` every accumulator starts with both flags set.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register port runs on ``rclk``. Configuration is stored only in ``lclk``, so
+a reset of ``rclk`` alone leaves the links' configuration as it was. A request
+is held in ``rclk`` registers, and its request flag crosses to ``lclk`` through a
+two-flop synchronizer. The ``lclk`` side sends the address and data west along
+the strip, collects the read data from the addressed slice, keeps it in a
+holding register with no reset, and raises its acknowledge flag, which crosses
+back to ``rclk``. The ``rclk`` side then takes the read data and raises
+``rp_ack``. Each crossing is bounded by ``set_max_delay`` of one ``lclk``
+period.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, which ``test_mode`` bypasses. Two plain flops
+follow each synchronizer, and every synchronous reset is driven only from the
+last of them. The synchronizer's output can fall at any point of the clock
+cycle, and flops that sampled it directly could leave reset on different
+edges: a request flop that missed the reset while the address flops took it
+would start a write of 0 to address 0.
+
+``lrst_n`` is then pipelined along the strip, one stage every two partitions,
+to each partition's ``rst_n`` and to the slices. The minimum lengths and the
+outcome of a request that meets a reset are given in the interface
+description.
+
+Clocks, scan and clock gating
+-----------------------------
+
+==========  =========  =================================================
+clock       period     domain
+==========  =========  =================================================
+``lclk``    941 ps     the partitions, the slices, the token return
+``rclk``    8 ns       the register port at the east end
+==========  =========  =================================================
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps on both.
+
+``lclk`` enters at the north centre. The top's tree is a balanced trunk along
+the strip to the eight partition clock pins (north edge, centre) and to the
+slices, balanced against each partition's insertion delay, so that the
+capture flops of every partition sit at the top's mean arrival within 30 ps.
+``rclk`` drives only the register block at the east end.
+
+Scan is full, with synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. Only the reset synchronizers are left out of the chains,
+and ``test_mode`` bypasses them. Chains never mix clocks. Each partition has 8
+chains, the top 8 on ``lclk`` and one on ``rclk``. ASAP7 scan flops have only
+an inverted output, so the chains invert. In mode ``shift`` both clocks run at
+10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+Clock gates are ICG cells behind one wrapper, with their test enable on
+``scan_en``. They gate each deskew word, the buffer's staging registers and
+the counters.
+
+Memories
+--------
+
+Each partition has two ``fakeram7_64x256`` macros (33.25 x 46.8 um, pins on the
+west edge on M4, 218 ps clock to output, one timing view) behind the wrapper
+``rxl_sram_64x256``. Bank 0 sits flush with the north-west corner of the
+partition, mirrored so that its pins face east, and bank 1 flush with the
+north-east corner, with its pins facing west. The column of about 50 um
+between them holds the header check, the buffer and the partition's north
+pins. For IR analysis each macro counts 5 mW.
+
+Floorplan
+---------
+
+The partition's core is sized from its first synthesis at 52% starting
+utilization (cells and macros over the core). The south band holds the 16
+lane slices, about 7.2 um each, in lane order under their PHY pins. The north
+band holds the two SRAMs and the central column. The PHY pins (16 data pins
+and one ``phy_lock`` pin per lane) are on the south edge in lane order, on M3
+and M5. All other pins are on the north edge, within the central column.
+Signals route on M1 to M6, and the power grid uses M1, M2, M5 and M6 with its
+pins on M6.
+
+At the top the eight partitions stand in one row, unmirrored so that lane
+order holds, 2 um above the south die edge, with plain channels of 10 um
+(at most 12 um) and margins of 6 um at the west and east edges. A strip of
+about 16 um above them holds the top's cells, which are placed only there.
+The top routes M1 to M7, and M8 and M9 carry the grid, which reaches the
+partitions' M6 pins through M7 landings. ``vs_`` pins sit on the north edge
+directly above their partition's pins, and the east-edge pins within the
+strip's height.
+
+Power and IR drop
+-----------------
+
+The 3% static drop per rail is shared out between the levels, because their
+drops add: 1% inside a partition, fed at its M6 pins, and 2% in the top grid,
+fed at micro-bump points on M9 on a 50 um pitch, VDD and VSS alternating.
+Power and drop are taken at ``SS`` in mode ``func`` on the throughput workload.
+
+Constraints and budgets
+-----------------------
+
+The top's port budgets count from the mean clock arrival at the registers:
+
+==============  ==========  ======================================
+ports           clock       input and output delay (max)
+==============  ==========  ======================================
+``phy_*``       ``lclk``    612 ps
+``vs_*``        ``lclk``    425 ps
+``tk_*``        ``lclk``    375 ps
+``rp_*``        ``rclk``    4 ns
+==============  ==========  ======================================
+
+Every minimum delay is 0, and the ports are driven by ``BUFx2_ASAP7_75t_R``
+into 5 fF. Derates are 5% early and late, and 10% on the SRAMs, which have a
+single timing view.
+
+The partition's budgets are derived from the top's. They add the top's wire
+between die pin and partition pin, the capture flops' offset from the top's
+mean arrival, and the 5% derate on the top's share of the clock path. The
+derivation and the figures are kept in the section Partition budgets below.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The PHY input budget at the partition: the top's 612 ps, plus about 5 ps of
+wire from the die pin to the partition pin 2 um inside, plus 5% of the top's
+share of the clock path (about 300 ps, so 15 ps), plus the allowed 30 ps of
+offset between the partition's capture flops and the top's mean arrival, gives
+662 ps. Of the 941 ps period, 28 ps of uncertainty, about 15 ps of setup and the
+derate on the partition's own clock path leave about 190 ps from the
+partition pin to the capture flop, so the capture flops sit within a few
+microns of their pins.
+
+With a minimum input delay of 0, hold at ``FF`` needs about 55 ps of delay on
+each PHY input, or capture clocks 20 to 25 ps ahead of the mean. The top has
+no cells near the south edge, so this is built inside the partition.
+
+Size
+----
+
+The planned size is about 27,000 placed instances per partition and 14,000 at
+the top. ``DESKEW_DEPTH`` is planned at 8 words and may be set from 6 to 12 to
+bring the partition nearest 27,000. Each word of depth adds or removes about
+500 instances. The first synthesis counts are kept in the README of the
+repository with the run that produced them.
