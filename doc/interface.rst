@@ -226,9 +226,10 @@ port                     dir    width  function
 ``ret_rrp``              out    8      last accepted ``FRP``
 ``ret_accept``           out    1      a flit was accepted in this cycle
 ``ret_retry``            out    1      one-cycle retry request
-``ret_train``            out    1      one-cycle train request (entering down)
+``ret_train``            out    1      one-cycle train request (leaving down)
 =======================  =====  =====  =======================================
 
 Every output of the partition comes from a register. After ``rst_n`` the
-partition is in down. It pulses ``ret_train`` once each time it enters down
-from train or run (the top makes the reset message itself).
+partition is in down. It pulses ``ret_train`` once each time it leaves down,
+except the first time after ``rst_n`` (the top makes the reset message
+itself).

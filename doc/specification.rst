@@ -51,10 +51,11 @@ Training
 
 All lanes of a link train together. The transmitter sends, after scrambling:
 
-#. at least 16 words of zeros on every lane;
+#. at least 32 words of zeros on every lane;
 #. TS1 symbols, one 16-bit symbol per lane per word, with a sequence number
-   that counts from 0 to 31 and wraps, for at least 96 words and until the
-   partner's ``phy_lock`` bits are set (the transmitter may send more);
+   that counts from 0 to 31 and wraps, for at least 96 words and for at least
+   64 words after the receiver's ``phy_lock`` bits are all set, so that the
+   deskew FIFOs see a sequence number 0 after arming;
 #. 8 end-of-training (EOT) symbols on every lane;
 #. from 0 to 15 bit times of zeros, then flits back to back.
 
@@ -127,9 +128,10 @@ reported as ``tk_rrp``. At most one retry is requested per cycle.
 
 A request that is lost, or a replay that is corrupted again, must not leave the
 receiver in retry-pending for ever. While retry-pending, a timer counts cycles,
-and when it reaches the retry time-out (``LCTRL.RETRY_TIMEOUT`` times 16
-cycles) another retry is requested. The timer restarts at each request and
-when the flit aligner locks.
+and when it reaches the retry time-out ((``LCTRL.RETRY_TIMEOUT`` + 1) x 16
+cycles) another retry is requested. The timer counts only while the flit
+aligner is locked, and restarts at each request and when the flit aligner
+locks.
 
 The transmitter rules that the receiver relies on:
 
@@ -171,22 +173,27 @@ down       ``phy_lock`` is 0, the lane units and the flit aligner are held
            ``LCTRL.ENABLE`` is 0, then train.
 train      the lanes synchronize, lock, deskew and wait for the end of
            training. Ends in run, or in down after the train time-out
-           (``LCTRL.TRAIN_TIMEOUT`` times 256 cycles).
+           ((``LCTRL.TRAIN_TIMEOUT`` + 1) x 256 cycles).
 run        the flit aligner hunts and locks, flits are checked and accepted.
            Ends in down when hunting lasts 512 cycles, or on a retrain request
            (``LCTRL.RETRAIN``) or when ``LCTRL.ENABLE`` is cleared.
 =========  ===================================================================
 
-Entering down from train or run sends one train message (``tk_train``), so
-that the partner restarts training. The expected ``FRP``, the retry-pending
-flag and the buffer's contents are kept through down and train, so the
-partner's replay after training continues the sequence. The link enters run
-with retry-pending set, and the partner's first data flit after training
-carries ``MARK``.
+Leaving down sends one train message (``tk_train``), so that the partner
+restarts training just as the receiver starts to look for its zeros. A partner
+that trained while the link was held down would otherwise send TS1 symbols,
+on which no lane can seed. The expected ``FRP`` and the buffer's contents are
+kept through down and train, so the partner's replay after training continues
+the sequence. Retry-pending is cleared in down, and the link enters run with
+it clear. A first data flit that the flit aligner misses while it hunts then
+shows up as an unexpected ``FRP`` in the next data flit, which requests a
+retry at once, instead of waiting for the retry time-out.
 
 After ``lrst_n`` every link starts in down and the top sends one reset message
 per link (``tk_train`` and ``tk_retry`` both 1), which tells the partner to
-start again from 256 tokens and ``FRP`` 0.
+start again from 256 tokens and ``FRP`` 0. The partition sends no train
+message when it leaves the down state that follows its reset, since the reset
+message stands for it.
 
 Partition ``rxl_link``
 ----------------------
@@ -217,9 +224,14 @@ three states:
 * seed: the state is loaded from the 15 latest received bits. A word whose
   last 15 bits are all zero is not taken. The next state is check.
 * check: each received word is descrambled. Four words of zeros in a row move
-  the lane to run. A word that is not zero is a descrambler check failure, a
-  lane error, and the lane returns to seed.
+  the lane to run. A word that is not zero returns the lane to seed, and is
+  not used as the seed. It is a descrambler check failure, and counts a lane
+  error, only when at least one word of zeros came before it in check. A seed
+  taken from a partner's flits or TS1 symbols fails on its first word, so
+  waiting for the partner's zeros counts no error.
 * run: every word is descrambled and passed on, until the link goes down.
+  Outside run the descrambler passes zeros, so the bit aligner cannot lock on
+  seed or check words.
 
 The state advances 16 steps per cycle: the next 16 sequence bits follow from
 the 15 held ones, and the new state is the last 15 of them.
@@ -236,7 +248,8 @@ the lane's symbol every cycle, and ``phy_lock`` for the lane is set.
 
 After lock and until the lane sees its first EOT symbol, each symbol must be a
 TS1 whose sequence number is one more (modulo 32) than the one before, or an
-EOT. Anything else is a TS1 mismatch and counts a lane error. After the first
+EOT. The expected number is loaded at lock and advances every cycle, so one
+bad symbol counts one lane error. Anything else is a TS1 mismatch and counts a lane error. After the first
 EOT the lane checks nothing more until the link goes down.
 
 Deskew FIFO
@@ -256,15 +269,19 @@ address 0, one read pointer for the link starts at 0 and advances every
 cycle. Copies of the read pointer sit in every lane, to keep the read selects
 local.
 
-A lane that has written ``DESKEW_DEPTH`` - 1 words after its sequence-0
-symbol while another lane has not yet written its own has overflowed, since
+A lane that writes its ``DESKEW_DEPTH`` - 1'th word after its sequence-0
+symbol while another lane has not written its own in an earlier cycle has
+overflowed, since
 its next write would overwrite address 0 before it is read. Each such lane
 counts a lane error and the link goes down. The tolerated skew is therefore
 ``DESKEW_DEPTH`` - 2 words. Note that the skew is counted between the lanes
 after bit alignment, so it includes the up to 15 bit times of the alignment.
 
-Training ends at the first read word that follows at least 4 read words in
-which every lane holds the EOT symbol. The link then enters run.
+The read pointer reads address 0 in the cycle after the last sequence-0
+write, and the read register holds the word one cycle later. Training ends at
+the first read word that follows at least 4 read words in which every lane
+holds the EOT symbol (the fifth of the eight EOT words). The link is in run
+from the next cycle.
 
 Flit aligner
 ~~~~~~~~~~~~
@@ -280,11 +297,14 @@ The header CRC of both flits is checked in the following stage. The aligner:
 
 * hunts: it starts at offset 0 when the link enters run, waits 3 cycles for
   the offset's results, and then locks after 4 cycles in a row in which both
-  headers pass. Any failing header moves it to the next offset. Hunting for
-  512 cycles takes the link down.
+  headers pass. Any failing header moves it to the next offset. The offset
+  changes at the end of the failing cycle and the lane copies one cycle later,
+  which gives exactly the 3 ignored cycles. The pair checked in the cycle that
+  completes the lock is still discarded. Hunting for 512 cycles, wait cycles
+  included, takes the link down.
 * is locked: flits are checked against the sequence rules. 4 cycles in a row in
   which both headers fail send it back to hunting, starting at the locked
-  offset.
+  offset with a fresh wait and a fresh 512-cycle count.
 
 While hunting, flits are discarded silently and the retry state is kept.
 
@@ -312,7 +332,8 @@ to the output register (cut-through), behind nothing, so order holds.
 
 Flits leave on ``vs_flit`` and ``vs_valid`` only against credits held: the
 switch gives credits on ``vs_credit`` (one per bit per cycle), the partition
-counts them, and each flit sent spends one. Sustained throughput, in and out
+counts them, and each flit sent spends one. A credit can be spent from the
+cycle after it is given. Sustained throughput, in and out
 together, is two flits per cycle.
 
 Latency
