@@ -86,7 +86,9 @@ both                   the receiver was reset: after training start again
 =====================  =======================================================
 
 Links get messages in round-robin order. A link asks for a message when it
-has tokens, a flag or an accepted flit since its last message. With
+has tokens, a flag or an accepted flit since its last message. After
+``lrst_n`` each link's first message is the reset message, sent when the link
+first leaves down. With
 ``tk_ready`` held at 0 the accumulators keep counting, so no token, flag or
 ``FRP`` is lost.
 
@@ -231,5 +233,4 @@ port                     dir    width  function
 
 Every output of the partition comes from a register. After ``rst_n`` the
 partition is in down. It pulses ``ret_train`` once each time it leaves down,
-except the first time after ``rst_n`` (the top makes the reset message
-itself).
+also the first time after ``rst_n``.

@@ -185,15 +185,15 @@ that trained while the link was held down would otherwise send TS1 symbols,
 on which no lane can seed. The expected ``FRP`` and the buffer's contents are
 kept through down and train, so the partner's replay after training continues
 the sequence. Retry-pending is cleared in down, and the link enters run with
-it clear. A first data flit that the flit aligner misses while it hunts then
-shows up as an unexpected ``FRP`` in the next data flit, which requests a
-retry at once, instead of waiting for the retry time-out.
+it clear. When the flit aligner locks for the first time after training, the
+link requests one retry and enters retry-pending, so that the partner replays
+every flit that is not acknowledged, also a burst that passed while the
+aligner was hunting. The replay starts with a marked flit.
 
-After ``lrst_n`` every link starts in down and the top sends one reset message
-per link (``tk_train`` and ``tk_retry`` both 1), which tells the partner to
-start again from 256 tokens and ``FRP`` 0. The partition sends no train
-message when it leaves the down state that follows its reset, since the reset
-message stands for it.
+After ``lrst_n`` every link starts in down. The top's accumulator of each link
+then holds a reset message (``tk_train`` and ``tk_retry`` both 1), which tells
+the partner to start again from 256 tokens and ``FRP`` 0, and sends it when
+the link leaves down for the first time, in place of the train message.
 
 Partition ``rxl_link``
 ----------------------
@@ -392,7 +392,8 @@ since its last message asks for a message. The arbiter grants one link per
 cycle, in round-robin order from the link after the last granted one. The
 message carries the link number, its tokens, its last accepted ``FRP`` and its
 flags, and clears them. Events of the grant cycle go into the next message.
-After ``lrst_n`` every accumulator starts with both flags set.
+After ``lrst_n`` every accumulator starts with both flags set, and asks for no
+message until its link's first train event arrives.
 
 Register block
 ~~~~~~~~~~~~~~
