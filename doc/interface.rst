@@ -88,7 +88,9 @@ both                   the receiver was reset: after training start again
 Links get messages in round-robin order. A link asks for a message when it
 has tokens, a flag or an accepted flit since its last message. After
 ``lrst_n`` each link's first message is the reset message, sent when the link
-first leaves down. With
+first asks for a train message. ``tk_retry`` and ``tk_train`` are both 1 only in
+the reset message. A link stays in down until its train or reset message has
+been taken. With
 ``tk_ready`` held at 0 the accumulators keep counting, so no token, flag or
 ``FRP`` is lost.
 
@@ -216,6 +218,8 @@ port                     dir    width  function
 ``cfg_retrain``          in     1      one-cycle pulse of LCTRL.RETRAIN
 ``cfg_retry_timeout``    in     8      LCTRL.RETRY_TIMEOUT
 ``cfg_train_timeout``    in     8      LCTRL.TRAIN_TIMEOUT
+``cfg_train_taken``      in     1      one-cycle pulse: the link's train or
+                                       reset message has been taken
 ``sts_state``            out    2      LSTATUS.STATE
 ``sts_flit_lock``        out    1      LSTATUS.FLIT_LOCK
 ``sts_retry_pending``    out    1      LSTATUS.RETRY_PENDING
@@ -228,9 +232,11 @@ port                     dir    width  function
 ``ret_rrp``              out    8      last accepted ``FRP``
 ``ret_accept``           out    1      a flit was accepted in this cycle
 ``ret_retry``            out    1      one-cycle retry request
-``ret_train``            out    1      one-cycle train request (leaving down)
+``ret_train``            out    1      one-cycle train request (end of down)
 =======================  =====  =====  =======================================
 
 Every output of the partition comes from a register. After ``rst_n`` the
-partition is in down. It pulses ``ret_train`` once each time it leaves down,
-also the first time after ``rst_n``.
+partition is in down. In down it pulses ``ret_train`` once, after at least
+16 cycles and with ``cfg_enable`` at 1, and then waits for ``cfg_train_taken``
+before it enters train. A ``cfg_train_taken`` that arrives while
+``cfg_enable`` is 0 keeps the link in down, and it asks again later.

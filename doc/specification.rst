@@ -154,7 +154,8 @@ retry-pending, and the replay that follows is out of order again.
 Tokens
 ~~~~~~
 
-Each data flit that leaves the receive buffer returns one token, once. The far
+Each data flit returns one token, once, in the cycle in which it is loaded
+into the ``vs_flit`` register. The far
 transmitter starts with 256 tokens per link and the buffer holds 256 flits, so
 the buffer cannot overflow while the transmitter keeps the rules above.
 Tokens are returned in every link state, also while the link is down or
@@ -169,8 +170,10 @@ Each link has three states, reported in ``LSTATUS.STATE``.
 state      behaviour
 =========  ===================================================================
 down       ``phy_lock`` is 0, the lane units and the flit aligner are held
-           cleared, the buffer drains. Lasts 16 cycles and then as long as
-           ``LCTRL.ENABLE`` is 0, then train.
+           cleared, the buffer drains. After at least 16 cycles, and once
+           ``LCTRL.ENABLE`` is 1, the link asks for a train message and
+           waits until the message has been taken on the token return
+           port. Then train.
 train      the lanes synchronize, lock, deskew and wait for the end of
            training. Ends in run, or in down after the train time-out
            ((``LCTRL.TRAIN_TIMEOUT`` + 1) x 256 cycles).
@@ -179,21 +182,30 @@ run        the flit aligner hunts and locks, flits are checked and accepted.
            (``LCTRL.RETRAIN``) or when ``LCTRL.ENABLE`` is cleared.
 =========  ===================================================================
 
-Leaving down sends one train message (``tk_train``), so that the partner
+The train message (``tk_train``) is sent at the end of down, and the link
+leaves down only once the message has been taken, so that the partner
 restarts training just as the receiver starts to look for its zeros. A partner
 that trained while the link was held down would otherwise send TS1 symbols,
-on which no lane can seed. The expected ``FRP`` and the buffer's contents are
+on which no lane can seed. A link that left down before its message was taken
+could also be sent back to training by that late message after it had
+trained, again and again while ``tk_ready`` is slow. The partner must start
+its training zeros within 1,000 cycles of taking a train message. The expected ``FRP`` and the buffer's contents are
 kept through down and train, so the partner's replay after training continues
 the sequence. Retry-pending is cleared in down, and the link enters run with
-it clear. When the flit aligner locks for the first time after training, the
-link requests one retry and enters retry-pending, so that the partner replays
+it clear.
+
+The link enters retry-pending whenever the flit aligner starts to hunt, and
+requests one retry whenever the aligner locks, so that the partner replays
 every flit that is not acknowledged, also a burst that passed while the
-aligner was hunting. The replay starts with a marked flit.
+aligner was hunting. The replay starts with a marked flit. Flits are therefore
+lost silently only while retry-pending. Otherwise a window filled with flits
+lost during a hunt would leave the partner with nothing to send but NULLs,
+and no unexpected ``FRP`` would ever request the replay.
 
 After ``lrst_n`` every link starts in down. The top's accumulator of each link
 then holds a reset message (``tk_train`` and ``tk_retry`` both 1), which tells
 the partner to start again from 256 tokens and ``FRP`` 0, and sends it when
-the link leaves down for the first time, in place of the train message.
+the link first asks for a train message, in place of that message.
 
 Partition ``rxl_link``
 ----------------------
@@ -387,13 +399,18 @@ arbiter and the two-entry skid buffer that drives the ``tk_`` port, so no path
 crosses the strip and comes back in one cycle.
 
 An accumulator holds the tokens freed since its last message (at most 256),
-and a retry and a train flag. A link with tokens, a flag, or an accepted flit
+and a request, which is none, retry, train or reset. A train event replaces a
+pending retry, and a retry event is dropped while a train or reset is
+pending, so that both flags appear together only in the reset message. A link with tokens, a flag, or an accepted flit
 since its last message asks for a message. The arbiter grants one link per
 cycle, in round-robin order from the link after the last granted one. The
 message carries the link number, its tokens, its last accepted ``FRP`` and its
 flags, and clears them. Events of the grant cycle go into the next message.
-After ``lrst_n`` every accumulator starts with both flags set, and asks for no
-message until its link's first train event arrives.
+After ``lrst_n`` every accumulator starts with a reset pending, and asks for
+no message until its link's first train event arrives. When a message with a
+train or reset request is taken at the port, the top tells the link
+(``cfg_train_taken``), one stage every two partitions back along the strip,
+and the link leaves down.
 
 Register block
 ~~~~~~~~~~~~~~
