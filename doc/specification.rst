@@ -191,10 +191,10 @@ could also be sent back to training by that late message after it had
 trained, again and again while ``tk_ready`` is slow. The partner must start
 its training zeros within 1,000 cycles of taking a train message. The expected ``FRP`` and the buffer's contents are
 kept through down and train, so the partner's replay after training continues
-the sequence. Retry-pending is cleared in down, and the link enters run with
-it clear.
+the sequence. Retry-pending is cleared in down.
 
-The link enters retry-pending whenever the flit aligner starts to hunt, and
+The link enters retry-pending whenever the flit aligner starts to hunt, also
+when the link enters run, and
 requests one retry whenever the aligner locks, so that the partner replays
 every flit that is not acknowledged, also a burst that passed while the
 aligner was hunting. The replay starts with a marked flit. Flits are therefore
