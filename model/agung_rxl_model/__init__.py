@@ -1,0 +1,1 @@
+"""Reference model of the Agung-RXL link receive layer."""

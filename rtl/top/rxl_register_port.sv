@@ -1,0 +1,98 @@
+// Register port, register clock side
+
+module rxl_register_port (
+  input  logic        rclk,
+  input  logic        rst_n,
+
+  // Four-phase port
+  input  logic        rp_req,
+  input  logic        rp_we,
+  input  logic [15:0] rp_addr,
+  input  logic [31:0] rp_wdata,
+  output logic        rp_ack,
+  output logic [31:0] rp_rdata,
+
+  // Crossing to the link clock
+  output logic        request,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [17:0] request_data,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  logic       unused_write_data;
+  logic       acknowledge_synced;
+  logic [1:0] settle_count;
+  logic       settled;
+  logic       launch;
+  logic       complete;
+
+  rxl_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk      (rclk),
+    .rst_n    (rst_n),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_synced)
+  );
+
+  // Wait for the synchronizer to show the link side's acknowledge again
+  // A request cut short by this reset may still be finishing on the link
+  // side, and a new request must not start before its acknowledge drops.
+  always_ff @(posedge rclk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign settled = &settle_count;
+
+  // Start a request once the link side is idle
+  assign launch = settled && rp_req && !rp_ack && !request && !acknowledge_synced;
+  assign complete = request && acknowledge_synced;
+
+  always_ff @(posedge rclk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      rp_ack <= 1'b0;
+    end else begin
+      if (launch) begin
+        request <= 1'b1;
+      end else if (complete) begin
+        request <= 1'b0;
+      end
+      if (complete) begin
+        rp_ack <= 1'b1;
+      end else if (!rp_req) begin
+        rp_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Mark the write data bits outside LCTRL as unused
+  assign unused_write_data = ^{rp_wdata[31:24], rp_wdata[7:2]};
+
+  // Hold the request for the link side
+  // These flops have no reset, so a request cut short by a reset keeps its
+  // address and data stable while the link side may still sample them.
+  always_ff @(posedge rclk) begin
+    if (launch) begin
+      request_write <= rp_we;
+      request_address <= rp_addr;
+      request_data <= {rp_wdata[23:8], rp_wdata[1:0]};
+    end
+  end
+
+  // Take the read data behind the synchronized acknowledge
+  always_ff @(posedge rclk) begin
+    if (!rst_n) begin
+      rp_rdata <= '0;
+    end else if (complete) begin
+      rp_rdata <= read_data;
+    end
+  end
+
+endmodule
