@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=latency",
       "+test=resets",
-      "+test=random_start +seed=2",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=errors",
       "+test=link_faults",
       "+test=registers"

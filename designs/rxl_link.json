@@ -43,13 +43,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency_low",
-      "+test=latency_high",
+      "+test=latency",
       "+test=full_buffer",
-      "+test=retry +seed=1",
+      "+test=retry",
       "+test=deskew",
       "+test=link_faults",
-      "+test=random +seed=3"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

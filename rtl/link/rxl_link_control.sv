@@ -33,7 +33,7 @@ module rxl_link_control (
   logic       train_asked;
   logic       leave_down;
 
-  assign train_expired = (train_prescale == 8'hff) && (train_units == cfg_train_timeout);
+  assign train_expired = (train_prescale == 8'hff) && (train_units >= cfg_train_timeout);
   assign leave_train = !cfg_enable || cfg_retrain || deskew_overflow || (train_expired && !training_end);
   assign leave_run = !cfg_enable || cfg_retrain || hunt_timeout;
   assign go_down = ((state == TRAIN) && leave_train) || ((state == RUN) && leave_run);
