@@ -50,7 +50,11 @@ port                dir    width   function
 ``scan_out``        out    73      as ``scan_in``
 ==================  =====  ======  ===========================================
 
-In functional use ``scan_en`` and ``test_mode`` are 0.
+In functional use ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1
+the reset synchronizers are bypassed: ``lrst_n`` and ``rrst_n`` are then taken
+on the rising edge of their clocks like data, through the two plain flops that
+follow each synchronizer, so a low pulse that spans no rising edge has no
+effect. With ``test_mode`` at 0 any low pulse resets its domain.
 
 Vault switch port
 -----------------
