@@ -1,0 +1,9 @@
+# agung_rxl synthesis settings
+
+set rtl_dirs {rtl/common rtl/link rtl/top}
+set synth_blackboxes {rxl_link}
+
+# Delay target
+# ABC maps each stage for 650 ps, which leaves the rest of the 941 ps period for clock to output, setup,
+# uncertainty, derates and wires.
+set synth_delay_ps 650

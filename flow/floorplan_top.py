@@ -1,0 +1,143 @@
+# agung_rxl floorplan
+
+import json
+import math
+
+import odb
+
+import scan
+from session import Session, nearest_free, place_pin, snap_up, track_positions
+
+session = Session()
+session.read_netlist(f"{session.out}/synth.v")
+block = session.block
+tech = session.db.getTech()
+print(f"floorplan: {session.level} from {session.out}/synth.v")
+
+# Leave buffering to placement, where wire lengths are known
+session.tcl("remove_buffers")
+
+# Find the partitions
+master_name = session.get("partition_master")
+partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == master_name),
+                    key=lambda inst: inst.getName())
+count = int(session.get("partition_count"))
+if len(partitions) != count:
+    raise RuntimeError(f"{len(partitions)} instances of {master_name}, {count} expected")
+master = partitions[0].getMaster()
+width = master.getWidth()
+height = master.getHeight()
+
+# Size the die from the partition row and the strip
+# Partition origins are kept on a 0.144 um step, a whole number of M3 and M5 tracks, so that their pins stay on the
+# top's tracks.
+step = math.lcm(tech.findLayer("M3").getPitch(), tech.findLayer("M5").getPitch())
+margin = snap_up(session.dbu(float(session.get("partition_margin"))), step)
+channel = session.dbu(float(session.get("partition_channel")))
+while (width + channel) % step:
+    channel += 1
+south = session.dbu(float(session.get("partition_south")))
+site = None
+for lib in session.db.getLibs():
+    site = site or lib.findSite(session.get("site"))
+row_height = site.getHeight()
+die_width = 2 * margin + count * width + (count - 1) * channel
+strip_bottom = south + height
+die_height = snap_up(strip_bottom + session.dbu(float(session.get("strip_height"))), row_height)
+print(f"floorplan: partition {session.um(width):.3f} x {session.um(height):.3f} um, channel {session.um(channel):.3f} um, "
+      f"die {session.um(die_width):.3f} x {session.um(die_height):.3f} um")
+
+# Make the core and its rows
+inset = 20 * site.getWidth()
+session.tcl(f"initialize_floorplan -die_area {{0 0 {session.um(die_width)} {session.um(die_height)}}} "
+            f"-core_area {{{session.um(inset)} {session.um(row_height)} {session.um(die_width - inset)} "
+            f"{session.um(die_height - row_height)}}} -site {session.get('site')}")
+session.tcl(f"source {session.get('tracks_script')}")
+core = block.getCoreArea()
+
+# Place the partitions in one row, west to east, unmirrored so that lane order holds
+for number, inst in enumerate(partitions):
+    if inst.getName() != f"u_link{number}":
+        raise RuntimeError(f"unexpected partition name {inst.getName()}")
+    inst.setOrient("R0")
+    inst.setLocation(margin + number * (width + channel), south)
+    inst.setPlacementStatus("FIRM")
+    print(f"floorplan: {inst.getName()} at ({session.um(margin + number * (width + channel)):.3f}, {session.um(south):.3f})")
+
+# Keep cells out of the partition row, channels included
+# The rows there go as well, so that no tap is placed in a channel.
+halo = session.dbu(float(session.get("strip_halo")))
+row_top = strip_bottom + halo
+odb.dbBlockage.create(block, core.xMin(), core.yMin(), core.xMax(), row_top)
+for row in list(block.getRows()):
+    if row.getBBox().yMin() < row_top:
+        odb.dbRow.destroy(row)
+
+# Place each partition's PHY pins below it and its switch and chain pins above it
+pin_layers = {layer.getName(): layer for layer in (tech.findLayer(name) for name in session.get_list("pin_layers"))}
+east_layers = [tech.findLayer(name) for name in session.get_list("east_pin_layers")]
+east = []
+placed = 0
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    net = bterm.getNet()
+    targets = [iterm for iterm in (net.getITerms() if net else []) if iterm.getInst().getMaster().getName() == master_name]
+    through = bterm.getName().startswith(("phy_", "vs_", "scan_"))
+    if through and len(targets) == 1:
+        iterm = targets[0]
+        mterm = iterm.getMTerm()
+        shape = iterm.getBBox()
+        layer = None
+        for pin in mterm.getMPins():
+            for box in pin.getGeometry():
+                layer = box.getTechLayer()
+        edge = "south" if shape.yMin() == iterm.getInst().getBBox().yMin() else "north"
+        place_pin(block, bterm, pin_layers[layer.getName()], (shape.xMin() + shape.xMax()) // 2, edge)
+        placed += 1
+    elif bterm.getName() != session.get("clock_port"):
+        east.append(bterm)
+
+# Put the clock at the north centre
+clock = block.findBTerm(session.get("clock_port"))
+clock_layer = pin_layers["M5"]
+clock_tracks = track_positions(block, clock_layer)
+place_pin(block, clock, clock_layer, nearest_free(clock_tracks, die_width // 2, set()), "north")
+
+# Spread the rest along the east edge within the strip
+order = sorted(east, key=lambda bterm: bterm.getName())
+taken = {layer.getName(): set() for layer in east_layers}
+tracks = {layer.getName(): track_positions(block, layer) for layer in east_layers}
+low = strip_bottom + halo
+span = die_height - low
+for position, bterm in enumerate(order):
+    layer = east_layers[position % len(east_layers)]
+    target = low + (position + 0.5) * span / len(order)
+    place_pin(block, bterm, layer, nearest_free(tracks[layer.getName()], target, taken[layer.getName()]), "east")
+print(f"floorplan: {placed} pins in line with partition pins, {len(order)} on the east edge")
+
+# Insert taps in the strip
+session.tcl(f"tapcell -distance {session.get('tap_distance')} -tapcell_master {session.get('tap_cell')} "
+            f"-endcap_master {session.get('tap_cell')}")
+
+# Swap flops for scan flops
+swapped = scan.replace_flops(session)
+
+# Build the power grid
+session.tcl(f"source flow/{session.level}/pdn.tcl")
+
+# Record the floorplan
+record = {
+    "die_width_um": session.um(die_width),
+    "die_height_um": session.um(die_height),
+    "partition_width_um": session.um(width),
+    "partition_height_um": session.um(height),
+    "channel_um": session.um(channel),
+    "margin_um": session.um(margin),
+    "strip_um": session.um(die_height - strip_bottom),
+    "scan_flops": swapped,
+}
+with open(f"{session.out}/floorplan.json", "w") as out:
+    json.dump(record, out, indent=2)
+session.tcl(f"write_db {session.out}/floorplan.odb")
+print(f"floorplan: written {session.out}/floorplan.odb")
