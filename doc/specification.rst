@@ -554,7 +554,22 @@ Size
 ----
 
 The planned size is about 27,000 placed instances per partition and 14,000 at
-the top. ``DESKEW_DEPTH`` is planned at 8 words and may be set from 6 to 12 to
-bring the partition nearest 27,000. Each word of depth adds or removes about
-500 instances. The first synthesis counts are kept in the README of the
-repository with the run that produced them.
+the top. ``DESKEW_DEPTH`` was planned at 8 words and may be set from 6 to 12 to
+bring the partition nearest 27,000. The partition was placed at depths 6, 7
+and 8 (placed cells without taps, runs depth-6, depth-7 and place-2):
+
+=======  ============  =====================
+depth    placed cells  tolerated skew
+=======  ============  =====================
+6        27,593        4 words
+7        28,496        5 words
+8        28,484        6 words
+=======  ============  =====================
+
+A depth that is not a power of two needs modulo pointers, so 7 is no smaller
+than 8. ``DESKEW_DEPTH`` is set to 6, nearest the plan, so the tolerated lane
+skew after bit alignment is 4 words. The top placed 18,258 cells (run
+place-3), above its estimate of 14,000. Its 128 lane counters and 8 CRC
+counters with their clock gates, the boundary registers and the strip's
+pipeline stages make up most of it, and none of it can be removed without
+losing function.

@@ -1,7 +1,7 @@
 // Link receive partition
 
 module rxl_link #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 6
 ) (
   input  logic         lclk,
   input  logic         rst_n,
