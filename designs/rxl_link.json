@@ -48,6 +48,7 @@
       "+test=retry",
       "+test=deskew",
       "+test=link_faults",
+      "+test=flit_aligner",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

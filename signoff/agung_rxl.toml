@@ -36,3 +36,17 @@ scheme = "reset"
 from = ["lrst_n", "rrst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through a synchronizer in each domain"
+
+# Scan ports in functional mode sit on the north edge with the switch ports and take their budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+# Scan shift at 10 ns: every port is a tester port with 4 ns on either side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -5,12 +5,13 @@ module agung_rxl_tb;
   import rxl_tb_pkg::*;
 
   localparam int LINKS = 8;
-  localparam int DESKEW_DEPTH = 8;
+  localparam int DESKEW_DEPTH = 6;
   localparam logic [31:0] ID_VALUE = 32'h5258_4C01;
   localparam logic [31:0] LCTRL_RESET = 32'h003F_1F01;
   localparam int LRST_MIN_CYCLES = 4;
   localparam int RRST_MIN_CYCLES = 4;
   localparam int RESET_EFFECT_CYCLES = 8;
+  localparam int LOCK_DELAY = 3;
 
   logic          lclk;
   logic          rclk;
@@ -35,6 +36,7 @@ module agung_rxl_tb;
   logic          rp_ack;
   logic [31:0]   rp_rdata;
   logic [72:0]   scan_out;
+  logic          test_mode;
 
   agung_rxl dut (
     .lclk      (lclk),
@@ -60,7 +62,7 @@ module agung_rxl_tb;
     .rp_ack    (rp_ack),
     .rp_rdata  (rp_rdata),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   ('0),
     .scan_out  (scan_out)
   );
@@ -80,6 +82,7 @@ module agung_rxl_tb;
   int tk_ready_percent;
   int tk_ready_hold;
   logic credit_hold;
+  logic lrst_glitch;
 
   // Observations
   longint cycle;
@@ -94,6 +97,9 @@ module agung_rxl_tb;
   longint train_messages[LINKS];
   longint reset_messages[LINKS];
   longint tokens_messages[LINKS];
+  longint retry_message_cycle[LINKS];
+  longint retry_message_gap[LINKS];
+  longint lock_checks;
   logic judging;
   logic [15:0] last_lock[LINKS];
   logic awaiting_reset[LINKS];
@@ -179,13 +185,15 @@ module agung_rxl_tb;
     if (tx[LINKS - 1] != null) begin
       cycle = cycle + 1;
 
-      // Track lrst_n
-      if (!lrst_n) begin
+      // Track lrst_n, with a pulse between two edges as one low cycle
+      if (!lrst_n || lrst_glitch) begin
+        lrst_glitch = 1'b0;
         if (!lrst_low) begin
           lrst_fall_cycle = cycle;
           $display("event: lrst_n low at cycle %0d", cycle);
           for (int l = 0; l < LINKS; l++) begin
             tx[l].link_down();
+            tx[l].lock_watch = 1'b0;
             awaiting_reset[l] = 1'b1;
           end
         end
@@ -204,6 +212,26 @@ module agung_rxl_tb;
       if (in_effect && (vs_valid !== '0 || tk_valid !== 1'b0 || phy_lock !== '0)) begin
         bench_fail($sformatf("cycle %0d: outputs active in lrst_n (vs_valid %h tk_valid %b phy_lock %h)",
                              cycle, vs_valid, tk_valid, phy_lock));
+      end
+
+      // Bit lock in exactly the cycle that the fourth TS1 match gives
+      for (int l = 0; l < LINKS; l++) begin
+        for (int n = 0; n < 16; n++) begin
+          if (!judging) begin
+            break;
+          end
+          if (phy_lock[16 * l + n] && !last_lock[l][n]) begin
+            if (tx[l].lock_cycle[n] < 0 || cycle != tx[l].lock_cycle[n] + LOCK_DELAY) begin
+              bench_fail($sformatf("cycle %0d: link %0d lane %0d locked, expected at cycle %0d from its TS1 symbols",
+                                   cycle, l, n, tx[l].lock_cycle[n] < 0 ? -1 : tx[l].lock_cycle[n] + LOCK_DELAY));
+            end
+            lock_checks++;
+          end else if (!phy_lock[16 * l + n] && tx[l].lock_watch && tx[l].lock_cycle[n] >= 0
+                       && cycle == tx[l].lock_cycle[n] + LOCK_DELAY) begin
+            bench_fail($sformatf("cycle %0d: link %0d lane %0d not locked four TS1 matches after its first",
+                                 cycle, l, n));
+          end
+        end
       end
 
       // A link whose lanes all lose lock has gone down
@@ -273,6 +301,8 @@ module agung_rxl_tb;
             $display("event: link %0d reset message at cycle %0d", link, cycle);
           end else if (tk_retry) begin
             retry_messages[link]++;
+            retry_message_gap[link] = cycle - retry_message_cycle[link];
+            retry_message_cycle[link] = cycle;
             $display("event: link %0d retry at cycle %0d (rrp %0d)", link, cycle, tk_rrp);
           end else if (tk_train) begin
             train_messages[link]++;
@@ -589,7 +619,7 @@ module agung_rxl_tb;
     wait_cycles(300);
     window_start = cycle;
     delivered_start = delivered_total;
-    wait_cycles(3000);
+    wait_cycles(1500);
     rate = real'(delivered_total - delivered_start) / real'(cycle - window_start);
     $display("phase: steady window of %0d cycles from cycle %0d, %0d flits", cycle - window_start,
              window_start, delivered_total - delivered_start);
@@ -975,14 +1005,17 @@ module agung_rxl_tb;
   // TS1 errors, CRC errors under load, and deskew overflow, read from the counters
   task automatic test_errors();
     int lane_expected[LINKS][16];
+    int lane_clear[LINKS][16];
     int crc_expected[LINKS];
     longint retries_expected[LINKS];
     longint trains_expected[LINKS];
     longint resets_expected[LINKS];
     int link;
     int injected_before;
+    longint retry_base;
+    longint start;
     logic [31:0] status;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
 
     // TS1 errors after lock on several lanes, and errors before lock
     for (int l = 0; l < LINKS; l++) begin
@@ -996,14 +1029,30 @@ module agung_rxl_tb;
       tx[l].ts1_corrupt[(l * 3 + 7) % 16] = 1;
       lane_expected[l][(l * 3 + 7) % 16] = lane_expected[l][(l * 3 + 7) % 16] + 1;
       tx[l].ts1_corrupt_early = 16'(1 << ((l + 2) % 16));
+
+      // Quiet words are no seed, and a check failure after a good word counts on every lane
+      // Clear the lanes with TS1 errors, and every lane of the links that the deskew step reads.
+      tx[l].check_fault_lanes = 16'hFFFF;
+      for (int n = 0; n < 16; n++) begin
+        tx[l].quiet_words[n] = 16 + (l + n) % 6;
+        lane_clear[l][n] = (l == 1 || l == 2 || l == 6) ? 1 : lane_expected[l][n];
+        lane_expected[l][n]++;
+      end
     end
     start_links("TS1 errors");
     for (int l = 0; l < LINKS; l++) begin
       tx[l].ts1_corrupt_early = '0;
+      tx[l].check_fault_lanes = '0;
+      for (int n = 0; n < 16; n++) begin
+        if (tx[l].check_faults[n] != 1) begin
+          bench_fail($sformatf("TS1 errors: %0d check failures made on link %0d lane %0d", tx[l].check_faults[n], l, n));
+        end
+        tx[l].quiet_words[n] = 0;
+      end
     end
     expect_counters(lane_expected, crc_expected, "TS1 errors");
     check_status_run("TS1 errors");
-    clear_counters(lane_expected, crc_expected);
+    clear_counters(lane_clear, crc_expected);
     for (int l = 0; l < LINKS; l++) begin
       register_expect(link_base(l) + 16'h10 + 16'((l * 5) % 16), 32'h0, "counter cleared");
     end
@@ -1022,10 +1071,11 @@ module agung_rxl_tb;
     end
     tk_ready_percent = 85;
     wait_cycles(200);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 32; i++) begin
       link = (i * 3) % LINKS;
       injected_before = tx[link].injected;
-      if (i % 2 == 0) begin
+      if ((i / 8) % 2 == 0) begin
+        tx[link].corrupt_parity = i / 16;
         tx[link].corrupt_null = 1;
       end else begin
         tx[link].corrupt_data = 1;
@@ -1033,6 +1083,7 @@ module agung_rxl_tb;
       while (tx[link].injected == injected_before) begin
         @(posedge lclk);
       end
+      tx[link].corrupt_parity = -1;
       crc_expected[link]++;
       retries_expected[link]++;
 
@@ -1047,8 +1098,55 @@ module agung_rxl_tb;
     wait_cycles(200);
     check_messages(retries_expected, trains_expected, resets_expected, "CRC errors");
     expect_counters(lane_expected, crc_expected, "CRC errors", '1, 1'b0);
-    $display("phase: 24 header errors gave 24 retries by cycle %0d", cycle);
+    $display("phase: 32 header errors gave 32 retries by cycle %0d", cycle);
     clear_counters(lane_expected, crc_expected);
+
+    // Retry time-out on each link alone, and CRC errors counted while retry-pending
+    drain_all(3000, "before the time-outs");
+    tk_ready_percent = 100;
+    for (int l = 0; l < LINKS; l++) begin
+      register_write(link_base(l), 32'h003F_0301);
+      tx[l].load_percent = 0;
+      switch_port[l].mode = CREDIT_FULL;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      tx[l].load_percent = 50;
+      wait_cycles(40);
+      injected_before = tx[l].injected;
+      retry_base = retry_messages[l];
+      tx[l].corrupt_burst = 3;
+      wait_cycles(100);
+      if (tx[l].injected != injected_before + 3 || retry_messages[l] != retry_base + 1) begin
+        bench_fail($sformatf("time-out: link %0d had %0d retries for 3 failing flits in a row", l,
+                             retry_messages[l] - retry_base));
+      end
+      tx[l].corrupt_data = 1;
+      tx[l].corrupt_mark = 1;
+      start = cycle;
+      while (retry_messages[l] < retry_base + 3) begin
+        @(posedge lclk);
+        if (cycle - start > 1000) begin
+          bench_fail($sformatf("time-out: link %0d did not ask again after a corrupted replay", l));
+        end
+      end
+      if (retry_message_gap[l] != 64) begin
+        bench_fail($sformatf("time-out: link %0d asked again %0d cycles after its retry, expected 64",
+                             l, retry_message_gap[l]));
+      end
+      wait_cycles(60);
+      if (retry_messages[l] != retry_base + 3 || tx[l].corrupt_mark != 0) begin
+        bench_fail($sformatf("time-out: link %0d had %0d retries for a corrupted replay", l,
+                             retry_messages[l] - retry_base - 1));
+      end
+      tx[l].load_percent = 0;
+      crc_expected[l] = 5;
+    end
+    $display("phase: every link asked again 64 cycles after a corrupted replay by cycle %0d", cycle);
+    expect_counters(lane_expected, crc_expected, "CRC errors while retry-pending", '1, 1'b0);
+    clear_counters(lane_expected, crc_expected);
+    for (int l = 0; l < LINKS; l++) begin
+      register_write(link_base(l), LCTRL_RESET);
+    end
 
     // Deskew overflow on links 1 and 6 at two arming times, the others at the limit
     for (int l = 0; l < LINKS; l++) begin
@@ -1253,8 +1351,10 @@ module agung_rxl_tb;
   task automatic test_registers();
     logic [31:0] data;
     longint trains_before;
+    longint received_before[LINKS];
+    longint start;
     int unmapped[7];
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
     unmapped = '{16'h0001, 16'h00FF, 16'h0103, 16'h0120, 16'h013F, 16'h0300, 16'hFFFF};
     start_links("registers");
 
@@ -1314,7 +1414,109 @@ module agung_rxl_tb;
       register_write(link_base(l), LCTRL_RESET);
     end
     $display("phase: worst register access %0d rclk cycles", access_worst);
+
+    // A lone flit reaches an empty buffer with no credit held on every link
+    for (int l = 0; l < LINKS; l++) begin
+      switch_port[l].mode = CREDIT_STALL;
+      tx[l].load_percent = 100;
+    end
+    start = cycle;
+    for (int l = 0; l < LINKS; l++) begin
+      while (switch_port[l].outstanding != 0) begin
+        @(posedge lclk);
+        if (cycle - start > 1000) begin
+          bench_fail($sformatf("lone flit: link %0d did not spend its credits", l));
+        end
+      end
+      tx[l].new_limit = tx[l].next_new;
+    end
+    wait_cycles(40);
+    for (int l = 0; l < LINKS; l++) begin
+      switch_port[l].budget = board[l].pending();
+      switch_port[l].mode = CREDIT_FULL;
+    end
+    wait_cycles(150);
+    for (int l = 0; l < LINKS; l++) begin
+      if (board[l].pending() != 0 || switch_port[l].outstanding != 0) begin
+        bench_fail($sformatf("lone flit: link %0d holds %0d flits and %0d credits", l, board[l].pending(),
+                             switch_port[l].outstanding));
+      end
+      received_before[l] = switch_port[l].received;
+      switch_port[l].mode = CREDIT_STALL;
+      tx[l].new_limit = tx[l].next_new + 1;
+    end
+    wait_cycles(60);
+    for (int l = 0; l < LINKS; l++) begin
+      if (switch_port[l].received != received_before[l] || board[l].pending() != 1) begin
+        bench_fail($sformatf("lone flit: link %0d delivered %0d flits, %0d waiting, with no credit",
+                             l, switch_port[l].received - received_before[l], board[l].pending()));
+      end
+      switch_port[l].budget = 1;
+      switch_port[l].mode = CREDIT_FULL;
+    end
+    wait_cycles(30);
+    for (int l = 0; l < LINKS; l++) begin
+      if (switch_port[l].received != received_before[l] + 1) begin
+        bench_fail($sformatf("lone flit: link %0d delivered %0d flits on one credit", l,
+                             switch_port[l].received - received_before[l]));
+      end
+      switch_port[l].budget = -1;
+      switch_port[l].mode = CREDIT_RANDOM;
+      switch_port[l].percent = 90;
+      tx[l].new_limit = -1;
+      tx[l].load_percent = 60;
+    end
+    $display("phase: lone flits held without a credit on every link by cycle %0d", cycle);
+
+    // In test mode a pulse of lrst_n between two rising edges has no effect
+    register_write(link_base(3), 32'h0020_0701);
+    clear_messages();
+    wait_cycles(50);
+    for (int l = 0; l < LINKS; l++) begin
+      received_before[l] = switch_port[l].received;
+    end
+    @(posedge lclk);
+    #(100ps);
+    test_mode = 1'b1;
+    wait_cycles(3);
+    pulse_lrst_between_edges();
+    wait_cycles(3);
+    #(100ps);
+    test_mode = 1'b0;
+    wait_cycles(100);
+    register_expect(link_base(3), 32'h0020_0701, "lrst_n pulse in test mode");
+    check_status_run("lrst_n pulse in test mode");
+    expect_messages(0, 0, 0, "lrst_n pulse in test mode");
+    for (int l = 0; l < LINKS; l++) begin
+      if (switch_port[l].received <= received_before[l]) begin
+        bench_fail($sformatf("lrst_n pulse in test mode: link %0d stopped delivering", l));
+      end
+    end
+    $display("phase: lrst_n pulse in test mode ignored at cycle %0d", cycle);
+
+    // Out of test mode the same pulse resets the lclk domain
+    lrst_glitch = 1'b1;
+    pulse_lrst_between_edges();
+    wait_cycles(30);
+    @(negedge rclk);
+    port_free_time = $realtime;
+    register_expect(link_base(3), LCTRL_RESET, "lrst_n pulse");
+    wait_run_all(3000, "after an lrst_n pulse");
+    expect_messages(1, 0, 1, "lrst_n pulse");
     drain_all(3000, "registers");
+  endtask
+
+  // Low pulse of lrst_n that spans no rising edge of lclk
+  task automatic pulse_lrst_between_edges();
+    int start_ps;
+    int width_ps;
+    start_ps = int'(lclk_ns * 150.0);
+    width_ps = int'(lclk_ns * 300.0);
+    @(posedge lclk);
+    #(start_ps * 1ps);
+    lrst_n = 1'b0;
+    #(width_ps * 1ps);
+    lrst_n = 1'b1;
   endtask
 
   // Main sequence
@@ -1333,6 +1535,9 @@ module agung_rxl_tb;
     credit_hold = 1'b1;
     tk_ready_percent = 100;
     tk_ready_hold = 0;
+    test_mode = 1'b0;
+    lrst_glitch = 1'b0;
+    lock_checks = 0;
     tk_ready = 1'b1;
     messages = 0;
     held_valid = 1'b0;
@@ -1359,6 +1564,8 @@ module agung_rxl_tb;
       train_messages[l] = 0;
       reset_messages[l] = 0;
       tokens_messages[l] = 0;
+      retry_message_cycle[l] = 0;
+      retry_message_gap[l] = 0;
       last_lock[l] = '0;
       awaiting_reset[l] = 1'b0;
       flag_watch[l] = 1'b0;
@@ -1379,7 +1586,8 @@ module agung_rxl_tb;
       "registers": test_registers();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("phase: %s done at cycle %0d, %0d flits delivered", test_name, cycle, delivered_total);
+    $display("phase: %s done at cycle %0d, %0d flits delivered, %0d lane locks timed", test_name, cycle,
+             delivered_total, lock_checks);
     $display("BENCH PASS");
     $finish;
   end

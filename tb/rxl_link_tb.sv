@@ -4,7 +4,7 @@ module rxl_link_tb;
 
   import rxl_tb_pkg::*;
 
-  localparam int DESKEW_DEPTH = 8;
+  localparam int DESKEW_DEPTH = 6;
   localparam int MESSAGE_DELAY = 3;
   localparam int TAKEN_DELAY = 2;
   localparam int REQUEST_NONE = 0;
@@ -13,6 +13,7 @@ module rxl_link_tb;
   localparam int REQUEST_RESET = 3;
   localparam logic [7:0] RETRY_TIMEOUT_RESET = 8'h1F;
   localparam logic [7:0] TRAIN_TIMEOUT_RESET = 8'h3F;
+  localparam int LOCK_DELAY = 3;
 
   logic         lclk;
   logic         rst_n;
@@ -116,6 +117,14 @@ module rxl_link_tb;
   longint last_train_cycle;
   longint last_retry_cycle;
   longint retry_gap;
+  longint last_request_cycle;
+  longint timeout_watch;
+  longint timeout_changed_cycle;
+  logic last_pending;
+  logic last_retry;
+  longint train_entry_cycle;
+  longint lock_checks;
+  int lock_losses;
   longint held_worst;
   logic lock_seen[16];
   int message_tokens[MESSAGE_DELAY];
@@ -171,6 +180,10 @@ module rxl_link_tb;
     return total;
   endfunction
 
+  function automatic longint retry_timeout_cycles();
+    return (longint'(cfg_retry_timeout) + 1) * 16;
+  endfunction
+
   function automatic string state_name(int state);
     case (state)
       STATE_DOWN: return "down";
@@ -188,6 +201,7 @@ module rxl_link_tb;
     crc_errors = 0;
     retries = 0;
     lock_retries = 0;
+    lock_losses = 0;
     trains = 0;
     tokens_in_down = 0;
     delivered_in_down = 0;
@@ -216,6 +230,9 @@ module rxl_link_tb;
     held_request = REQUEST_RESET;
     held_armed = 1'b0;
     train_outstanding = 1'b0;
+    timeout_watch = -1;
+    last_pending = 1'b0;
+    last_retry = 1'b0;
   endfunction
 
   // Check the outputs of this cycle and step the models
@@ -226,8 +243,8 @@ module rxl_link_tb;
       cycle = cycle + 1;
       tx.cycle_now = cycle;
 
-      // Outputs while reset is in effect, judged once it has acted
-      if (in_reset && reset_cycles >= 3) begin
+      // Outputs from the first cycle after the edge that takes rst_n
+      if (in_reset && reset_cycles >= 1) begin
         if (vs_valid !== 2'b00 || ret_train !== 1'b0 || ret_retry !== 1'b0 || ret_tokens !== 2'b00
             || phy_lock !== 16'h0000 || err_lane !== 16'h0000 || sts_state !== 2'd0) begin
           bench_fail($sformatf("cycle %0d: outputs active in reset (vs_valid %b ret_train %b ret_retry %b ret_tokens %0d phy_lock %h err_lane %h state %0d)",
@@ -265,6 +282,11 @@ module rxl_link_tb;
         end
         crc_errors = crc_errors + int'(err_crc[0]) + int'(err_crc[1]);
 
+        if (!sts_flit_lock && last_flit_lock && sts_state == 2'd2) begin
+          lock_losses++;
+          $display("event: flit lock lost at cycle %0d", cycle);
+        end
+
         // One retry at every flit lock
         if (sts_flit_lock && !last_flit_lock) begin
           if (last_plain_retry_cycle >= cycle - 2) begin
@@ -276,6 +298,37 @@ module rxl_link_tb;
           end
         end
         last_flit_lock = sts_flit_lock;
+
+        // A retry-pending link that stays locked asks again exactly at the time-out
+        if (timeout_watch >= 0) begin
+          if (!sts_flit_lock || timeout_changed_cycle >= timeout_watch
+              || (!sts_retry_pending && cycle < timeout_watch + retry_timeout_cycles())) begin
+            timeout_watch = -1;
+          end else if (cycle == timeout_watch + retry_timeout_cycles()) begin
+            if (!ret_retry) begin
+              bench_fail($sformatf("cycle %0d: no retry request at the time-out of %0d cycles after the request of cycle %0d",
+                                   cycle, retry_timeout_cycles(), timeout_watch));
+            end
+            timeout_watch = -1;
+          end
+        end
+
+        // Apart from the lock, a retry-pending link asks only at the time-out
+        if (ret_retry && last_pending && lock_retry_due < 0 && timeout_changed_cycle < last_request_cycle
+            && cycle - last_request_cycle != retry_timeout_cycles()) begin
+          bench_fail($sformatf("cycle %0d: retry request while retry-pending, %0d cycles after the previous request (time-out %0d)",
+                               cycle, cycle - last_request_cycle, retry_timeout_cycles()));
+        end
+        if (ret_retry && last_retry) begin
+          bench_fail($sformatf("cycle %0d: retry requests in two cycles in a row", cycle));
+        end
+        last_pending = sts_retry_pending;
+        last_retry = ret_retry;
+        if (ret_retry) begin
+          last_request_cycle = cycle;
+          timeout_watch = cycle;
+        end
+
         if (ret_retry) begin
           retry_gap = cycle - last_retry_cycle;
           last_retry_cycle = cycle;
@@ -359,6 +412,9 @@ module rxl_link_tb;
           if (state == STATE_RUN) begin
             run_entries++;
           end
+          if (state == STATE_TRAIN) begin
+            train_entry_cycle = cycle;
+          end
           if (state == STATE_TRAIN && train_outstanding) begin
             bench_fail($sformatf("cycle %0d: link left down before its train message was taken", cycle));
           end
@@ -371,6 +427,20 @@ module rxl_link_tb;
             && (phy_lock !== 16'h0000 || sts_flit_lock !== 1'b0 || sts_retry_pending !== 1'b0)) begin
           bench_fail($sformatf("cycle %0d: link down with phy_lock %h, flit lock %b, retry-pending %b",
                                cycle, phy_lock, sts_flit_lock, sts_retry_pending));
+        end
+        // Bit lock in exactly the cycle that the fourth TS1 match gives
+        for (int n = 0; n < 16; n++) begin
+          if (phy_lock[n] && !last_phy_lock[n]) begin
+            if (tx.lock_cycle[n] < 0 || cycle != tx.lock_cycle[n] + LOCK_DELAY) begin
+              bench_fail($sformatf("cycle %0d: lane %0d locked, expected at cycle %0d from its TS1 symbols",
+                                   cycle, n, tx.lock_cycle[n] < 0 ? -1 : tx.lock_cycle[n] + LOCK_DELAY));
+            end
+            lock_checks++;
+          end else if (!phy_lock[n] && tx.lock_watch && tx.lock_cycle[n] >= 0
+                       && cycle == tx.lock_cycle[n] + LOCK_DELAY && state == STATE_TRAIN
+                       && train_entry_cycle >= tx.restart_cycle && train_entry_cycle <= tx.restart_cycle + 16) begin
+            bench_fail($sformatf("cycle %0d: lane %0d not locked four TS1 matches after its first", cycle, n));
+          end
         end
         if (sts_lane_lock !== phy_lock && sts_lane_lock !== last_phy_lock) begin
           bench_fail($sformatf("cycle %0d: LANE_LOCK %h differs from phy_lock %h and %h", cycle,
@@ -435,6 +505,7 @@ module rxl_link_tb;
       // Drive the next cycle
       if (reset_left > 0) begin
         tx.link_down();
+        tx.lock_watch = 1'b0;
         rst_n = 1'b0;
         reset_cycles++;
         reset_left--;
@@ -462,6 +533,9 @@ module rxl_link_tb;
         train_outstanding = 1'b0;
       end
       retrain_request = 1'b0;
+      if (cfg_retry_timeout != retry_timeout_setting) begin
+        timeout_changed_cycle = cycle;
+      end
       cfg_retry_timeout = retry_timeout_setting;
       cfg_train_timeout = train_timeout_setting;
     end
@@ -873,6 +947,9 @@ module rxl_link_tb;
     longint messages_before;
     longint start;
     longint gap;
+    longint first;
+    longint latency;
+    longint target;
     int timeout;
     watchdog_cycles = 10000;
     reset_dut(4);
@@ -980,11 +1057,57 @@ module rxl_link_tb;
       bench_fail($sformatf("retry: %0d retries after a corrupted replay, expected 2",
                            retries - retries_before));
     end
-    if (gap < (timeout + 1) * 16 - 1 || gap > (timeout + 1) * 16 + 1) begin
+    if (gap != (timeout + 1) * 16) begin
       bench_fail($sformatf("retry: time-out retry %0d cycles after the first, expected %0d",
                            gap, (timeout + 1) * 16));
     end
     $display("phase: corrupted replay recovered by the time-out after %0d cycles", gap);
+
+    // Errors one time-out less a cycle after the previous request, once retry-pending has ended
+    @(posedge lclk);
+    retry_timeout_setting = 8'd2;
+    tx.load_percent = 50;
+    wait_cycles(40);
+    for (int delta = -2; delta <= 2; delta++) begin
+      while (sts_retry_pending) begin
+        @(posedge lclk);
+      end
+      retries_before = retries;
+      start = cycle;
+      tx.corrupt_burst = 1;
+      wait (retries == retries_before + 1);
+      first = last_retry_cycle;
+      latency = first - start;
+      target = first + 3 * 16 - 1 + delta;
+      while (sts_retry_pending) begin
+        @(posedge lclk);
+        if (cycle >= target - latency) begin
+          bench_fail($sformatf("retry: still retry-pending %0d cycles after the request", cycle - first));
+        end
+      end
+      while (cycle < target - latency) begin
+        @(posedge lclk);
+      end
+      tx.corrupt_burst = 1;
+      start = cycle;
+      while (retries < retries_before + 2) begin
+        @(posedge lclk);
+        if (cycle - start > 200) begin
+          bench_fail("retry: no retry for the second error");
+        end
+      end
+      if (last_retry_cycle != target) begin
+        $display("note: second request at cycle %0d, aimed at %0d", last_retry_cycle, target);
+      end
+      wait_cycles(120);
+      if (retries != retries_before + 2) begin
+        bench_fail($sformatf("retry: %0d retries for two errors %0d cycles apart", retries - retries_before,
+                             last_retry_cycle - first));
+      end
+    end
+    $display("phase: errors around a stopped timer's time-out gave one retry each at cycle %0d", cycle);
+    @(posedge lclk);
+    retry_timeout_setting = RETRY_TIMEOUT_RESET;
 
     // Corrupted first marked flit after training: the time-out asks again
     retries_before = retries;
@@ -1129,6 +1252,17 @@ module rxl_link_tb;
     wait_cycles(300);
     drain(3000, "bit slip");
 
+    // Reset under full traffic: vs_valid is 0 from the first cycle of rst_n
+    tx.load_percent = 100;
+    switch_port.mode = CREDIT_FULL;
+    wait_cycles(100);
+    if (vs_valid !== 2'b11) begin
+      bench_fail($sformatf("full traffic: vs_valid %b", vs_valid));
+    end
+    reset_dut(3);
+    wait_run(1500, "reset in full traffic");
+    switch_port.mode = CREDIT_RANDOM;
+
     // Reset in mid-traffic
     tx.load_percent = 90;
     wait_cycles(200);
@@ -1257,6 +1391,124 @@ module rxl_link_tb;
     expect_clean("enable");
   endtask
 
+  // TS1 misses before bit lock, flit aligner hunt, unlock and hunt time-out
+  task automatic test_flit_aligner();
+    int pad;
+    int losses;
+    int parity_losses[2];
+    longint start;
+    longint hunt_cycles;
+    watchdog_cycles = 40000;
+    reset_dut(4);
+    wait_run(1500, "aligner");
+    tx.load_percent = 60;
+    switch_port.mode = CREDIT_RANDOM;
+    switch_port.percent = 90;
+
+    // A TS1 miss before the fourth match restarts the count, and counts no error
+    for (int word = 0; word < 4; word++) begin
+      clear_observations();
+      tx.ts1_corrupt_early = word[0] ? 16'hA5A5 : 16'h5A5A;
+      tx.ts1_corrupt_early_word = word;
+      random_setup(DESKEW_DEPTH - 2, 15);
+      tx.stage(setup_skew, setup_shift, rng.below(16), rng.below(32));
+      retrain();
+      wait (sts_state != 2'd2);
+      wait_run(1500, $sformatf("TS1 miss at word %0d", word));
+      wait_cycles(100);
+      expect_clean($sformatf("TS1 miss at word %0d", word));
+    end
+    tx.ts1_corrupt_early = '0;
+    tx.ts1_corrupt_early_word = 1;
+    $display("phase: lanes locked 4 matches after a TS1 miss at cycle %0d", cycle);
+
+    // A header error while hunting moves the aligner on, whichever checked pair it hits
+    pad = 3;
+    random_setup(DESKEW_DEPTH - 2, 15);
+    tx.stage(setup_skew, setup_shift, pad, 5);
+    for (int k = 0; k < 64; k++) begin
+      tx.corrupt_at_flit = k;
+      retrain();
+      wait (sts_state != 2'd2);
+      wait_run(1500, $sformatf("header error in flit %0d of the hunt", k));
+      check_offset(pad, $sformatf("header error in flit %0d of the hunt", k));
+      wait_cycles(20);
+    end
+    tx.corrupt_at_flit = -1;
+    wait_cycles(100);
+    $display("phase: header errors in the first 64 flits after training at cycle %0d", cycle);
+
+    // Seven failing flits in a row keep the lock, eight unlock at one of the two placements
+    clear_observations();
+    tx.corrupt_burst = 7;
+    while (tx.corrupt_burst != 0) begin
+      @(posedge lclk);
+    end
+    wait_cycles(60);
+    while (sts_retry_pending) begin
+      @(posedge lclk);
+    end
+    if (lock_losses != 0 || crc_errors != 7 || retries != 1) begin
+      bench_fail($sformatf("7 failing flits: flit lock lost %0d times, %0d CRC errors, %0d retries",
+                           lock_losses, crc_errors, retries));
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      clear_observations();
+      wait_cycles(50);
+      tx.corrupt_parity = parity;
+      tx.corrupt_burst = 8;
+      while (tx.corrupt_burst != 0) begin
+      @(posedge lclk);
+    end
+      tx.corrupt_parity = -1;
+      wait_cycles(60);
+      while (sts_retry_pending || !sts_flit_lock) begin
+        @(posedge lclk);
+      end
+      // A replay asked for at the relock can meet the first replay and ask once more
+      if (crc_errors != 8 || retries < 1 || lock_retries != lock_losses) begin
+        bench_fail($sformatf("8 failing flits from parity %0d: %0d CRC errors, %0d retries, %0d lock retries for %0d unlocks",
+                             parity, crc_errors, retries, lock_retries, lock_losses));
+      end
+      parity_losses[parity] = lock_losses;
+    end
+    if (parity_losses[0] + parity_losses[1] != 1) begin
+      bench_fail($sformatf("8 failing flits: unlocked %0d and %0d times at the two placements, expected once",
+                           parity_losses[0], parity_losses[1]));
+    end
+    $display("phase: 4 failing pairs in a row unlock, 3 do not, at cycle %0d", cycle);
+
+    // Hunting for 512 cycles from the start of run takes the link down
+    tx.blank_flits = 1'b1;
+    retrain();
+    wait (sts_state == 2'd1);
+    wait (sts_state == 2'd2);
+    start = cycle;
+    wait (sts_state == 2'd0);
+    hunt_cycles = cycle - start;
+    tx.blank_flits = 1'b0;
+    if (hunt_cycles != 512) begin
+      bench_fail($sformatf("hunt from the start of run: down after %0d cycles, expected 512", hunt_cycles));
+    end
+    wait_run(1500, "after the hunt time-out");
+    wait_cycles(100);
+
+    // And from the loss of flit lock, with a fresh count
+    tx.blank_flits = 1'b1;
+    wait (!sts_flit_lock);
+    start = cycle;
+    wait (sts_state == 2'd0);
+    hunt_cycles = cycle - start;
+    tx.blank_flits = 1'b0;
+    if (hunt_cycles != 512) begin
+      bench_fail($sformatf("hunt after an unlock: down after %0d cycles, expected 512", hunt_cycles));
+    end
+    $display("phase: hunt time-out after exactly 512 cycles at cycle %0d", cycle);
+    wait_run(1500, "after the second hunt time-out");
+    wait_cycles(200);
+    drain(2000, "aligner");
+  endtask
+
   // Random mix of load, back-pressure, errors and retraining
   task automatic test_random();
     int action;
@@ -1351,6 +1603,13 @@ module rxl_link_tb;
     last_train_cycle = 0;
     last_retry_cycle = 0;
     retry_gap = 0;
+    last_request_cycle = -1000;
+    timeout_watch = -1;
+    timeout_changed_cycle = -1;
+    last_pending = 1'b0;
+    last_retry = 1'b0;
+    train_entry_cycle = -1;
+    lock_checks = 0;
     message_hold = 0;
     train_messages = 0;
     cfg_train_taken = 1'b0;
@@ -1386,10 +1645,11 @@ module rxl_link_tb;
       "deskew": test_deskew();
       "link_faults": test_link_faults();
       "random": test_random();
+      "flit_aligner": test_flit_aligner();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("phase: %s done at cycle %0d, %0d flits delivered in the last epoch", test_name, cycle,
-             board.delivered);
+    $display("phase: %s done at cycle %0d, %0d flits delivered in the last epoch, %0d lane locks timed",
+             test_name, cycle, board.delivered, lock_checks);
     $display("BENCH PASS");
     $finish;
   end

@@ -263,6 +263,7 @@ package rxl_tb_pkg;
     int quiet_words[16];
     logic [15:0] quiet_lanes;
     logic [511:0] history[16];
+    logic [511:0] plain_history[16];
     logic [14:0] scrambler[16];
 
     // Line setup applied when the link is next down
@@ -292,7 +293,24 @@ package rxl_tb_pkg;
     int ts1_corrupt[16];
     int ts1_corrupted[16];
     logic [15:0] ts1_corrupt_early;
+    int ts1_corrupt_early_word;
     longint training_done_cycle;
+    longint restart_cycle;
+
+    // Descrambler check failure two words after the first seed behind the quiet words
+    logic [15:0] check_fault_lanes;
+    int check_fault_seed[16];
+    int check_faults[16];
+
+    // Bit lock of every lane as the specification gives it, from the unscrambled line
+    logic [15:0] model_older[16];
+    int model_candidate[16];
+    int model_count[16];
+    logic [15:0] model_locked;
+    longint model_from;
+    longint model_until;
+    longint lock_cycle[16];
+    logic lock_watch;
 
     // Bit-time columns, one bit per lane, with the flit that ends on each
     logic [15:0] columns[$];
@@ -317,6 +335,12 @@ package rxl_tb_pkg;
     int corrupt_mark;
     int stale_flits;
     int injected;
+    int corrupt_parity;
+    int corrupt_burst;
+    logic burst_started;
+    longint corrupt_at_flit;
+    longint flit_index;
+    logic blank_flits;
     longint cycle_now;
 
     // Counts
@@ -337,6 +361,13 @@ package rxl_tb_pkg;
         shift_bits[n] = 0;
         quiet_words[n] = 0;
         history[n] = '0;
+        plain_history[n] = '0;
+        model_older[n] = '0;
+        model_candidate[n] = 0;
+        model_count[n] = 0;
+        lock_cycle[n] = -1;
+        check_fault_seed[n] = -1;
+        check_faults[n] = 0;
         scrambler[n] = 15'(rng.next());
         if (scrambler[n] == 0) begin
           scrambler[n] = 15'h1;
@@ -359,6 +390,19 @@ package rxl_tb_pkg;
       pad_bits = 0;
       preamble_flits = 128;
       ts1_corrupt_early = '0;
+      ts1_corrupt_early_word = 1;
+      check_fault_lanes = '0;
+      model_locked = '0;
+      model_from = -1;
+      model_until = -1;
+      lock_watch = 1'b0;
+      restart_cycle = -1;
+      corrupt_parity = -1;
+      corrupt_burst = 0;
+      burst_started = 1'b0;
+      corrupt_at_flit = -1;
+      flit_index = 0;
+      blank_flits = 1'b0;
       load_percent = 100;
       lone_mode = 1'b0;
       lone_gap = 30;
@@ -439,6 +483,20 @@ package rxl_tb_pkg;
       ts1_sequence = ts1_start;
       restarts++;
       training_done_cycle = -1;
+      restart_cycle = cycle_now;
+      flit_index = 0;
+      burst_started = 1'b0;
+
+      // Old line bits of the slowest lane have passed after 12 words
+      model_from = cycle_now + 12;
+      model_until = -1;
+      model_locked = '0;
+      lock_watch = 1'b1;
+      for (int n = 0; n < 16; n++) begin
+        model_count[n] = 0;
+        lock_cycle[n] = -1;
+        check_fault_seed[n] = -1;
+      end
     endfunction
 
     // Reset message: 256 tokens, FRP 0, empty window
@@ -572,7 +630,15 @@ package rxl_tb_pkg;
       end
 
       // Inject header errors
-      if (!data && corrupt_null > 0) begin
+      if (corrupt_burst > 0 && (burst_started || corrupt_parity < 0 || flit_index[0] == corrupt_parity[0])) begin
+        corrupt_burst--;
+        burst_started = corrupt_burst > 0;
+        injected++;
+        flit[23] = ~flit[23];
+      end else if (flit_index == corrupt_at_flit) begin
+        injected++;
+        flit[24] = ~flit[24];
+      end else if (!data && corrupt_null > 0 && (corrupt_parity < 0 || flit_index[0] == corrupt_parity[0])) begin
         corrupt_null--;
         injected++;
         flit[20] = ~flit[20];
@@ -585,6 +651,7 @@ package rxl_tb_pkg;
         injected++;
         flit[22] = ~flit[22];
       end
+      flit_index++;
       return flit;
     endfunction
 
@@ -626,7 +693,7 @@ package rxl_tb_pkg;
           pending = 1'b0;
           for (int n = 0; n < 16; n++) begin
             symbol[n] = TS1_BASE | 16'(ts1_sequence);
-            if (phase_words == 1 && ts1_corrupt_early[n]) begin
+            if (phase_words == ts1_corrupt_early_word && ts1_corrupt_early[n]) begin
               symbol[n][10] = ~symbol[n][10];
             end
             if (ts1_corrupt[n] > 0 && lock[n] && ts1_sequence >= 2 && ts1_sequence <= 10 && !ts1_sequence[0]) begin
@@ -659,10 +726,17 @@ package rxl_tb_pkg;
             end
             phase = PHASE_FLITS;
             training_done_cycle = cycle_now;
+            model_until = cycle_now + 24;
           end
         end
         default: begin
-          flit = next_flit(flit_seq);
+          if (blank_flits) begin
+            flit = '0;
+            flit_seq = -1;
+            flit_index++;
+          end else begin
+            flit = next_flit(flit_seq);
+          end
           for (int t = 0; t < 8; t++) begin
             columns.push_back(flit[16 * t +: 16]);
             column_flits.push_back(t == 7 && flit_seq >= 0 ? int'(flit_seq[7:0]) : -1);
@@ -675,9 +749,35 @@ package rxl_tb_pkg;
       return 16 * skew_words[n] + shift_bits[n];
     endfunction
 
+    // Lock after 4 cycles in a row in which the same offset, the lowest, matches TS1
+    function void model_lane(int n, logic [15:0] word, longint cycle);
+      logic [31:0] window;
+      int lowest;
+      window = {word, model_older[n]};
+      lowest = -1;
+      for (int o = 15; o >= 0; o--) begin
+        if (window[o + 5 +: 11] == TS1_BASE[15:5]) begin
+          lowest = o;
+        end
+      end
+      if (lowest < 0) begin
+        model_count[n] = 0;
+      end else if (model_count[n] > 0 && lowest == model_candidate[n]) begin
+        model_count[n]++;
+      end else begin
+        model_candidate[n] = lowest;
+        model_count[n] = 1;
+      end
+      if (model_count[n] == 4) begin
+        model_locked[n] = 1'b1;
+        lock_cycle[n] = cycle;
+      end
+    endfunction
+
     // Line word of every lane for this cycle
     function logic [255:0] step(longint cycle, logic [15:0] lane_lock);
       logic [15:0] data_word[16];
+      logic [15:0] plain_word;
       logic [15:0] column;
       logic [255:0] line;
       logic [15:0] line_word;
@@ -710,6 +810,7 @@ package rxl_tb_pkg;
 
       // Scramble, delay and drive every lane
       for (int n = 0; n < 16; n++) begin
+        plain_history[n] = {data_word[n], plain_history[n][511:16]};
         for (int b = 0; b < 16; b++) begin
           scramble_bit = scrambler[n][13] ^ scrambler[n][14];
           data_word[n][b] = data_word[n][b] ^ scramble_bit;
@@ -717,9 +818,23 @@ package rxl_tb_pkg;
         end
         history[n] = {data_word[n], history[n][511:16]};
         line_word = history[n][496 - lane_delay(n) +: 16];
+        plain_word = plain_history[n][496 - lane_delay(n) +: 16];
         if (quiet_lanes[n] || restart_words < quiet_words[n]) begin
           line_word = 16'h0000;
+          plain_word = 16'h0000;
+        end else if (check_fault_lanes[n] && phase == PHASE_ZERO && check_fault_seed[n] < 0
+                     && line_word[15:1] != 15'h0000) begin
+          check_fault_seed[n] = restart_words;
+        end else if (check_fault_lanes[n] && phase == PHASE_ZERO && restart_words == check_fault_seed[n] + 2) begin
+          line_word[7] = ~line_word[7];
+          plain_word[7] = ~plain_word[7];
+          check_faults[n]++;
         end
+        if (cycle >= model_from && model_from >= 0 && (model_until < 0 || cycle <= model_until)
+            && !model_locked[n]) begin
+          model_lane(n, plain_word, cycle);
+        end
+        model_older[n] = plain_word;
         line[16 * n +: 16] = line_word;
       end
       restart_words++;
