@@ -32,8 +32,10 @@ set outside [at_mean_arrival lclk]
 # PHY, south edge
 # The top's 612 ps, plus 5 ps of wire to the partition pin, 15 ps for the 5% derate on the top's 300 ps share of the
 # clock path and 30 ps of allowed capture clock offset from the top's mean arrival, give 662 ps at the partition pin.
+# The top's minimum of 0, less the same 15 ps of derate and 30 ps of clock offset, gives -45 ps. The top has no cells
+# near the south edge, so the hold delay that this asks for on each capture path is built here.
 set_input_delay {*}$outside -max 662 [get_ports phy_rxd*]
-set_input_delay {*}$outside -min 0 [get_ports phy_rxd*]
+set_input_delay {*}$outside -min -45 [get_ports phy_rxd*]
 set_output_delay {*}$outside -max 662 [get_ports phy_lock*]
 set_output_delay {*}$outside -min 0 [get_ports phy_lock*]
 

@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it, and reviewed again later from the plan
 alone. Each row below is a fault that was shown with a concrete case. The
 plan was changed as the fix column says, and the last column names the test or
-run that covers the case. Results are given where the test has been run, with
-the run that produced them. A result marked "open" has not been run yet.
+run that covers the case. Results name the bench run or model fault that gives them. Bench results are
+from ``signoff run --only bench,mutants`` on both levels, and model results
+from ``make model-fault`` (Agung-RXL protocol models). A result marked "open"
+has not been run yet.
 
 First review
 ------------
@@ -28,7 +30,7 @@ First review
      - 9-bit read and write pointers.
      - bench: credits withheld until exactly 256 flits are held, then
        returned; protocol pipeline model.
-     - open
+     - pass: partition ``full_buffer``; buffer model fault 1 caught
    * - DR-2
      - A lone flit written as a half word overwrites the unread other slot of
        its word, because the SRAM has no write mask.
@@ -37,7 +39,7 @@ First review
      - bench: light traffic, then a credit stall to full with the write
        pointer on slot 0 of a word with slot 1 unread; protocol pipeline
        model.
-     - open
+     - pass: partition ``full_buffer``; buffer model fault 2 caught
    * - DR-3
      - Locked bit aligners compare flit data against TS1 and every lane
        counter saturates in run.
@@ -45,7 +47,7 @@ First review
      - TS1 checks stop at the lane's first EOT symbol.
      - bench (top): a long workload ends with every lane counter read as 0;
        injected TS1 errors before EOT are counted exactly.
-     - open
+     - pass: top ``workload`` and ``errors``
    * - DR-4
      - Good NULLs counted as errors, and no retry-pending state, cause a
        retry livelock at half throughput.
@@ -53,7 +55,7 @@ First review
      - Good NULLs are discarded; one retry per error, then retry-pending.
      - protocol message model; bench: CRC errors in NULL and data flits
        under load.
-     - open
+     - pass: partition ``retry``, top ``errors``; message model fault 1 caught
    * - DR-5
      - A 4-bit TS1 sequence aliases skews of *s* and *s* - 16 at deskew depths
        of 10 to 12.
@@ -62,7 +64,7 @@ First review
        lane is in the second half of the period.
      - bench: skews of ``DESKEW_DEPTH`` - 2 and - 1 words at several arming
        times.
-     - open
+     - pass at depth 6: partition ``deskew``, top ``errors``
    * - DR-6
      - A lane that slips a bit after training is never recovered, and hunting
        on training data can lock on a false header.
@@ -71,7 +73,7 @@ First review
        after the end of training.
      - bench: bit slip on one lane in mid-traffic; ``lrst_n`` alone in
        mid-traffic.
-     - open
+     - pass: partition and top ``link_faults``
    * - DR-7
      - A reset of ``rclk`` alone restores default configuration in ``rclk``
        while the link runs on the old copy.
@@ -79,13 +81,13 @@ First review
      - Configuration is stored only in ``lclk``.
      - bench (top): ``rrst_n`` alone in mid-traffic, then a read of every
        configuration register in the first cycle after the reset.
-     - open
+     - pass: top ``resets``
    * - DR-8
      - Empty-buffer latency reaches 13 cycles through the SRAM.
      - high
      - Cut-through from the accept stage to the output register.
      - bench: latency at every bit and flit offset pair.
-     - open
+     - pass: worst 10 cycles, partition and top ``latency``
    * - DR-9
      - PHY hold fails at ``FF`` at the top, which has no cells near the
        south edge.
@@ -93,20 +95,20 @@ First review
      - Partition budgets include the top's wire, clock offset and derate;
        hold delay is built inside the partition.
      - flat timing at ``SS`` and ``FF`` over both levels.
-     - open
+     - open: flat timing not run yet
    * - DR-10
      - The token return closes a loop across the strip in one cycle.
      - medium
      - Accumulators and arbiter at the east end; events move east only.
      - placed timing of the top; bench: ``tk_ready`` low for 1,000 cycles
        under full load.
-     - open
+     - bench pass: top ``link_faults``; placed timing open
    * - DR-11
      - Scan ports of the partitions were planned on two edges.
      - low
      - Partition chains on the north edge, the top's chains on the east.
      - floorplan check of pin sides.
-     - open
+     - pass: floorplan check
 
 Second review
 -------------
@@ -128,7 +130,7 @@ Second review
      - Retry time-out (``LCTRL.RETRY_TIMEOUT``), restarted at each request
        and when the flit aligner locks.
      - bench: corrupted replay; protocol message model.
-     - open
+     - pass: partition ``retry``; message model fault 4 caught
    * - R2-2
      - A transmitter that restarts from 256 tokens after retraining can
        overfill the buffer with 266 flits.
@@ -137,14 +139,14 @@ Second review
        256 only on a reset message (``tk_train`` with ``tk_retry``).
      - bench: retraining with flits in flight and credits withheld;
        protocol message model.
-     - open
+     - pass: partition ``full_buffer``; message model fault 3 caught
    * - R2-3
      - With 256 unacknowledged flits and an 8-bit ``FRP`` the same message
        stands for two cases that need opposite replies.
      - medium
      - At most 255 unacknowledged flits in the link format.
      - protocol message model.
-     - open
+     - pass: partition ``retry``; message model fault 2 caught
    * - R2-4
      - One corrupted NULL under continuous traffic starts a chain of retries
        at half throughput.
@@ -153,7 +155,7 @@ Second review
        flit ends retry-pending.
      - bench: one corrupted NULL under continuous traffic; protocol message
        model.
-     - open
+     - pass: partition ``retry``; message model fault 1 caught
    * - R2-5
      - An asynchronously asserted reset sampled as data by
        synchronous-reset flops lets a request flop miss the reset, and a
@@ -163,7 +165,7 @@ Second review
        synchronous reset.
      - structure of the reset path in the netlist; bench: resets at their
        minimum length in each cycle of a transfer between clocks.
-     - open
+     - pass: top ``resets``, ``random_start``
    * - R2-6
      - A quiet lane seeds its descrambler with zero and the link stays in
        train for ever.
@@ -171,4 +173,4 @@ Second review
      - An all-zero seed is refused, and the train time-out takes the link
        down.
      - bench: constant-zero lane during training.
-     - open
+     - pass: partition ``link_faults``

@@ -106,3 +106,91 @@ $(LINK_VIEWS) &: build/rxl_link/views.stamp
 views-rxl_link: $(LINK_VIEWS)
 
 $(eval $(call flow_level,agung_rxl,rtl/common rtl/link rtl/top,floorplan_top.py,$(LINK_VIEWS)))
+
+# Back end of a partition: $(1) level
+define back_end
+
+$(1)_BACK = $$(FLOW_BASE) $$($(1)_SETTINGS) flow/$(1)/place.tcl flow/$(1)/route.tcl flow/corners.tcl \
+	constraints/$(1)_func.sdc /opt/signoff/sdc.tcl
+
+# Clock tree and repair at both corners
+build/$(1)/cts.stamp: build/$(1)/place.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/place.odb $$($(1)_BACK) flow/cts.tcl flow/report.tcl
+
+build/$(1)/cts.odb: build/$(1)/cts.stamp
+	@LEVEL=$(1) $$(RUN) build/$(1)/logs/8_cts.log $$(OPENROAD_TCL) flow/cts.tcl
+	@grep -E "^(worst_slack|tns|hold_slack)_ps" build/$(1)/cts_metrics.txt
+
+# Global route, repair and antennas
+build/$(1)/global_route.stamp: build/$(1)/cts.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/cts.odb $$($(1)_BACK) flow/global_route.tcl flow/report.tcl
+
+build/$(1)/global_route.odb: build/$(1)/global_route.stamp
+	@LEVEL=$(1) $$(RUN) build/$(1)/logs/9_global_route.log $$(OPENROAD_TCL) flow/global_route.tcl
+	@grep -A 12 "Final congestion report" build/$(1)/logs/9_global_route.log | tail -n 3 | head -n 1
+
+# Detailed route
+build/$(1)/route.stamp: build/$(1)/global_route.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/global_route.odb $$(FLOW_BASE) $$($(1)_SETTINGS) flow/$(1)/place.tcl \
+		flow/$(1)/route.tcl flow/detail_route.tcl
+
+build/$(1)/route.odb: build/$(1)/route.stamp
+	@LEVEL=$(1) $$(RUN) build/$(1)/logs/10_detail_route.log $$(OPENROAD_TCL) flow/detail_route.tcl
+	@grep "^route:" build/$(1)/logs/10_detail_route.log
+
+# Fill, and the final database and DEF
+build/$(1)/fill.stamp: build/$(1)/route.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/route.odb $$(FLOW_BASE) $$($(1)_SETTINGS) flow/$(1)/route.tcl flow/fill.tcl
+
+build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/fill.stamp
+	@LEVEL=$(1) $$(RUN) build/$(1)/logs/11_fill.log $$(OPENROAD_TCL) flow/fill.tcl
+
+# GDS by KLayout
+build/$(1)/gds.stamp: build/$(1)/final.def FORCE
+	@$$(STAMP) $$@ build/$(1)/final.def flow/gds.py flow/run.sh $$(GDS_LEFS) $$(GDS_CELLS)
+
+build/$(1)/final.gds: build/$(1)/gds.stamp
+	@$$(RUN) build/$(1)/logs/12_gds.log $$(PYTHON_EXE) flow/gds.py $$(KIT)/KLayout/asap7.lyt build/$(1)/final.def $$@ \
+		$(1) $$(subst $$(space),$$(comma),$$(GDS_LEFS)) $$(subst $$(space),$$(comma),$$(GDS_CELLS)) fakeram7_
+
+# Timing from extracted parasitics
+build/$(1)/final_report.stamp: build/$(1)/final.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/final.odb $$($(1)_BACK) flow/final_report.tcl flow/report.tcl
+
+build/$(1)/final.spef build/$(1)/final_timing.txt &: build/$(1)/final_report.stamp
+	@LEVEL=$(1) $$(RUN) build/$(1)/logs/13_final_report.log $$(OPENROAD_TCL) flow/final_report.tcl
+	@cat build/$(1)/final_corners.txt
+
+.PHONY: cts-$(1) route-$(1) final-$(1)
+cts-$(1): build/$(1)/cts.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final_timing.txt
+
+endef
+
+KIT = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT)/lef/fakeram7_64x256.lef
+GDS_CELLS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+comma = ,
+space = $(empty) $(empty)
+
+$(eval $(call back_end,rxl_link))
+
+# Routed partition views for the top, one corner a session
+ROUTED_LINK_VIEWS = build/rxl_link/views/rxl_link.lef $(foreach corner,SS TT FF,build/rxl_link/views/rxl_link_$(corner).lib)
+
+build/rxl_link/views/routed.stamp: build/rxl_link/final.spef FORCE
+	@$(STAMP) $@ build/rxl_link/final.odb build/rxl_link/final.spef $(rxl_link_BACK) flow/routed_views.tcl
+
+$(ROUTED_LINK_VIEWS) &: build/rxl_link/views/routed.stamp
+	@for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner LEVEL=rxl_link $(RUN) build/rxl_link/logs/14_views_$$corner.log $(OPENROAD_TCL) \
+			flow/routed_views.tcl || exit 1; \
+	done
+
+.PHONY: routed-views-rxl_link
+routed-views-rxl_link: $(ROUTED_LINK_VIEWS)
+
+# The top's back end
+-include flow/top.mk

@@ -90,6 +90,7 @@ proc report_stage {stage} {
     puts $metrics "slvt_share [format %.3f [expr {double([dict get $counts SLVT]) / [dict get $counts cells]}]]"
     puts $metrics "worst_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
     puts $metrics "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+    puts $metrics "hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
     foreach row $rows {
         puts $metrics "slack_[string map {{ } _} [lindex $row 0]]_ps [lindex $row 1]"
     }
