@@ -27,6 +27,7 @@ model-fault:
 	$(MAKE) -C formal/murphi fault
 
 -include flow/flow.mk
+-include flow/checks.mk
 
 clean:
 	rm -rf build/*

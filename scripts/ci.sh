@@ -42,14 +42,15 @@ step model-tests /usr/bin/python3 -m pytest -q model/tests
 
 for level in rxl_link agung_rxl; do
     step "function-${level}" signoff_step "build/ci/function-${level}.log" \
-        "signoff/${level}.toml" --only lock,design,bench,mutants --out "build/signoff-ci/function-${level}"
+        "signoff/${level}.toml" --only lock,design,bench,coverage,mutants --out "build/signoff-ci/function-${level}"
 done
 
 step place-rxl_link make ci-place-rxl_link
-step floorplan-rxl_link /usr/bin/python3 scripts/check_floorplan.py rxl_link
+step floorplan-rxl_link /usr/bin/python3 scripts/check_floorplan.py rxl_link --odb build/rxl_link/ci/3_place.odb
 
 step early-rxl_link signoff_step build/ci/early-rxl_link.log \
     signoff/rxl_link.toml --early build/rxl_link/ci/3_place.odb --out build/signoff-ci/early-rxl_link
+step synth-agung_rxl make synth-agung_rxl
 step early-agung_rxl signoff_step build/ci/early-agung_rxl.log \
     signoff/agung_rxl.toml --early build/agung_rxl/synth.v --out build/signoff-ci/early-agung_rxl
 
