@@ -1,0 +1,73 @@
+# Agung-RXL own checks
+
+CHECK_PYTHON ?= python3
+CHECK_THREADS ?= 4
+STAGE ?= place
+CHECK_LEVELS = $(or $(LEVEL),rxl_link agung_rxl)
+CHECK_OUT = build/checks
+SIGNOFF_OUT ?= build/signoff
+TIMING_WORK = $(CHECK_OUT)/timing/$(STAGE)
+
+.PHONY: checks check-scan check-four-state check-slvt check-channels check-flat-timing check-ir
+
+# Shift a pattern through every chain (BLACKBOX=1 stubs the partitions at the top)
+check-scan:
+	@for level in $(CHECK_LEVELS); do \
+		$(CHECK_PYTHON) scripts/scan_shift_sim.py $$level --stage $(STAGE) --out $(CHECK_OUT)/scan \
+			$(if $(BLACKBOX),--blackbox) || exit 1; \
+	done
+
+# Look for unknown control outputs after reset in the RTL
+check-four-state:
+	@for level in $(CHECK_LEVELS); do \
+		$(CHECK_PYTHON) scripts/four_state_sim.py $$level --out $(CHECK_OUT)/four_state || exit 1; \
+	done
+
+# SLVT share per level and for the block
+check-slvt:
+	@$(CHECK_PYTHON) scripts/slvt_share.py --stage $(STAGE) --out $(CHECK_OUT)/slvt
+
+# Channels and partition utilization
+check-channels:
+	@$(CHECK_PYTHON) scripts/channels.py --stage $(STAGE) --out $(CHECK_OUT)/channels
+
+# Static drop summed over the levels, from the sign-off reports
+check-ir:
+	@$(CHECK_PYTHON) scripts/ir_sum.py --out $(SIGNOFF_OUT)
+
+# Flat timing of both levels in both modes
+# The netlists come from each level's database, with parasitics estimated from the placement for use until the
+# sign-off runs have extracted their own.
+check-flat-timing:
+	@set -o pipefail; mkdir -p $(TIMING_WORK); \
+	for level in rxl_link agung_rxl; do \
+		LEVEL=$$level THREADS=$(CHECK_THREADS) CHECK_ODB=build/$$level/$(STAGE).odb \
+			CHECK_NETLIST=$(TIMING_WORK)/$$level.v CHECK_SPEF=$(TIMING_WORK)/$$level.spef \
+			openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/write_netlist.tcl \
+			> $(TIMING_WORK)/write_$$level.log 2>&1 || { tail -n 20 $(TIMING_WORK)/write_$$level.log; \
+			echo "flat_timing: FAIL cannot write the netlist of $$level"; exit 1; }; \
+		grep "^write_netlist:" $(TIMING_WORK)/write_$$level.log; \
+	done; \
+	failed=0; \
+	for mode in func shift; do \
+		FLAT_STAGE=$(STAGE) FLAT_MODE=$$mode FLAT_WORK=$(TIMING_WORK) FLAT_SPEF_ROOT=$(SIGNOFF_OUT) \
+			sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl 2>&1 \
+			| tee $(TIMING_WORK)/flat_$$mode.log | grep --line-buffered "^flat_timing:" \
+			|| { echo "flat_timing: $$mode FAILED (see $(TIMING_WORK)/flat_$$mode.log)"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Run every check and count them
+checks:
+	@passed=0; failed=0; failures=""; \
+	for target in check-four-state check-scan check-slvt check-channels check-flat-timing check-ir; do \
+		echo "checks: $$target"; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); failures="$$failures $$target"; \
+		fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "checks: failed:$$failures"; fi; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
