@@ -33,7 +33,7 @@ signoff_step() {
     local status=${PIPESTATUS[0]}
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "${log}" | tail -1)
-    [[ ${status} -eq 0 ]] && [[ ${verdict} == "SIGNOFF PARTIAL" || ${verdict} == "SIGNOFF PASS" ]]
+    [[ ${status} -eq 0 ]] && [[ ${verdict} == "SIGNOFF PARTIAL "* || ${verdict} == "SIGNOFF PASS "* ]]
 }
 
 mkdir -p build/ci
