@@ -12,21 +12,42 @@ register port on `rclk` and the token return.
 
 ![Placed partition rxl_link](runs/images/rxl_link_place.png)
 
-**Status: trial netlist.** Both levels are synthesized and placed at 941 ps.
-Clock trees, routing, GDS and sign-off are not done yet, so nothing is signed
-off. Figures below come from commit FIGURES_COMMIT.
+**Status: trial netlist, not signed off.** Both levels are synthesized,
+scan-stitched and placed at 941 ps on their designed floorplans. The
+partition's clock tree and routing are in progress. The top's clock tree,
+routing, GDS and every sign-off check after placement are not done yet.
+Figures below come from commit 417b259 and the runs named in the last
+column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at `SS`, partition (placed, ideal clocks) | no worse than -47 ps at this stage | PLACE_LINK | `make place-rxl_link` |
-| setup at `SS`, top (placed, ideal clocks) | no worse than -47 ps at this stage | PLACE_TOP | `make place-agung_rxl` |
-| throughput, partition bench | at least 2 flits per cycle | BENCH_LINK_TP | `signoff run --only bench` |
-| throughput, top bench | at least 16 flits per cycle | BENCH_TOP_TP | `signoff run --only bench` |
-| latency with an empty buffer | at most 12 cycles | LATENCY | `signoff run --only bench` |
-| SLVT share of cells | at most 32% | SLVT | placement report |
-| partition starting utilization | 52% | UTIL | floorplan report |
-| channels between partitions | at most 12 um | CHANNEL | top floorplan report |
+| setup at `SS`, partition, placed (ideal clocks) | -47 ps at this stage, 0 at sign-off | -5.6 ps | depth-6 (`runs/rxl_link_depth.rst`) |
+| setup at `SS`, top, placed (ideal clocks, placed partition views) | -47 ps at this stage, 0 at sign-off | +12.6 ps | place-3 (`runs/agung_rxl_place.rst`) |
+| setup and hold after the partition's clock tree and global route | 0 | -11.9 ps, hold -0.7 ps | global route, in progress |
+| throughput, partition bench | at least 2 flits per cycle | 2.000 | `signoff run --only bench` |
+| throughput, top bench | at least 16 flits per cycle | 16.000 | `signoff run --only bench` |
+| latency with an empty buffer | at most 12 cycles | 10 (both levels, 256 offset pairs) | `signoff run --only bench` |
+| SLVT share of cells | at most 32% | 5.3% partition, 3.5% top, 5.2% block | `make check-slvt` on placed databases |
+| partition starting utilization | 52% | 52.0% | `make check-channels` |
+| channels between partitions | at most 12 um | 10.044 um | `make check-channels` |
 | hold in every mode, static IR drop, DRC, LVS | sign-off | not run | |
+
+| verification | result |
+|---|---|
+| benches, partition and top | 11 and 7 runs pass |
+| mutants, partition | 30 of 30 caught, control 19 of 20 |
+| mutants, top | 28 of 30 caught, control 20 of 20 |
+| coverage, partition | lines 99.5%, branches 98.5% |
+| coverage, top | lines 99.5%, branches 99.0% |
+| reference model | 283 tests pass |
+| protocol models | both pass; 11 planted faults caught (`make model`, `make model-fault`) |
+| scan shift, four-state reset | every chain of both levels returns its pattern; no control output unknown after reset |
+
+Sizes: the partition places 27,593 cells at `DESKEW_DEPTH` = 6, chosen as
+nearest the planned 27,000 (tolerated lane skew 4 words), and the top 18,258
+cells against an estimate of 14,000. The locked limit files state planned
+sizes of 54,000 and 28,000 cells, twice the specification's figures; this is
+listed in `signoff/pending`.
 
 ## Using the repository
 
@@ -41,9 +62,10 @@ which is the project's sign-off. The protocol models need Debian's `rumur`.
 | `make test` | the reference model's tests |
 | `make model` | the Murphi protocol models (a few minutes, not in CI) |
 | `make place-rxl_link`, `make place-agung_rxl` | synthesis, floorplan, scan and placement of a level |
+| `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, channels, flat timing, summed IR drop) |
 
 `make ci` runs the reference model's tests, `signoff run --only
-lock,design,bench,mutants` on both levels, the partition's flow through global
+lock,design,bench,coverage,mutants` on both levels, the partition's flow through global
 placement with its constraint checks, the floorplan check, and `signoff run
 --early` on both levels.
 
