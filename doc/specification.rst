@@ -550,6 +550,25 @@ With a minimum input delay of 0, hold at ``FF`` needs about 55 ps of delay on
 each PHY input, or capture clocks 20 to 25 ps ahead of the mean. The top has
 no cells near the south edge, so this is built inside the partition.
 
+The other partition budgets follow the same way. They are constrained in the
+partition's SDC and held by its sign-off configuration:
+
+================================  ==============  ==============================
+ports                             max (ps)        derivation
+================================  ==============  ==============================
+``phy_rxd`` in, ``phy_lock`` out  662 (min -45)   612 + 5 wire + 15 derate + 30
+                                                  offset; the minimum takes the
+                                                  offset and derate early
+``vs_`` and scan ports            480             425 + 10 wire through the
+                                                  strip + 15 derate + 30 offset
+``cfg_``, ``sts_``, ``err_``,     150             the slice's boundary register
+``ret_``, ``rst_n``                               sits above the pin: about 60
+                                                  clock to output, 30 wire, the
+                                                  rest for the slice's clock
+                                                  offset and derate
+all ports in ``shift``            4,000           tester ports at 10 ns
+================================  ==============  ==============================
+
 Size
 ----
 

@@ -23,3 +23,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after global placement"
+
+# Port budgets of the partition, derived from the top's in the specification, section Partition budgets
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+input_ns = [-0.045, 0.662]
+output_ns = [0.0, 0.662]
+
+[[timing.port]]
+name = "vs_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+# Boundary registers of the strip sit directly above the partition's north pins
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
