@@ -4,8 +4,21 @@ source flow/load.tcl
 read_db $out/place.odb
 read_timing_views
 
+# Read the constraints without port drivers
+# write_timing_model would count a driver's delay into every arc, and the top adds its own.
+set source [open $sdc_func]
+set views_sdc $out/${design}_views.sdc
+set target [open $views_sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+
 # Time with the test inputs free, so that the view keeps their arcs
-read_sdc $sdc_func
+read_sdc $views_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 source $rc_script
 estimate_parasitics -placement

@@ -50,3 +50,30 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Micro-bumps on the M9 straps, 50 um apart on each rail, VDD and VSS alternating every 25 um
+[power]
+sources.VDD = [
+    ["M9", 50.28, 17.5], ["M9", 50.28, 67.5], ["M9", 50.28, 117.5], ["M9", 100.28, 17.5], ["M9", 100.28, 67.5], ["M9", 100.28, 117.5],
+    ["M9", 150.28, 17.5], ["M9", 150.28, 67.5], ["M9", 150.28, 117.5], ["M9", 200.28, 17.5], ["M9", 200.28, 67.5], ["M9", 200.28, 117.5],
+    ["M9", 250.28, 17.5], ["M9", 250.28, 67.5], ["M9", 250.28, 117.5], ["M9", 300.28, 17.5], ["M9", 300.28, 67.5], ["M9", 300.28, 117.5],
+    ["M9", 350.28, 17.5], ["M9", 350.28, 67.5], ["M9", 350.28, 117.5], ["M9", 400.28, 17.5], ["M9", 400.28, 67.5], ["M9", 400.28, 117.5],
+    ["M9", 450.28, 17.5], ["M9", 450.28, 67.5], ["M9", 450.28, 117.5], ["M9", 500.28, 17.5], ["M9", 500.28, 67.5], ["M9", 500.28, 117.5],
+    ["M9", 550.28, 17.5], ["M9", 550.28, 67.5], ["M9", 550.28, 117.5], ["M9", 600.28, 17.5], ["M9", 600.28, 67.5], ["M9", 600.28, 117.5],
+    ["M9", 650.28, 17.5], ["M9", 650.28, 67.5], ["M9", 650.28, 117.5], ["M9", 700.28, 17.5], ["M9", 700.28, 67.5], ["M9", 700.28, 117.5],
+    ["M9", 750.28, 17.5], ["M9", 750.28, 67.5], ["M9", 750.28, 117.5], ["M9", 800.28, 17.5], ["M9", 800.28, 67.5], ["M9", 800.28, 117.5],
+    ["M9", 850.28, 17.5], ["M9", 850.28, 67.5], ["M9", 850.28, 117.5], ["M9", 900.28, 17.5], ["M9", 900.28, 67.5], ["M9", 900.28, 117.5],
+    ["M9", 950.28, 17.5], ["M9", 950.28, 67.5], ["M9", 950.28, 117.5],
+]
+sources.VSS = [
+    ["M9", 25.28, 17.5], ["M9", 25.28, 67.5], ["M9", 25.28, 117.5], ["M9", 75.28, 17.5], ["M9", 75.28, 67.5], ["M9", 75.28, 117.5],
+    ["M9", 125.28, 17.5], ["M9", 125.28, 67.5], ["M9", 125.28, 117.5], ["M9", 175.28, 17.5], ["M9", 175.28, 67.5], ["M9", 175.28, 117.5],
+    ["M9", 225.28, 17.5], ["M9", 225.28, 67.5], ["M9", 225.28, 117.5], ["M9", 275.28, 17.5], ["M9", 275.28, 67.5], ["M9", 275.28, 117.5],
+    ["M9", 325.28, 17.5], ["M9", 325.28, 67.5], ["M9", 325.28, 117.5], ["M9", 375.28, 17.5], ["M9", 375.28, 67.5], ["M9", 375.28, 117.5],
+    ["M9", 425.28, 17.5], ["M9", 425.28, 67.5], ["M9", 425.28, 117.5], ["M9", 475.28, 17.5], ["M9", 475.28, 67.5], ["M9", 475.28, 117.5],
+    ["M9", 525.28, 17.5], ["M9", 525.28, 67.5], ["M9", 525.28, 117.5], ["M9", 575.28, 17.5], ["M9", 575.28, 67.5], ["M9", 575.28, 117.5],
+    ["M9", 625.28, 17.5], ["M9", 625.28, 67.5], ["M9", 625.28, 117.5], ["M9", 675.28, 17.5], ["M9", 675.28, 67.5], ["M9", 675.28, 117.5],
+    ["M9", 725.28, 17.5], ["M9", 725.28, 67.5], ["M9", 725.28, 117.5], ["M9", 775.28, 17.5], ["M9", 775.28, 67.5], ["M9", 775.28, 117.5],
+    ["M9", 825.28, 17.5], ["M9", 825.28, 67.5], ["M9", 825.28, 117.5], ["M9", 875.28, 17.5], ["M9", 875.28, 67.5], ["M9", 875.28, 117.5],
+    ["M9", 925.28, 17.5], ["M9", 925.28, 67.5], ["M9", 925.28, 117.5], ["M9", 975.28, 17.5], ["M9", 975.28, 67.5], ["M9", 975.28, 117.5],
+]

@@ -1,0 +1,47 @@
+# Global route, repair and antennas
+
+source flow/load.tcl
+source flow/corners.tcl
+source flow/$level/route.tcl
+read_db $out/cts.odb
+read_corner_views $repair_corners
+file mkdir $out/reports
+
+# Route globally, with the clock nets known from the constraints
+# The adjustment leaves part of each layer's tracks to the detailed router.
+read_flow_constraints
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+pin_access
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+
+# Read the constraints again against the routed clock wires, so that the port budgets count from the true mean
+estimate_parasitics -global_routing
+read_tree_constraints
+estimate_parasitics -global_routing
+source flow/report.tcl
+report_stage global_route_before
+
+# Repair with global route parasitics
+repair_both_corners
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+# Balance the capture paths, first by removing hold cells, then by swapping flavors
+global_route -start_incremental
+trim_port_paths $capture_ports $balance_ratio $balance_target hold*
+global_route -end_incremental
+estimate_parasitics -global_routing
+balance_port_paths $capture_ports $balance_ratio $balance_target $balance_rounds {estimate_parasitics -global_routing}
+
+# Repair antennas
+repair_antennas -iterations 5
+check_antennas -report_file $out/reports/global_route_antennas.txt
+check_placement -verbose
+global_connect
+
+# Report timing at both corners
+estimate_parasitics -global_routing
+report_stage global_route
+
+write_db $out/global_route.odb

@@ -1,0 +1,39 @@
+# Routed partition views for the top, one corner a session
+
+source flow/load.tcl
+source flow/corners.tcl
+set process $::env(VIEW_CORNER)
+read_db $out/final.odb
+
+# Read this corner's views alone
+# With several corners loaded, every view would get the slow corner's clock to output.
+source $kit_dir/liberty_suppressions.tcl
+foreach lib [concat [corner_libs $process] $macro_libs] {
+    read_liberty $lib
+}
+read_spef $out/final.spef
+
+# Write the constraints without port drivers
+# write_timing_model would count a driver's delay into every arc, and the top adds its own.
+file mkdir $out/views
+set source [open $sdc_func]
+set views_sdc $out/views/${design}_views.sdc
+set target [open $views_sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+
+# Time with the test inputs free, so that the view keeps their arcs
+set ::clock_tree_built 1
+read_sdc $views_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Write the timing model, and the abstract once
+write_timing_model -library_name ${design}_$process -cell_name $design $out/views/${design}_$process.lib
+if {$process eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+}

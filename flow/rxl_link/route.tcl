@@ -1,0 +1,48 @@
+# rxl_link clock tree and routing settings
+
+# Clock tree
+# LVT buffers of one size keep the insertion near 250 ps on M5 wire and the leaves under the 60 ps clock slew.
+set cts_buffers {BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+
+# Early capture flops
+# Each lane's capture flops get a buffer, and each eight lanes a trunk buffer on the tree net that puts the flops
+# about 25 ps ahead of the mean at SS. With the PHY's minimum input delay of -45 ps, their hold at FF then needs
+# less delay than setup at SS can spare.
+set capture_ports {phy_rxd*}
+set early_clock_ps 25
+set early_group 16
+set early_trunk_group 4
+set early_trunks_per_net 2
+set early_trunk_buffer BUFx24_ASAP7_75t_L
+set early_buffer BUFx12f_ASAP7_75t_L
+set early_reach 80
+set early_step_ps 5
+
+# Capture path balance
+# Hold delay on each capture path is traded against its setup, one ps at FF for about two at SS.
+set balance_ratio 2.0
+set balance_target 10
+set balance_rounds 6
+
+# Repair after the tree
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+
+# Global route
+set route_adjustment 0.25
+
+# Detailed route
+set antenna_rounds 3
+
+# Fill
+# Each flavor needs fillers of its own implant, so every flavor's are given.
+set fill_cells {}
+foreach flavor {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}

@@ -1,0 +1,64 @@
+# Back end of the top
+
+# Pin the threads of the top's stages alone
+# A private value is not passed down to the partition's stages, whose stamps record their own count.
+TOP_THREADS = 6
+TOP_TARGETS = $(foreach stage,floorplan global stitched place cts global_route route fill,build/agung_rxl/$(stage).stamp) \
+	build/agung_rxl/floorplan.odb build/agung_rxl/global.odb build/agung_rxl/stitched.odb build/agung_rxl/place.odb \
+	build/agung_rxl/cts.odb build/agung_rxl/global_route.odb build/agung_rxl/route.odb build/agung_rxl/final.odb
+$(TOP_TARGETS): private THREADS = $(TOP_THREADS)
+
+# The partition's views as the top reads them: the placed ones, and the routed ones once they exist
+TOP_VIEWS = $(LINK_VIEWS) $(wildcard $(ROUTED_LINK_VIEWS))
+TOP_BACK = $(FLOW_BASE) $(agung_rxl_SETTINGS) flow/agung_rxl/place.tcl flow/agung_rxl/route.tcl flow/top_corners.tcl \
+	 constraints/agung_rxl_func.sdc /opt/signoff/sdc.tcl $(TOP_VIEWS)
+
+# Clock tree, partition trunk and repair at both corners
+build/agung_rxl/cts.stamp: build/agung_rxl/place.odb FORCE
+	@$(STAMP) $@ build/agung_rxl/place.odb $(TOP_BACK) flow/top_cts.tcl flow/report.tcl
+
+build/agung_rxl/cts.odb: build/agung_rxl/cts.stamp
+	@LEVEL=agung_rxl $(RUN) build/agung_rxl/logs/8_cts.log $(OPENROAD_TCL) flow/top_cts.tcl
+	@grep -E "^(worst_slack|tns|hold_slack)_ps" build/agung_rxl/cts_metrics.txt
+
+# Global route, repair and antennas
+build/agung_rxl/global_route.stamp: build/agung_rxl/cts.odb FORCE
+	@$(STAMP) $@ build/agung_rxl/cts.odb $(TOP_BACK) flow/top_global_route.tcl flow/report.tcl
+
+build/agung_rxl/global_route.odb: build/agung_rxl/global_route.stamp
+	@LEVEL=agung_rxl $(RUN) build/agung_rxl/logs/9_global_route.log $(OPENROAD_TCL) flow/top_global_route.tcl
+	@grep -A 12 "Final congestion report" build/agung_rxl/logs/9_global_route.log | tail -n 3 | head -n 1
+
+# Detailed route
+build/agung_rxl/route.stamp: build/agung_rxl/global_route.odb FORCE
+	@$(STAMP) $@ build/agung_rxl/global_route.odb $(FLOW_BASE) $(agung_rxl_SETTINGS) flow/agung_rxl/place.tcl \
+		flow/agung_rxl/route.tcl flow/top_detail_route.tcl
+
+build/agung_rxl/route.odb: build/agung_rxl/route.stamp
+	@LEVEL=agung_rxl $(RUN) build/agung_rxl/logs/10_detail_route.log $(OPENROAD_TCL) flow/top_detail_route.tcl
+	@grep "^route:" build/agung_rxl/logs/10_detail_route.log
+
+# Fill, and the final database and DEF
+build/agung_rxl/fill.stamp: build/agung_rxl/route.odb FORCE
+	@$(STAMP) $@ build/agung_rxl/route.odb $(FLOW_BASE) $(agung_rxl_SETTINGS) flow/agung_rxl/route.tcl flow/top_fill.tcl
+
+build/agung_rxl/final.odb build/agung_rxl/final.def &: build/agung_rxl/fill.stamp
+	@LEVEL=agung_rxl $(RUN) build/agung_rxl/logs/11_fill.log $(OPENROAD_TCL) flow/top_fill.tcl
+
+# GDS by KLayout, with the partition's own GDS once it exists
+TOP_GDS_LEFS = $(GDS_LEFS) $(firstword $(wildcard build/rxl_link/views/rxl_link.lef) build/rxl_link/rxl_link.lef)
+TOP_GDS_CELLS = $(GDS_CELLS) $(wildcard build/rxl_link/final.gds)
+
+build/agung_rxl/gds.stamp: build/agung_rxl/final.def FORCE
+	@$(STAMP) $@ build/agung_rxl/final.def flow/top_gds.py flow/run.sh $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
+
+build/agung_rxl/final.gds: build/agung_rxl/gds.stamp
+	@$(RUN) build/agung_rxl/logs/12_gds.log $(PYTHON_EXE) flow/top_gds.py $(KIT)/KLayout/asap7.lyt \
+		build/agung_rxl/final.def $@ agung_rxl $(subst $(space),$(comma),$(TOP_GDS_LEFS)) \
+		$(subst $(space),$(comma),$(TOP_GDS_CELLS)) rxl_link
+
+.PHONY: cts-agung_rxl global-route-agung_rxl route-agung_rxl final-agung_rxl
+cts-agung_rxl: build/agung_rxl/cts.odb
+global-route-agung_rxl: build/agung_rxl/global_route.odb
+route-agung_rxl: build/agung_rxl/route.odb
+final-agung_rxl: build/agung_rxl/final.odb build/agung_rxl/final.gds

@@ -1,0 +1,278 @@
+# Clock tree and repair of the top
+
+source flow/load.tcl
+source flow/top_corners.tcl
+source flow/$level/route.tcl
+read_db $out/place.odb
+
+# Free the supply nets for global_connect
+# Placement marks every net from a port to a partition dont_touch, the supplies too, and global_connect would skip them.
+foreach supply {VDD VSS} {
+    [[ord::get_db_block] findNet $supply] setDoNotTouch 0
+}
+read_top_views $repair_corners
+read_flow_constraints
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Free the clock port's net
+set clock_net [[$block findBTerm $clock_port] getNet]
+unset_dont_touch [get_nets [$clock_net getName]]
+
+# Take the partitions' clock pins off the net
+# The strip's tree is built first, and the partitions hang on a trunk of their own.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partitions $inst
+    }
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+foreach inst $partitions {
+    [$inst findITerm $clock_port] disconnect
+}
+puts "cts: [llength $partitions] partition clock pins held off the tree"
+
+# Build the strip's tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
+    -dont_use_dummy_load
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# Place a buffer on a net and give it a clock net of its own
+proc add_buffer {name master x y input} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Build the partition trunk: a binary tree over the partitions' clock pins with repeaters at most trunk_step apart
+# Every branch of one level has the same length and the same repeaters, so the pins stay in step.
+set trunk_y 1e9
+foreach row [$block getRows] {
+    set trunk_y [expr {min($trunk_y, [ord::dbu_to_microns [lindex [$row getOrigin] 1]])}]
+}
+set pins {}
+foreach inst $partitions {
+    set box [[$inst findITerm $clock_port] getBBox]
+    lappend pins [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $inst]
+}
+set trunk_count 0
+
+proc trunk_edge {net from to name} {
+    global trunk_step trunk_buffer trunk_y trunk_count
+    set stages [expr {max(1, int(ceil(abs($to - $from) / $trunk_step - 0.05)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$from + ($to - $from) * $stage / $stages}]
+        set net [add_buffer ${name}_$stage $trunk_buffer $x $trunk_y $net]
+        incr trunk_count
+    }
+    return $net
+}
+
+proc trunk_node {net x leaves name} {
+    global clock_port
+    if {[llength $leaves] == 1} {
+        [[lindex $leaves 0 1] findITerm $clock_port] connect $net
+        return
+    }
+    set half [expr {[llength $leaves] / 2}]
+    foreach side {0 1} part [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] {
+        set center [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2.0}]
+        trunk_node [trunk_edge $net $x $center ${name}_$side] $center $part ${name}_$side
+    }
+}
+
+set port_box [[$block findBTerm $clock_port] getBBox]
+set root_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set root_net [add_buffer clk_trunk $trunk_buffer $root_x $trunk_y $clock_net]
+set trunk_root [[$block findInst clk_trunk] findITerm A]
+trunk_node $root_net $root_x $pins clk_trunk
+puts "cts: partition trunk of [expr {$trunk_count + 1}] buffers"
+estimate_parasitics -placement
+
+# Tell the clock arrival at a pin in ps, at a corner
+proc arrival {pin corner} {
+    set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    return [expr {[dict get $found lclk $corner] * 1e12}]
+}
+
+proc partition_arrivals {corner} {
+    global partitions clock_port
+    set times {}
+    foreach inst $partitions {
+        lappend times [arrival [$inst getName]/$clock_port $corner]
+    }
+    return $times
+}
+
+# Tell how far the partitions' capture flops stand after the strip's mean at SS
+proc balance_offset {} {
+    set times [partition_arrivals slow]
+    set mean [mean_clock_arrival lclk slow]
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [partition_insertion SS] - $mean}]
+    return $offset
+}
+
+# Put a chain of delay buffers ahead of the given loads of a net
+proc delay_loads {loads count name} {
+    global delay_buffer
+    set first [lindex $loads 0]
+    set net [$first getNet]
+    lassign [[$first getInst] getLocation] x y
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set net [add_buffer ${name}_$stage $delay_buffer [expr {[ord::dbu_to_microns $x] + $stage}] \
+            [ord::dbu_to_microns $y] $net]
+    }
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+}
+
+# Delay the earlier of the strip's tree and the trunk at its root
+# The strip's loads are those of the port's net other than the trunk.
+proc delay_earlier {offset count name} {
+    global block clock_port trunk_root
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    if {$offset > 0} {
+        set loads {}
+        foreach iterm [$clock_net getITerms] {
+            if {$iterm ne $trunk_root} {
+                lappend loads $iterm
+            }
+        }
+        delay_loads $loads $count clk_strip_delay_$name
+    } else {
+        delay_loads [list $trunk_root] $count clk_trunk_delay_$name
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set side [expr {$offset > 0 ? "strip" : "trunk"}]
+    set offset [balance_offset]
+    puts [format "cts: %d delay buffers at the root of the %s, %.1f ps left" $count $side $offset]
+    return $offset
+}
+
+# Bring the partitions' pins into step
+# A delay buffer goes ahead of the last repeater of each pin that arrives more than the tolerance before the latest.
+sta::worst_slack_cmd max
+for {set round 0} {$round < 4} {incr round} {
+    set times [partition_arrivals slow]
+    set latest [tcl::mathfunc::max {*}$times]
+    set trimmed 0
+    foreach inst $partitions time $times {
+        if {$latest - $time > $balance_tolerance_ps} {
+            set leaf [[$inst findITerm $clock_port] getNet]
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    delay_loads [list [[$iterm getInst] findITerm A]] 1 clk_trim_${round}_[$inst getName]
+                }
+            }
+            incr trimmed
+        }
+    }
+    puts [format "cts: partition pins from %.1f to %.1f ps at SS, %d trimmed" [tcl::mathfunc::min {*}$times] $latest \
+        $trimmed]
+    if {!$trimmed} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+# Balance the trunk against the strip's tree
+# Single buffers measure the stage delay, a chain then takes up most of the offset, and single buffers the rest.
+sta::worst_slack_cmd max
+set offset [balance_offset]
+puts [format "cts: partitions' capture %.1f ps from the strip's mean before balancing" $offset]
+set delays 0
+if {abs($offset) > $balance_tolerance_ps} {
+    # The first buffer also takes the root's load off the port's driver, so the stage is measured on the second.
+    set offset [delay_earlier $offset 1 0]
+    set before $offset
+    set offset [delay_earlier $offset 1 1]
+    set stage_ps [expr {abs($before) - abs($offset)}]
+    if {$stage_ps < 5.0} {
+        set stage_ps 20.0
+    }
+    set delays 2
+    set count [expr {int(abs($offset) / $stage_ps)}]
+    if {$count > 0 && abs($offset) > $balance_tolerance_ps} {
+        set offset [delay_earlier $offset $count 2]
+        incr delays $count
+    }
+    puts [format "cts: %.1f ps a delay stage, %d stages, %.1f ps left" $stage_ps $delays $offset]
+    set round 3
+    while {abs($offset) > $balance_tolerance_ps && $round < 20} {
+        set offset [delay_earlier $offset 1 $round]
+        incr delays
+        incr round
+    }
+}
+puts [format "cts: %d delay buffers, partitions' capture %.1f ps from the strip's mean" $delays $offset]
+
+# Read the constraints again against the built tree
+read_tree_constraints
+estimate_parasitics -placement
+
+# Report each partition's capture against the strip's mean at both corners
+proc report_balance {file} {
+    global partitions clock_port repair_corners
+    set report [open $file w]
+    puts $report [format "%-8s %-10s %10s %10s %10s %10s" corner partition pin_ps insertion capture_ps offset_ps]
+    dict for {corner process} $repair_corners {
+        set mean [mean_clock_arrival lclk $corner]
+        set insertion [partition_insertion $process]
+        foreach inst $partitions time [partition_arrivals $corner] {
+            puts $report [format "%-8s %-10s %10.1f %10.1f %10.1f %10.1f" $corner [$inst getName] $time $insertion \
+                [expr {$time + $insertion}] [expr {$time + $insertion - $mean}]]
+        }
+        puts $report [format "%-8s %-10s %10.1f" $corner mean $mean]
+    }
+
+    # Spread of the strip's registers, clock gates left out
+    puts $report [format "\n%-8s %-6s %10s %10s %10s %10s" corner clock registers min_ps mean_ps max_ps]
+    foreach clock {lclk rclk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {corner process} $repair_corners {
+            set times {}
+            dict for {pin corners} $pins {
+                lappend times [expr {[dict get $corners $corner] * 1e12}]
+            }
+            puts $report [format "%-8s %-6s %10d %10.1f %10.1f %10.1f" $corner $clock [llength $times] \
+                [tcl::mathfunc::min {*}$times] [expr {[dict get $means $corner] * 1e12}] [tcl::mathfunc::max {*}$times]]
+        }
+    }
+    close $report
+    puts [exec cat $file]
+}
+report_balance $out/cts_balance.txt
+
+# Repair both corners
+repair_both_corners
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report timing at both corners
+estimate_parasitics -placement
+report_balance $out/cts_balance.txt
+source flow/report.tcl
+report_stage cts
+report_clock_skew -setup -digits 1 >> $out/cts_timing.txt
+report_clock_skew -hold -digits 1 >> $out/cts_timing.txt
+
+write_db $out/cts.odb

@@ -1,0 +1,136 @@
+agung_rxl clock tree at 941 ps
+==============================
+
+The top's ``lclk`` tree has two branches from the north-centre pin. The
+strip's registers and clock gates get the tree builder's own tree. The eight
+partition clock pins hang on a trunk of their own, a binary tree of
+``BUFx12f`` repeaters along the bottom row of the strip, one every 62.5 um
+or less, so that every branch of a level has the same length and the same
+cells. Its last repeater stands over the partition's clock pin. The earlier
+of the two branches is then delayed at its root with a chain of ``BUFx4``
+cells, until the partitions' capture flops (pin arrival plus the partition's
+insertion delay) sit at the strip's mean arrival at ``SS`` within 10 ps. The
+constraints are read again with ``clock_tree_built`` set, and setup and hold
+are repaired at ``SS`` and ``FF``. ``rclk`` gets the tree builder's tree from
+its east pin.
+
+The partition's insertion delay is read from the rising
+``max_clock_tree_path`` arc of ``lclk`` in its view of each corner. The
+placed views are written with ideal clocks, so their arcs count from the
+pin. Their tree arc (390 ps) is only the delay of the unbuffered clock net,
+and the top takes their insertion as zero.
+
+Run cts-1, on the placed views
+------------------------------
+
+The placed view gives ``lclk`` a pin capacitance of 1,683 fF, the whole
+unbuffered net. The trunk's last stage into that load takes about 680 ps and
+the wire to the pin another 160 to 200 ps, so the pins arrive at about
+1,200 ps at ``SS``. The strip's tree needed 33 delay buffers to meet them::
+
+  cts: partition trunk of 25 buffers
+  cts: partition pins from 1144.5 to 1147.6 ps at SS, 0 trimmed
+  cts: partitions' capture 669.7 ps from the strip's mean before balancing
+  cts: 33 delay buffers, partitions' capture 1.7 ps from the strip's mean
+
+Before repair every partition was within 9 ps of the mean at ``SS`` and
+within 14 ps at ``FF``. After repair and legalization the even partitions
+were 20 to 31 ps ahead of the odd ones (``runs/agung_rxl/cts1_balance.txt``).
+The difference is all in the wire from the last repeater to the pin, whose
+estimate swings with the 1.6 pF load. It is a property of the placed view
+and is not expected with the routed one.
+
+The 1.2 ns of clock latency then dominates the timing. The reset input
+``lrst_n`` has its input delay at the mean arrival but its bound ignores
+clock latency, so it reads -432 ps. The 5% derate on 1.2 ns of tree costs the
+slice-to-slice paths about 90 ps after pessimism removal, so ``lclk`` itself
+missed by 39 ps at global route. Hold at the partitions' PHY inputs fails by
+up to 219 ps because the placed view's hold arcs have no clock tree in them.
+None of this is judged here. The run decided only that the stages work and
+that the trunk balances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (placed views)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - cells
+   * - place
+     - -21.9
+     - -32.9
+     - +11.0 (ideal)
+     - not run
+     - 18,284
+   * - cts
+     - -432.5
+     - -5,867
+     - -137.0
+     - not run
+     - 21,123
+   * - global route
+     - -472.1
+     - -6,860
+     - -218.8
+     - 0
+     - 21,650
+
+Run cts-2, after the density change
+-----------------------------------
+
+The strip was placed again at a density of 0.35 (see the route record). The
+tree came out the same way, with the pins 3 ps apart before balancing. The
+first delay buffer made the strip 24 ps earlier, not later, because it
+relieves the port's driver of the root buffer's load. The chain was therefore
+sized from a default 20 ps stage, overshot, and took 6 buffers back on the
+trunk side: 42 delay buffers in all. Sizing the chain from the second buffer
+is the fix, not yet run. After repair (``runs/agung_rxl/cts2_balance.txt``)::
+
+  corner   clock   registers     min_ps    mean_ps     max_ps
+  slow     lclk         3980     1282.8     1324.5     1534.7
+  fast     lclk         3980      757.4      790.4      970.8
+  slow     rclk           77       88.5       89.3       90.1
+  fast     rclk           77       50.3       51.1       51.8
+
+The partitions' capture flops sit from -29.2 to +1.7 ps of the strip's mean
+at ``SS`` and from -37.0 to -8.0 ps at ``FF``, so the even partitions miss the
+30 ps window at ``FF`` by up to 7 ps, for the reason given above. The strip's
+own registers spread over 250 ps, most of it in the late tail behind the
+clock gates, which the tree builder balances only coarsely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (placed views, density 0.35)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - cells
+   * - place
+     - -7.4
+     - -7.4
+     - ideal
+     - not run
+     - 18,336
+   * - cts
+     - -539.4
+     - -8,156
+     - -139.2
+     - not run
+     - 21,730
+   * - global route
+     - -574.4
+     - -7,145
+     - -263.5
+     - 0
+     - 22,069
+
+The ``lclk`` group fell from -39 to -144 ps at global route, on the long
+slice-to-slice read paths, which the wider spread makes longer and which
+the 5% derate on 1.3 ns of tree already burdens.
+
+Not checked here: the balance against the routed partition views, clock
+slew at the partitions' pins, and flat timing.
