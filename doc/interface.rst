@@ -112,18 +112,18 @@ or not. ``rp_rdata`` is 0 after a write.
 Addresses count 32-bit registers. Link *l* (0 to 7) has its registers at
 ``16'h0100`` + *l* x ``16'h0040``.
 
-===============  ========  ===========  ======================================
-address          name      access       reset
-===============  ========  ===========  ======================================
-``16'h0000``     ID        read         ``32'h5258_4C01``
-base + ``00``    LCTRL     read, write  ``32'h003F_1F01``
-base + ``01``    LSTATUS   read         ``32'h0000_0000``
-base + ``02``    CRCERR    read, clear  0
-base + ``10``    LANEERR0  read, clear  0
-...              ...       ...          ...
-base + ``1F``    LANEERR15 read, clear  0
-others           none      read 0       writes are ignored
-===============  ========  ===========  ======================================
+===============  ==========  ===========  ======================================
+address          name        access       reset
+===============  ==========  ===========  ======================================
+``16'h0000``     ID          read         ``32'h5258_4C01``
+base + ``00``    LCTRL       read, write  ``32'h003F_1F01``
+base + ``01``    LSTATUS     read         ``32'h0000_0000``
+base + ``02``    CRCERR      read, clear  0
+base + ``10``    LANEERR0    read, clear  0
+...              ...         ...          ...
+base + ``1F``    LANEERR15   read, clear  0
+others           none        read 0       writes are ignored
+===============  ==========  ===========  ======================================
 
 LCTRL
 

@@ -29,7 +29,7 @@ macros and taps.
      - not run
      - not run
      - not kept
-     - :doc:`rxl_link_place`
+     - ``rxl_link_place.rst``
    * - place-2
      - rxl_link
      - placement
@@ -39,7 +39,7 @@ macros and taps.
      - 0 (estimate)
      - not run
      - 4,287
-     - :doc:`rxl_link_place`
+     - ``rxl_link_place.rst``
    * - place-1
      - agung_rxl
      - placement
@@ -49,7 +49,7 @@ macros and taps.
      - not run
      - not run
      - not kept
-     - :doc:`agung_rxl_place`
+     - ``agung_rxl_place.rst``
    * - place-2
      - agung_rxl
      - placement
@@ -59,7 +59,7 @@ macros and taps.
      - not run
      - not run
      - 3,102
-     - :doc:`agung_rxl_place`
+     - ``agung_rxl_place.rst``
    * - place-3
      - agung_rxl
      - placement
@@ -69,14 +69,94 @@ macros and taps.
      - 0 (estimate)
      - not run
      - 3,003
-     - :doc:`agung_rxl_place`
-   * - depth-6, depth-7
+     - ``agung_rxl_place.rst``
+   * - depth-7
      - rxl_link
      - placement
-     - -5.6, +15.1
-     - 
+     - +15.1
+     - 0
      - not run
      - not run
      - not run
      - 
-     - :doc:`rxl_link_depth`
+     - ``rxl_link_depth.rst``
+   * - depth-6
+     - rxl_link
+     - placement
+     - -5.6
+     - -5.6
+     - -34.3 (ideal clocks)
+     - not run
+     - not run
+     - not kept
+     - ``rxl_link_depth.rst``
+   * - cts-1
+     - rxl_link
+     - clock tree, repair at SS and FF
+     - -11.8
+     - -91.7
+     - +0.1
+     - not run
+     - not run
+     - 4,438
+     - in progress, no record yet
+   * - gr-1
+     - rxl_link
+     - global route
+     - -11.9
+     - -149.2
+     - -0.7
+     - 0
+     - not run
+     - 4,446
+     - in progress, no record yet
+   * - route-1
+     - rxl_link
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - in progress, no record yet
+   * - place-4
+     - agung_rxl
+     - placement at density 0.35
+     - -7.4
+     - -7.4
+     - +12.2 (ideal clocks)
+     - not run
+     - not run
+     - 3,010
+     - ``agung_rxl_route.rst``
+   * - cts-3
+     - agung_rxl
+     - clock tree on placed views
+     - -391.3
+     - -6,447
+     - -123.9
+     - not run
+     - not run
+     - not kept
+     - ``agung_rxl_cts.rst``
+   * - gr-3
+     - agung_rxl
+     - global route on placed views
+     - -421.8
+     - -4,022
+     - -249.2
+     - 0
+     - not run
+     - 3,560
+     - ``agung_rxl_cts.rst``
+   * - route-2
+     - agung_rxl
+     - detailed route, first pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 8,367, not converged
+     - not read
+     - ``agung_rxl_route.rst``

@@ -85,8 +85,7 @@ tree came out the same way, with the pins 3 ps apart before balancing. The
 first delay buffer made the strip 24 ps earlier, not later, because it
 relieves the port's driver of the root buffer's load. The chain was therefore
 sized from a default 20 ps stage, overshot, and took 6 buffers back on the
-trunk side: 42 delay buffers in all. Sizing the chain from the second buffer
-is the fix, not yet run. After repair (``runs/agung_rxl/cts2_balance.txt``)::
+trunk side: 42 delay buffers in all. After repair (``runs/agung_rxl/cts2_balance.txt``)::
 
   corner   clock   registers     min_ps    mean_ps     max_ps
   slow     lclk         3980     1282.8     1324.5     1534.7
@@ -131,6 +130,45 @@ clock gates, which the tree builder balances only coarsely.
 The ``lclk`` group fell from -39 to -144 ps at global route, on the long
 slice-to-slice read paths, which the wider spread makes longer and which
 the 5% derate on 1.3 ns of tree already burdens.
+
+Run cts-3, with the chain sized from the second buffer
+------------------------------------------------------
+
+The stage delay is now measured on the second single buffer (24.5 ps). The
+chain then landed in one step, and the supply nets were connected as the
+route record describes::
+
+  cts: partitions' capture 688.0 ps from the strip's mean before balancing
+  cts: 1 delay buffers at the root of the strip, 712.5 ps left
+  cts: 1 delay buffers at the root of the strip, 688.0 ps left
+  cts: 28 delay buffers at the root of the strip, -7.1 ps left
+  cts: 30 delay buffers, partitions' capture -7.1 ps from the strip's mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - delay buffers
+     - lclk mean at SS (ps)
+     - partitions from the mean, SS (ps)
+     - partitions from the mean, FF (ps)
+     - WNS after repair (ps)
+   * - cts-2
+     - 42
+     - 1,324.5
+     - -29.2 to +1.7
+     - -37.0 to -8.0
+     - -539.4
+   * - cts-3
+     - 30
+     - 1,183.6
+     - -29.7 to +1.5
+     - -36.8 to -7.6
+     - -391.3
+
+The strip's ``lclk`` registers span 1,141.9 to 1,393.8 ps at ``SS`` around
+the mean of 1,183.6 ps, and ``rclk``'s 77 registers 88.5 to 90.1 ps
+(``runs/agung_rxl/cts3_balance.txt``).
 
 Not checked here: the balance against the routed partition views, clock
 slew at the partitions' pins, and flat timing.

@@ -44,8 +44,26 @@ and setup at placement improved from -21.9 to -7.4 ps.
 Run route-2, at a placement density of 0.35
 -------------------------------------------
 
-The first pass showed about as many violations as route-1 at each tenth of
-the die, so the crowding was not their main cause.
+The first pass took 13 minutes and left 8,367 violations, against 9,084,
+with the same mix of layers and rules (``runs/agung_rxl/route2_iteration0.txt``).
+The crowding was therefore not their main cause. The partition, with a
+similar grid and more cells, leaves a few hundred at the same point, so the
+likely cause is the strip's shape: every net along the strip shares about
+a thousand horizontal tracks on M2, M4 and M6, and M2 takes most of the
+end-of-line and short markers. This was not pursued further.
+
+The run was stopped early in the second pass, because a check of the
+database showed 10,770 supply pins of standard cells without a net. Placement
+marks every net from a port to a partition dont_touch, the supplies among
+them, and ``global_connect`` then skips them (ODB-0379), so none of the cells
+added by placement repair, the tree or timing repair was on the grid. The
+top's stages now clear dont_touch on ``VDD`` and ``VSS`` before they connect.
+A trial of the fill stage on the global route database also stopped
+(DPL-0050, no fill for ``SLVTN``), because the fill list had only LVT cells.
+It now has each flavor's fill and decap cells, and the trial placed 54,390
+of them. The GDS stage was tried on that filled DEF, with a partition GDS
+streamed from the partition's placed DEF, and merged it with 4 of the
+partition's via cells renamed and none of the kit's cells duplicated.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +81,46 @@ the die, so the crowding was not their main cause.
    * - route-2
      - 0.35
      - 0
-     - RESULT
-     - RESULT
+     - 8,367
+     - stopped in the second pass, supply pins found open
+
+Run gr-3, with the supplies connected
+-------------------------------------
+
+The tree and global route were run again with both fixes. Global routing
+still has no overflow (``runs/agung_rxl/gr3_congestion.txt``), no cell
+supply pin is left without a net, and check_antennas finds nothing. The
+worst hold path is still a PHY input into a partition, whose placed view
+has no clock tree behind its hold arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (placed views)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - lclk group (ps)
+     - overflow
+     - open supply pins
+   * - global route, gr-2
+     - -574.4
+     - -7,145
+     - -263.5
+     - -143.6
+     - 0
+     - 10,770
+   * - global route, gr-3
+     - -421.8
+     - -4,022
+     - -249.2
+     - +0.9
+     - 0
+     - 0
+
+Detailed routing was not started again. Its first pass alone takes 13
+minutes on 6 threads, the timing on the placed views is not near closure,
+and the routed partition views had not appeared.
 
 Not run or not checked: routing on the routed partition views, signoff's
 routing and layout checks, drc and lvs of the GDS, and the drop on the grid.

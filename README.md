@@ -14,16 +14,21 @@ register port on `rclk` and the token return.
 
 **Status: trial netlist, not signed off.** Both levels are synthesized,
 scan-stitched and placed at 941 ps on their designed floorplans. The
-partition's clock tree and routing are in progress. The top's clock tree,
-routing, GDS and every sign-off check after placement are not done yet.
+partition has been taken through its clock tree to a detailed route with no
+violation, but its fill, GDS, views and sign-off run are not done. The top has
+a clock trunk and a global route on the placed partition views, and its
+detailed route has not converged. No sign-off check after placement has run
+at either level.
 Figures below come from commit 417b259 and the runs named in the last
 column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup at `SS`, partition, placed (ideal clocks) | -47 ps at this stage, 0 at sign-off | -5.6 ps | depth-6 (`runs/rxl_link_depth.rst`) |
-| setup at `SS`, top, placed (ideal clocks, placed partition views) | -47 ps at this stage, 0 at sign-off | +12.6 ps | place-3 (`runs/agung_rxl_place.rst`) |
-| setup and hold after the partition's clock tree and global route | 0 | -11.9 ps, hold -0.7 ps | global route, in progress |
+| setup at `SS`, top, placed (ideal clocks, placed partition views) | -47 ps at this stage, 0 at sign-off | -7.4 ps | place-4 at density 0.35 (`runs/agung_rxl_route.rst`) |
+| setup and hold after the partition's clock tree and global route | 0 | -11.9 ps, hold -0.7 ps | gr-1 (`runs/README.rst`) |
+| partition detailed route | no violation | 0 violations, antenna clean | route-1 |
+| top after its clock tree and global route, on placed partition views | 0 | -421.8 ps, hold -249.2 ps (estimate) | gr-3 (`runs/agung_rxl_cts.rst`) |
 | throughput, partition bench | at least 2 flits per cycle | 2.000 | `signoff run --only bench` |
 | throughput, top bench | at least 16 flits per cycle | 16.000 | `signoff run --only bench` |
 | latency with an empty buffer | at most 12 cycles | 10 (both levels, 256 offset pairs) | `signoff run --only bench` |
