@@ -99,7 +99,7 @@ macros and taps.
      - not run
      - not run
      - 4,438
-     - in progress, no record yet
+     - ``rxl_link_route.rst``
    * - gr-1
      - rxl_link
      - global route
@@ -109,7 +109,7 @@ macros and taps.
      - 0
      - not run
      - 4,446
-     - in progress, no record yet
+     - ``rxl_link_route.rst``
    * - route-1
      - rxl_link
      - detailed route
@@ -119,7 +119,7 @@ macros and taps.
      - 0
      - 0
      - not read
-     - in progress, no record yet
+     - ``rxl_link_route.rst``
    * - place-4
      - agung_rxl
      - placement at density 0.35

@@ -26,7 +26,7 @@ column (records in `runs/`).
 |---|---|---|---|
 | setup at `SS`, partition, placed (ideal clocks) | -47 ps at this stage, 0 at sign-off | -5.6 ps | depth-6 (`runs/rxl_link_depth.rst`) |
 | setup at `SS`, top, placed (ideal clocks, placed partition views) | -47 ps at this stage, 0 at sign-off | -7.4 ps | place-4 at density 0.35 (`runs/agung_rxl_route.rst`) |
-| setup and hold after the partition's clock tree and global route | 0 | -11.9 ps, hold -0.7 ps | gr-1 (`runs/README.rst`) |
+| setup and hold after the partition's clock tree and global route | 0 | -14.7 ps, hold -3.0 ps | gr-1 (`runs/rxl_link_route.rst`) |
 | partition detailed route | no violation | 0 violations, antenna clean | route-1 |
 | top after its clock tree and global route, on placed partition views | 0 | -421.8 ps, hold -249.2 ps (estimate) | gr-3 (`runs/agung_rxl_cts.rst`) |
 | throughput, partition bench | at least 2 flits per cycle | 2.000 | `signoff run --only bench` |
