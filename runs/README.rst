@@ -103,9 +103,9 @@ macros and taps.
    * - gr-1
      - rxl_link
      - global route
-     - -11.9
+     - -14.7
      - -149.2
-     - -0.7
+     - -3.0
      - 0
      - not run
      - 4,446
