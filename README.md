@@ -19,8 +19,12 @@ violation, but its fill, GDS, views and sign-off run are not done. The top has
 a clock trunk and a global route on the placed partition views, and its
 detailed route has not converged. No sign-off check after placement has run
 at either level.
-Figures below come from commit 417b259 and the runs named in the last
-column (records in `runs/`).
+
+Verification figures and the partition's placement come from commit 417b259.
+The top's placement at density 0.35 and the back-end runs come from the flow
+of commit 90122a3, except that the partition's routed database predates that
+commit's change of the clock port's driver in its SDC. Each figure names its
+run in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
