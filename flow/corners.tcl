@@ -123,20 +123,20 @@ proc port_chains {ports} {
     return $chains
 }
 
-proc path_score {setup hold endpoint ratio} {
-    set s [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 200.0}]
+proc path_score {setup hold endpoint ratio {bias 0.0}} {
+    set s [expr {([dict exists $setup $endpoint] ? [dict get $setup $endpoint] : 200.0) - $bias}]
     set h [expr {[dict exists $hold $endpoint] ? [dict get $hold $endpoint] : 200.0}]
     return [list $s $h [expr {min($s, $ratio * $h)}]]
 }
 
 # Remove the hold cell from each path from the named ports whose removal most raises a score under the target
 # This is the coarse step ahead of balance_port_paths, before routing.
-proc trim_port_paths {ports ratio target pattern} {
+proc trim_port_paths {ports ratio target pattern {bias 0.0}} {
     set setup [endpoint_slacks max slow]
     set hold [endpoint_slacks min fast]
     set names {}
     foreach {endpoint cells} [port_chains $ports] {
-        lassign [path_score $setup $hold $endpoint $ratio] s h best_score
+        lassign [path_score $setup $hold $endpoint $ratio $bias] s h best_score
         if {$best_score >= $target} {
             continue
         }
@@ -166,8 +166,9 @@ proc trim_port_paths {ports ratio target pattern} {
 # Each cell on a path may take another threshold voltage of the same footprint, which needs no new placement or
 # routing. For each path under the target score, the lesser of setup slack and ratio times hold slack, the swap
 # with the best predicted score is made, from the cell's delays and the flavors' delay factors. Swaps that lose
-# once the parasitics are estimated again are undone.
-proc balance_port_paths {ports ratio target rounds estimate} {
+# once the parasitics are estimated again are undone. Bias is taken off the setup slack, for a stage whose clock
+# wires will still grow.
+proc balance_port_paths {ports ratio target rounds estimate {bias 0.0}} {
     global flavor_factors
     set chains [port_chains $ports]
     for {set round 0} {$round < $rounds} {incr round} {
@@ -175,7 +176,7 @@ proc balance_port_paths {ports ratio target rounds estimate} {
         set hold [endpoint_slacks min fast]
         set swaps {}
         foreach {endpoint cells} $chains {
-            lassign [path_score $setup $hold $endpoint $ratio] s h before
+            lassign [path_score $setup $hold $endpoint $ratio $bias] s h before
             if {$before >= $target} {
                 continue
             }
@@ -215,7 +216,7 @@ proc balance_port_paths {ports ratio target rounds estimate} {
         set hold [endpoint_slacks min fast]
         set undone 0
         foreach {endpoint best before} $swaps {
-            if {[lindex [path_score $setup $hold $endpoint $ratio] 2] < $before} {
+            if {[lindex [path_score $setup $hold $endpoint $ratio $bias] 2] < $before} {
                 replace_cell [lindex $best 0] [lindex $best 2]
                 incr undone
             }

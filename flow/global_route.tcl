@@ -29,10 +29,11 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 
 # Balance the capture paths, first by removing hold cells, then by swapping flavors
 global_route -start_incremental
-trim_port_paths $capture_ports $balance_ratio $balance_target hold*
+trim_port_paths $capture_ports $balance_ratio $balance_target hold* $balance_setup_bias
 global_route -end_incremental
 estimate_parasitics -global_routing
-balance_port_paths $capture_ports $balance_ratio $balance_target $balance_rounds {estimate_parasitics -global_routing}
+balance_port_paths $capture_ports $balance_ratio $balance_target $balance_rounds {estimate_parasitics -global_routing} \
+    $balance_setup_bias
 
 # Repair antennas
 repair_antennas -iterations 5

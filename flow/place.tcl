@@ -7,8 +7,12 @@ read_flow_constraints
 estimate_parasitics -placement
 
 # Keep the wires from ports straight to partition pins, because a buffer for them could only stand in the strip
+# Supply nets stay free, or global_connect would skip them.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set_dont_touch [get_nets [$net getName]]

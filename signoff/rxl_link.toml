@@ -60,3 +60,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode bypasses the reset synchronizers, which all stand at the top; the partition takes rst_n registered and keeps the port only for the common port list"

@@ -27,9 +27,13 @@ set balance_ratio 2.0
 set balance_target 10
 set balance_rounds 6
 
+# The routed clock wires add about 40 ps of insertion at SS over the global route's estimate, and their derates
+# take some 10 ps from the capture paths' setup, which the global route stage leaves aside.
+set balance_setup_bias 10
+
 # Repair after the tree
-set setup_margin 10
-set hold_margin 5
+set setup_margin 15
+set hold_margin 8
 set hold_cells {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
 
 # Global route
