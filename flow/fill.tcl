@@ -3,14 +3,14 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/$level/route.tcl
-read_db $out/route.odb
+read_db $out/eco.odb
 read_corner_views $repair_corners
 
 # Annotate the extracted parasitics at both corners
 proc read_parasitics {} {
     global out repair_corners
     foreach corner [dict keys $repair_corners] {
-        read_spef -corner $corner $out/route.spef
+        read_spef -corner $corner $out/eco.spef
     }
 }
 read_parasitics

@@ -145,19 +145,33 @@ build/$(1)/extract.stamp: build/$(1)/route.odb FORCE
 build/$(1)/route.spef: build/$(1)/extract.stamp
 	@EXTRACT_STAGE=route LEVEL=$(1) $$(RUN) build/$(1)/logs/11_extract.log $$(OPENROAD_TCL) flow/extract.tcl
 
+# Timing ECO on the routed database, with its parasitics
+build/$(1)/eco.stamp: build/$(1)/route.spef FORCE
+	@$$(STAMP) $$@ build/$(1)/route.odb build/$(1)/route.spef $$($(1)_BACK) flow/$(1)/eco.tcl flow/eco.tcl
+
+build/$(1)/eco.odb: build/$(1)/eco.stamp
+	@LEVEL=$(1) $$(RUN) build/$(1)/logs/12_eco.log $$(OPENROAD_TCL) flow/eco.tcl
+	@grep "^eco:" build/$(1)/logs/12_eco.log
+
+build/$(1)/eco_extract.stamp: build/$(1)/eco.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/eco.odb $$(FLOW_BASE) $$($(1)_SETTINGS) flow/extract.tcl
+
+build/$(1)/eco.spef: build/$(1)/eco_extract.stamp
+	@EXTRACT_STAGE=eco LEVEL=$(1) $$(RUN) build/$(1)/logs/13_eco_extract.log $$(OPENROAD_TCL) flow/extract.tcl
+
 # Capture path trim, fill, and the final database and DEF
-build/$(1)/fill.stamp: build/$(1)/route.spef FORCE
-	@$$(STAMP) $$@ build/$(1)/route.odb build/$(1)/route.spef $$($(1)_BACK) flow/fill.tcl
+build/$(1)/fill.stamp: build/$(1)/eco.spef FORCE
+	@$$(STAMP) $$@ build/$(1)/eco.odb build/$(1)/eco.spef $$($(1)_BACK) flow/fill.tcl
 
 build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/fill.stamp
-	@LEVEL=$(1) $$(RUN) build/$(1)/logs/12_fill.log $$(OPENROAD_TCL) flow/fill.tcl
+	@LEVEL=$(1) $$(RUN) build/$(1)/logs/14_fill.log $$(OPENROAD_TCL) flow/fill.tcl
 
 # GDS by KLayout
 build/$(1)/gds.stamp: build/$(1)/final.def FORCE
 	@$$(STAMP) $$@ build/$(1)/final.def flow/gds.py flow/run.sh $$(GDS_LEFS) $$(GDS_CELLS)
 
 build/$(1)/final.gds: build/$(1)/gds.stamp
-	@$$(RUN) build/$(1)/logs/13_gds.log $$(PYTHON_EXE) flow/gds.py $$(KIT)/KLayout/asap7.lyt build/$(1)/final.def $$@ \
+	@$$(RUN) build/$(1)/logs/15_gds.log $$(PYTHON_EXE) flow/gds.py $$(KIT)/KLayout/asap7.lyt build/$(1)/final.def $$@ \
 		$(1) $$(subst $$(space),$$(comma),$$(GDS_LEFS)) $$(subst $$(space),$$(comma),$$(GDS_CELLS)) fakeram7_
 
 # Timing from extracted parasitics
@@ -165,13 +179,14 @@ build/$(1)/final_report.stamp: build/$(1)/final.odb FORCE
 	@$$(STAMP) $$@ build/$(1)/final.odb $$($(1)_BACK) flow/extract.tcl flow/final_report.tcl flow/report.tcl
 
 build/$(1)/final.spef build/$(1)/final_timing.txt &: build/$(1)/final_report.stamp
-	@EXTRACT_STAGE=final LEVEL=$(1) $$(RUN) build/$(1)/logs/14_final_extract.log $$(OPENROAD_TCL) flow/extract.tcl
-	@LEVEL=$(1) $$(RUN) build/$(1)/logs/15_final_report.log $$(OPENROAD_TCL) flow/final_report.tcl
+	@EXTRACT_STAGE=final LEVEL=$(1) $$(RUN) build/$(1)/logs/16_final_extract.log $$(OPENROAD_TCL) flow/extract.tcl
+	@LEVEL=$(1) $$(RUN) build/$(1)/logs/17_final_report.log $$(OPENROAD_TCL) flow/final_report.tcl
 	@cat build/$(1)/final_corners.txt
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): build/$(1)/cts.odb
 route-$(1): build/$(1)/route.odb
+eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final_timing.txt
 
 endef
@@ -193,7 +208,7 @@ build/rxl_link/views/routed.stamp: build/rxl_link/final.spef FORCE
 
 $(ROUTED_LINK_VIEWS) &: build/rxl_link/views/routed.stamp
 	@for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner LEVEL=rxl_link $(RUN) build/rxl_link/logs/16_views_$$corner.log $(OPENROAD_TCL) \
+		VIEW_CORNER=$$corner LEVEL=rxl_link $(RUN) build/rxl_link/logs/18_views_$$corner.log $(OPENROAD_TCL) \
 			flow/routed_views.tcl || exit 1; \
 	done
 
