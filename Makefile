@@ -29,5 +29,30 @@ model-fault:
 -include flow/flow.mk
 -include flow/checks.mk
 
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and constraints
+HANDOFF = build/handoff
+
+views: build/rxl_link/final.gds routed-views-rxl_link build/agung_rxl/final.gds routed-views-agung_rxl
+	@for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level; \
+		LEVEL=$$level CHECK_ODB=build/$$level/final.odb CHECK_NETLIST=$(HANDOFF)/$$level/$$level.v CHECK_SPEF= \
+			openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl > $(HANDOFF)/$$level/netlist.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF)/$$level/netlist.log; exit 1; }; \
+		cp build/$$level/final.gds build/$$level/final.spef build/$$level/views/$$level.lef \
+			build/$$level/views/$${level}_*.lib constraints/$${level}_func.sdc constraints/$${level}_shift.sdc \
+			$(HANDOFF)/$$level/ || exit 1; \
+		echo "views: $$level in $(HANDOFF)/$$level"; \
+	done
+
+# Build both levels to GDS from a clean checkout, then run the sign-off command and the own checks on the results
+# Every run goes ahead whatever the one before it gave, and the target fails if any failed.
+signoff: views
+	@failed=0; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory checks STAGE=final SIGNOFF_OUT=build/signoff || failed=1; \
+	exit $$failed
+
 clean:
 	rm -rf build/*

@@ -1,12 +1,17 @@
-# Routed partition views for the top, one corner a session
+# Routed views of a level, one corner a session
 
 source flow/load.tcl
 source flow/corners.tcl
+source flow/$level/route.tcl
 set process $::env(VIEW_CORNER)
 read_db $out/final.odb
 
 # Read this corner's views alone
-# With several corners loaded, every view would get the slow corner's clock to output.
+# With several corners loaded, every view would get the slow corner's clock to output. The top takes the
+# partition's view of the same corner.
+if {[info exists partition_views]} {
+    set macro_libs [list [dict get $partition_views $process]]
+}
 source $kit_dir/liberty_suppressions.tcl
 foreach lib [concat [corner_libs $process] $macro_libs] {
     read_liberty $lib

@@ -8,13 +8,13 @@ TOP_TARGETS = $(foreach stage,floorplan global stitched place cts global_route r
 	build/agung_rxl/cts.odb build/agung_rxl/global_route.odb build/agung_rxl/route.odb build/agung_rxl/final.odb
 $(TOP_TARGETS): private THREADS = $(TOP_THREADS)
 
-# The partition's views as the top reads them: the placed ones, and the routed ones once they exist
-TOP_VIEWS = $(LINK_VIEWS) $(wildcard $(ROUTED_LINK_VIEWS))
+# The partition's views as the top's back end reads them
+TOP_VIEWS = $(ROUTED_LINK_VIEWS)
 TOP_BACK = $(FLOW_BASE) $(agung_rxl_SETTINGS) flow/agung_rxl/place.tcl flow/agung_rxl/route.tcl flow/top_corners.tcl \
 	 constraints/agung_rxl_func.sdc /opt/signoff/sdc.tcl $(TOP_VIEWS)
 
 # Clock tree, partition trunk and repair at both corners
-build/agung_rxl/cts.stamp: build/agung_rxl/place.odb FORCE
+build/agung_rxl/cts.stamp: build/agung_rxl/place.odb $(ROUTED_LINK_VIEWS) FORCE
 	@$(STAMP) $@ build/agung_rxl/place.odb $(TOP_BACK) flow/top_cts.tcl flow/report.tcl
 
 build/agung_rxl/cts.odb: build/agung_rxl/cts.stamp
@@ -45,17 +45,39 @@ build/agung_rxl/fill.stamp: build/agung_rxl/route.odb FORCE
 build/agung_rxl/final.odb build/agung_rxl/final.def &: build/agung_rxl/fill.stamp
 	@LEVEL=agung_rxl $(RUN) build/agung_rxl/logs/11_fill.log $(OPENROAD_TCL) flow/top_fill.tcl
 
-# GDS by KLayout, with the partition's own GDS once it exists
-TOP_GDS_LEFS = $(GDS_LEFS) $(firstword $(wildcard build/rxl_link/views/rxl_link.lef) build/rxl_link/rxl_link.lef)
-TOP_GDS_CELLS = $(GDS_CELLS) $(wildcard build/rxl_link/final.gds)
+# GDS by KLayout, with the partition's own GDS
+TOP_GDS_LEFS = $(GDS_LEFS) build/rxl_link/views/rxl_link.lef
+TOP_GDS_CELLS = $(GDS_CELLS) build/rxl_link/final.gds
 
-build/agung_rxl/gds.stamp: build/agung_rxl/final.def FORCE
+build/agung_rxl/gds.stamp: build/agung_rxl/final.def build/rxl_link/final.gds $(ROUTED_LINK_VIEWS) FORCE
 	@$(STAMP) $@ build/agung_rxl/final.def flow/top_gds.py flow/run.sh $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
 
 build/agung_rxl/final.gds: build/agung_rxl/gds.stamp
 	@$(RUN) build/agung_rxl/logs/12_gds.log $(PYTHON_EXE) flow/top_gds.py $(KIT)/KLayout/asap7.lyt \
 		build/agung_rxl/final.def $@ agung_rxl $(subst $(space),$(comma),$(TOP_GDS_LEFS)) \
 		$(subst $(space),$(comma),$(TOP_GDS_CELLS)) rxl_link
+
+# Parasitics of the final database
+build/agung_rxl/final_extract.stamp: build/agung_rxl/final.odb FORCE
+	@$(STAMP) $@ build/agung_rxl/final.odb $(FLOW_BASE) $(agung_rxl_SETTINGS) flow/extract.tcl
+
+build/agung_rxl/final.spef: build/agung_rxl/final_extract.stamp
+	@EXTRACT_STAGE=final LEVEL=agung_rxl $(RUN) build/agung_rxl/logs/13_final_extract.log $(OPENROAD_TCL) flow/extract.tcl
+
+# Routed views of the top, one corner a session
+TOP_ROUTED_VIEWS = build/agung_rxl/views/agung_rxl.lef $(foreach corner,SS TT FF,build/agung_rxl/views/agung_rxl_$(corner).lib)
+
+build/agung_rxl/views/routed.stamp: build/agung_rxl/final.spef FORCE
+	@$(STAMP) $@ build/agung_rxl/final.odb build/agung_rxl/final.spef $(TOP_BACK) flow/routed_views.tcl
+
+$(TOP_ROUTED_VIEWS) &: build/agung_rxl/views/routed.stamp
+	@for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner LEVEL=agung_rxl $(RUN) build/agung_rxl/logs/14_views_$$corner.log $(OPENROAD_TCL) \
+			flow/routed_views.tcl || exit 1; \
+	done
+
+.PHONY: routed-views-agung_rxl
+routed-views-agung_rxl: $(TOP_ROUTED_VIEWS)
 
 .PHONY: cts-agung_rxl global-route-agung_rxl route-agung_rxl final-agung_rxl
 cts-agung_rxl: build/agung_rxl/cts.odb

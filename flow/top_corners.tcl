@@ -19,12 +19,11 @@ set repair_corners {slow SS fast FF}
 
 # Read the cell views of each named corner, with the partition's view of that corner
 proc read_top_views {corners} {
-    global kit_dir partition_view_libs macro_libs
-    set views [dict get $partition_view_libs [lindex $macro_libs 0]]
+    global kit_dir partition_views
     source $kit_dir/liberty_suppressions.tcl
     define_corners {*}[dict keys $corners]
     dict for {name process} $corners {
-        foreach lib [concat [corner_libs $process] [list [dict get $views $process]]] {
+        foreach lib [concat [corner_libs $process] [list [dict get $partition_views $process]]] {
             read_liberty -corner $name $lib
         }
     }
@@ -33,19 +32,15 @@ proc read_top_views {corners} {
 # Tell the partition's clock insertion delay in ps, as its view of a process corner reports it
 # This is the rising max_clock_tree_path arc of the clock pin.
 proc partition_insertion {process} {
-    global partition_view_libs macro_libs clock_port
-    set views [dict get $partition_view_libs [lindex $macro_libs 0]]
-    if {[dict get $views ideal]} {
-        return 0.0
-    }
-    set file [open [dict get $views $process]]
+    global partition_views clock_port
+    set file [open [dict get $partition_views $process]]
     set text [read $file]
     close $file
     set start [string first "pin(\"$clock_port\")" $text]
     set arc [string first "max_clock_tree_path" $text $start]
     if {$start < 0 || $arc < 0
         || ![regexp {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} [string range $text $arc end] -> value]} {
-        error "no max_clock_tree_path on $clock_port in [dict get $views $process]"
+        error "no max_clock_tree_path on $clock_port in [dict get $partition_views $process]"
     }
     return $value
 }

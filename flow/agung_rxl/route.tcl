@@ -34,10 +34,8 @@ foreach flavor {L R SL} {
 }
 
 # Partition views by corner
-# The placed views are written with ideal clocks, so their arcs count from the clock pin, and the tree takes their
-# insertion delay as zero. The routed views are timed with the partition's own tree, whose insertion they report.
-set partition_view_libs {
-    build/rxl_link/rxl_link_SS.lib {SS build/rxl_link/rxl_link_SS.lib FF build/rxl_link/rxl_link_SS.lib ideal 1}
-    build/rxl_link/views/rxl_link_SS.lib {SS build/rxl_link/views/rxl_link_SS.lib FF build/rxl_link/views/rxl_link_FF.lib
-        ideal 0}
+# Placement times the partition by its placed view, which has ideal clocks. From the clock tree on, the top takes the
+# routed views, which report the partition's own insertion delay, one view for each corner.
+set partition_views {
+    SS build/rxl_link/views/rxl_link_SS.lib TT build/rxl_link/views/rxl_link_TT.lib FF build/rxl_link/views/rxl_link_FF.lib
 }

@@ -1,0 +1,15 @@
+name,figure,value
+rxl_link,bench_flits_per_cycle,2
+rxl_link,bench_latency_cycles,10
+rxl_link,cell_area_um2,4522.63
+rxl_link,core_area_um2,12957.6
+rxl_link,die_area_um2,13080.8
+rxl_link,excepted_endpoints,0
+rxl_link,exceptions,4
+rxl_link,hold_slack_ns,0.00159
+rxl_link,period_ns,0.941
+rxl_link,power_mw,29.6052
+rxl_link,setup_slack_ns,0.001164
+rxl_link,synth_cells,28103
+rxl_link,timed_endpoints,22890
+rxl_link,wire_length_um,159672
