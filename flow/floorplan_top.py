@@ -123,6 +123,35 @@ session.tcl(f"tapcell -distance {session.get('tap_distance')} -tapcell_master {s
 # Swap flops for scan flops
 swapped = scan.replace_flops(session)
 
+# Place each reset stage over the channel between the two partitions that it drives
+# A stage serves a pair of partitions. Left to the placer, the stage for the west pair stood 250 um east of its pins,
+# and its path into the partitions' rst_n missed by 105 ps after the clock tree. The flop is fixed in the strip's
+# bottom row, on the first free sites from the channel's centre.
+prefix = session.get("reset_stage_prefix")
+stages = {}
+for inst in block.getInsts():
+    name = inst.getName().replace("\\", "")
+    if name.startswith(prefix):
+        stages[int(name[len(prefix):].split("]")[0])] = inst
+if len(stages) != count // 2 - 1:
+    raise RuntimeError(f"{len(stages)} reset stages found, {count // 2 - 1} expected")
+bottom = min(block.getRows(), key=lambda row: row.getOrigin()[1])
+row_x, row_y = bottom.getOrigin()
+site_width = bottom.getSite().getWidth()
+taken = [inst.getBBox() for inst in block.getInsts()
+         if inst.isPlaced() and inst.getBBox().yMin() <= row_y < inst.getBBox().yMax()]
+for stage, inst in sorted(stages.items()):
+    centre = margin + (2 * stage + 1) * width + 2 * stage * channel + channel // 2
+    cell_width = inst.getMaster().getWidth()
+    x = row_x + (centre - cell_width // 2 - row_x) // site_width * site_width
+    while any(box.xMin() < x + cell_width and x < box.xMax() for box in taken):
+        x += site_width
+    inst.setOrient(bottom.getOrient())
+    inst.setLocation(x, row_y)
+    inst.setPlacementStatus("FIRM")
+    taken.append(inst.getBBox())
+    print(f"floorplan: {inst.getName()} fixed at ({session.um(x):.3f}, {session.um(row_y):.3f})")
+
 # Build the power grid
 session.tcl(f"source flow/{session.level}/pdn.tcl")
 

@@ -45,6 +45,104 @@ proc partition_insertion {process} {
     return $value
 }
 
+# Find the partitions, in name order
+proc find_partitions {} {
+    global partition_master
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Place a buffer on a net and give it a clock net of its own
+proc add_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Tell the clock arrival at a pin in ps, at a corner
+proc arrival {pin corner} {
+    set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    return [expr {[dict get $found lclk $corner] * 1e12}]
+}
+
+proc partition_arrivals {corner} {
+    global partitions clock_port
+    set times {}
+    foreach inst $partitions {
+        lappend times [arrival [$inst getName]/$clock_port $corner]
+    }
+    return $times
+}
+
+# Tell how far the partitions' capture flops stand after the strip's mean at SS
+proc balance_offset {} {
+    set times [partition_arrivals slow]
+    set mean [mean_clock_arrival lclk slow]
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [partition_insertion SS] - $mean}]
+    return $offset
+}
+
+# Put a chain of delay buffers ahead of the given loads of a net
+proc delay_loads {loads count name} {
+    global delay_buffer
+    set first [lindex $loads 0]
+    set net [$first getNet]
+    lassign [[$first getInst] getLocation] x y
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set net [add_buffer ${name}_$stage $delay_buffer [expr {[ord::dbu_to_microns $x] + $stage}] \
+            [ord::dbu_to_microns $y] $net]
+    }
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+}
+
+# Report each partition's capture against the strip's mean at both corners
+proc report_balance {file} {
+    global partitions clock_port repair_corners
+    set report [open $file w]
+    puts $report [format "%-8s %-10s %10s %10s %10s %10s" corner partition pin_ps insertion capture_ps offset_ps]
+    dict for {corner process} $repair_corners {
+        set mean [mean_clock_arrival lclk $corner]
+        set insertion [partition_insertion $process]
+        foreach inst $partitions time [partition_arrivals $corner] {
+            puts $report [format "%-8s %-10s %10.1f %10.1f %10.1f %10.1f" $corner [$inst getName] $time $insertion \
+                [expr {$time + $insertion}] [expr {$time + $insertion - $mean}]]
+        }
+        puts $report [format "%-8s %-10s %10.1f" $corner mean $mean]
+    }
+
+    # Spread of the strip's registers, clock gates left out
+    puts $report [format "\n%-8s %-6s %10s %10s %10s %10s" corner clock registers min_ps mean_ps max_ps]
+    foreach clock {lclk rclk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {corner process} $repair_corners {
+            set times {}
+            dict for {pin corners} $pins {
+                lappend times [expr {[dict get $corners $corner] * 1e12}]
+            }
+            puts $report [format "%-8s %-6s %10d %10.1f %10.1f %10.1f" $corner $clock [llength $times] \
+                [tcl::mathfunc::min {*}$times] [expr {[dict get $means $corner] * 1e12}] [tcl::mathfunc::max {*}$times]]
+        }
+    }
+    close $report
+    puts [exec cat $file]
+}
+
 # Read the functional constraints once the tree is built
 # Port budgets then count from the registers' mean arrival, so the SDC is read after the tree and parasitics.
 proc read_tree_constraints {} {
@@ -61,13 +159,11 @@ proc read_tree_constraints {} {
     set_dont_use $dont_use
 }
 
-# Repair slew and capacitance, setup at SS, then hold at both corners
+# Repair hold at both corners
 # Hold takes the SLVT delay cells, a large one first, then a small one for what is left. Buffer pruning would drop
 # them, and the platform bars them elsewhere for their small pins.
-proc repair_both_corners {} {
-    global setup_margin hold_margin hold_cells dont_use
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+proc repair_hold {} {
+    global hold_margin hold_cells dont_use
     set_opt_config -disable_buffer_pruning true
     foreach cell $hold_cells {
         set_dont_use [get_lib_cells {*/BUF* */HB*}]
@@ -77,4 +173,12 @@ proc repair_both_corners {} {
         set_dont_use $dont_use
     }
     set_opt_config -disable_buffer_pruning false
+}
+
+# Repair slew and capacitance, setup at SS, then hold at both corners
+proc repair_both_corners {} {
+    global setup_margin
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_hold
 }

@@ -21,13 +21,7 @@ unset_dont_touch [get_nets [$clock_net getName]]
 
 # Take the partitions' clock pins off the net
 # The strip's tree is built first, and the partitions hang on a trunk of their own.
-set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master} {
-        lappend partitions $inst
-    }
-}
-set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set partitions [find_partitions]
 foreach inst $partitions {
     [$inst findITerm $clock_port] disconnect
 }
@@ -39,19 +33,6 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
     -dont_use_dummy_load
 detailed_placement
 set_propagated_clock [all_clocks]
-
-# Place a buffer on a net and give it a clock net of its own
-proc add_buffer {name master x y input} {
-    global block
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    return $net
-}
 
 # Build the partition trunk: a binary tree over the partitions' clock pins with repeaters at most trunk_step apart
 # Every branch of one level has the same length and the same repeaters, so the pins stay in step.
@@ -97,47 +78,6 @@ set trunk_root [[$block findInst clk_trunk] findITerm A]
 trunk_node $root_net $root_x $pins clk_trunk
 puts "cts: partition trunk of [expr {$trunk_count + 1}] buffers"
 estimate_parasitics -placement
-
-# Tell the clock arrival at a pin in ps, at a corner
-proc arrival {pin corner} {
-    set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-    return [expr {[dict get $found lclk $corner] * 1e12}]
-}
-
-proc partition_arrivals {corner} {
-    global partitions clock_port
-    set times {}
-    foreach inst $partitions {
-        lappend times [arrival [$inst getName]/$clock_port $corner]
-    }
-    return $times
-}
-
-# Tell how far the partitions' capture flops stand after the strip's mean at SS
-proc balance_offset {} {
-    set times [partition_arrivals slow]
-    set mean [mean_clock_arrival lclk slow]
-    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [partition_insertion SS] - $mean}]
-    return $offset
-}
-
-# Put a chain of delay buffers ahead of the given loads of a net
-proc delay_loads {loads count name} {
-    global delay_buffer
-    set first [lindex $loads 0]
-    set net [$first getNet]
-    lassign [[$first getInst] getLocation] x y
-    foreach iterm $loads {
-        $iterm disconnect
-    }
-    for {set stage 0} {$stage < $count} {incr stage} {
-        set net [add_buffer ${name}_$stage $delay_buffer [expr {[ord::dbu_to_microns $x] + $stage}] \
-            [ord::dbu_to_microns $y] $net]
-    }
-    foreach iterm $loads {
-        $iterm connect $net
-    }
-}
 
 # Delay the earlier of the strip's tree and the trunk at its root
 # The strip's loads are those of the port's net other than the trunk.
@@ -227,37 +167,6 @@ puts [format "cts: %d delay buffers, partitions' capture %.1f ps from the strip'
 read_tree_constraints
 estimate_parasitics -placement
 
-# Report each partition's capture against the strip's mean at both corners
-proc report_balance {file} {
-    global partitions clock_port repair_corners
-    set report [open $file w]
-    puts $report [format "%-8s %-10s %10s %10s %10s %10s" corner partition pin_ps insertion capture_ps offset_ps]
-    dict for {corner process} $repair_corners {
-        set mean [mean_clock_arrival lclk $corner]
-        set insertion [partition_insertion $process]
-        foreach inst $partitions time [partition_arrivals $corner] {
-            puts $report [format "%-8s %-10s %10.1f %10.1f %10.1f %10.1f" $corner [$inst getName] $time $insertion \
-                [expr {$time + $insertion}] [expr {$time + $insertion - $mean}]]
-        }
-        puts $report [format "%-8s %-10s %10.1f" $corner mean $mean]
-    }
-
-    # Spread of the strip's registers, clock gates left out
-    puts $report [format "\n%-8s %-6s %10s %10s %10s %10s" corner clock registers min_ps mean_ps max_ps]
-    foreach clock {lclk rclk} {
-        lassign [::clock_arrival::measure $clock] name pins means
-        dict for {corner process} $repair_corners {
-            set times {}
-            dict for {pin corners} $pins {
-                lappend times [expr {[dict get $corners $corner] * 1e12}]
-            }
-            puts $report [format "%-8s %-6s %10d %10.1f %10.1f %10.1f" $corner $clock [llength $times] \
-                [tcl::mathfunc::min {*}$times] [expr {[dict get $means $corner] * 1e12}] [tcl::mathfunc::max {*}$times]]
-        }
-    }
-    close $report
-    puts [exec cat $file]
-}
 report_balance $out/cts_balance.txt
 
 # Repair both corners

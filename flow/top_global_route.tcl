@@ -26,11 +26,68 @@ estimate_parasitics -global_routing
 source flow/report.tcl
 report_stage global_route_before
 
+# Take a clock buffer out of its net, its loads going to its input
+proc remove_clock_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Balance the trunk against the strip's tree again, on the routed clock wires
+# The tree stage balances on estimated wires, and the strip's tree came out some 55 ps later on its global route,
+# while the trunk hardly moved. Each step takes a delay buffer from the strip's root, or adds one at the earlier root.
+set block [ord::get_db_block]
+set partitions [find_partitions]
+set trunk_root [[$block findInst clk_trunk] findITerm A]
+set previous ""
+for {set round 0} {$round < 8} {incr round} {
+    sta::worst_slack_cmd max
+    set offset [balance_offset]
+    puts [format "global_route: partitions' capture %.1f ps from the strip's mean" $offset]
+    if {abs($offset) <= $balance_tolerance_ps || ($previous ne "" && $offset * $previous < 0)} {
+        break
+    }
+    set previous $offset
+    global_route -start_incremental
+    set strip_delays [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match clk_strip_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    if {$offset < 0 && [llength $strip_delays] > 0} {
+        remove_clock_buffer [$block findInst [lindex $strip_delays end]]
+        puts "global_route: removed [lindex $strip_delays end]"
+    } elseif {$offset < 0} {
+        delay_loads [list $trunk_root] 1 clk_trunk_delay_route_$round
+    } else {
+        set clock_net [[$block findBTerm $clock_port] getNet]
+        delay_loads [lmap iterm [$clock_net getITerms] {expr {$iterm eq $trunk_root ? [continue] : $iterm}}] 1 \
+            clk_strip_delay_route_$round
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+report_balance $out/global_route_balance.txt
+
 # Repair with global route parasitics
 repair_both_corners
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+# Repair hold again on the legalized cells and their new routes
+# Legalization moves the hold cells, and the first pass left scan paths between gated and free branches 20 ps short.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_hold
+detailed_placement
+global_route -end_incremental
 
 # Repair antennas
 repair_antennas -iterations 5

@@ -16,3 +16,6 @@ set clock_port lclk
 
 # Power grid
 set power_pin_layer M9
+
+# Reset pipeline
+set reset_stage_prefix {u_reset_control.stage_rst_n[}
