@@ -47,9 +47,11 @@ foreach port [get_ports *] {
     if {$name in {lclk rclk lrst_n rrst_n} || [lsearch -exact [concat $register_in $register_out] $port] >= 0} {
         continue
     }
-    if {[get_property $port direction] eq "input"} {
+    # Supply ports of the final netlist carry no signal
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
         lappend link_in $port
-    } else {
+    } elseif {$direction eq "output"} {
         lappend link_out $port
     }
 }

@@ -8,7 +8,7 @@ CHECK_OUT = build/checks
 SIGNOFF_OUT ?= build/signoff
 TIMING_WORK = $(CHECK_OUT)/timing/$(STAGE)
 
-.PHONY: checks check-scan check-four-state check-slvt check-channels check-flat-timing check-ir
+.PHONY: checks check-scan check-four-state check-slvt check-channels check-flat-timing check-ir check-port-buffers
 
 # Shift a pattern through every chain (BLACKBOX=1 stubs the partitions at the top)
 check-scan:
@@ -30,6 +30,12 @@ check-slvt:
 # Channels and partition utilization
 check-channels:
 	@$(CHECK_PYTHON) scripts/channels.py --stage $(STAGE) --out $(CHECK_OUT)/channels
+
+# A single buffer at each signal port of the partition
+# Sign-off at the top takes a partition pin as logic, so the top's pass-through ports are judged by the partition's
+# own port buffers.
+check-port-buffers:
+	@$(CHECK_PYTHON) scripts/partition_port_buffers.py --stage $(STAGE) --out $(CHECK_OUT)/port_buffers
 
 # Static drop summed over the levels, from the sign-off reports
 check-ir:
@@ -60,7 +66,7 @@ check-flat-timing:
 # Run every check and count them
 checks:
 	@passed=0; failed=0; failures=""; \
-	for target in check-four-state check-scan check-slvt check-channels check-flat-timing check-ir; do \
+	for target in check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir; do \
 		echo "checks: $$target"; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
 			passed=$$((passed + 1)); \

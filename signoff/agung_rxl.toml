@@ -37,12 +37,40 @@ from = ["lrst_n", "rrst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through a synchronizer in each domain"
 
-# Scan ports in functional mode sit on the north edge with the switch ports and take their budget
+# Register port (specification, register block): the request and acknowledge flags cross through two-flop
+# synchronizers, and the address, data and read data are held behind them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_access.acknowledge"]
+reason = "request and acknowledge flags of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data"]
+to = ["u_register_access.access_write", "u_register_access.access_address", "u_register_access.access_data"]
+reason = "request held in rclk registers from launch until the acknowledge returns; the link side takes it on the synchronized request flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_access.read_data"]
+to = ["u_register_port.rp_rdata"]
+reason = "read data held in lclk registers with no reset; the register port takes it on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]",
+         "rp_wdata[31]", "rp_wdata[2]", "rp_wdata[3]", "rp_wdata[4]", "rp_wdata[5]", "rp_wdata[6]", "rp_wdata[7]"]
+reason = "write data bits outside the LCTRL fields, which no register holds (specification, register block)"
+
+# Scan ports in functional mode take the budget of their edge: the partitions' chains (scan_in[0] to [63]) sit on the
+# north edge with the switch ports (425 ps), the top's link clock chains (scan_in[64] to [71]) on the east edge with
+# the token return (375 ps), and the register clock chain (scan_in[72]) with the register port (4 ns). The entry holds
+# the least of these; the SDC gives each its own.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 
 # Scan shift at 10 ns: every port is a tester port with 4 ns on either side
 [[timing.port]]
