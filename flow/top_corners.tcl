@@ -70,6 +70,61 @@ proc add_buffer {name master x y input} {
     return $net
 }
 
+# Put a port buffer between each named port and the partition pins on its net
+# Placement keeps every port's wire to a partition straight and dont_touch. The ports named here cross the strip,
+# so their buffer stands in the strip's row nearest the port, and the partition's side of it is free for hold repair.
+proc buffer_partition_ports {patterns master} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        set net [$bterm getNet]
+        if {!$matched || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set to_partition 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set to_partition 1
+            }
+        }
+        if {!$to_partition} {
+            continue
+        }
+        $net setDoNotTouch 0
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_buffer_$count]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set inner [odb::dbNet_create $block port_buffer_${count}_net]
+        set others [$net getITerms]
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $inner
+        } else {
+            [$inst findITerm Y] connect $net
+            [$inst findITerm A] connect $inner
+        }
+        incr count
+    }
+    return $count
+}
+
 # Tell the clock arrival at a pin in ps, at a corner
 proc arrival {pin corner} {
     set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
@@ -85,11 +140,12 @@ proc partition_arrivals {corner} {
     return $times
 }
 
-# Tell how far the partitions' capture flops stand after the strip's mean at SS
+# Tell how far the partitions' capture flops stand after the strip's mean at SS, less the balance target
 proc balance_offset {} {
+    global balance_target_ps
     set times [partition_arrivals slow]
     set mean [mean_clock_arrival lclk slow]
-    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [partition_insertion SS] - $mean}]
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [partition_insertion SS] - $mean - $balance_target_ps}]
     return $offset
 }
 
@@ -176,9 +232,11 @@ proc repair_hold {} {
 }
 
 # Repair slew and capacitance, setup at SS, then hold at both corners
+# Ten pins repaired on global-route parasitics came out up to 59 ps over the 320 ps slew limit after detailed routing
+# (full-top1), so the repair keeps a fifth of the limit spare.
 proc repair_both_corners {} {
     global setup_margin
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
     repair_hold
 }

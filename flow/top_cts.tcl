@@ -15,6 +15,9 @@ read_flow_constraints
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# Buffer the partitions' scan ports in the strip
+puts "cts: [buffer_partition_ports $buffered_partition_ports [lindex $port_buffer 0]] partition ports buffered"
+
 # Free the clock port's net
 set clock_net [[$block findBTerm $clock_port] getNet]
 unset_dont_touch [get_nets [$clock_net getName]]
@@ -31,6 +34,12 @@ puts "cts: [llength $partitions] partition clock pins held off the tree"
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
     -dont_use_dummy_load
+detailed_placement
+
+# Split the wide leaf nets of the strip's tree
+source flow/clock_split.tcl
+estimate_parasitics -placement
+puts "cts: [split_wide_clock_nets $cts_leaf_span {clk_trunk* clk_strip*}] leaf buffer clones"
 detailed_placement
 set_propagated_clock [all_clocks]
 

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 source flow/$level/route.tcl
-read_db $out/route.odb
+read_db $out/eco.odb
 
 # Free the supply nets for global_connect
 # Placement marks every net from a port to a partition dont_touch, the supplies too, and global_connect would skip them.

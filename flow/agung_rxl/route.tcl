@@ -1,10 +1,15 @@
 # agung_rxl clock tree and routing settings
 
 # Strip tree
+# In the strip, 16 um tall and 1000 um long, clusters of 20 sinks within 40 um gave leaf nets of up to 237 um, and
+# 124 clock pins over the 60 ps slew limit at TT (signoff, full-top1). Clusters of 10 within 20 um, and leaf nets
+# still wider than 60 um split among clones of their buffer, left one pin over at placement and kept the registers'
+# spread at TT within 47 ps of the mean but for 9 of 3,980 (scratch runs on the placed database).
 set cts_buffers {BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+set cts_cluster_size 10
+set cts_cluster_diameter 20
+set cts_leaf_span 60
 
 # Partition trunk
 # A repeater every 62 um keeps the trunk's slew low on M5 to M7, and every branch of the tree has the same length.
@@ -13,9 +18,22 @@ set trunk_step 62.5
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance_ps 10
 
+# The partitions' capture flops stand this far after the strip's mean at SS
+# Sign-off refers the PHY budget to the register nearest the mean, late-derated, while the partitions' capture clock
+# is early-derated: at a balance of -4 ps the PHY inputs missed setup by up to 17.7 ps at SS and kept 50 ps of hold at
+# FF, and the strip's paths into the partitions missed by up to 24.5 ps (full-top1). A later capture gains both.
+set balance_target_ps 20
+
+# Partition ports buffered in the strip
+# The partitions' scan ports cross the strip to the north edge, so they take a port buffer there and hold repair on
+# the partition's side: with a straight wire, scan_in kept only 13 ps of hold at FF (full-top1).
+set buffered_partition_ports {scan_in* scan_out*}
+
 # Repair after the tree
+# Hold repaired at global route with 5 ps to spare missed by up to 16 ps after detailed routing (full-top1), on scan
+# paths between gated and free branches of the strip's tree.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
 set hold_cells {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
 
 # Global route

@@ -1,0 +1,129 @@
+# Timing ECO by flavor swaps
+
+# Swap flavors only
+# Every flavor of a cell has the same footprint and pins, so no wire changes. repair_timing on this database crashed
+# in the global router's callbacks (signal 11 in addDirtyNet) and could not build trees from the stored guides of
+# nets that antenna repair had changed (RSZ-0074).
+proc cell_flavor {master} {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor]} {
+        return ""
+    }
+    return $flavor
+}
+
+proc flavor_swap {cell flavor} {
+    set master [get_property $cell ref_name]
+    set target [regsub {_(L|R|SL)$} $master "_$flavor"]
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    return $master
+}
+
+# Tell the cells on the data paths of the worst path ends: {endpoint {cell delay ...} ...}
+# A path's pins run from the endpoint back to the clock source, and the launch register's clock pin ends the data.
+# Names are kept, not path objects, since a path end lives only until the timing changes.
+proc failing_paths {side scene margin} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max [expr {$margin * 1e-12}]] {
+        set pins [[$path_end path] pins]
+        set cells {}
+        for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+            set pin [lindex $pins $index]
+            set direction [get_property $pin direction]
+            if {$direction eq "input" && [string match */CLK [get_full_name $pin]] && $index > 0} {
+                break
+            }
+            if {$direction eq "output"} {
+                set input [lindex $pins [expr {$index + 1}]]
+                set delay [expr {[get_property $pin arrival_${side}_rise] - [get_property $input arrival_${side}_rise]}]
+                lappend cells [get_full_name [get_cells -of_objects $pin]] [expr {$delay * 1e12}]
+            }
+        }
+        lappend found [get_full_name [$path_end pin]] $cells
+    }
+    return $found
+}
+
+# Worst setup slack through a cell's outputs, in ps
+proc setup_through {cell} {
+    set worst 1e6
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack * 1e12 < $worst} {
+            set worst [expr {$slack * 1e12}]
+        }
+    }
+    return $worst
+}
+
+# Tell the worst slack of one side and scene in ps
+proc worst_ps {side scene} {
+    return [format %.1f [expr {[[lindex [find_timing_paths -path_delay $side -scenes $scene] 0] slack] * 1e12}]]
+}
+
+# Speed up setup paths at SS
+# Each round takes the slowest cell of each failing path one flavor faster.
+set faster {R L L SL}
+for {set round 0} {$round < $eco_rounds} {incr round} {
+    set swapped {}
+    foreach {endpoint cells} [failing_paths max slow $eco_setup_margin] {
+        set best ""
+        set best_delay -1
+        foreach {cell delay} $cells {
+            set flavor [cell_flavor [get_property [get_cells $cell] ref_name]]
+            if {$flavor in {R L} && $delay > $best_delay && $cell ni $swapped} {
+                set best $cell
+                set best_delay $delay
+            }
+        }
+        if {$best ne ""} {
+            flavor_swap [get_cells $best] [dict get $faster [cell_flavor [get_property [get_cells $best] ref_name]]]
+            lappend swapped $best
+            continue
+        }
+
+        # Take the capture register faster where the path has no slower cell left, if its hold stays met
+        set register [get_cells -of_objects [get_pins $endpoint]]
+        set flavor [cell_flavor [get_property $register ref_name]]
+        if {$flavor in {R L} && [get_full_name $register] ni $swapped} {
+            set master [flavor_swap $register [dict get $faster $flavor]]
+            if {[get_property [get_pins $endpoint] slack_min] * 1e12 < $eco_hold_margin} {
+                replace_cell $register [lindex [get_lib_cells */$master] 0]
+            } else {
+                lappend swapped [get_full_name $register]
+            }
+        }
+    }
+    puts "eco: setup round $round, [llength $swapped] cells faster, worst [worst_ps max slow] ps"
+    if {[llength $swapped] == 0} {
+        break
+    }
+}
+
+# Slow down hold paths at FF
+# A cell goes one flavor slower only if its setup slack stays above the margin and the endpoint's hold improves.
+set slower {SL L L R}
+for {set round 0} {$round < $eco_rounds} {incr round} {
+    set swapped 0
+    foreach {endpoint cells} [failing_paths min fast $eco_hold_margin] {
+        set before [get_property [get_pins $endpoint] slack_min]
+        foreach {cell delay} $cells {
+            set flavor [cell_flavor [get_property [get_cells $cell] ref_name]]
+            if {$flavor ni {SL L}} {
+                continue
+            }
+            set master [flavor_swap [get_cells $cell] [dict get $slower $flavor]]
+            set after [get_property [get_pins $endpoint] slack_min]
+            if {[setup_through $cell] < $eco_setup_margin || $after <= $before} {
+                replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            incr swapped
+            break
+        }
+    }
+    puts "eco: hold round $round, $swapped cells slower, worst [worst_ps min fast] ps"
+    if {$swapped == 0} {
+        break
+    }
+}

@@ -1,0 +1,26 @@
+# Timing ECO on the top's routed database
+
+source flow/load.tcl
+source flow/top_corners.tcl
+source flow/$level/route.tcl
+source flow/$level/eco.tcl
+read_db $out/route.odb
+read_top_views $repair_corners
+
+# Annotate the extracted parasitics at both corners
+foreach corner [dict keys $repair_corners] {
+    read_spef -corner $corner $out/route.spef
+}
+read_tree_constraints
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Swap flavors on the failing paths
+# Partition pins stand on some paths, and a partition has no flavor, so the swaps pass over it.
+source flow/eco_swaps.tcl
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+check_placement -verbose
+
+write_db $out/eco.odb

@@ -1,0 +1,104 @@
+agung_rxl from routing to sign-off
+==================================
+
+The top was built from its floorplan to GDS on the partition's routed views,
+and ``signoff run signoff/agung_rxl.toml`` was run on it in full
+(``runs/agung_rxl/signoff_full1.txt``).
+
+Run top-1
+---------
+
+The clock tree balanced the partitions 8 ps before the strip's mean, global
+route rebalanced them to 3.9 ps before it, and detailed routing converged to
+no violation in 41 minutes at 6 threads. Sign-off then passed 22 checks,
+DRC and LVS among them, and failed seven::
+
+  FAIL  slack        setup/func/SS: -0.056766 ns, g_slice[6] access_address_out to g_slice[5] read_data;
+                     1292 of 10534 endpoints miss, by 8.845 ns in all
+                     hold/func/FF: -0.015989 ns, lane counter scan paths in g_slice[1]; 110 endpoints
+  FAIL  clocks       slew/func/TT: 131.55 ps (at most 60); 124 of 4057 pins over
+                     port_skew/func/SS/lclk: 0.066105 ns (at most 0.04705); 16 of 41 port registers over
+  FAIL  ir           drop/VSS: 3.9462 % (at most 2), drop/VDD: 2.7452 %
+  FAIL  electrical   slew/func/SS: 10 pins over, worst 0.379 ns (at most 0.32)
+                     port_buffers: 4384 ports meet logic with no buffer or pad between
+  FAIL  crossings    69 register-port crossings with no entry
+  FAIL  structure    14 unread write-data bits
+  FAIL  sdc          scan_in[64] to [71] against a 425 ps entry; output delays on the supply ports in shift
+
+Causes and fixes
+----------------
+
+Most setup and hold misses come from the strip's clock tree. In the strip,
+16 um tall and 1000 um long, the tree builder's clusters ignored their
+diameter, and leaf nets of 20 registers spanned up to 237 um. Their registers'
+arrivals at ``SS`` spread from 495 to 618 ps, which is also why 16 port
+registers stood more than 47 ps from the mean and 124 clock pins saw more
+than 60 ps of slew. The tree now clusters 10 sinks within 20 um, and leaf nets
+still wider than 60 um are split among clones of their buffer at the same
+depth. Trials of the tree stage on the placed database, at ``TT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - spread (ps)
+     - registers beyond 47 ps of the mean
+     - clock pins over 60 ps
+   * - clusters of 20 within 40 um
+     - 316 to 406
+     - 3
+     - 100
+   * - clusters of 10 within 20 um
+     - 316 to 410
+     - 2
+     - 14
+   * - the same, leaf nets over 60 um split
+     - 316 to 450
+     - 9
+     - 1
+
+The PHY inputs missed setup by up to 17.7 ps while keeping 50 ps of hold at
+``FF``, and the strip's paths into the partitions missed by up to 24.5 ps.
+Sign-off refers the PHY budget to a register near the mean on its late
+clock, and the partitions' capture clock is early-derated, so the
+partitions' capture flops now stand 20 ps after the strip's mean at ``SS``
+rather than on it. The partitions' scan ports, which kept only 13 ps of hold
+at ``FF`` on a straight wire, now take a port buffer in the strip and hold
+repair behind it.
+
+Hold repaired at global route with a 5 ps margin missed by 16 ps after
+detailed routing, and ten pins repaired on global-route parasitics came out
+over the slew limit. The top's hold margin is now 12 ps, and its slew and
+capacitance repair keeps 20% and 10% of the limits spare. A timing ECO stage,
+the partition's flavor swaps (``make eco-agung_rxl``), now runs on the routed
+database ahead of fill.
+
+The grid was fed only at the bumps, and its drop sat mostly in M8 and M7.
+Trials on the floorplan, with the partitions' power as the loads, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VSS drop
+     - VDD drop
+   * - as run (M7 every 10.8 um, M8 1.6 um every 10 um, one M9 strap a column)
+     - 4.17%
+     - not run
+   * - M8 2.0 um every 6 um
+     - 2.45%
+     - not run
+   * - M7 every 5.4 um, M8 1.6 um every 5.2 um, five M9 straps a column
+     - 1.45%
+     - 1.59%
+
+The last grid is now the top's. Its straps keep the 1.6 um width that has
+passed the deck.
+
+``port_buffers`` counts a partition pin as logic. Each partition pin has its
+own port buffer inside the partition, which the command cannot see at the
+top. The item stays open in ``signoff/pending``, and ``make
+check-port-buffers`` confirms a single buffer at each of the partition's 624
+driven signal ports. The crossings, the unread bits and the SDC items were
+configuration faults and are fixed in ``signoff/agung_rxl.toml`` and the
+shift SDC.
