@@ -44,6 +44,13 @@ views: build/rxl_link/final.gds routed-views-rxl_link build/agung_rxl/final.gds 
 		echo "views: $$level in $(HANDOFF)/$$level"; \
 	done
 
+# Pictures of the final layouts, for runs/images
+.PHONY: pictures
+pictures: build/rxl_link/final.gds build/agung_rxl/final.gds
+	@for level in $(LEVELS); do \
+		$(PYTHON_EXE) flow/layout_picture.py build/$$level/final.gds build/$$level/final.png 1600 || exit 1; \
+	done
+
 # Build both levels to GDS from a clean checkout, then run the sign-off command and the own checks on the results
 # Every run goes ahead whatever the one before it gave, and the target fails if any failed.
 signoff: views

@@ -592,3 +592,12 @@ place-3), above its estimate of 14,000. Its 128 lane counters and 8 CRC
 counters with their clock gates, the boundary registers and the strip's
 pipeline stages make up most of it, and none of it can be removed without
 losing function.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7376f79, the last change to ``rtl/``. The first
+full pass of both levels through routing and sign-off called for no RTL
+change, because every miss it found was closed or is being closed in the flow.
+After the freeze, an RTL change must give its reason from a report, a review
+or a failing test, and the reason is recorded with the change.

@@ -1,11 +1,17 @@
 # Timing ECO by flavor swaps
 
+if {![info exists eco_skip_masters]} {
+    set eco_skip_masters {}
+}
+
 # Swap flavors only
 # Every flavor of a cell has the same footprint and pins, so no wire changes. repair_timing on this database crashed
 # in the global router's callbacks (signal 11 in addDirtyNet) and could not build trees from the stored guides of
 # nets that antenna repair had changed (RSZ-0074).
+# XOR, XNOR and half adder cells are left as they are: the kit's fast views lack some of their slow views' arcs, and
+# swapping one stopped the timer on the top's database (an edge table assertion).
 proc cell_flavor {master} {
-    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor]} {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor] || [regexp {^(XOR|XNOR|HA)} $master]} {
         return ""
     }
     return $flavor
@@ -20,13 +26,21 @@ proc flavor_swap {cell flavor} {
 
 # Tell the cells on the data paths of the worst path ends: {endpoint {cell delay ...} ...}
 # A path's pins run from the endpoint back to the clock source, and the launch register's clock pin ends the data.
-# Names are kept, not path objects, since a path end lives only until the timing changes.
+# The pins are named first and their arrivals read afterwards, because reading an arrival can update the timing and
+# free the path ends (on the top this stopped the timer with an edge table assertion). Paths launched by a block
+# named in eco_skip_masters are left out, since no cell of the level stands in them.
 proc failing_paths {side scene margin} {
-    set found {}
+    global eco_skip_masters
+    set paths {}
     foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max [expr {$margin * 1e-12}]] {
+        set start [get_property $path_end startpoint]
+        if {[get_property $start is_port] == 0
+            && [get_property [get_cells -of_objects $start] ref_name] in $eco_skip_masters} {
+            continue
+        }
         set pins [[$path_end path] pins]
-        set cells {}
+        set stages {}
         for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
             set pin [lindex $pins $index]
             set direction [get_property $pin direction]
@@ -34,12 +48,22 @@ proc failing_paths {side scene margin} {
                 break
             }
             if {$direction eq "output"} {
-                set input [lindex $pins [expr {$index + 1}]]
-                set delay [expr {[get_property $pin arrival_${side}_rise] - [get_property $input arrival_${side}_rise]}]
-                lappend cells [get_full_name [get_cells -of_objects $pin]] [expr {$delay * 1e12}]
+                lappend stages [get_full_name $pin] [get_full_name [lindex $pins [expr {$index + 1}]]]
             }
         }
-        lappend found [get_full_name [$path_end pin]] $cells
+        lappend paths [get_full_name [$path_end pin]] $stages
+    }
+
+    # Cell delays from the arrivals at each stage's pins
+    set found {}
+    foreach {endpoint stages} $paths {
+        set cells {}
+        foreach {output input} $stages {
+            set delay [expr {[get_property [get_pins $output] arrival_${side}_rise]
+                             - [get_property [get_pins $input] arrival_${side}_rise]}]
+            lappend cells [get_full_name [get_cells -of_objects [get_pins $output]]] [expr {$delay * 1e12}]
+        }
+        lappend found $endpoint $cells
     }
     return $found
 }
@@ -58,7 +82,11 @@ proc setup_through {cell} {
 
 # Tell the worst slack of one side and scene in ps
 proc worst_ps {side scene} {
-    return [format %.1f [expr {[[lindex [find_timing_paths -path_delay $side -scenes $scene] 0] slack] * 1e12}]]
+    set worst 1e6
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+    }
+    return [format %.1f $worst]
 }
 
 # Speed up setup paths at SS

@@ -160,3 +160,43 @@ macros and taps.
      - 8,367, not converged
      - not read
      - ``agung_rxl_route.rst``
+   * - signoff-1
+     - rxl_link
+     - sign-off of the routed partition
+     - -10.3
+     - -11.6 (3 endpoints)
+     - -3.0
+     - 0
+     - deck passed
+     - 4,523
+     - ``rxl_link_signoff.rst``
+   * - eco-1
+     - rxl_link
+     - flavor-swap ECO, then fill
+     - +1.2 (final report)
+     - 0
+     - +0.2
+     - 0
+     - not run
+     - 4,523
+     - ``rxl_link_signoff.rst``
+   * - signoff-2
+     - rxl_link
+     - sign-off after the ECO: SIGNOFF PASS
+     - +1.2
+     - 0
+     - +1.6
+     - 0
+     - deck passed
+     - 4,523
+     - ``rxl_link_signoff.rst``
+   * - top-1
+     - agung_rxl
+     - tree, global and detailed route, sign-off
+     - -56.8
+     - -8,845
+     - -16.0
+     - 0
+     - deck passed
+     - 3,546
+     - ``agung_rxl_signoff.rst``

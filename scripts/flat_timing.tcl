@@ -104,21 +104,75 @@ if {$extracted} {
 }
 say "parasitics: $kind"
 
+# Read every level's parasitics once into the timer's default set, which serves both corners
+# A read_spef with -corner starts a new set for that corner and drops what the last read gave it, so the top and the
+# eight partitions cannot be read corner by corner. The extracted files of the two corners must then be the same.
+proc same_parasitics {first second} {
+    foreach path [list $first $second] {
+        set source [open $path]
+        set text [read $source]
+        close $source
+        lappend texts [regsub {\*DATE "[^"]*"} $text {}]
+    }
+    return [string equal [lindex $texts 0] [lindex $texts 1]]
+}
+
 proc read_parasitics {} {
     global extracted spef_root work partition top instances corners
-    foreach corner $corners {
-        if {$extracted} {
-            set top_spef $spef_root/$top/parasitics/$corner.spef
-            set partition_spef $spef_root/$partition/parasitics/$corner.spef
-        } else {
-            set top_spef $work/$top.spef
-            set partition_spef $work/$partition.spef
+    if {$extracted} {
+        foreach level [list $top $partition] {
+            set files [lmap corner $corners {expr {"$spef_root/$level/parasitics/$corner.spef"}}]
+            if {![same_parasitics {*}$files]} {
+                fail "the parasitics of $level differ between [join $corners { and }], which one set cannot hold"
+            }
         }
-        read_spef -corner $corner $top_spef
-        foreach instance $instances {
-            read_spef -corner $corner -path $instance $partition_spef
+        set top_spef $spef_root/$top/parasitics/[lindex $corners 0].spef
+        set partition_spef $spef_root/$partition/parasitics/[lindex $corners 0].spef
+    } else {
+        set top_spef $work/$top.spef
+        set partition_spef $work/$partition.spef
+    }
+    read_spef $top_spef
+    foreach instance $instances {
+        read_spef -path $instance $partition_spef
+    }
+}
+
+# Check that the parasitics cover the design
+# A driver without parasitics would be timed as if its net had no wire.
+proc check_annotation {} {
+    global work
+    report_parasitic_annotation -report_unannotated > $work/annotation.txt
+    set source [open $work/annotation.txt]
+    set text [read $source]
+    close $source
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        fail "cannot read the parasitic annotation report $work/annotation.txt"
+    }
+
+    # A driver whose net has no load has no wire to extract
+    set loaded 0
+    foreach line [lrange [split $text \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            fail "cannot find $name of the parasitic annotation report"
+        }
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            incr loaded
+            say "no parasitics on $name, which drives [get_full_name $net]"
         }
     }
+    say "parasitics: $unannotated drivers unannotated ($loaded of them with loads), $partial partially"
+    return [expr {$loaded + $partial}]
 }
 
 # Clocks
@@ -136,6 +190,9 @@ read_sdc constraints/${top}_$mode.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 read_parasitics
+if {[check_annotation] > 0} {
+    fail "some drivers have no parasitics"
+}
 say "clocks [expr {$clock_tree_built ? {propagated} : {ideal}}], constraints constraints/${top}_$mode.sdc"
 
 # Interface groups
