@@ -1,8 +1,5 @@
 # Timing ECO by flavor swaps
 
-if {![info exists eco_skip_masters]} {
-    set eco_skip_masters {}
-}
 
 # Swap flavors only
 # Every flavor of a cell has the same footprint and pins, so no wire changes. repair_timing on this database crashed
@@ -27,18 +24,11 @@ proc flavor_swap {cell flavor} {
 # Tell the cells on the data paths of the worst path ends: {endpoint {cell delay ...} ...}
 # A path's pins run from the endpoint back to the clock source, and the launch register's clock pin ends the data.
 # The pins are named first and their arrivals read afterwards, because reading an arrival can update the timing and
-# free the path ends (on the top this stopped the timer with an edge table assertion). Paths launched by a block
-# named in eco_skip_masters are left out, since no cell of the level stands in them.
+# free the path ends (on the top this stopped the timer with an edge table assertion).
 proc failing_paths {side scene margin} {
-    global eco_skip_masters
     set paths {}
     foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max [expr {$margin * 1e-12}]] {
-        set start [get_property $path_end startpoint]
-        if {[get_property $start is_port] == 0
-            && [get_property [get_cells -of_objects $start] ref_name] in $eco_skip_masters} {
-            continue
-        }
         set pins [[$path_end path] pins]
         set stages {}
         for {set index 0} {$index + 1 < [llength $pins]} {incr index} {

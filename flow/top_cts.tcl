@@ -43,6 +43,75 @@ puts "cts: [split_wide_clock_nets $cts_leaf_span {clk_trunk* clk_strip*}] leaf b
 detailed_placement
 set_propagated_clock [all_clocks]
 
+# Bring the port registers that stand late on the tree forward
+# The east end, with the token return and the reset synchronizer, sat on the latest branches: 35 of the 41 port
+# registers stood more than 47 ps after the mean (run top-2). Their leaf buffers move up to the net above their
+# parent buffer, which takes one stage out of their path.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mean [mean_clock_arrival lclk slow]
+set data_inputs [get_ports -quiet * -filter "direction == input"]
+set data_inputs [lmap port $data_inputs {
+    expr {[get_full_name $port] in {lclk rclk scan_en test_mode} ? [continue] : $port}
+}]
+set port_pins {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [get_full_name [$path_end pin]]
+}
+foreach path_end [find_timing_paths -to [get_ports -quiet * -filter "direction == output"] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [get_full_name [get_property $path_end startpoint]]
+}
+set port_registers {}
+foreach name $port_pins {
+    if {[catch {get_cells -of_objects [get_pins $name]} cell] || $cell eq ""} {
+        continue
+    }
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+        lappend port_registers [get_full_name $cell]
+    }
+}
+set moved {}
+foreach register [lsort -unique $port_registers] {
+    set clock_pin [get_pins $register/CLK]
+    set found [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+    if {![dict exists $found lclk slow]} {
+        continue
+    }
+    set late [expr {[dict get $found lclk slow] * 1e12 - $mean}]
+    if {$late < $port_register_advance_ps} {
+        continue
+    }
+    set leaf [[[sta::sta_to_db_inst [get_cells $register]] findITerm CLK] getNet]
+    set leaf_driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]
+        || [$leaf_driver getName] in $moved} {
+        continue
+    }
+    set parent_net [[$leaf_driver findITerm A] getNet]
+    set parent ""
+    foreach iterm [$parent_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+        }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+        continue
+    }
+    [$leaf_driver findITerm A] disconnect
+    [$leaf_driver findITerm A] connect [[$parent findITerm A] getNet]
+    lappend moved [$leaf_driver getName]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts [format "cts: %d port registers, %d leaf buffers moved up a stage" [llength [lsort -unique $port_registers]] \
+    [llength $moved]]
+
 # Build the partition trunk: a binary tree over the partitions' clock pins with repeaters at most trunk_step apart
 # Every branch of one level has the same length and the same repeaters, so the pins stay in step.
 set trunk_y 1e9

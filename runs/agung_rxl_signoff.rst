@@ -102,3 +102,84 @@ check-port-buffers`` confirms a single buffer at each of the partition's 624
 driven signal ports. The crossings, the unread bits and the SDC items were
 configuration faults and are fixed in ``signoff/agung_rxl.toml`` and the
 shift SDC.
+
+Run top-2
+---------
+
+With those changes the top's global route showed setup +1.4 ps and hold
++12.0 ps, against -48.7 and +5.0 ps in top-1. Detailed routing again
+converged to no violation, but on the extracted wires the flow read setup
+-18.9 ps and hold -17.8 ps. The ECO stage (``flow/top_eco.tcl``) first
+stopped the timer with an edge table assertion: the path walk read arrivals
+between path ends, which can free them. With the pins named first and timed
+afterwards, and with the XOR, XNOR and half adder cells left alone (the kit's
+fast views lack some of their arcs), it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - cells changed
+   * - routed, before the ECO
+     - -18.9
+     - -17.8
+     -
+   * - setup round
+     - -1.4
+     - -17.8
+     - 20 faster
+   * - hold rounds, partition-launched paths left out
+     - -1.4
+     - -5.8
+     - 60 slower
+
+Sign-off then passed 26 checks and failed three
+(``runs/agung_rxl/signoff_full2.txt``)::
+
+  FAIL  slack        setup/func/SS: -0.001509 ns, phy_rxd[962] to u_link3/phy_rxd[194]; 14 endpoints
+                     hold/func/FF: -0.005799 ns, u_link0/ret_rrp[5] to g_slice[0].u_slice.event_rrp[5]; 13 endpoints
+  FAIL  clocks       port_skew/func/SS/lclk: 0.060249 ns (at most 0.04705), u_token_return.head_valid; 35 of 41 over
+  FAIL  electrical   port_buffers: 4256 ports meet logic with no buffer or pad between
+
+The clock pin slew, the static drop (VSS 1.38%, VDD 1.49% at the top, 1.61%
+and 1.70% summed with the partition's), the crossings, the structure and the
+SDC checks now pass. The port registers sit on the strip's latest branches,
+at the east end. The hold misses are on paths from the partitions, which the
+ECO had left out, and the setup misses on PHY inputs, which no cell of the top
+can speed up.
+
+Flat timing, corrected
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-timing`` read each level's parasitics with ``read_spef
+-corner``. Each such read starts a new parasitic set for the corner, so only
+the last partition's parasitics stayed, and 241,935 drivers were timed with no
+wire. A hold path from ``u_link6`` into the strip read -95.9 ps, and -3.4 ps
+with the parasitics read. The check now reads every level once into the
+shared set, fails where a level's two corners differ, and fails where a driver
+with loads has no parasitics. With a partition SPEF whose first nets were cut
+out, it fails. Its figures on the routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - worst paths
+   * - top-1
+     - -82.0
+     - -20.8
+     - slice to slice; partition to strip
+   * - top-2
+     - -49.8
+     - -15.6
+     - strip configuration into the partition's deskew control; scan input into a partition
+
+Flat timing is worse than sign-off's timing on the partition's views. The
+path from ``g_slice[7].u_slice.cfg_train_timeout[0]`` runs through 639 ps of
+logic inside ``u_link7``, whose view gives the top about 60 ps more than the
+flat netlist does, and its launch register stands 80 ps after the strip's
+mean. These misses stay open.

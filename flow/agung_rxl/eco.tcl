@@ -5,5 +5,6 @@ set eco_setup_margin 3
 set eco_hold_margin 2
 set eco_rounds 8
 
-# Blocks whose paths the swaps pass over
-set eco_skip_masters {rxl_link}
+# A partition's inputs are judged with more margin: their setup came out 10 ps worse at sign-off than in the flow
+# (run top-2), whose own extraction times the trunk differently
+set eco_clock_margin 15

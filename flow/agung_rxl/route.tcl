@@ -11,6 +11,9 @@ set cts_cluster_size 10
 set cts_cluster_diameter 20
 set cts_leaf_span 60
 
+# Port registers standing this far after the strip's mean at SS move up a stage of the tree
+set port_register_advance_ps 25
+
 # Partition trunk
 # A repeater every 62 um keeps the trunk's slew low on M5 to M7, and every branch of the tree has the same length.
 set trunk_buffer BUFx12f_ASAP7_75t_L
