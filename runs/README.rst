@@ -200,3 +200,13 @@ macros and taps.
      - deck passed
      - 3,546
      - ``agung_rxl_signoff.rst``
+   * - top-2
+     - agung_rxl
+     - leaf split, port buffers, denser grid; ECO; sign-off
+     - -1.5
+     - -9.7 (14 endpoints)
+     - -5.8
+     - 0
+     - deck passed
+     - 3,710
+     - ``agung_rxl_signoff.rst``

@@ -88,3 +88,13 @@ Notes from the run: ``drc`` ran the deck on 36 of the die's 144 windows, and
 ``ir`` took ideal supplies over the partition's 27 pin shapes on M6, so the
 partition's own drop is the part that the top adds its grid's drop to; paths
 through the SRAMs are estimates, since the SRAM has a typical view only.
+
+Run signoff-3
+-------------
+
+The same database was signed off again after the top's testbench gained the
+flit lock loss test, since both benches share one package. Every check
+passed again (``runs/rxl_link/signoff_full.txt``), with the same timing,
+power and area figures. One control mutant survives, as in signoff-2
+(``rtl/link/rxl_rx_buffer.sv`` line 151, the bank select of the write
+pointer held at 1).

@@ -1148,6 +1148,18 @@ module agung_rxl_tb;
       register_write(link_base(l), LCTRL_RESET);
     end
 
+    // Flit lock lost on four failing pairs, with a marked flit accepted in the pair after them
+    drain_all(3000, "before the lock loss");
+    for (int l = 0; l < LINKS; l++) begin
+      lose_flit_lock(l);
+      crc_expected[l] = 9;
+    end
+    expect_counters(lane_expected, crc_expected, "lock loss", '1, 1'b0);
+    clear_counters(lane_expected, crc_expected);
+    for (int l = 0; l < LINKS; l++) begin
+      crc_expected[l] = 0;
+    end
+
     // Deskew overflow on links 1 and 6 at two arming times, the others at the limit
     for (int l = 0; l < LINKS; l++) begin
       crc_expected[l] = 0;
@@ -1180,6 +1192,62 @@ module agung_rxl_tb;
     wait_run_all(6000, "deskew");
     expect_counters(lane_expected, crc_expected, "deskew overflow", 8'b0100_0110);
     drain_all(3000, "errors");
+  endtask
+
+  // Fail four pairs on a locked link and check that it hunts again in retry-pending
+  // The pair after the failing ones accepts a marked flit, which would otherwise end
+  // retry-pending in the very cycle in which the aligner unlocks.
+  task automatic lose_flit_lock(int link);
+    logic [31:0] status;
+    longint retry_base;
+    longint start;
+    int slot_parity;
+
+    // Enter retry-pending on one failing NULL, and let the transmitter mark its next data flit
+    retry_base = retry_messages[link];
+    tx[link].corrupt_null = 1;
+    start = cycle;
+    while (retry_messages[link] == retry_base) begin
+      @(posedge lclk);
+      if (cycle - start > 500) begin
+        bench_fail($sformatf("lock loss: link %0d asked for no retry after a failing NULL", link));
+      end
+    end
+    register_read(link_base(link) + 16'h01, status);
+    if (status[3:0] != 4'b1110 || !tx[link].mark_pending || tx[link].send_ptr != tx[link].next_new) begin
+      bench_fail($sformatf("lock loss: link %0d LSTATUS %h before the failing pairs, expected run, flit lock and retry-pending",
+                           link, status));
+    end
+
+    // Start the failing run at the flit that the locked offset puts in slot 0
+    slot_parity = ((int'(status[7:4]) - tx[link].pad_bits) & 15) == 8 ? 1 : 0;
+    tx[link].probe_parity = slot_parity;
+    tx[link].probe_burst = 8;
+    tx[link].probe_blank = 300;
+    tx[link].probe_stage = PROBE_ARMED;
+    start = cycle;
+    while (tx[link].probe_stage != PROBE_BLANK) begin
+      @(posedge lclk);
+      if (cycle - start > 100) begin
+        bench_fail($sformatf("lock loss: link %0d transmitter did not send the failing pairs", link));
+      end
+    end
+    wait_cycles(30);
+
+    // Check run, hunting and retry-pending on the zero flits
+    register_read(link_base(link) + 16'h01, status);
+    if (status[3:0] != 4'b1010) begin
+      bench_fail($sformatf("lock loss: link %0d LSTATUS %h after four failing pairs, expected run, hunting and retry-pending",
+                           link, status));
+    end
+    if (board[link].pending() != 0) begin
+      bench_fail($sformatf("lock loss: link %0d did not deliver the marked flit %0d", link,
+                           tx[link].probe_flit));
+    end
+    while (tx[link].probe_stage != PROBE_IDLE) begin
+      @(posedge lclk);
+    end
+    wait_run_link(link, 600, "lock loss");
   endtask
 
   // Keep the overflowing setup for one more attempt, then recover

@@ -21,6 +21,13 @@ package rxl_tb_pkg;
   localparam int CREDIT_STALL = 1;
   localparam int CREDIT_RANDOM = 2;
 
+  localparam int PROBE_IDLE = 0;
+  localparam int PROBE_ARMED = 1;
+  localparam int PROBE_FAIL = 2;
+  localparam int PROBE_NEW = 3;
+  localparam int PROBE_PAIR = 4;
+  localparam int PROBE_BLANK = 5;
+
   // Report a failure and stop
   function automatic void bench_fail(string reason);
     $display("BENCH FAIL %s", reason);
@@ -343,6 +350,13 @@ package rxl_tb_pkg;
     logic blank_flits;
     longint cycle_now;
 
+    // Failing run of the flit lock test
+    int probe_stage;
+    int probe_parity;
+    int probe_burst;
+    int probe_blank;
+    longint probe_flit;
+
     // Counts
     longint new_sent;
     longint replay_sent;
@@ -403,6 +417,11 @@ package rxl_tb_pkg;
       corrupt_at_flit = -1;
       flit_index = 0;
       blank_flits = 1'b0;
+      probe_stage = PROBE_IDLE;
+      probe_parity = 0;
+      probe_burst = 0;
+      probe_blank = 0;
+      probe_flit = -1;
       load_percent = 100;
       lone_mode = 1'b0;
       lone_gap = 30;
@@ -486,6 +505,7 @@ package rxl_tb_pkg;
       restart_cycle = cycle_now;
       flit_index = 0;
       burst_started = 1'b0;
+      probe_stage = PROBE_IDLE;
 
       // Old line bits of the slowest lane have passed after 12 words
       model_from = cycle_now + 12;
@@ -588,6 +608,33 @@ package rxl_tb_pkg;
       if (lone_mode && lone_countdown > 0) begin
         lone_countdown--;
       end
+
+      // Step the flit lock probe
+      if (probe_stage == PROBE_ARMED && flit_index[0] == probe_parity[0]) begin
+        probe_stage = PROBE_FAIL;
+      end
+      if (probe_stage == PROBE_FAIL) begin
+        flit = null_flit();
+        flit[23] = ~flit[23];
+        probe_burst--;
+        if (probe_burst <= 0) begin
+          probe_stage = PROBE_NEW;
+        end
+        flit_index++;
+        return flit;
+      end
+      if (probe_stage == PROBE_BLANK) begin
+        probe_blank--;
+        if (probe_blank <= 0) begin
+          probe_stage = PROBE_IDLE;
+        end
+        flit_index++;
+        return '0;
+      end
+      if (probe_stage == PROBE_PAIR) begin
+        probe_stage = PROBE_BLANK;
+      end
+
       if (preamble_left > 0) begin
         preamble_left--;
         flit = null_flit();
@@ -606,7 +653,11 @@ package rxl_tb_pkg;
         replay_sent++;
         data = 1'b1;
         replay = 1'b1;
-      end else if (want_new()) begin
+      end else if ((probe_stage == PROBE_NEW && tokens > 0) || want_new()) begin
+        if (probe_stage == PROBE_NEW) begin
+          probe_stage = PROBE_PAIR;
+          probe_flit = next_new;
+        end
         bits = rng.wide();
         flit = make_flit(8'(next_new), 1'b1, 1'b0, bits[37:0],
                          {8'(link), 8'(epoch), bits[53:38], 32'(next_new)});
