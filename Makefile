@@ -45,11 +45,11 @@ views: build/rxl_link/final.gds routed-views-rxl_link build/agung_rxl/final.gds 
 	done
 
 # Pictures of the final layouts, for runs/images
+# The top's picture leaves out the M8 and M9 grid, which covers the whole die.
 .PHONY: pictures
 pictures: build/rxl_link/final.gds build/agung_rxl/final.gds
-	@for level in $(LEVELS); do \
-		$(PYTHON_EXE) flow/layout_picture.py build/$$level/final.gds build/$$level/final.png 1600 || exit 1; \
-	done
+	@$(PYTHON_EXE) flow/layout_picture.py build/rxl_link/final.gds build/rxl_link/final.png 1000
+	@$(PYTHON_EXE) flow/layout_picture.py build/agung_rxl/final.gds build/agung_rxl/final.png 1600 M2,M3,M4,M5,M6,M7
 
 # Build both levels to GDS from a clean checkout, then run the sign-off command and the own checks on the results
 # Every run goes ahead whatever the one before it gave, and the target fails if any failed.

@@ -598,6 +598,7 @@ RTL freeze
 
 The RTL is frozen at commit 7376f79, the last change to ``rtl/``. The first
 full pass of both levels through routing and sign-off called for no RTL
-change, because every miss it found was closed or is being closed in the flow.
+change, because every miss it found lies in the clock tree, the repair or the
+grid, and is mended or listed as open there.
 After the freeze, an RTL change must give its reason from a report, a review
 or a failing test, and the reason is recorded with the change.

@@ -14,12 +14,15 @@ METALS = [
 
 def main():
     gds, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    shown = sys.argv[4].split(",") if len(sys.argv) > 4 else [name for name, _, _ in METALS]
 
     # Read the layout and show the metal layers alone
     view = lay.LayoutView()
     view.load_layout(gds, True)
     view.clear_layers()
     for name, number, colour in METALS:
+        if name not in shown:
+            continue
         props = lay.LayerPropertiesNode()
         props.source = f"{number}/0@1"
         props.name = name

@@ -210,3 +210,13 @@ macros and taps.
      - deck passed
      - 3,710
      - ``agung_rxl_signoff.rst``
+   * - top-3
+     - agung_rxl
+     - port registers moved up a stage; ECO on partition paths; sign-off
+     - +20.7
+     - 0
+     - -0.2 (at SS)
+     - 0
+     - deck passed
+     - 3,697
+     - ``agung_rxl_signoff.rst``

@@ -177,9 +177,66 @@ out, it fails. Its figures on the routed top:
      - -49.8
      - -15.6
      - strip configuration into the partition's deskew control; scan input into a partition
+   * - top-3
+     - -31.8
+     - -5.9
+     - the same setup path; partition to strip
 
 Flat timing is worse than sign-off's timing on the partition's views. The
 path from ``g_slice[7].u_slice.cfg_train_timeout[0]`` runs through 639 ps of
 logic inside ``u_link7``, whose view gives the top about 60 ps more than the
 flat netlist does, and its launch register stands 80 ps after the strip's
-mean. These misses stay open.
+mean. These misses stay open. The own checks on top-3's final layouts are
+in ``runs/agung_rxl/own_checks_final.txt``.
+
+Run top-3
+---------
+
+The tree stage now moves up a stage the leaf buffers of port registers that
+stand more than 25 ps after the strip's mean (16 leaves), and the ECO times
+the paths launched by the partitions and slows a partition's last trunk
+buffer one flavor where its inputs keep less than 15 ps of setup. Global
+route showed setup +8.3 ps and hold +12.0 ps, and detailed routing converged
+to no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - cells changed
+   * - routed, before the ECO
+     - -24.7
+     - -16.3
+     -
+   * - setup round
+     - +0.4
+     - -16.3
+     - 9 faster
+   * - hold rounds
+     - +0.4
+     - +0.1
+     - 90 slower
+   * - ``u_link0`` trunk buffer one flavor slower
+     - +3.0
+     - -0.2
+     - 1 slower
+
+Sign-off passed 26 checks (``runs/agung_rxl/signoff_full3.txt``). Setup now
+passes with +20.7 ps, and the two open items narrowed::
+
+  OPEN  slack        hold/func/SS: -0.000206 ns, lane counter to lane_clear scan input in g_slice[1]; 1 endpoint
+  OPEN  clocks       port_skew/func/SS/lclk: 0.05501 ns (at most 0.04705), u_register_access.read_data[1]; 3 of 41 over
+  FAIL  electrical   slew/func/SS: 2 pins over; worst place2859/A 0.3413 ns (at most 0.32)
+                     port_buffers: 4256 ports (listed with a 'tool:' reason)
+
+The top's testbench now has the flit lock loss test, and the mutant run of
+top-3 caught every mutant but survivor 24 (a deskew word of a lane that has
+not started, which reaches no port).
+
+A further ECO pass was tried on top-3's routed database and not kept. The
+driver of the worst slew pin is already SLVT, so no flavor swap can fix it,
+and the flow's own timing put the missing hold path at +4.4 ps at ``SS``,
+where sign-off reads -0.2 ps, so no swap was chosen for it. Both need a cell
+that is sized or added, with an incremental route.

@@ -10,60 +10,81 @@ per link. Each link is the hardened partition `rxl_link` (two
 strip along the north edge holds the error counters, the configuration, the
 register port on `rclk` and the token return.
 
-![Placed partition rxl_link](runs/images/rxl_link_place.png)
+![Routed top agung_rxl](runs/images/agung_rxl_final.png)
 
-**Status: trial netlist, not signed off.** Both levels are synthesized,
-scan-stitched and placed at 941 ps on their designed floorplans. The
-partition has been taken through its clock tree to a detailed route with no
-violation, but its fill, GDS, views and sign-off run are not done. The top has
-a clock trunk and a global route on the placed partition views, and its
-detailed route has not converged. No sign-off check after placement has run
-at either level.
+## Status
 
-Verification figures and the partition's placement come from commit 417b259.
-The top's placement at density 0.35 and the back-end runs come from the flow
-of commit 90122a3, except that the partition's routed database predates that
-commit's change of the clock port's driver in its SDC. Each figure names its
-run in the last column (records in `runs/`).
+**The partition is signed off. The top is not.**
+
+| level | state | sign-off run | verdict |
+|---|---|---|---|
+| `rxl_link` | routed, timing ECO, fill, GDS and views | signoff-3 (`runs/rxl_link_signoff.rst`) | SIGNOFF PASS |
+| `agung_rxl` | routed on the partition's views, timing ECO, fill and GDS | top-3 (`runs/agung_rxl_signoff.rst`) | SIGNOFF FAIL: electrical; open: slack, clocks |
+
+The top passes 26 of its 29 checks, DRC, LVS, setup and the static drop
+among them. One hold path misses by 0.2 ps at `SS`, three port registers at
+the east end stand 55 ps after the strip's mean against 47, and two pins are
+up to 21 ps over the slew limit. The command also counts the top's
+pass-through ports as unbuffered, because it cannot see the partition's own
+port buffers (a fault of the command, listed with a `tool:` reason). Flat
+timing of the whole block misses by 31.8 ps in setup. The open items below
+give each miss and its cause.
+
+The RTL is frozen at commit 7376f79. After the freeze, an RTL change must give
+its reason from a report, a review or a failing test, recorded with the
+change. The first full pass called for none.
+
+The partition's figures come from the flow of commit f8d72bc; the database
+that the flow of commit 5f9a2fc builds is identical. The top's figures come from
+the flow of commit 5f9a2fc, and the verification figures from the benches of
+commit f0595f7. Each figure names its run in the last column (records in
+`runs/`).
+
+## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at `SS`, partition, placed (ideal clocks) | -47 ps at this stage, 0 at sign-off | -5.6 ps | depth-6 (`runs/rxl_link_depth.rst`) |
-| setup at `SS`, top, placed (ideal clocks, placed partition views) | -47 ps at this stage, 0 at sign-off | -7.4 ps | place-4 at density 0.35 (`runs/agung_rxl_route.rst`) |
-| setup and hold after the partition's clock tree and global route | 0 | -14.7 ps, hold -3.0 ps | gr-1 (`runs/rxl_link_route.rst`) |
-| partition detailed route | no violation | 0 violations, antenna clean | route-1 |
-| top after its clock tree and global route, on placed partition views | 0 | -421.8 ps, hold -249.2 ps (estimate) | gr-3 (`runs/agung_rxl_cts.rst`) |
-| throughput, partition bench | at least 2 flits per cycle | 2.000 | `signoff run --only bench` |
-| throughput, top bench | at least 16 flits per cycle | 16.000 | `signoff run --only bench` |
+| setup at `SS`, every mode, partition | 0 | +1.2 ps | signoff-2, signoff-3 |
+| hold at `FF`, every mode, partition | 0 | +1.6 ps | signoff-2, signoff-3 |
+| setup at `SS`, every mode, top (partition views) | 0 | +20.7 ps | top-3 |
+| hold at `FF` and `SS`, every mode, top (partition views) | 0 | -0.2 ps at `SS` (one scan path in `g_slice[1]`) | top-3 |
+| flat timing of the whole block, `SS` and `FF`, `func` and `shift` | 0 | setup -31.8 ps, hold -5.9 ps; PHY input hold (DR-9) +10.4 ps | `make check-flat-timing STAGE=final` on top-3 |
+| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | VSS 1.61%, VDD 1.70% (partition 0.23% and 0.21%, top 1.38% and 1.49%) | `make check-ir` on signoff-3 and top-3 |
+| power at `SS`, throughput workload | none | 29.6 mW a partition, 245 mW the block | signoff-3, top-3 |
+| throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000 | `signoff run --only bench` |
 | latency with an empty buffer | at most 12 cycles | 10 (both levels, 256 offset pairs) | `signoff run --only bench` |
-| SLVT share of cells | at most 32% | 5.3% partition, 3.5% top, 5.2% block | `make check-slvt` on placed databases |
-| partition starting utilization | 52% | 52.0% | `make check-channels` |
-| channels between partitions | at most 12 um | 10.044 um | `make check-channels` |
-| hold in every mode, static IR drop, DRC, LVS | sign-off | not run | |
+| SLVT share of cells | at most 32% | 13.0% partition, 18.5% top, 13.5% block | `make check-slvt STAGE=final` on signoff-3 and top-3 |
+| partition starting utilization | 52% | 52.0% (final 59.2%) | `make check-channels STAGE=final` |
+| channels between partitions | at most 12 um | 10.134 um | `make check-channels STAGE=final` |
+| DRC, LVS | a stock block's classes only | both levels pass | signoff-3, top-3 |
 
 | verification | result |
 |---|---|
-| benches, partition and top | 11 and 7 runs pass |
-| mutants, partition | 30 of 30 caught, control 19 of 20 |
-| mutants, top | 28 of 30 caught, control 20 of 20 |
+| benches, partition and top | pass (11 of 11 bench items at each level) |
+| mutants, partition | 30 of 30 caught, control 19 of 20 (survivor: the write bank select of the receive buffer) |
+| mutants, top | 49 caught, 1 equivalent, 1 survivor (a deskew word of an unstarted lane, which reaches no port) |
 | coverage, partition | lines 99.5%, branches 98.5% |
 | coverage, top | lines 99.5%, branches 99.0% |
 | reference model | 283 tests pass |
 | protocol models | both pass; 11 planted faults caught (`make model`, `make model-fault`) |
-| scan shift, four-state reset | every chain of both levels returns its pattern; no control output unknown after reset |
+| scan shift on the final netlists | all 8 chains of the partition and all 73 of the top return their pattern |
+| four-state reset (Icarus) | no control output unknown after reset, both levels |
+| port buffers of the partition | each of its 624 driven signal ports meets one buffer |
 
 Sizes: the partition places 27,593 cells at `DESKEW_DEPTH` = 6, chosen as
-nearest the planned 27,000 (tolerated lane skew 4 words), and the top 18,258
-cells against an estimate of 14,000. The locked limit files state planned
-sizes of 54,000 and 28,000 cells, twice the specification's figures; this is
-listed in `signoff/pending`.
+nearest the planned 27,000 (tolerated lane skew 4 words), and routes 30,621
+logic cells. The top routes 23,029 logic cells against an estimate of
+14,000. The locked limit files state planned sizes of 54,000 and 28,000
+cells, twice the specification's figures; this is listed in
+`signoff/pending`.
 
 ## Using the repository
 
 You need the tools of this machine's image: OpenROAD, Yosys (with
 `read_slang`), Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, and the sign-off command `signoff`,
-which is the project's sign-off. The protocol models need Debian's `rumur`.
+which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
+The protocol models need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
@@ -71,12 +92,16 @@ which is the project's sign-off. The protocol models need Debian's `rumur`.
 | `make test` | the reference model's tests |
 | `make model` | the Murphi protocol models (a few minutes, not in CI) |
 | `make place-rxl_link`, `make place-agung_rxl` | synthesis, floorplan, scan and placement of a level |
-| `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, channels, flat timing, summed IR drop) |
+| `make final-rxl_link`, `make final-agung_rxl` | a level through its clock tree, routing, timing ECO, fill and GDS |
+| `make pictures` | pictures of both final layouts in `build/<level>/final.png`, as in `runs/images/` |
+| `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make checks` (hours) |
+| `make checks STAGE=final` | the project's own checks (scan shift, four-state reset, SLVT share, channels, port buffers, flat timing, summed IR drop) |
 
 `make ci` runs the reference model's tests, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the partition's flow through global
-placement with its constraint checks, the floorplan check, and `signoff run
---early` on both levels.
+lock,design,bench,coverage,mutants` on both levels, the partition's flow
+through global placement with its constraint checks, the floorplan check, and
+`signoff run --early` on both levels.
 
 ## Layout of the repository
 
@@ -89,11 +114,24 @@ placement with its constraint checks, the floorplan check, and `signoff run
 | `formal/murphi/` | the protocol models |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the OpenROAD and Yosys stages and the OpenDB scripts |
+| `scripts/` | the own checks |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | run records, report excerpts and pictures |
 
 ## Open items
+
+| item | figure | cause |
+|---|---|---|
+| top hold (`agung_rxl:slack`) | -0.2 ps at `SS`, one path (top-3) | the flow's extraction reads +4.4 ps, so the flavor-swap ECO leaves it; a hold cell needs an incremental route |
+| top port skew (`agung_rxl:clocks`) | 3 of 41 port registers 55.0 ps after the mean against 47 ps (top-3) | the register port's read data sits on the strip tree's latest branch |
+| top slew (`agung_rxl:electrical`) | 2 pins, worst 341 ps against 320 ps (top-3) | the driver is already SLVT; it needs an upsized or added buffer |
+| top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in |
+| flat timing | setup -31.8 ps, hold -5.9 ps (top-3) | the partition's views give the strip's configuration inputs about 60 ps more than the flat netlist |
+| locked planned sizes | 54,000 and 28,000 cells | twice the specification's figures; the size check is judged against the locked figures |
+
+The static drop of the top is judged with the partitions as single
+loads at their M6 pins, which the partition's own run (0.2%) adds to.
 
 See `signoff/pending` for every check that is not met yet, with its figure
 and cause.
