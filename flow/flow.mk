@@ -92,11 +92,14 @@ endef
 
 $(eval $(call flow_level,rxl_link,rtl/common rtl/link,floorplan_link.py,))
 
+# Derated check margins and input slews of the partition's views
+VIEW_MARGINS = flow/view_margins.tcl flow/view_margins.py flow/rxl_link/views.tcl
+
 # Partition views for the top, from the placed partition at the slow corner
 LINK_VIEWS = build/rxl_link/rxl_link.lef build/rxl_link/rxl_link_SS.lib
 
 build/rxl_link/views.stamp: build/rxl_link/place.odb FORCE
-	@$(STAMP) $@ build/rxl_link/place.odb $(FLOW_BASE) flow/rxl_link/design.tcl flow/views.tcl \
+	@$(STAMP) $@ build/rxl_link/place.odb $(FLOW_BASE) flow/rxl_link/design.tcl flow/views.tcl $(VIEW_MARGINS) \
 		constraints/rxl_link_func.sdc
 
 $(LINK_VIEWS) &: build/rxl_link/views.stamp
@@ -204,7 +207,8 @@ $(eval $(call back_end,rxl_link))
 ROUTED_LINK_VIEWS = build/rxl_link/views/rxl_link.lef $(foreach corner,SS TT FF,build/rxl_link/views/rxl_link_$(corner).lib)
 
 build/rxl_link/views/routed.stamp: build/rxl_link/final.spef FORCE
-	@$(STAMP) $@ build/rxl_link/final.odb build/rxl_link/final.spef $(rxl_link_BACK) flow/routed_views.tcl
+	@$(STAMP) $@ build/rxl_link/final.odb build/rxl_link/final.spef $(rxl_link_BACK) flow/routed_views.tcl \
+		$(VIEW_MARGINS)
 
 $(ROUTED_LINK_VIEWS) &: build/rxl_link/views/routed.stamp
 	@for corner in SS TT FF; do \

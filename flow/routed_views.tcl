@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/$level/route.tcl
+source flow/$level/views.tcl
 set process $::env(VIEW_CORNER)
 read_db $out/final.odb
 
@@ -42,3 +43,9 @@ write_timing_model -library_name ${design}_$process -cell_name $design $out/view
 if {$process eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
 }
+
+# Derate the view's setup and hold arcs, and bind the top to the input slews that they assume
+source flow/view_margins.tcl
+set margins $out/views/${design}_${process}_margins.tsv
+view_margins lclk $view_input_slews $margins
+puts [exec python3 flow/view_margins.py $out/views/${design}_$process.lib $margins lclk]

@@ -1,6 +1,7 @@
 # Partition views for the top
 
 source flow/load.tcl
+source flow/$level/views.tcl
 read_db $out/place.odb
 read_timing_views
 
@@ -26,3 +27,9 @@ estimate_parasitics -placement
 # Write the abstract and the slow corner's timing model
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+# Derate the view's setup and hold arcs, and bind the top to the input slews that they assume
+source flow/view_margins.tcl
+set margins $out/${design}_${corner}_margins.tsv
+view_margins lclk $view_input_slews $margins
+puts [exec python3 flow/view_margins.py $out/${design}_$corner.lib $margins lclk]
