@@ -3,7 +3,6 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/$level/route.tcl
-source flow/$level/views.tcl
 set process $::env(VIEW_CORNER)
 read_db $out/final.odb
 
@@ -44,8 +43,12 @@ if {$process eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
 }
 
-# Derate the view's setup and hold arcs, and bind the top to the input slews that they assume
-source flow/view_margins.tcl
-set margins $out/views/${design}_${process}_margins.tsv
-view_margins lclk $view_input_slews $margins
-puts [exec python3 flow/view_margins.py $out/views/${design}_$process.lib $margins lclk]
+# Derate the partition view's setup and hold arcs, and bind the top to the input slews that they assume
+# The top's own views keep the model's arcs: its inputs belong to two clocks, which view_margins does not separate.
+if {[file exists flow/$level/views.tcl]} {
+    source flow/$level/views.tcl
+    source flow/view_margins.tcl
+    set margins $out/views/${design}_${process}_margins.tsv
+    view_margins lclk $view_input_slews $margins
+    puts [exec python3 flow/view_margins.py $out/views/${design}_$process.lib $margins lclk]
+}
