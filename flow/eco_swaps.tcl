@@ -118,30 +118,35 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
 }
 
-# Slow down hold paths at FF
+# Slow down hold paths, at FF and at the other corners that eco_hold_scenes names
 # A cell goes one flavor slower only if its setup slack stays above the margin and the endpoint's hold improves.
+if {![info exists eco_hold_scenes]} {
+    set eco_hold_scenes {fast}
+}
 set slower {SL L L R}
-for {set round 0} {$round < $eco_rounds} {incr round} {
-    set swapped 0
-    foreach {endpoint cells} [failing_paths min fast $eco_hold_margin] {
-        set before [get_property [get_pins $endpoint] slack_min]
-        foreach {cell delay} $cells {
-            set flavor [cell_flavor [get_property [get_cells $cell] ref_name]]
-            if {$flavor ni {SL L}} {
-                continue
+foreach scene $eco_hold_scenes {
+    for {set round 0} {$round < $eco_rounds} {incr round} {
+        set swapped 0
+        foreach {endpoint cells} [failing_paths min $scene $eco_hold_margin] {
+            set before [get_property [get_pins $endpoint] slack_min]
+            foreach {cell delay} $cells {
+                set flavor [cell_flavor [get_property [get_cells $cell] ref_name]]
+                if {$flavor ni {SL L}} {
+                    continue
+                }
+                set master [flavor_swap [get_cells $cell] [dict get $slower $flavor]]
+                set after [get_property [get_pins $endpoint] slack_min]
+                if {[setup_through $cell] < $eco_setup_margin || $after <= $before} {
+                    replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+                    continue
+                }
+                incr swapped
+                break
             }
-            set master [flavor_swap [get_cells $cell] [dict get $slower $flavor]]
-            set after [get_property [get_pins $endpoint] slack_min]
-            if {[setup_through $cell] < $eco_setup_margin || $after <= $before} {
-                replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
-                continue
-            }
-            incr swapped
+        }
+        puts "eco: hold round $round at $scene, $swapped cells slower, worst [worst_ps min $scene] ps"
+        if {$swapped == 0} {
             break
         }
-    }
-    puts "eco: hold round $round, $swapped cells slower, worst [worst_ps min fast] ps"
-    if {$swapped == 0} {
-        break
     }
 }

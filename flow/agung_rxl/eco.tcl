@@ -8,3 +8,7 @@ set eco_rounds 8
 # A partition's inputs are judged with more margin: their setup came out 10 ps worse at sign-off than in the flow
 # (run top-2), whose own extraction times the trunk differently
 set eco_clock_margin 15
+
+# Hold is repaired at SS too: run top-3 missed hold by 0.2 ps at SS on a scan path from a lane counter's register
+# straight into its neighbour's scan input, which the repair at FF alone passed
+set eco_hold_scenes {fast slow}
