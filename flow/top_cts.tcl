@@ -172,6 +172,8 @@ proc delay_earlier {offset count name} {
         delay_loads $loads $count clk_strip_delay_$name
     } else {
         delay_loads [list $trunk_root] $count clk_trunk_delay_$name
+        # The trunk now hangs on the first new buffer, which the strip's next delay must pass over
+        set trunk_root [[$block findInst clk_trunk_delay_${name}_0] findITerm A]
     }
     detailed_placement
     estimate_parasitics -placement
@@ -232,11 +234,17 @@ if {abs($offset) > $balance_tolerance_ps} {
         incr delays $count
     }
     puts [format "cts: %.1f ps a delay stage, %d stages, %.1f ps left" $stage_ps $delays $offset]
+    # Single buffers until the offset is within the tolerance or changes sign: a stage can exceed twice the
+    # tolerance, and a buffer back on the other side would undo the last one (run top-4's first tree stacked 19).
     set round 3
     while {abs($offset) > $balance_tolerance_ps && $round < 20} {
+        set before $offset
         set offset [delay_earlier $offset 1 $round]
         incr delays
         incr round
+        if {$before * $offset < 0} {
+            break
+        }
     }
 }
 puts [format "cts: %d delay buffers, partitions' capture %.1f ps from the strip's mean" $delays $offset]

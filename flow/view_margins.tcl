@@ -9,8 +9,9 @@
 # through the view, passed with 20.7 ps.
 #
 # view_margins times every data input again in the same session, with the derates in place: each input's budget is
-# replaced by an arrival at the ideal clock edge, with the slowest edge that the view allows at that input for setup and an ideal
-# edge for hold, and the clock's uncertainty is set to zero, since the top applies its own. A margin is then
+# replaced by an arrival at the ideal clock edge, with the slowest edge that the view allows at that input for setup
+# and an ideal edge for hold, and the clock's uncertainty is set to zero, since the top applies its own. A margin is
+# then
 #   setup: period - worst setup slack  (data delay - capture clock latency + setup time)
 #   hold:  - worst hold slack          (capture clock latency - data delay + hold time)
 # view_margins.py writes each into the view where it is larger than the model's, with the slew limit that the top
