@@ -240,3 +240,86 @@ driver of the worst slew pin is already SLVT, so no flavor swap can fix it,
 and the flow's own timing put the missing hold path at +4.4 ps at ``SS``,
 where sign-off reads -0.2 ps, so no swap was chosen for it. Both need a cell
 that is sized or added, with an incremental route.
+
+Partition views with derated checks
+-----------------------------------
+
+The 60 ps between the partition's view and the flat netlist on the
+configuration inputs was traced in a session of the routed partition at
+``SS``. ``write_timing_model`` sets the SDC's derates aside while it times
+(OpenSTA's make-timing-model step moves port delays, port loads and derating
+factors out of the way), so each setup or hold arc that it wrote left out 5%
+of the partition's data path and 5% of its capture clock. The arc from
+``cfg_train_timeout[2]`` was 445.9 ps; the partition's own derated timing of
+the same path gives 485.8 ps. The arcs are also scalar, taken at zero input
+slew, while the top's edges at the partition pins reached 318 ps on the
+configuration inputs and 153 ps on ``rst_n`` (top-3, ``SS``), which slowed the
+partition's port buffers by up to 34 ps more.
+
+``flow/view_margins.tcl`` now times every data input of the partition again
+in the session that writes each view, with the derates in place, and
+``flow/view_margins.py`` writes the larger margin into the view, with the slew
+it assumed as the input's ``max_transition``: 25 ps on ``phy_rxd`` (the SDC's
+driver at the die's port), 60 ps elsewhere, which the top must then keep.
+Against the model, the setup arcs rose by 19.1 to 121.4 ps (mean 23.2) and the
+hold arcs by 13.1 to 25.0 ps (mean 14.9). On top-3's layout the new ``SS``
+view gives -30.6 ps at the pin of flat timing's worst path (flat -31.8 ps), and
+the new ``FF`` view -4.2 ps of hold on ``scan_in`` (flat -4.0 ps). The script
+was seen to fail on a table with an unparsed line and on a margin with no arc
+in the view.
+
+One other cause was ruled out: the flow's extraction sets no via resistance,
+while sign-off's gives each cut layer the kit's. Both extractions of the
+routed partition carry the same resistance, 9,747,419 ohm over 253,596
+segments, so the extraction rules already hold it.
+
+Run top-4
+---------
+
+The top was built again from its placement on the derated views, with hold
+flavor swaps at ``SS`` as well as ``FF`` in the ECO. The first tree stacked 19
+delay buffers at the common root of the strip and the trunk: once a delay
+buffer stood ahead of the trunk, the strip's next delay was inserted ahead of
+both, and the strip's mean arrival at ``SS`` rose to 891.9 ps with setup at
+-78 ps. The run was stopped at global route; the trunk's input now follows its
+delay buffers and single buffers stop once the offset changes sign, which left
+three delay buffers and a mean of 536.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - worst setup path
+   * - placement
+     - +2.2
+     - 0
+     - +12.4
+     - into a partition pin
+   * - clock tree
+     - -38.4
+     - not kept
+     - +2.1
+     - reset synchroniser to ``u_link6/rst_n``
+   * - global route (no overflow)
+     - -66.6
+     - -22,422
+     - +12.1
+     - the same; ``vs_credit`` ports into the partitions at -28
+   * - routed, before the ECO
+     - -89.6
+     - not kept
+     - -15.4
+     -
+   * - after the ECO
+     - -35.6
+     - not kept
+     - +0.2
+     - ``u_link6/rst_n`` -26.6, ``vs_credit`` -23.1
+
+Detailed routing converged to no violation. The ECO took 6 cells faster, 43
+slower for hold at ``FF`` (none was needed at ``SS``), and the trunk buffers of
+``u_link1`` and ``u_link3`` one flavor slower; the other partitions' clocks
+could not move without breaking their inputs' hold or their outputs' setup.

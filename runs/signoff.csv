@@ -1,19 +1,19 @@
 name,figure,value
 agung_rxl,bench_flits_per_cycle,16
 agung_rxl,bench_latency_cycles,10
-agung_rxl,cell_area_um2,3696.64
+agung_rxl,cell_area_um2,3735.24
 agung_rxl,core_area_um2,131346
 agung_rxl,die_area_um2,132174
 agung_rxl,excepted_endpoints,300
 agung_rxl,exceptions,16
-agung_rxl,hold_slack_ns,-0.000206
+agung_rxl,hold_slack_ns,0.000171
 agung_rxl,max_delays_ns,0.941
 agung_rxl,period_ns,0.941
-agung_rxl,power_mw,245.007
-agung_rxl,setup_slack_ns,0.020656
+agung_rxl,power_mw,245.205
+agung_rxl,setup_slack_ns,-0.026565
 agung_rxl,synth_cells,17570
 agung_rxl,timed_endpoints,25716
-agung_rxl,wire_length_um,283525
+agung_rxl,wire_length_um,286122
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10
 rxl_link,cell_area_um2,4522.63
