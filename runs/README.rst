@@ -220,3 +220,13 @@ macros and taps.
      - deck passed
      - 3,697
      - ``agung_rxl_signoff.rst``
+   * - top-4
+     - agung_rxl
+     - derated partition views; tree balance fixed; hold swaps at SS; sign-off
+     - -26.6
+     - -6,670 (958 endpoints)
+     - +0.2
+     - 0
+     - deck passed
+     - 3,735
+     - ``agung_rxl_signoff.rst``

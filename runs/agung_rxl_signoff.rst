@@ -323,3 +323,39 @@ Detailed routing converged to no violation. The ECO took 6 cells faster, 43
 slower for hold at ``FF`` (none was needed at ``SS``), and the trunk buffers of
 ``u_link1`` and ``u_link3`` one flavor slower; the other partitions' clocks
 could not move without breaking their inputs' hold or their outputs' setup.
+
+Sign-off of top-4 (``runs/agung_rxl/signoff_full4.txt``) passed 26 checks,
+DRC, LVS, hold and the static drop among them, and port skew now passes
+(0.0395 ns against 0.04705)::
+
+  OPEN  slack        setup/func/SS: -0.026565 ns, hold_stage2 of the link reset synchroniser to u_link6/rst_n;
+                     958 of 10534 endpoints miss, by 6.67 ns in all: 942 phy_rxd pins (worst -14.8 ps),
+                     8 vs_credit pins (-22.6 ps), 3 rst_n pins (-26.6 ps), 4 configuration pins (-7.3 ps),
+                     one slice register (-7.6 ps)
+  OPEN  electrical   slew/func/SS: u_link0/cfg_train_timeout[1] 0.064554 ns (at most 0.06, the view's limit)
+                     port_buffers: 4256 ports (listed with a 'tool:' reason; the same with signoff 1.6d)
+  FAIL  clocks       the pending row for port skew had nothing left under it (removed)
+  FAIL  record       setup slack -0.026565 ns against the recorded +0.020656 (runs/signoff.csv now holds top-4)
+
+Flat timing of top-4 (``runs/agung_rxl/flat_timing_top4.txt``) gives setup
+-14.0 ps at ``SS`` (the reset synchroniser into ``u_link6``), ``phy_rxd``
++1.7 ps, ``vs_credit`` -3.8 ps, and hold -8.3 ps at ``FF`` from ``u_link2``'s
+``ret_tokens`` into the strip, -4.5 ps on the scan inputs and -4.2 ps on
+``vs_credit``. The derated views now err the other way on the port-driven
+inputs: their assumed slews, 25 ps on ``phy_rxd`` and 60 ps on ``vs_credit``,
+exceed the 16 and 28 ps that the top gives, and cost those arcs 15 to 19 ps
+against flat timing. The views' output arcs carry one delay, that of each
+output's latest path, so the top's hold on paths from a partition reads up to
+8 ps better than flat timing.
+
+The reset of the east pair of partitions is the one miss that flat timing
+confirms in full. The other pairs take their reset from a pipeline register
+placed beside them; the east pair takes it from the synchroniser, whose 208 ps
+to the pins exceed the partition's 150 ps budget.
+
+A routed ECO (``flow/top_route_eco.tcl``: a driver one size up, a buffer
+beside a load, a hold cell ahead of an endpoint, then an incremental route)
+was tried on top-3's routed database with the derated views. It sized 69
+drivers of partition inputs and added 2 hold cells, and its detailed routing
+still held 352 violations after the third optimization pass when its hour ran
+out. It is kept, run by hand, and is not a stage of the flow.

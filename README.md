@@ -19,26 +19,35 @@ register port on `rclk` and the token return.
 | level | state | sign-off run | verdict |
 |---|---|---|---|
 | `rxl_link` | routed, timing ECO, fill, GDS and views | signoff-3 (`runs/rxl_link_signoff.rst`) | SIGNOFF PASS |
-| `agung_rxl` | routed on the partition's views, timing ECO, fill and GDS | top-3 (`runs/agung_rxl_signoff.rst`) | SIGNOFF FAIL: electrical; open: slack, clocks |
+| `agung_rxl` | routed on the partition's derated views, timing ECO, fill and GDS | top-4 (`runs/agung_rxl_signoff.rst`) | open: slack, electrical |
 
-The top passes 26 of its 29 checks, DRC, LVS, setup and the static drop
-among them. One hold path misses by 0.2 ps at `SS`, three port registers at
-the east end stand 55 ps after the strip's mean against 47, and two pins are
-up to 21 ps over the slew limit. The command also counts the top's
-pass-through ports as unbuffered, because it cannot see the partition's own
-port buffers (a fault of the command, listed with a `tool:` reason). Flat
-timing of the whole block misses by 31.8 ps in setup. The open items below
-give each miss and its cause.
+The top passes 26 of its 30 checks, DRC, LVS, hold, port skew and the static
+drop among them. Setup misses by 26.6 ps at `SS`: the reset synchroniser's
+second register drives the reset of the two east partitions straight, in more
+than the partition's budget, and the PHY and vault-switch inputs, which the
+die's ports drive straight into the partitions, miss by up to 14.8 and 22.6 ps
+against the partition's views. One partition pin is 4.6 ps over the input
+slew that the views assume. The command also counts the top's pass-through
+ports as unbuffered, because it cannot see the partition's own port buffers (a
+fault of the command, listed with a `tool:` reason). Flat timing of the whole
+block misses by 14.0 ps in setup and 8.3 ps in hold. The open items below give
+each miss and its cause.
+
+The partition's timing views were found to leave out the SDC's derates in
+their setup and hold arcs, which had let run top-3 pass setup by +20.7 ps
+where flat timing missed by 31.8 ps. The views now carry derated margins at a
+stated input slew (`runs/agung_rxl_signoff.rst`, "Partition views with
+derated checks").
 
 The RTL is frozen at commit 7376f79. After the freeze, an RTL change must give
 its reason from a report, a review or a failing test, recorded with the
-change. The first full pass called for none.
+change. No RTL change has been made since.
 
 The partition's figures come from the flow of commit f8d72bc; the database
-that the flow of commit 5f9a2fc builds is identical. The top's figures come from
-the flow of commit 5f9a2fc, and the verification figures from the benches of
-commit f0595f7. Each figure names its run in the last column (records in
-`runs/`).
+that the flow of commit 6a0c0ad builds is identical. The top's figures come
+from the flow of commit 6a0c0ad, and the verification figures from the
+benches of commit f0595f7. Each figure names its run in the last column
+(records in `runs/`).
 
 ## Targets
 
@@ -46,9 +55,9 @@ commit f0595f7. Each figure names its run in the last column (records in
 |---|---|---|---|
 | setup at `SS`, every mode, partition | 0 | +1.2 ps | signoff-2, signoff-3 |
 | hold at `FF`, every mode, partition | 0 | +1.6 ps | signoff-2, signoff-3 |
-| setup at `SS`, every mode, top (partition views) | 0 | +20.7 ps | top-3 |
-| hold at `FF` and `SS`, every mode, top (partition views) | 0 | -0.2 ps at `SS` (one scan path in `g_slice[1]`) | top-3 |
-| flat timing of the whole block, `SS` and `FF`, `func` and `shift` | 0 | setup -31.8 ps, hold -5.9 ps; PHY input hold (DR-9) +10.4 ps | `make check-flat-timing STAGE=final` on top-3 |
+| setup at `SS`, every mode, top (partition views) | 0 | -26.6 ps (958 endpoints, -6.67 ns in all) | top-4 |
+| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +0.2 ps at `FF`, +7.9 ps at `SS` | top-4 |
+| flat timing of the whole block, `SS` and `FF`, `func` and `shift` | 0 | setup -14.0 ps, hold -8.3 ps; PHY inputs +1.7 ps setup, +9.7 ps hold (DR-9) | `make check-flat-timing STAGE=final` on top-4 (`runs/agung_rxl/flat_timing_top4.txt`) |
 | static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | VSS 1.61%, VDD 1.70% (partition 0.23% and 0.21%, top 1.38% and 1.49%) | `make check-ir` on signoff-3 and top-3 |
 | power at `SS`, throughput workload | none | 29.6 mW a partition, 245 mW the block | signoff-3, top-3 |
 | throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000 | `signoff run --only bench` |
@@ -123,12 +132,17 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| top hold (`agung_rxl:slack`) | -0.2 ps at `SS`, one path (top-3) | the flow's extraction reads +4.4 ps, so the flavor-swap ECO leaves it; a hold cell needs an incremental route |
-| top port skew (`agung_rxl:clocks`) | 3 of 41 port registers 55.0 ps after the mean against 47 ps (top-3) | the register port's read data sits on the strip tree's latest branch |
-| top slew (`agung_rxl:electrical`) | 2 pins, worst 341 ps against 320 ps (top-3) | the driver is already SLVT; it needs an upsized or added buffer |
-| top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in |
-| flat timing | setup -31.8 ps, hold -5.9 ps (top-3) | the partition's views give the strip's configuration inputs about 60 ps more than the flat netlist |
+| top setup (`agung_rxl:slack`) | -26.6 ps at `SS`, 958 endpoints (top-4) | the reset synchroniser drives `u_link6/rst_n` and `u_link7/rst_n` straight, in 208 ps against the partition's 150 ps budget; `phy_rxd` and `vs_credit` come straight from the die's ports, and the views' assumed input slews (25 and 60 ps) exceed the top's (16 and 28 ps): flat timing gives +1.7 ps and -3.8 ps there |
+| top slew (`agung_rxl:electrical`) | 1 partition pin at 64.6 ps against the view's 60 ps (top-4) | the top's slew repair keeps the 320 ps limit with a margin, not the partition pins' own; `flow/top_route_eco.tcl`, which sizes such drivers with an incremental route, is not yet a stage of the flow |
+| top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in; the same with signoff 1.6d |
+| flat timing | setup -14.0 ps, hold -8.3 ps (top-4) | the reset path above; the partition's views give each output the delay of its latest path, so the top's hold on paths from a partition reads better than flat |
 | locked planned sizes | 54,000 and 28,000 cells | twice the specification's figures; the size check is judged against the locked figures |
+
+What limits the top: each of the three input classes that miss has no cell of
+the top that can speed it up. The reset needs a register stage for the east
+pair, as the other pairs have, which is an RTL change; the port-driven inputs
+need the partition to close against budgets that count both levels' derates,
+or views taken at the slews that the die's ports give.
 
 The static drop of the top is judged with the partitions as single
 loads at their M6 pins, which the partition's own run (0.2%) adds to.
