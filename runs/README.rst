@@ -230,3 +230,13 @@ macros and taps.
      - deck passed
      - 3,735
      - ``agung_rxl_signoff.rst``
+   * - clean
+     - both
+     - ``make signoff`` in a fresh clone; DEFs identical to signoff-3 and top-4
+     - -26.6 (top)
+     - -6,670 (top)
+     - +0.2 (top)
+     - 0
+     - deck passed
+     - 3,735 (top)
+     - ``agung_rxl_signoff.rst``

@@ -186,8 +186,9 @@ Flat timing is worse than sign-off's timing on the partition's views. The
 path from ``g_slice[7].u_slice.cfg_train_timeout[0]`` runs through 639 ps of
 logic inside ``u_link7``, whose view gives the top about 60 ps more than the
 flat netlist does, and its launch register stands 80 ps after the strip's
-mean. These misses stay open. The own checks on top-3's final layouts are
-in ``runs/agung_rxl/own_checks_final.txt``.
+mean. These misses stay open. The own checks on top-3's final layouts were
+committed with that run (commit 63b4ee9); ``runs/agung_rxl/own_checks_final.txt``
+now holds those of the clean rebuild of top-4.
 
 Run top-3
 ---------
@@ -359,3 +360,20 @@ was tried on top-3's routed database with the derated views. It sized 69
 drivers of partition inputs and added 2 hold cells, and its detailed routing
 still held 352 violations after the third optimization pass when its hour ran
 out. It is kept, run by hand, and is not a stage of the flow.
+
+Clean rebuild
+-------------
+
+``make signoff`` ran in a fresh clone of the repository at 8 threads (6 for
+the top's stages): the partition to GDS in about 1 h 40 (its detailed route
+58 minutes), the top in about 1 h 5 (detailed route 47 minutes), then
+``signoff run`` on each level and ``make checks`` (``runs/clean_signoff.txt``).
+Both final DEFs are identical to those of signoff-3 and top-4. The partition
+signed off (SIGNOFF PASS); the top's run read a pending list that still held
+the port skew row, and run again on the same layout with the current list it
+gave SIGNOFF OPEN, open on slack and electrical only
+(``runs/agung_rxl/signoff_clean.txt``). The own checks
+(``runs/agung_rxl/own_checks_final.txt``) pass but for flat timing, whose
+figures equal top-4's: SLVT 13.0% of the partition, 19.5% of the top, 13.6% of
+the block; channels 10.134 um; summed drop 1.61% on VSS and 1.70% on VDD; all
+8 and 73 scan chains return their pattern.

@@ -19,10 +19,12 @@ register port on `rclk` and the token return.
 | level | state | sign-off run | verdict |
 |---|---|---|---|
 | `rxl_link` | routed, timing ECO, fill, GDS and views | signoff-3 (`runs/rxl_link_signoff.rst`) | SIGNOFF PASS |
-| `agung_rxl` | routed on the partition's derated views, timing ECO, fill and GDS | top-4 (`runs/agung_rxl_signoff.rst`) | open: slack, electrical |
+| `agung_rxl` | routed on the partition's derated views, timing ECO, fill and GDS | top-4, rebuilt clean (`runs/agung_rxl_signoff.rst`, `runs/clean_signoff.txt`) | SIGNOFF OPEN: slack, electrical |
 
-The top passes 26 of its 30 checks, DRC, LVS, hold, port skew and the static
-drop among them. Setup misses by 26.6 ps at `SS`: the reset synchroniser's
+The top's sign-off is open, not passed: every check but two passes (27 in
+the clean rebuild, where the lock check does not apply), DRC, LVS, hold, port
+skew and the static drop among them, and the two that fail are listed in
+`signoff/pending`. Setup misses by 26.6 ps at `SS`: the reset synchroniser's
 second register drives the reset of the two east partitions straight, in more
 than the partition's budget, and the PHY and vault-switch inputs, which the
 die's ports drive straight into the partitions, miss by up to 14.8 and 22.6 ps
@@ -43,6 +45,12 @@ The RTL is frozen at commit 7376f79. After the freeze, an RTL change must give
 its reason from a report, a review or a failing test, recorded with the
 change. No RTL change has been made since.
 
+`make signoff` was run in a fresh clone of the repository (flow of commit
+6a0c0ad): both levels were built to GDS, the partition signed off (SIGNOFF
+PASS), and both final DEFs are identical to those of the runs named here
+(`runs/clean_signoff.txt`, stage times and verdicts). The own checks there
+pass but for flat timing (`runs/agung_rxl/own_checks_final.txt`).
+
 The partition's figures come from the flow of commit f8d72bc; the database
 that the flow of commit 6a0c0ad builds is identical. The top's figures come
 from the flow of commit 6a0c0ad, and the verification figures from the
@@ -58,14 +66,14 @@ benches of commit f0595f7. Each figure names its run in the last column
 | setup at `SS`, every mode, top (partition views) | 0 | -26.6 ps (958 endpoints, -6.67 ns in all) | top-4 |
 | hold at `FF` and `SS`, every mode, top (partition views) | 0 | +0.2 ps at `FF`, +7.9 ps at `SS` | top-4 |
 | flat timing of the whole block, `SS` and `FF`, `func` and `shift` | 0 | setup -14.0 ps, hold -8.3 ps; PHY inputs +1.7 ps setup, +9.7 ps hold (DR-9) | `make check-flat-timing STAGE=final` on top-4 (`runs/agung_rxl/flat_timing_top4.txt`) |
-| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | VSS 1.61%, VDD 1.70% (partition 0.23% and 0.21%, top 1.38% and 1.49%) | `make check-ir` on signoff-3 and top-3 |
-| power at `SS`, throughput workload | none | 29.6 mW a partition, 245 mW the block | signoff-3, top-3 |
+| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | VSS 1.61%, VDD 1.70% (partition 0.23% and 0.21%, top 1.38% and 1.49%) | `make check-ir` in the clean run (`runs/clean_signoff.txt`) |
+| power at `SS`, throughput workload | none | 29.6 mW a partition, 245 mW the block | signoff-3, top-4 |
 | throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000 | `signoff run --only bench` |
 | latency with an empty buffer | at most 12 cycles | 10 (both levels, 256 offset pairs) | `signoff run --only bench` |
-| SLVT share of cells | at most 32% | 13.0% partition, 18.5% top, 13.5% block | `make check-slvt STAGE=final` on signoff-3 and top-3 |
-| partition starting utilization | 52% | 52.0% (final 59.2%) | `make check-channels STAGE=final` |
-| channels between partitions | at most 12 um | 10.134 um | `make check-channels STAGE=final` |
-| DRC, LVS | a stock block's classes only | both levels pass | signoff-3, top-3 |
+| SLVT share of cells | at most 32% | 13.0% partition, 19.5% top, 13.6% block | `make check-slvt STAGE=final` in the clean run |
+| partition starting utilization | 52% | 52.0% (final 59.2%) | `make check-channels STAGE=final` in the clean run |
+| channels between partitions | at most 12 um | 10.134 um | `make check-channels STAGE=final` in the clean run |
+| DRC, LVS | a stock block's classes only | both levels pass | signoff-3, top-4 |
 
 | verification | result |
 |---|---|
@@ -82,7 +90,7 @@ benches of commit f0595f7. Each figure names its run in the last column
 
 Sizes: the partition places 27,593 cells at `DESKEW_DEPTH` = 6, chosen as
 nearest the planned 27,000 (tolerated lane skew 4 words), and routes 30,621
-logic cells. The top routes 23,029 logic cells against an estimate of
+logic cells. The top routes 23,414 logic cells (top-4) against an estimate of
 14,000. The locked limit files state planned sizes of 54,000 and 28,000
 cells, twice the specification's figures; this is listed in
 `signoff/pending`.
@@ -106,6 +114,7 @@ The protocol models need Debian's `rumur`.
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make checks` (hours) |
 | `make checks STAGE=final` | the project's own checks (scan shift, four-state reset, SLVT share, channels, port buffers, flat timing, summed IR drop) |
+| `LEVEL=agung_rxl openroad -exit flow/top_route_eco.tcl` | by hand, not a stage of the flow: sizes drivers and adds hold cells on the top's ECO database, then routes incrementally (`runs/agung_rxl_signoff.rst`) |
 
 `make ci` runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's flow
