@@ -365,7 +365,7 @@ Clean rebuild
 -------------
 
 ``make signoff`` ran in a fresh clone of the repository at 8 threads (6 for
-the top's stages): the partition to GDS in about 1 h 40 (its detailed route
+the top's stages): the partition to GDS in about 1 h 15 (its detailed route
 58 minutes), the top in about 1 h 5 (detailed route 47 minutes), then
 ``signoff run`` on each level and ``make checks`` (``runs/clean_signoff.txt``).
 Both final DEFs are identical to those of signoff-3 and top-4. The partition
