@@ -344,7 +344,7 @@ Flat timing of top-4 (``runs/agung_rxl/flat_timing_top4.txt``) gives setup
 ``ret_tokens`` into the strip, -4.5 ps on the scan inputs and -4.2 ps on
 ``vs_credit``. The derated views now err the other way on the port-driven
 inputs: their assumed slews, 25 ps on ``phy_rxd`` and 60 ps on ``vs_credit``,
-exceed the 16 and 28 ps that the top gives, and cost those arcs 15 to 19 ps
+exceed the 16 and 33 ps that the top gives, and cost those arcs 15 to 19 ps
 against flat timing. The views' output arcs carry one delay, that of each
 output's latest path, so the top's hold on paths from a partition reads up to
 8 ps better than flat timing.
@@ -377,3 +377,9 @@ gave SIGNOFF OPEN, open on slack and electrical only
 figures equal top-4's: SLVT 13.0% of the partition, 19.5% of the top, 13.6% of
 the block; channels 10.134 um; summed drop 1.61% on VSS and 1.70% on VDD; all
 8 and 73 scan chains return their pattern.
+
+Edges at the partition pins of top-4 at ``SS`` (an openroad session on the
+final database with sign-off's parasitics): ``phy_rxd`` at most 15.6 ps,
+``vs_credit`` 32.6 ps, ``scan_in`` 31.3 ps, ``scan_en`` 27.0 ps, ``rst_n``
+41.6 ps, the configuration inputs 64.6 ps (the one pin over the view's limit)
+and ``test_mode``, which the partition does not read, 84.7 ps.

@@ -141,7 +141,7 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| top setup (`agung_rxl:slack`) | -26.6 ps at `SS`, 958 endpoints (top-4) | the reset synchroniser drives `u_link6/rst_n` and `u_link7/rst_n` straight, in 208 ps against the partition's 150 ps budget; `phy_rxd` and `vs_credit` come straight from the die's ports, and the views' assumed input slews (25 and 60 ps) exceed the top's (16 and 28 ps): flat timing gives +1.7 ps and -3.8 ps there |
+| top setup (`agung_rxl:slack`) | -26.6 ps at `SS`, 958 endpoints (top-4) | the reset synchroniser drives `u_link6/rst_n` and `u_link7/rst_n` straight, in 208 ps against the partition's 150 ps budget; `phy_rxd` and `vs_credit` come straight from the die's ports, and the views' assumed input slews (25 and 60 ps) exceed the top's (16 and 33 ps): flat timing gives +1.7 ps and -3.8 ps there |
 | top slew (`agung_rxl:electrical`) | 1 partition pin at 64.6 ps against the view's 60 ps (top-4) | the top's slew repair keeps the 320 ps limit with a margin, not the partition pins' own; `flow/top_route_eco.tcl`, which sizes such drivers with an incremental route, is not yet a stage of the flow |
 | top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in; the same with signoff 1.6d |
 | flat timing | setup -14.0 ps, hold -8.3 ps (top-4) | the reset path above; the partition's views give each output the delay of its latest path, so the top's hold on paths from a partition reads better than flat |
