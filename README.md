@@ -28,7 +28,8 @@ skew and the static drop among them, and the two that fail are listed in
 second register drives the reset of the two east partitions straight, in more
 than the partition's budget, and the PHY and vault-switch inputs, which the
 die's ports drive straight into the partitions, miss by up to 14.8 and 22.6 ps
-against the partition's views. One partition pin is 4.6 ps over the input
+against the partition's views (flat timing: +1.7 and -3.8 ps), whose assumed
+input slews exceed the top's there. One partition pin is 4.6 ps over the input
 slew that the views assume. The command also counts the top's pass-through
 ports as unbuffered, because it cannot see the partition's own port buffers (a
 fault of the command, listed with a `tool:` reason). Flat timing of the whole
