@@ -63,6 +63,7 @@ Each link has two flit slots. Slot 0 carries the older flit when both are
 valid, and ``vs_valid`` is ``2'b00``, ``2'b01`` or ``2'b11`` for a link, never
 ``2'b10``. A flit is sent only against a credit held: the link counts the 1
 bits of its ``vs_credit`` pair in every cycle and spends one credit per flit.
+A credit given in cycle *n* can be spent from cycle *n* + 2.
 After a reset of ``lclk`` the link holds no credits, and the switch gives them
 again from its own reset state. The switch must never give more than 256
 credits that are not yet spent.

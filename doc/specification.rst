@@ -344,8 +344,12 @@ to the output register (cut-through), behind nothing, so order holds.
 
 Flits leave on ``vs_flit`` and ``vs_valid`` only against credits held: the
 switch gives credits on ``vs_credit`` (one per bit per cycle), the partition
-counts them, and each flit sent spends one. A credit can be spent from the
-cycle after it is given. Sustained throughput, in and out
+counts them, and each flit sent spends one. The credits are registered at the
+partition's pin, because the count is too deep to share a cycle with the wire
+from the die's port (run top-4), so a credit can be spent from the second
+cycle after it is given. A switch that gives a credit back in the cycle after
+the flit arrives sees a loop of three cycles, so it needs a pool of six
+credits per link to sustain two flits per cycle. Sustained throughput, in and out
 together, is two flits per cycle.
 
 Latency
@@ -437,9 +441,14 @@ edges: a request flop that missed the reset while the address flops took it
 would start a write of 0 to address 0.
 
 ``lrst_n`` is then pipelined along the strip, one stage every two partitions,
-to each partition's ``rst_n`` and to the slices. The minimum lengths and the
-outcome of a request that meets a reset are given in the interface
-description.
+to the slices. Each partition's ``rst_n`` comes from one more register, fixed
+in the strip beside the partition's pin, so that every partition has the same
+path into its reset budget of 150 ps. Without it, the east pair took its reset
+straight from the synchronizer, 208 ps across the east end in run top-4. A
+partition therefore leaves reset one cycle after its slice. The pipeline
+keeps the length of the reset pulse, so the minimum lengths are unchanged.
+They and the outcome of a request that meets a reset are given in the
+interface description.
 
 Clocks, scan and clock gating
 -----------------------------

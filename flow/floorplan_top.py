@@ -1,12 +1,11 @@
 # agung_rxl floorplan
 
 import json
-import math
 
 import odb
 
 import scan
-from session import Session, nearest_free, place_pin, snap_up, track_positions
+from session import Session, place_pins_from_table
 
 session = Session()
 session.read_netlist(f"{session.out}/synth.v")
@@ -28,22 +27,24 @@ master = partitions[0].getMaster()
 width = master.getWidth()
 height = master.getHeight()
 
-# Size the die from the partition row and the strip
-# Partition origins are kept on a 0.144 um step, a whole number of M3 and M5 tracks, so that their pins stay on the
-# top's tracks.
-step = math.lcm(tech.findLayer("M3").getPitch(), tech.findLayer("M5").getPitch())
-margin = snap_up(session.dbu(float(session.get("partition_margin"))), step)
+# Check the partition's frozen outline
+# The die, the partition places and the pins are held as stated numbers, frozen at RTL freeze.
+expected = (session.dbu(float(session.get("partition_width"))), session.dbu(float(session.get("partition_height"))))
+if (width, height) != expected:
+    raise RuntimeError(f"partition outline {session.um(width)} x {session.um(height)} um, frozen at "
+                       f"{session.um(expected[0])} x {session.um(expected[1])} um")
+die_width = session.dbu(float(session.get("die_width")))
+die_height = session.dbu(float(session.get("die_height")))
+margin = session.dbu(float(session.get("partition_margin")))
 channel = session.dbu(float(session.get("partition_channel")))
-while (width + channel) % step:
-    channel += 1
 south = session.dbu(float(session.get("partition_south")))
+strip_bottom = south + height
 site = None
 for lib in session.db.getLibs():
     site = site or lib.findSite(session.get("site"))
 row_height = site.getHeight()
-die_width = 2 * margin + count * width + (count - 1) * channel
-strip_bottom = south + height
-die_height = snap_up(strip_bottom + session.dbu(float(session.get("strip_height"))), row_height)
+if margin + count * width + (count - 1) * channel + margin != die_width:
+    raise RuntimeError("the partition row does not fill the frozen die width")
 print(f"floorplan: partition {session.um(width):.3f} x {session.um(height):.3f} um, channel {session.um(channel):.3f} um, "
       f"die {session.um(die_width):.3f} x {session.um(die_height):.3f} um")
 
@@ -73,48 +74,11 @@ for row in list(block.getRows()):
     if row.getBBox().yMin() < row_top:
         odb.dbRow.destroy(row)
 
-# Place each partition's PHY pins below it and its switch and chain pins above it
-pin_layers = {layer.getName(): layer for layer in (tech.findLayer(name) for name in session.get_list("pin_layers"))}
-east_layers = [tech.findLayer(name) for name in session.get_list("east_pin_layers")]
-east = []
-placed = 0
-for bterm in block.getBTerms():
-    if bterm.getSigType() in ("POWER", "GROUND"):
-        continue
-    net = bterm.getNet()
-    targets = [iterm for iterm in (net.getITerms() if net else []) if iterm.getInst().getMaster().getName() == master_name]
-    through = bterm.getName().startswith(("phy_", "vs_", "scan_"))
-    if through and len(targets) == 1:
-        iterm = targets[0]
-        mterm = iterm.getMTerm()
-        shape = iterm.getBBox()
-        layer = None
-        for pin in mterm.getMPins():
-            for box in pin.getGeometry():
-                layer = box.getTechLayer()
-        edge = "south" if shape.yMin() == iterm.getInst().getBBox().yMin() else "north"
-        place_pin(block, bterm, pin_layers[layer.getName()], (shape.xMin() + shape.xMax()) // 2, edge)
-        placed += 1
-    elif bterm.getName() != session.get("clock_port"):
-        east.append(bterm)
-
-# Put the clock at the north centre
-clock = block.findBTerm(session.get("clock_port"))
-clock_layer = pin_layers["M5"]
-clock_tracks = track_positions(block, clock_layer)
-place_pin(block, clock, clock_layer, nearest_free(clock_tracks, die_width // 2, set()), "north")
-
-# Spread the rest along the east edge within the strip
-order = sorted(east, key=lambda bterm: bterm.getName())
-taken = {layer.getName(): set() for layer in east_layers}
-tracks = {layer.getName(): track_positions(block, layer) for layer in east_layers}
-low = strip_bottom + halo
-span = die_height - low
-for position, bterm in enumerate(order):
-    layer = east_layers[position % len(east_layers)]
-    target = low + (position + 0.5) * span / len(order)
-    place_pin(block, bterm, layer, nearest_free(tracks[layer.getName()], target, taken[layer.getName()]), "east")
-print(f"floorplan: {placed} pins in line with partition pins, {len(order)} on the east edge")
+# Place the pins from the frozen table
+# Each PHY, switch and chain pin stands in line with its partition pin, the clock at the north centre and the
+# rest along the east edge within the strip.
+placed = place_pins_from_table(block, tech, session.get("pin_table"))
+print(f"floorplan: {placed} pins placed from {session.get('pin_table')}")
 
 # Insert taps in the strip
 session.tcl(f"tapcell -distance {session.get('tap_distance')} -tapcell_master {session.get('tap_cell')} "
@@ -142,6 +106,30 @@ taken = [inst.getBBox() for inst in block.getInsts()
          if inst.isPlaced() and inst.getBBox().yMin() <= row_y < inst.getBBox().yMax()]
 for stage, inst in sorted(stages.items()):
     centre = margin + (2 * stage + 1) * width + 2 * stage * channel + channel // 2
+    cell_width = inst.getMaster().getWidth()
+    x = row_x + (centre - cell_width // 2 - row_x) // site_width * site_width
+    while any(box.xMin() < x + cell_width and x < box.xMax() for box in taken):
+        x += site_width
+    inst.setOrient(bottom.getOrient())
+    inst.setLocation(x, row_y)
+    inst.setPlacementStatus("FIRM")
+    taken.append(inst.getBBox())
+    print(f"floorplan: {inst.getName()} fixed at ({session.um(x):.3f}, {session.um(row_y):.3f})")
+
+# Place each partition's reset stage beside its rst_n pin
+# The stage's path into the partition has the partition's reset budget, so the flop is fixed in the strip's bottom
+# row, on the first free sites from the pin.
+prefix = session.get("partition_reset_prefix")
+stages = {}
+for inst in block.getInsts():
+    name = inst.getName().replace("\\", "")
+    if name.startswith(prefix):
+        stages[int(name[len(prefix):].split("]")[0])] = inst
+if len(stages) != count:
+    raise RuntimeError(f"{len(stages)} partition reset stages found, {count} expected")
+for number, inst in sorted(stages.items()):
+    pin = partitions[number].findITerm(session.get("partition_reset_pin")).getBBox()
+    centre = (pin.xMin() + pin.xMax()) // 2
     cell_width = inst.getMaster().getWidth()
     x = row_x + (centre - cell_width // 2 - row_x) // site_width * site_width
     while any(box.xMin() < x + cell_width and x < box.xMax() for box in taken):

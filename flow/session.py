@@ -117,3 +117,25 @@ def bus_bit(name):
         base, index = name[:-1].rsplit("[", 1)
         return base, int(index)
     return name, None
+
+
+def place_pins_from_table(block, tech, table):
+    """Place every signal pin where the level's frozen pin table puts it."""
+    scale = block.getDbUnitsPerMicron()
+    rows = {}
+    with open(table) as source:
+        for line in source:
+            if line.startswith("#") or not line.strip():
+                continue
+            edge, centre, name, layer = line.split()
+            rows[name] = (edge, int(round(float(centre) * scale)), tech.findLayer(layer))
+    ports = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+    missing = sorted(bterm.getName() for bterm in ports if bterm.getName() not in rows)
+    extra = sorted(set(rows) - {bterm.getName() for bterm in ports})
+    if missing or extra:
+        raise RuntimeError(f"pin table {table}: {len(missing)} ports without a row ({missing[:4]}), "
+                           f"{len(extra)} rows without a port ({extra[:4]})")
+    for bterm in ports:
+        edge, centre, layer = rows[bterm.getName()]
+        place_pin(block, bterm, layer, centre, edge)
+    return len(ports)

@@ -10,6 +10,11 @@ import sys
 
 SPEC_UTILIZATION = 0.52
 UTILIZATION_ROUNDING = 0.015
+LANES = 16
+SOUTH_PINS = {"phy_rxd", "phy_lock"}
+PARTITION_PIN_LAYERS = {"M3", "M5"}
+CLOCK_PORT = "lclk"
+MACRO_CORNERS = {"*bank0*": ("north-west", "MY"), "*bank1*": ("north-east", "R0")}
 MAX_CHANNEL_UM = 12.0
 
 
@@ -206,8 +211,6 @@ def check_partition(session, check, limits):
     um = session.um
 
     # Starting utilization and shape
-    check.expect(abs(float(session.get("core_utilization")) - SPEC_UTILIZATION) < 1e-9,
-                 f"flow sizes the core at {SPEC_UTILIZATION:.0%}", session.get("core_utilization"))
     cells, macros = master_areas(session, f"{session.out}/synth.v")
     core_area = um(core.dx()) * um(core.dy())
     utilization = (cells + macros) / core_area
@@ -219,14 +222,10 @@ def check_partition(session, check, limits):
     # SRAMs flush with the north corners, pins towards the column
     halo = session.dbu(float(session.get("macro_halo")))
     check.expect(halo > 0, "macros have a halo", session.get("macro_halo"))
-    places = session.get_dict("macro_places")
-    check.expect(places.get("*bank0*") == "north-west MY" and places.get("*bank1*") == "north-east R0",
-                 "flow puts bank 0 north-west mirrored and bank 1 north-east", str(places))
     macros_found = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     check.expect(len(macros_found) == 2, "two SRAMs", str(len(macros_found)))
     column = [core.xMin(), core.xMax()]
-    for pattern, place in places.items():
-        corner, orient = place.split()
+    for pattern, (corner, orient) in MACRO_CORNERS.items():
         insts = [inst for inst in macros_found if fnmatch.fnmatch(inst.getName(), pattern)]
         if not check.expect(len(insts) == 1, f"one macro matches {pattern}"):
             continue
@@ -273,9 +272,9 @@ def check_partition(session, check, limits):
     check.expect(rows_in == 0, "no row inside an SRAM's halo", f"{rows_in} rows")
 
     # Pins: PHY south in lane slices, the rest north within the column
-    lanes = int(session.get("lanes"))
-    south = set(session.get_list("south_pins"))
-    allowed = set(session.get_list("pin_layers"))
+    lanes = LANES
+    south = SOUTH_PINS
+    allowed = PARTITION_PIN_LAYERS
     slice_width = core.dx() / lanes
     counts = {}
     wrong = []
@@ -307,7 +306,7 @@ def check_partition(session, check, limits):
             counts["north"] = counts.get("north", 0) + 1
     check.expect(not wrong, f"pin sides and layers ({counts.get('south', 0)} south, {counts.get('north', 0)} north)",
                  "; ".join(wrong[:5]) + (f" and {len(wrong) - 5} more" if len(wrong) > 5 else ""))
-    clock = block.findBTerm(session.get("clock_port"))
+    clock = block.findBTerm(CLOCK_PORT)
     clock_box = [box for pin in clock.getBPins() for box in pin.getBoxes()][0]
     clock_x = (clock_box.xMin() + clock_box.xMax()) / 2
     check.expect(abs(clock_x - (column[0] + column[1]) / 2) <= session.dbu(1.0), "clock pin at the column's centre",

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 14000
 
 [[corner]]
 name = "SS"
@@ -84,3 +84,8 @@ min = 16
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: eight partitions at 52% starting utilization, 10.134 um channels and the north strip
+[[goal]]
+figure = "die_area_um2"
+max = 132175

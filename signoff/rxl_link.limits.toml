@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 27000
 
 [[corner]]
 name = "SS"
@@ -49,3 +49,8 @@ min = 2
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: the core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13081

@@ -27,6 +27,7 @@ class ReceiveBuffer:
     def clear(self):
         self.queue = deque()
         self.credits = 0
+        self.credit_in = 0
         self.peak = 0
 
     def __len__(self):
@@ -45,8 +46,9 @@ class ReceiveBuffer:
             raise BufferOverflow(f"{len(self.queue)} flits held")
         self.peak = max(self.peak, len(self.queue))
 
-        # Count credits, usable from the next cycle
-        self.credits += bin(credit_bits & 0b11).count("1")
+        # Count the credits registered at the port last cycle, usable from the next cycle
+        self.credits += bin(self.credit_in & 0b11).count("1")
+        self.credit_in = credit_bits & 0b11
         if self.credits > CAPACITY:
             raise CreditOverrun(f"{self.credits} credits held")
         return sent

@@ -8,13 +8,15 @@ from agung_rxl_model.buffer import BufferOverflow, CreditOverrun, ReceiveBuffer
 def test_cut_through_when_credits_held():
     buffer = ReceiveBuffer()
     buffer.step([], 0b11)
+    buffer.step([], 0)
     assert buffer.step(["a", "b"], 0) == ["a", "b"]
     assert len(buffer) == 0
 
 
-def test_credits_count_from_next_cycle():
+def test_credits_count_from_second_cycle():
     buffer = ReceiveBuffer()
     assert buffer.step(["a"], 0b01) == []
+    assert buffer.step([], 0) == []
     assert buffer.step([], 0) == ["a"]
 
 
@@ -23,7 +25,7 @@ def test_order_and_two_per_cycle():
     sent = []
     for cycle in range(10):
         sent += buffer.step([f"{cycle}.0", f"{cycle}.1"] if cycle < 5 else [], 0b01)
-    assert sent == [f"{cycle}.{slot}" for cycle in range(5) for slot in (0, 1)][:9]
+    assert sent == [f"{cycle}.{slot}" for cycle in range(5) for slot in (0, 1)][:8]
 
 
 def test_holds_256_and_no_more():
@@ -39,5 +41,6 @@ def test_credit_overrun_detected():
     buffer = ReceiveBuffer()
     for _ in range(128):
         buffer.step([], 0b11)
+    buffer.step([], 0b01)
     with pytest.raises(CreditOverrun):
-        buffer.step([], 0b01)
+        buffer.step([], 0)

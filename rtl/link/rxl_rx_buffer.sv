@@ -49,6 +49,7 @@ module rxl_rx_buffer (
   logic [2:0]        stream_count;
   logic [8:0]        credits;
   logic [8:0]        credits_next;
+  logic [1:0]        credit_in;
   logic [1:0]        credit_count;
   logic [2:0]        credit_change;
   logic              credits_one;
@@ -295,8 +296,18 @@ module rxl_rx_buffer (
     end
   end
 
-  // Count credits, usable from the next cycle
-  assign credit_count = {1'b0, vs_credit[0]} + {1'b0, vs_credit[1]};
+  // Register the switch's credits at the port
+  // The count below is 14 levels deep, too deep to share a cycle with the wire from the die's port. A credit can
+  // therefore be spent from the second cycle after it is given.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 2'b00;
+    end else begin
+      credit_in <= vs_credit;
+    end
+  end
+
+  assign credit_count = {1'b0, credit_in[0]} + {1'b0, credit_in[1]};
 
   assign credit_change = 3'(credit_count) - 3'(sent);
 

@@ -43,6 +43,7 @@ module agung_rxl (
   logic                 register_rst_n;
   logic                 strip_rst_n;
   logic [7:0]           link_rst_n;
+  logic [7:0]           partition_rst_n;
 
   logic [7:0]           cfg_enable;
   logic [7:0]           cfg_retrain;
@@ -96,13 +97,14 @@ module agung_rxl (
     .test_mode      (test_mode),
     .register_rst_n (register_rst_n),
     .strip_rst_n    (strip_rst_n),
-    .link_rst_n     (link_rst_n)
+    .link_rst_n     (link_rst_n),
+    .partition_rst_n (partition_rst_n)
   );
 
   // Link partitions, west to east
   rxl_link u_link0 (
     .lclk              (lclk),
-    .rst_n             (link_rst_n[0]),
+    .rst_n             (partition_rst_n[0]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[7:0]),
@@ -133,7 +135,7 @@ module agung_rxl (
 
   rxl_link u_link1 (
     .lclk              (lclk),
-    .rst_n             (link_rst_n[1]),
+    .rst_n             (partition_rst_n[1]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[15:8]),
@@ -164,7 +166,7 @@ module agung_rxl (
 
   rxl_link u_link2 (
     .lclk              (lclk),
-    .rst_n             (link_rst_n[2]),
+    .rst_n             (partition_rst_n[2]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[23:16]),
@@ -195,7 +197,7 @@ module agung_rxl (
 
   rxl_link u_link3 (
     .lclk              (lclk),
-    .rst_n             (link_rst_n[3]),
+    .rst_n             (partition_rst_n[3]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[31:24]),
@@ -226,7 +228,7 @@ module agung_rxl (
 
   rxl_link u_link4 (
     .lclk              (lclk),
-    .rst_n             (link_rst_n[4]),
+    .rst_n             (partition_rst_n[4]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[39:32]),
@@ -257,7 +259,7 @@ module agung_rxl (
 
   rxl_link u_link5 (
     .lclk              (lclk),
-    .rst_n             (link_rst_n[5]),
+    .rst_n             (partition_rst_n[5]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[47:40]),
@@ -288,7 +290,7 @@ module agung_rxl (
 
   rxl_link u_link6 (
     .lclk              (lclk),
-    .rst_n             (link_rst_n[6]),
+    .rst_n             (partition_rst_n[6]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[55:48]),
@@ -319,7 +321,7 @@ module agung_rxl (
 
   rxl_link u_link7 (
     .lclk              (lclk),
-    .rst_n             (link_rst_n[7]),
+    .rst_n             (partition_rst_n[7]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[63:56]),

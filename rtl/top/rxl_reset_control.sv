@@ -8,7 +8,8 @@ module rxl_reset_control (
   input  logic       test_mode,
   output logic       register_rst_n,
   output logic       strip_rst_n,
-  output logic [7:0] link_rst_n
+  output logic [7:0] link_rst_n,
+  output logic [7:0] partition_rst_n
 );
 
   logic [2:0] stage_rst_n;
@@ -42,9 +43,17 @@ module rxl_reset_control (
 
   assign pair_rst_n = {strip_rst_n, stage_rst_n};
 
-  // Drive each partition and its slice
+  // Drive each slice from its pair's stage
   for (genvar link = 0; link < 8; link++) begin : g_link
     assign link_rst_n[link] = pair_rst_n[link / 2];
+  end
+
+  // Register each partition's reset beside its pin
+  // The stage keeps the wire from the pair's stage, or from the synchronizer for the east pair, out of the
+  // partition's reset budget. A partition leaves reset one cycle after its slice, so its first events reach a
+  // running slice.
+  always_ff @(posedge lclk) begin
+    partition_rst_n <= link_rst_n;
   end
 
 endmodule
