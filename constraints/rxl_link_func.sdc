@@ -41,16 +41,20 @@ set_output_delay {*}$outside -min 0 [get_ports phy_lock*]
 
 # Vault switch and scan chains, north edge
 # These pass the strip unregistered to the die's north edge. The top's 425 ps, plus 10 ps of wire across the strip,
-# 15 ps of clock derate and 30 ps of clock offset, give 480 ps.
+# 15 ps of clock derate and 30 ps of clock offset, give 480 ps. The inputs' minimum takes the derate and offset
+# early, as for the PHY, because flat timing of run top-4 missed hold on them by up to 4.5 ps at 0.
 set_input_delay {*}$outside -max 480 [get_ports {vs_credit* scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {vs_credit* scan_in*}]
+set_input_delay {*}$outside -min -45 [get_ports {vs_credit* scan_in*}]
 set_output_delay {*}$outside -max 480 [get_ports {vs_flit* vs_valid* scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {vs_flit* vs_valid* scan_out*}]
 
 # Strip, north edge
 # The strip's boundary registers stand right above these pins. About 75 ps of clock to output and 30 ps of wire
 # and buffer on the top's side, plus 15 ps of clock derate and 30 ps of clock offset, give 150 ps each way.
+# The minimums take the 30 ps of clock offset, since a strip register may be clocked that much off the partition's
+# mean. The derate falls on the trunk that both clocks share, which flat timing removes. At 0, flat timing of run
+# top-4 missed hold by 8.3 ps from ret_tokens into the strip.
 set_input_delay {*}$outside -max 150 [get_ports {cfg_* rst_n scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_* rst_n scan_en test_mode}]
+set_input_delay {*}$outside -min -30 [get_ports {cfg_* rst_n scan_en test_mode}]
 set_output_delay {*}$outside -max 150 [get_ports {sts_* err_* ret_*}]
-set_output_delay {*}$outside -min 0 [get_ports {sts_* err_* ret_*}]
+set_output_delay {*}$outside -min -30 [get_ports {sts_* err_* ret_*}]

@@ -33,5 +33,7 @@ set outside [at_mean_arrival lclk]
 # The tester's strobes sit 4 ns into the 10 ns cycle on both sides.
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+# Scan inputs come from the die's ports, so their minimum takes the clock offset and derate early, as in func.
+set_input_delay {*}$outside -min -45 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
