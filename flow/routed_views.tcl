@@ -50,5 +50,10 @@ if {[file exists flow/$level/views.tcl]} {
     source flow/view_margins.tcl
     set margins $out/views/${design}_${process}_margins.tsv
     view_margins lclk $view_input_slews $margins
-    puts [exec python3 flow/view_margins.py $out/views/${design}_$process.lib $margins lclk]
+    set shifts {}
+    if {$process in $view_earliest_outputs} {
+        set shifts $out/views/${design}_${process}_shifts.tsv
+        view_output_shifts $shifts
+    }
+    puts [exec python3 flow/view_margins.py $out/views/${design}_$process.lib $margins lclk {*}$shifts]
 }

@@ -72,3 +72,38 @@ proc view_margins {clock slews table} {
         error "view_margins: no path from any data input"
     }
 }
+
+# Earliest output arcs of a fast view
+#
+# write_timing_model gives each output one arc, the delay of its latest path, so the top's hold at FF would take a
+# partition's outputs as later than they can be. view_output_shifts times every output again with the derates set
+# aside, as the model does, and writes for each output and edge the earliest arrival less the latest. view_margins.py
+# moves the output's arcs by that amount. The view's outputs then give their earliest paths, so it serves for hold
+# and not for setup. The session's derates are removed: run it last.
+
+proc view_output_shifts {table} {
+    unset_timing_derate
+    set out [open $table w]
+    puts $out "# port\tedge\tshift_ps (flow/view_margins.tcl: earliest less latest arrival, derates set aside)"
+    set count 0
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            set arrival {}
+            foreach delay {max min} {
+                set paths [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1 \
+                    -endpoint_path_count 1]
+                if {[llength $paths] == 0} break
+                dict set arrival $delay [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+            }
+            if {[dict size $arrival] != 2} continue
+            puts $out [format "%s\t%s\t%.5f" $name $edge [expr {[dict get $arrival min] - [dict get $arrival max]}]]
+            incr count
+        }
+    }
+    close $out
+    puts "view_output_shifts: $count output edges of [llength [all_outputs]] outputs written to $table"
+    if {$count == 0} {
+        error "view_output_shifts: no path to any output"
+    }
+}

@@ -2,7 +2,10 @@
 
 # Input slews that the partition's views assume, first match first
 # The views' setup arcs are taken at these slews, and each input carries its slew as max_transition, so that the top
-# must keep to it. At run top-3 the top's edges at the partition pins reached 15.6 ps on phy_rxd (the SDC's driver at
-# the die's port), 50 ps on the scan inputs, 153 ps on rst_n and 318 ps on the configuration inputs, where the slow
-# edge cost the partition's port buffers up to 34 ps that the view did not show. 60 ps costs the setup arcs 9 to 23 ps.
-set view_input_slews {phy_rxd* 25 * 60}
+# must keep to it. The top's edges at the partition pins in run top-4 were 15.6 ps on phy_rxd, 32.6 ps on vs_credit,
+# 31.3 ps on the scan inputs and up to 64.6 ps on the configuration inputs, where 60 ps is the limit. Slews above the
+# top's made the views miss where flat timing passed (phy_rxd -14.8 ps against +1.7 ps at 25 ps).
+set view_input_slews {phy_rxd* 20 vs_credit* 40 scan_in* 40 * 60}
+
+# Views whose outputs give their earliest paths, for the top's hold
+set view_earliest_outputs {FF}
