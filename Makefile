@@ -29,20 +29,8 @@ model-fault:
 -include flow/flow.mk
 -include flow/checks.mk
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and constraints
-HANDOFF = build/handoff
-
-views: build/rxl_link/final.gds routed-views-rxl_link build/agung_rxl/final.gds routed-views-agung_rxl
-	@for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF)/$$level; \
-		LEVEL=$$level CHECK_ODB=build/$$level/final.odb CHECK_NETLIST=$(HANDOFF)/$$level/$$level.v CHECK_SPEF= \
-			openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl > $(HANDOFF)/$$level/netlist.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF)/$$level/netlist.log; exit 1; }; \
-		cp build/$$level/final.gds build/$$level/final.spef build/$$level/views/$$level.lef \
-			build/$$level/views/$${level}_*.lib constraints/$${level}_func.sdc constraints/$${level}_shift.sdc \
-			$(HANDOFF)/$$level/ || exit 1; \
-		echo "views: $$level in $(HANDOFF)/$$level"; \
-	done
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, constraints and pin order
+include flow/handoff.mk
 
 # Pictures of the final layouts, for runs/images
 # The top's picture leaves out the M8 and M9 grid, which covers the whole die.

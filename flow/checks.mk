@@ -8,7 +8,8 @@ CHECK_OUT = build/checks
 SIGNOFF_OUT ?= build/signoff
 TIMING_WORK = $(CHECK_OUT)/timing/$(STAGE)
 
-.PHONY: checks check-scan check-four-state check-slvt check-channels check-flat-timing check-ir check-port-buffers
+.PHONY: checks check-scan check-four-state check-slvt check-channels check-flat-timing check-ir check-port-buffers \
+	check-port-buffers-negative
 
 # Shift a pattern through every chain (BLACKBOX=1 stubs the partitions at the top)
 check-scan:
@@ -31,11 +32,21 @@ check-slvt:
 check-channels:
 	@$(CHECK_PYTHON) scripts/channels.py --stage $(STAGE) --out $(CHECK_OUT)/channels
 
-# A single buffer at each signal port of the partition
+# A single buffer at each signal port of the partition, and nothing but a partition pin on a pass-through port
 # Sign-off at the top takes a partition pin as logic, so the top's pass-through ports are judged by the partition's
-# own port buffers.
+# own port buffers. Set PORT_BUFFERS_REPORT to the top's sign-off report.json to hold the ports against its
+# port_buffers row. Without it, the ports are those whose net reaches a partition pin.
+PORT_BUFFERS_BUILD ?= build
+PORT_BUFFERS_REPORT ?=
+PORT_BUFFERS = $(CHECK_PYTHON) scripts/partition_port_buffers.py --stage $(STAGE) --build $(PORT_BUFFERS_BUILD) \
+	$(if $(PORT_BUFFERS_REPORT),--report $(PORT_BUFFERS_REPORT))
+
 check-port-buffers:
-	@$(CHECK_PYTHON) scripts/partition_port_buffers.py --stage $(STAGE) --out $(CHECK_OUT)/port_buffers
+	@$(PORT_BUFFERS) --out $(CHECK_OUT)/port_buffers
+
+# Expect check-port-buffers to fail on spoiled copies of the databases
+check-port-buffers-negative:
+	@$(PORT_BUFFERS) --negative --out $(CHECK_OUT)/port_buffers_negative
 
 # Static drop summed over the levels, from the sign-off reports
 check-ir:

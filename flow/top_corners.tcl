@@ -233,10 +233,12 @@ proc repair_hold {} {
 
 # Repair slew and capacitance, setup at SS, then hold at both corners
 # Ten pins repaired on global-route parasitics came out up to 59 ps over the 320 ps slew limit after detailed routing
-# (full-top1), so the repair keeps a fifth of the limit spare.
+# (full-top1), so the repair keeps a fifth of the limit spare. Slew is repaired again after hold, because a hold cell
+# in front of a partition pin drove it at 84 ps against the view's 60 ps (run top-4, global route).
 proc repair_both_corners {} {
     global setup_margin
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
     repair_hold
+    repair_design -slew_margin 20 -cap_margin 10
 }

@@ -45,9 +45,19 @@ proc remove_clock_buffer {inst} {
 # while the trunk hardly moved. Each step takes a delay buffer from the strip's root, or adds one at the earlier root.
 set block [ord::get_db_block]
 set partitions [find_partitions]
-set trunk_root [[$block findInst clk_trunk] findITerm A]
 set previous ""
 for {set round 0} {$round < 8} {incr round} {
+    # Find the trunk's root on the port's net, which is a delay buffer once one stands ahead of the trunk
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    set trunk_root ""
+    foreach iterm [$clock_net getITerms] {
+        if {[string match clk_trunk* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+            set trunk_root $iterm
+        }
+    }
+    if {$trunk_root eq ""} {
+        error "global_route: no trunk buffer on the net of $clock_port"
+    }
     sta::worst_slack_cmd max
     set offset [balance_offset]
     puts [format "global_route: partitions' capture %.1f ps from the strip's mean" $offset]
@@ -65,7 +75,6 @@ for {set round 0} {$round < 8} {incr round} {
     } elseif {$offset < 0} {
         delay_loads [list $trunk_root] 1 clk_trunk_delay_route_$round
     } else {
-        set clock_net [[$block findBTerm $clock_port] getNet]
         delay_loads [lmap iterm [$clock_net getITerms] {expr {$iterm eq $trunk_root ? [continue] : $iterm}}] 1 \
             clk_strip_delay_route_$round
     }

@@ -26,6 +26,11 @@ class Missing(Exception):
     pass
 
 
+def bit_order(name):
+    base, _, index = name.partition("[")
+    return base, int(index.rstrip("]")) if index.rstrip("]").isdigit() else -1
+
+
 # Measured inside OpenROAD
 
 def open_block(path):
@@ -104,7 +109,7 @@ def remove_input_buffer(path, out, prefixes):
     import odb
 
     database, block = open_block(path)
-    for bterm, net in sorted(signal_bterms(block), key=lambda pair: pair[0].getName()):
+    for bterm, net in sorted(signal_bterms(block), key=lambda pair: bit_order(pair[0].getName())):
         if not bterm.getName().startswith(prefixes) or bterm.getIoType() != "INPUT":
             continue
         iterms = list(net.getITerms())
@@ -209,7 +214,7 @@ def judge_partition(ports):
     buffered = {}
     unread = []
     unbuffered = []
-    for name, port in sorted(ports.items()):
+    for name, port in sorted(ports.items(), key=lambda pair: bit_order(pair[0])):
         if name == CLOCK:
             continue
         pins = port["pins"]
@@ -235,10 +240,10 @@ def judge_top(top, buffered, partition_ports):
     """Top ports wired to partition pins, and what is wrong with each."""
     through = {}
     failed = {}
-    for name, port in sorted(top["ports"].items()):
+    for name, port in sorted(top["ports"].items(), key=lambda pair: bit_order(pair[0])):
         pins = port["pins"]
         blocks = [pin for pin in pins if pin[4]]
-        if not blocks:
+        if not blocks or name == CLOCK:
             continue
         through[name] = blocks[0][0]
         problems = []
@@ -276,8 +281,8 @@ def check(partition_path, top_path, report_path, work):
         raise Missing(f"{partition_path} has no signal port")
     buffered, unread, unbuffered = judge_partition(partition["ports"])
     ports = len(partition["ports"]) - (CLOCK in partition["ports"])
-    say(f"{PARTITION}: {ports} signal ports besides {CLOCK}: {len(buffered)} meet exactly one buffer, "
-        f"{len(unbuffered)} do not, {len(unread)} meet no cell ({', '.join(unread) or 'none'})")
+    say(f"{PARTITION}: {ports} signal ports besides {CLOCK}, {len(buffered)} with exactly one buffer, "
+        f"{len(unbuffered)} without, inputs meeting no cell: {', '.join(unread) or 'none'}")
     for name, pins in unbuffered[:SHOWN]:
         say(f"{PARTITION} unbuffered {name}: meets {describe(pins)}")
     failures += len(unbuffered)
@@ -297,11 +302,11 @@ def check(partition_path, top_path, report_path, work):
 
     # Top ports wired to partition pins
     through, failed = judge_top(top, buffered, own)
-    say(f"{TOP}: {len(top['ports'])} signal ports, {len(through)} reach a partition pin")
+    say(f"{TOP}: {len(top['ports'])} signal ports, {len(through)} besides {CLOCK} reach a partition pin")
     for inst in partitions:
         count = sum(1 for reached in through.values() if reached == inst)
         say(f"{TOP}: {inst} takes {count} of them")
-    for name in sorted(failed)[:SHOWN]:
+    for name in sorted(failed, key=bit_order)[:SHOWN]:
         say(f"{TOP} port {name}: {'; '.join(failed[name])}")
     if len(failed) > SHOWN:
         say(f"{TOP}: and {len(failed) - SHOWN} more ports")
@@ -312,23 +317,27 @@ def check(partition_path, top_path, report_path, work):
     if report_path:
         count, named = report_ports(report_path)
         outside = [name for name in named if name not in through]
-        say(f"report: port_buffers row of {report_path} counts {count} ports, names {len(named)}")
-        if count != len(through) or outside:
-            say(f"report: FAIL the row counts {count} ports and names {len(outside)} that reach no partition pin "
-                f"({', '.join(outside[:4]) or 'none'}); the database has {len(through)}")
+        say(f"report: the port_buffers row of {report_path} counts {count} ports and names {len(named)}")
+        if count != len(through):
+            say(f"report: FAIL the row counts {count} ports, the database wires {len(through)} to partition pins")
+            report_differs = True
+            failures += 1
+        if outside:
+            say(f"report: FAIL the row names {len(outside)} ports that reach no partition pin: {', '.join(outside[:4])}")
             report_differs = True
             failures += 1
     else:
         say("report: none given, so the ports are those whose net reaches a partition pin")
-    return failures, {"top": len(through), "top_failed": sorted(failed), "partition": ports,
+    return failures, {"top": len(through), "top_failed": sorted(failed, key=bit_order), "partition": ports,
                       "buffered": len(buffered), "unbuffered": [name for name, _ in unbuffered],
                       "report_differs": report_differs}
 
 
 def verdict(failures, counts):
     if failures:
-        say(f"FAIL {failures} failures: {len(counts['top_failed'])} of {counts['top']} top ports wired to a partition "
-            f"pin, {len(counts['unbuffered'])} of {counts['partition']} partition ports unbuffered")
+        other = failures - len(counts["top_failed"]) - len(counts["unbuffered"])
+        say(f"FAIL {len(counts['top_failed'])} of {counts['top']} top ports wired to a partition pin, "
+            f"{len(counts['unbuffered'])} of {counts['partition']} partition ports and {other} other findings")
         return 1
     say(f"PASS each of the {counts['top']} top ports wired to a partition pin meets only that pin, which has its own "
         f"buffer inside {PARTITION} ({counts['buffered']} of {counts['partition']} partition ports buffered)")

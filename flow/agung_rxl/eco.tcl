@@ -2,7 +2,7 @@
 
 # Margins on the routed database, in ps
 set eco_setup_margin 3
-set eco_hold_margin 2
+set eco_hold_margin 4
 set eco_rounds 8
 
 # A partition's inputs are judged with more margin: their setup came out 10 ps worse at sign-off than in the flow
