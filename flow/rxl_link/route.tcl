@@ -1,6 +1,7 @@
 # rxl_link clock tree and routing settings
 
 # Clock tree
+set clock_port lclk
 # LVT buffers of one size keep the insertion near 250 ps on M5 wire and the leaves under the 60 ps clock slew.
 set cts_buffers {BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
