@@ -372,6 +372,34 @@ if {$mode eq "func"} {
     say $line
     puts $summary $line
 }
+# Paths inside each partition, for the margins of the partition's repair
+# These are also in the lclk group above. Here they are reported beside the partition's own sign-off figures.
+set inside {}
+foreach cell [all_registers -cells] {
+    if {[regexp {^u_link(\d)/} [get_full_name $cell] -> link]} {
+        dict lappend inside $link $cell
+    }
+}
+if {[dict size $inside] != 8} {
+    fail "found registers of [dict size $inside] partitions, not 8"
+}
+say "inside each partition, worst slack in ps: link, setup at SS, hold at SS, hold at FF"
+puts $summary "inside each partition (ps): link, setup SS, hold SS, hold FF"
+foreach link [lsort [dict keys $inside]] {
+    set cells [dict get $inside $link]
+    set figures {}
+    foreach {corner side} {SS max SS min FF min} {
+        set ends [find_timing_paths -from $cells -to $cells -scenes $corner -path_delay $side -group_path_count 1]
+        if {![llength $ends]} {
+            fail "no $side path inside u_link$link at $corner"
+        }
+        lappend figures [format "%7.1f" [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
+    set line "  u_link$link [join $figures]"
+    say $line
+    puts $summary $line
+}
+
 close $summary
 say "summary in $work/flat_$mode.txt, worst paths in $paths"
 

@@ -121,7 +121,7 @@ def remove_input_buffer(path, out, prefixes):
         if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith(BUFFERS):
             continue
         change = (f"{buffer.getMaster().getName()} {buffer.getName()} behind {bterm.getName()} removed, "
-                  f"its {len(loads)} loads moved onto the port's net")
+                  f"its {len(loads)} load{'s' if len(loads) != 1 else ''} moved onto the port's net")
         behind = output.getNet()
         for touched in (net, behind):
             touched.setDoNotTouch(False)
