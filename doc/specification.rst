@@ -494,8 +494,15 @@ pins. For IR analysis each macro counts 5 mW.
 Floorplan
 ---------
 
-The partition's core is sized from its first synthesis at 52% starting
-utilization (cells and macros over the core). The south band holds the 16
+The partition's core was sized from its synthesis at RTL freeze at 52%
+starting utilization (cells and macros over the core), and the outline is
+now held as stated numbers in the floorplan settings: a core of 113.454 x
+114.21 um inside a 0.27 um margin, so a die of 113.994 x 114.75 um
+(13,080.8 um2), with the SRAMs at (0.270, 67.680) mirrored and (80.474,
+67.680). Every pin stands where the partition's frozen pin table puts it. The
+floorplan reports the starting utilization that results from each synthesis
+(52.01% after the reset and credit changes of the closure, against 51.99% at
+freeze), so a change of the netlist never moves an edge of the top. The south band holds the 16
 lane slices, about 7.2 um each, in lane order under their PHY pins. The north
 band holds the two SRAMs and the central column. The PHY pins (16 data pins
 and one ``phy_lock`` pin per lane) are on the south edge in lane order, on M3
@@ -504,13 +511,73 @@ Signals route on M1 to M6, and the power grid uses M1, M2, M5 and M6 with its
 pins on M6.
 
 At the top the eight partitions stand in one row, unmirrored so that lane
-order holds, 2 um above the south die edge, with plain channels of 10 um
-(at most 12 um) and margins of 6 um at the west and east edges. A strip of
+order holds, 2 um above the south die edge, with plain channels of 10.134 um
+(at most 12 um) and margins of 6.048 um at the west and east edges, so that
+partition origins step by 124.128 um, a whole number of M3 and M5 tracks. The
+die is 994.986 x 132.84 um (132,174.9 um2), and its pins too come from a
+frozen pin table. A strip of
 about 16 um above them holds the top's cells, which are placed only there.
 The top routes M1 to M7, and M8 and M9 carry the grid, which reaches the
 partitions' M6 pins through M7 landings. ``vs_`` pins sit on the north edge
 directly above their partition's pins, and the east-edge pins within the
 strip's height.
+
+Ports wired straight through the strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The switch ports (``vs_*``) on the north edge are wired straight down to their
+partition's pins, with no buffer in the strip. Each of these pins meets exactly
+one port buffer inside the partition, and you can confirm both levels with
+``make check-port-buffers``. A second buffer in the strip would cost timing and
+routing and add nothing. At ``SS`` it adds 20 to 37 ps to the path, which is 5 to
+9% of the 425 ps ``vs_`` budget and two to almost four times the 10 ps that the
+partition budgets allow for the wire through the strip (section Partition
+budgets). You get these figures from the kit's slow Liberty (0.63 V, 100 C) in
+OpenSTA. The path is the partition's ``BUFx2_ASAP7_75t_L`` port buffer for an
+output, or the ``BUFx2_ASAP7_75t_R`` that drives an input at the die, with a
+20 ps edge at its input. It drives 16.09 um of M5 at the kit's resistance and
+capacitance per micron into the 5 fF port load, or into the 0.52 fF of the
+partition's port buffer. The strip buffer cuts the wire in the middle, the wire
+adds its Elmore delay, and the added delay is the difference between the two
+paths:
+
+=====================  ======================  ======================
+buffer in the strip    output, added (ps)      input, added (ps)
+=====================  ======================  ======================
+``BUFx2_ASAP7_75t_L``  20.5                    21.4
+``BUFx4_ASAP7_75t_L``  23.3                    27.7
+``BUFx2_ASAP7_75t_R``  30.4                    28.9
+``BUFx4_ASAP7_75t_R``  34.8                    37.4
+=====================  ======================  ======================
+
+The top's pin table places 2,208 ports on the north edge besides ``lclk``. They
+are 2,080 switch ports and the 128 scan ports of the partitions' chains, 276
+above each partition within a pin column 42.82 um wide. A straight wire takes
+one vertical track over the strip's height, on M3 or M5 like its pin, and no
+horizontal track or via in the strip. As straight wires, the 276 of a partition
+take 13% of the 2,083 M3 and M5 tracks over their column. A buffer brings the wire down to
+M1 and back up, so each buffered wire adds two via stacks and two M2 pin
+connections in the rows where the strip's own logic is placed, 552 for each
+partition. A row of the column holds 158 ``BUFx2`` cells (0.27 um wide), so the
+buffers of a partition fill almost two of the strip's 56 rows, and every buffer
+that cannot stand under its own track also needs a horizontal jog in and out.
+Across its height the strip has only 1,004 horizontal tracks, fewer than half
+the number of wires. The tracks below are counted on the top's track grid in
+its final database:
+
+=====  ==========  ==========  =================================
+layer  direction   pitch (um)  tracks
+=====  ==========  ==========  =================================
+M2     horizontal  0.036       417 across the strip (7 per row)
+M3     vertical    0.036       1,190 over a partition's pins
+M4     horizontal  0.048       335 across the strip
+M5     vertical    0.048       893 over a partition's pins
+M6     horizontal  0.064       252 across the strip
+M7     vertical    0.064       669 over a partition's pins
+=====  ==========  ==========  =================================
+
+The scan ports are the exception. The flow gives each of them a port buffer in
+the strip, and hold buffers, where a port needs them, stand beside it.
 
 Power and IR drop
 -----------------
@@ -559,6 +626,15 @@ With a minimum input delay of 0, hold at ``FF`` needs about 55 ps of delay on
 each PHY input, or capture clocks 20 to 25 ps ahead of the mean. The top has
 no cells near the south edge, so this is built inside the partition.
 
+The minimum delays count the same terms early. A partition register may be
+clocked up to 30 ps off the top's mean, and a path from a die port also sees
+the 5% early derate on the top's share of the clock path, so inputs from the
+die's ports take -45 ps and the ports facing the strip's boundary registers
+take -30 ps, both ways. On the strip's side the derate falls on the trunk that
+both clocks share, which flat timing removes. With minimums of 0, flat timing
+of run top-4 missed hold by 8.3 ps from ``ret_tokens`` into the strip, by 4.5
+ps on ``scan_in`` and by 4.2 ps on ``vs_credit``.
+
 The other partition budgets follow the same way. They are constrained in the
 partition's SDC and held by its sign-off configuration:
 
@@ -569,12 +645,16 @@ ports                             max (ps)        derivation
                                                   offset; the minimum takes the
                                                   offset and derate early
 ``vs_`` and scan ports            480             425 + 10 wire through the
-                                                  strip + 15 derate + 30 offset
+                                  (inputs min     strip + 15 derate + 30 offset;
+                                  -45)            the inputs' minimum as for the
+                                                  PHY
 ``cfg_``, ``sts_``, ``err_``,     150             the slice's boundary register
-``ret_``, ``rst_n``                               sits above the pin: about 60
+``ret_``, ``rst_n``               (min -30)       sits above the pin: about 75
                                                   clock to output, 30 wire, the
                                                   rest for the slice's clock
-                                                  offset and derate
+                                                  offset and derate; the
+                                                  minimum takes the 30 ps
+                                                  offset
 all ports in ``shift``            4,000           tester ports at 10 ns
 ================================  ==============  ==============================
 
@@ -596,11 +676,18 @@ depth    placed cells  tolerated skew
 
 A depth that is not a power of two needs modulo pointers, so 7 is no smaller
 than 8. ``DESKEW_DEPTH`` is set to 6, nearest the plan, so the tolerated lane
-skew after bit alignment is 4 words. The top placed 18,258 cells (run
-place-3), above its estimate of 14,000. Its 128 lane counters and 8 CRC
-counters with their clock gates, the boundary registers and the strip's
-pipeline stages make up most of it, and none of it can be removed without
-losing function.
+skew after bit alignment is 4 words.
+
+The top synthesizes to 17,570 cells (16,693 once synthesis buffers are
+removed at the floorplan) and routes 23,414 logic cells (run top-4), against
+its estimate of 14,000. The synthesized logic is 19% over the estimate. The
+routed count adds 3,798 hold cells, 2,103 buffers from repair and at the
+ports, and 829 clock buffers, which the estimate left out (counted by cell
+name on the run's final database). Most hold cells stand ahead of partition
+inputs and on scan paths between neighbouring registers of the strip. The
+128 lane counters and 8 CRC counters with their clock gates, the boundary
+registers and the strip's pipeline stages make up most of the synthesized
+logic, and none of it can be removed without losing function.
 
 RTL freeze
 ----------
