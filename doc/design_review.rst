@@ -174,3 +174,49 @@ Second review
        down.
      - bench: constant-zero lane during training.
      - pass: partition ``link_faults``
+
+Closure review
+--------------
+
+The two architecture changes of the closure (a reset register beside each
+partition's ``rst_n`` pin, and ``vs_credit`` registered at the partition's
+pin) were reviewed from the specification and the change alone, with the
+credit round trip, the 256-credit bound, credits at reset, the empty-buffer
+latency and the reset release order of all eight partitions worked cycle by
+cycle. The release order after ``lrst_n`` rises is: slices of links 6 and 7
+in cycle 4, links 4 and 5 in cycle 5, links 2 and 3 in cycle 6, links 0 and 1
+in cycle 7, each partition one cycle after its slice, so the last partition
+leaves reset in cycle 8, within the stated 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - R3-1
+     - The specification sized the switch's credit pool for a loop of three
+       cycles. With the credit register the loop is *k* + 3 cycles for a
+       switch that returns a credit *k* cycles after the flit: a switch that
+       returns it in the next cycle and holds 6 credits gets 1.33 flits per
+       cycle, not 2.
+     - high
+     - The specification gives the loop as *k* + 3 cycles and the pool as
+       2(*k* + 3) credits per link.
+     - bench: a switch that returns each credit one cycle after its flit,
+       with a pool of 8 credits per link, sustains two flits per cycle.
+     - open
+   * - R3-2
+     - The reference model checked the 256-credit bound on the counted
+       credits only, so 257 credits given with one still in the port
+       register raised no overrun.
+     - low
+     - The model counts the registered credit with the counted ones.
+     - model test ``test_credit_overrun_counts_the_registered_credit``,
+       which fails on the model before the fix.
+     - pass: ``make test``
+

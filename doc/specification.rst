@@ -347,9 +347,11 @@ switch gives credits on ``vs_credit`` (one per bit per cycle), the partition
 counts them, and each flit sent spends one. The credits are registered at the
 partition's pin, because the count is too deep to share a cycle with the wire
 from the die's port (run top-4), so a credit can be spent from the second
-cycle after it is given. A switch that gives a credit back in the cycle after
-the flit arrives sees a loop of three cycles, so it needs a pool of six
-credits per link to sustain two flits per cycle. Sustained throughput, in and out
+cycle after it is given. A flit spent in cycle *t* is on the pins in cycle
+*t* + 1, so a switch that gives its credit back *k* cycles after the flit
+arrives closes a loop of *k* + 3 cycles, and needs a pool of 2(*k* + 3)
+credits per link to sustain two flits per cycle: 8 credits when it gives each
+credit back in the next cycle. Sustained throughput, in and out
 together, is two flits per cycle.
 
 Latency

@@ -49,6 +49,7 @@ class ReceiveBuffer:
         # Count the credits registered at the port last cycle, usable from the next cycle
         self.credits += bin(self.credit_in & 0b11).count("1")
         self.credit_in = credit_bits & 0b11
-        if self.credits > CAPACITY:
-            raise CreditOverrun(f"{self.credits} credits held")
+        waiting = bin(self.credit_in).count("1")
+        if self.credits + waiting > CAPACITY:
+            raise CreditOverrun(f"{self.credits + waiting} credits held")
         return sent

@@ -41,6 +41,14 @@ def test_credit_overrun_detected():
     buffer = ReceiveBuffer()
     for _ in range(128):
         buffer.step([], 0b11)
-    buffer.step([], 0b01)
     with pytest.raises(CreditOverrun):
-        buffer.step([], 0)
+        buffer.step([], 0b01)
+
+
+def test_credit_overrun_counts_the_registered_credit():
+    buffer = ReceiveBuffer()
+    for _ in range(128):
+        buffer.step([], 0b11)
+    with pytest.raises(CreditOverrun):
+        buffer.step([], 0b01)
+        buffer.step(["a"], 0)

@@ -51,9 +51,12 @@ module rxl_reset_control (
   // Register each partition's reset beside its pin
   // The stage keeps the wire from the pair's stage, or from the synchronizer for the east pair, out of the
   // partition's reset budget. A partition leaves reset one cycle after its slice, so its first events reach a
-  // running slice.
-  always_ff @(posedge lclk) begin
-    partition_rst_n <= link_rst_n;
+  // running slice. Each bit is a register of its own, because synthesis narrows a wider register whose top bits
+  // repeat, and would merge the east pair's two stages.
+  for (genvar link = 0; link < 8; link++) begin : g_partition
+    always_ff @(posedge lclk) begin
+      partition_rst_n[link] <= link_rst_n[link];
+    end
   end
 
 endmodule
