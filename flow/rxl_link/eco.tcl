@@ -1,7 +1,9 @@
 # rxl_link timing ECO settings
 
 # Margins on the routed database, in ps
-# The sign-off run's slack has matched the flow's own final report to 0.1 ps, so small margins suffice.
-set eco_setup_margin 4
-set eco_hold_margin 7
+# Sign-off has matched the flow's final report to 0.1 ps (signoff-3), and paths inside a partition read no worse in
+# flat timing than alone (top-4: setup +13.1 ps flat against +4.3 ps alone, hold at FF +2.5 ps against +1.6 ps).
+# The boundary paths carry their own margins in the partition's budgets.
+set eco_setup_margin 3
+set eco_hold_margin 3
 set eco_rounds 8
