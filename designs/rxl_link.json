@@ -43,6 +43,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=credit_loop",
       "+test=latency",
       "+test=full_buffer",
       "+test=retry",

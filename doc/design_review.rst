@@ -208,8 +208,9 @@ leaves reset in cycle 8, within the stated 8 cycles.
      - The specification gives the loop as *k* + 3 cycles and the pool as
        2(*k* + 3) credits per link.
      - bench: a switch that returns each credit one cycle after its flit,
-       with a pool of 8 credits per link, sustains two flits per cycle.
-     - open
+       with a pool of 8 credits per link, sustains two flits per cycle;
+       with 7 credits it measures 1.600 and fails.
+     - pass: partition ``credit_loop``
    * - R3-2
      - The reference model checked the 256-credit bound on the counted
        credits only, so 257 credits given with one still in the port

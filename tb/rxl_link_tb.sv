@@ -741,6 +741,51 @@ module rxl_link_tb;
     end
   endtask
 
+  // Registered switch with the smallest pool for full rate, 2(k + 3) credits for k = 1
+  task automatic test_credit_loop();
+    longint window_start;
+    longint received_start;
+    longint given_start;
+    real rate;
+    watchdog_cycles = 4000;
+    random_setup(DESKEW_DEPTH - 2, 15);
+    tx.stage(setup_skew, setup_shift, rng.below(16), rng.below(32));
+    tx.load_percent = 100;
+    switch_port.pool = 8;
+    switch_port.return_delay = 1;
+    switch_port.mode = CREDIT_POOL;
+    reset_dut(4);
+    wait_run(1500, "credit loop");
+    clear_observations();
+    if (switch_port.given != switch_port.pool || switch_port.received != 0) begin
+      bench_fail($sformatf("credit loop: %0d credits given and %0d flits delivered before traffic, expected the pool of %0d and none",
+                           switch_port.given, switch_port.received, switch_port.pool));
+    end
+
+    // Measure once the loop has settled
+    wait_received(1, 2000, "credit loop");
+    wait_cycles(50);
+    window_start = cycle;
+    received_start = switch_port.received;
+    given_start = switch_port.given;
+    wait_cycles(400);
+    rate = real'(switch_port.received - received_start) / real'(cycle - window_start);
+    $display("phase: credit loop window of %0d cycles from cycle %0d, %0d flits against %0d credits",
+             cycle - window_start, window_start, switch_port.received - received_start,
+             switch_port.given - given_start);
+    $display("FIGURE credit_loop_flits_per_cycle %0.3f", rate);
+    if (rate < 1.99) begin
+      bench_fail($sformatf("credit loop: %0.3f flits per cycle with a pool of %0d credits and a return delay of %0d, expected 2",
+                           rate, switch_port.pool, switch_port.return_delay));
+    end
+
+    drain(2000, "credit loop");
+    expect_clean("credit loop");
+    if (trains != 0) begin
+      bench_fail($sformatf("credit loop: %0d train requests", trains));
+    end
+  endtask
+
   // Latency of lone flits at every bit offset and flit offset
   task automatic test_latency(int first_shift, int last_shift);
     int worst;
@@ -1637,6 +1682,7 @@ module rxl_link_tb;
     wait_cycles(4);
     case (test_name)
       "workload": test_workload();
+      "credit_loop": test_credit_loop();
       "latency": test_latency(0, 15);
       "latency_low": test_latency(0, 7);
       "latency_high": test_latency(8, 15);

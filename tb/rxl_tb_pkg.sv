@@ -20,6 +20,7 @@ package rxl_tb_pkg;
   localparam int CREDIT_FULL = 0;
   localparam int CREDIT_STALL = 1;
   localparam int CREDIT_RANDOM = 2;
+  localparam int CREDIT_POOL = 3;
 
   localparam int PROBE_IDLE = 0;
   localparam int PROBE_ARMED = 1;
@@ -197,6 +198,12 @@ package rxl_tb_pkg;
     longint given;
     Random rng;
 
+    // Pool mode: a fixed pool, each credit back return_delay cycles after its flit
+    int pool;
+    int pool_free;
+    int return_delay;
+    int returning[8];
+
     function new(int link_number, Random generator);
       link = link_number;
       rng = generator;
@@ -204,6 +211,8 @@ package rxl_tb_pkg;
       percent = 100;
       limit = TOKENS;
       budget = -1;
+      pool = 8;
+      return_delay = 1;
       clear();
     endfunction
 
@@ -211,17 +220,33 @@ package rxl_tb_pkg;
       outstanding = 0;
       received = 0;
       given = 0;
+      pool_free = pool;
+      for (int i = 0; i < 8; i++) begin
+        returning[i] = 0;
+      end
     endfunction
 
     // Credits for the next cycle, never more than 256 unspent
     function logic [1:0] grant();
       logic [1:0] credit;
+
+      // Take back the credits of the flits that arrived return_delay cycles ago
+      pool_free = pool_free + returning[0];
+      for (int i = 0; i < 7; i++) begin
+        returning[i] = returning[i + 1];
+      end
+      returning[7] = 0;
+
       credit = 2'b00;
       case (mode)
         CREDIT_FULL: credit = 2'b11;
         CREDIT_RANDOM: begin
           credit[0] = rng.chance(percent);
           credit[1] = rng.chance(percent);
+        end
+        CREDIT_POOL: begin
+          credit[0] = pool_free >= 1;
+          credit[1] = pool_free >= 2;
         end
         default: credit = 2'b00;
       endcase
@@ -232,6 +257,7 @@ package rxl_tb_pkg;
         if (credit[i]) begin
           outstanding++;
           given++;
+          pool_free--;
           if (budget > 0) begin
             budget--;
           end
@@ -255,6 +281,7 @@ package rxl_tb_pkg;
       end
       outstanding = outstanding - count;
       received = received + count;
+      returning[return_delay] = returning[return_delay] + count;
     endfunction
   endclass
 
