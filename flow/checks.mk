@@ -77,7 +77,7 @@ check-flat-timing:
 # Run every check and count them
 checks:
 	@passed=0; failed=0; failures=""; \
-	for target in check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir; do \
+	for target in check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir check-buffer-throughput; do \
 		echo "checks: $$target"; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
 			passed=$$((passed + 1)); \
@@ -88,3 +88,8 @@ checks:
 	if [ $$failed -gt 0 ]; then echo "checks: failed:$$failures"; fi; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Flit rate of the partition bench once the receive buffer has filled
+.PHONY: check-buffer-throughput
+check-buffer-throughput:
+	@$(CHECK_PYTHON) scripts/buffer_throughput.py --threads $(CHECK_THREADS) --out $(CHECK_OUT)/buffer_throughput

@@ -957,6 +957,74 @@ module rxl_link_tb;
     drain(1000, "lone flit");
   endtask
 
+  // Sustained rate once the buffer has filled behind withheld credits
+  task automatic test_full_buffer_rate();
+    int modes[2];
+    string mode_names[2];
+    real rates[2];
+    real worst;
+    longint window_start;
+    longint received_start;
+    int settle;
+    int window;
+    watchdog_cycles = 20000;
+    settle = 1000;
+    window = 4000;
+    modes = '{CREDIT_FULL, CREDIT_POOL};
+    mode_names = '{"full credits", "a pool of 8 credits"};
+    random_setup(DESKEW_DEPTH - 2, 15);
+    tx.stage(setup_skew, setup_shift, rng.below(16), rng.below(32));
+    tx.load_percent = 100;
+    switch_port.pool = 8;
+    switch_port.return_delay = 1;
+
+    foreach (modes[m]) begin
+      if (m > 0) begin
+        drain(2000, "full buffer rate");
+        expect_clean("full buffer rate");
+      end
+
+      // Fill exactly 256 behind withheld credits
+      switch_port.mode = CREDIT_STALL;
+      reset_dut(4);
+      wait_run(1500, "full buffer rate");
+      clear_observations();
+      wait_accepted(TOKENS, 1000, "full buffer rate");
+      wait_cycles(20);
+      if (accepted - switch_port.received != TOKENS || switch_port.received != 0 || tx.tokens != 0) begin
+        bench_fail($sformatf("full buffer rate: %0d flits held, %0d delivered and %0d tokens left with no credits given",
+                             accepted - switch_port.received, switch_port.received, tx.tokens));
+      end
+      $display("phase: %0d flits held at cycle %0d, credits given again as %s", TOKENS, cycle, mode_names[m]);
+
+      // Give credits again and let the loop settle
+      switch_port.mode = modes[m];
+      wait_received(1, 100, "full buffer rate");
+      wait_cycles(settle);
+
+      // Measure the sustained rate
+      window_start = cycle;
+      received_start = switch_port.received;
+      wait_cycles(window);
+      rates[m] = real'(switch_port.received - received_start) / real'(cycle - window_start);
+      $display("phase: %s after a full buffer, %0d flits in %0d cycles from cycle %0d, %0.3f flits per cycle, %0d held",
+               mode_names[m], switch_port.received - received_start, cycle - window_start, window_start, rates[m],
+               accepted - switch_port.received);
+      if (trains != 0) begin
+        bench_fail($sformatf("full buffer rate: %0d train requests", trains));
+      end
+    end
+
+    worst = (rates[0] < rates[1]) ? rates[0] : rates[1];
+    $display("FIGURE full_buffer_flits_per_cycle %0.3f", worst);
+    if (worst < 1.99) begin
+      bench_fail($sformatf("full buffer rate: %0.3f flits per cycle after a full buffer (%0.3f with full credits, %0.3f with a pool of 8), expected 2",
+                           worst, rates[0], rates[1]));
+    end
+    drain(2000, "full buffer rate");
+    expect_clean("full buffer rate");
+  endtask
+
   // Header errors, duplicates and lost replays
   task automatic inject_and_recover(string kind, int count);
     int injected_before;
@@ -1687,6 +1755,7 @@ module rxl_link_tb;
       "latency_low": test_latency(0, 7);
       "latency_high": test_latency(8, 15);
       "full_buffer": test_full_buffer();
+      "full_buffer_rate": test_full_buffer_rate();
       "retry": test_retry();
       "deskew": test_deskew();
       "link_faults": test_link_faults();
