@@ -79,9 +79,55 @@ proc worst_ps {side scene} {
     return [format %.1f $worst]
 }
 
+# Tell the buffer that drives a register's clock pin, where it drives only registers, at most 32
+proc leaf_clock_buffer {register} {
+    set clock_pins [get_pins -of_objects $register -filter "is_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+        return ""
+    }
+    set drivers [get_pins -of_objects [get_nets -of_objects $clock_pins] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return ""
+    }
+    set buffer [get_cells -of_objects $drivers]
+    if {![string match BUF* [get_property $buffer ref_name]]} {
+        return ""
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $drivers] -filter "direction == input"]
+    if {[llength $loads] > 32} {
+        return ""
+    }
+    foreach load $loads {
+        if {![get_property $load is_clock]} {
+            return ""
+        }
+    }
+    return [get_full_name $buffer]
+}
+
+# Worst hold slack into and setup slack out of the registers that a clock buffer drives, in ps
+proc clock_sinks_worst {buffer} {
+    set worst 1e6
+    set output [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]
+    foreach clock_pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set register [get_cells -of_objects $clock_pin]
+        foreach pin [get_pins -of_objects $register] {
+            if {[get_property $pin is_clock]} {
+                continue
+            }
+            set slack [get_property $pin [expr {[get_property $pin direction] eq "input" ? "slack_min" : "slack_max"}]]
+            if {$slack ne "" && $slack * 1e12 < $worst} {
+                set worst [expr {$slack * 1e12}]
+            }
+        }
+    }
+    return $worst
+}
+
 # Speed up setup paths at SS
 # Each round takes the slowest cell of each failing path one flavor faster.
 set faster {R L L SL}
+set slower_clock {SL L L R}
 for {set round 0} {$round < $eco_rounds} {incr round} {
     set swapped {}
     foreach {endpoint cells} [failing_paths max slow $eco_setup_margin] {
@@ -109,6 +155,25 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
                 replace_cell $register [lindex [get_lib_cells */$master] 0]
             } else {
                 lappend swapped [get_full_name $register]
+                continue
+            }
+        }
+
+        # Otherwise clock the register later, by its leaf clock buffer one flavor slower
+        # Run signoff-4 left a PHY capture path 0.2 ps short with every data cell already SLVT. The buffer serves
+        # one lane's capture registers, so the swap is kept only if hold into them and setup out of them stay met.
+        set buffer [leaf_clock_buffer $register]
+        if {$buffer ne "" && $buffer ni $swapped} {
+            set flavor [cell_flavor [get_property [get_cells $buffer] ref_name]]
+            if {$flavor in {SL L}} {
+                set before [get_property [get_pins $endpoint] slack_max]
+                set master [flavor_swap [get_cells $buffer] [dict get $slower_clock $flavor]]
+                if {[get_property [get_pins $endpoint] slack_max] <= $before
+                        || [clock_sinks_worst $buffer] < min($eco_setup_margin, $eco_hold_margin)} {
+                    replace_cell [get_cells $buffer] [lindex [get_lib_cells */$master] 0]
+                } else {
+                    lappend swapped $buffer
+                }
             }
         }
     }
