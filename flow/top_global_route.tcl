@@ -26,23 +26,10 @@ estimate_parasitics -global_routing
 source flow/report.tcl
 report_stage global_route_before
 
-# Take a clock buffer out of its net, its loads going to its input
-proc remove_clock_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
 # Balance the trunk against the strip's tree again, on the routed clock wires
 # The tree stage balances on estimated wires, and the strip's tree came out some 55 ps later on its global route,
-# while the trunk hardly moved. Each step takes a delay buffer from the strip's root, or adds one at the earlier root.
+# while the trunk hardly moved. Each step adds a delay buffer at the earlier root. Taking a delay buffer out of the
+# strip's root instead broke the incremental route when done by the resizer (GRT-0116, run top-5).
 set block [ord::get_db_block]
 set partitions [find_partitions]
 set previous ""
@@ -61,18 +48,12 @@ for {set round 0} {$round < 8} {incr round} {
     sta::worst_slack_cmd max
     set offset [balance_offset]
     puts [format "global_route: partitions' capture %.1f ps from the strip's mean" $offset]
-    if {abs($offset) <= $balance_tolerance_ps || ($previous ne "" && $offset * $previous < 0)} {
+    if {abs($offset) <= $route_balance_tolerance_ps || ($previous ne "" && $offset * $previous < 0)} {
         break
     }
     set previous $offset
     global_route -start_incremental
-    set strip_delays [lsort -dictionary [lmap inst [$block getInsts] {
-        expr {[string match clk_strip_delay_* [$inst getName]] ? [$inst getName] : [continue]}
-    }]]
-    if {$offset < 0 && [llength $strip_delays] > 0} {
-        remove_clock_buffer [$block findInst [lindex $strip_delays end]]
-        puts "global_route: removed [lindex $strip_delays end]"
-    } elseif {$offset < 0} {
+    if {$offset < 0} {
         delay_loads [list $trunk_root] 1 clk_trunk_delay_route_$round
     } else {
         delay_loads [lmap iterm [$clock_net getITerms] {expr {$iterm eq $trunk_root ? [continue] : $iterm}}] 1 \
@@ -85,7 +66,10 @@ for {set round 0} {$round < 8} {incr round} {
 report_balance $out/global_route_balance.txt
 
 # Repair with global route parasitics
-repair_both_corners
+# Slew is repaired again after the second hold repair, inside the incremental route below.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
@@ -95,6 +79,7 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_hold
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 

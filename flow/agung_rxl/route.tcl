@@ -21,6 +21,11 @@ set trunk_step 62.5
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance_ps 10
 
+# At global route the trunk is balanced again only beyond this offset
+# A delay buffer added or taken out of the tree during the incremental route leaves the timer's parasitics
+# inconsistent, and the next repair stops with EST-0104 (run top-5). The tree stage's balance then stands.
+set route_balance_tolerance_ps 15
+
 # The partitions' capture flops stand this far after the strip's mean at SS
 # Sign-off refers the PHY budget to the register nearest the mean, late-derated, while the partitions' capture clock
 # is early-derated: at a balance of -4 ps the PHY inputs missed setup by up to 17.7 ps at SS and kept 50 ps of hold at
