@@ -98,3 +98,79 @@ passed again (``runs/rxl_link/signoff_full.txt``), with the same timing,
 power and area figures. One control mutant survives, as in signoff-2
 (``rtl/link/rxl_rx_buffer.sv`` line 151, the bank select of the write
 pointer held at 1).
+
+Run signoff-4
+-------------
+
+The closure changes rebuilt the partition from synthesis: ``vs_credit``
+registered at the partition's pin (top-4 and flat timing missed on the credit
+count in the port's cycle), minimum delays on the ports that count the clock
+offset and derate (flat timing of top-4 missed hold by 8.3 ps from
+``ret_tokens`` into the strip and by 4.5 ps on ``scan_in``), the frozen
+outline and pin table, and the fast view's earliest output arcs. The flow is
+that of commit 22f63c3.
+
+At global route the flow's report showed -18.5 ps on a PHY capture path
+against a port reference taken before repair. Timed again on the saved
+database, the same path read -6.6 ps at ``SS`` with +8.4 ps of hold at
+``FF``, so detailed routing went ahead. After routing the timing ECO stopped
+0.2 ps short on one PHY capture path whose cells were all SLVT already::
+
+  eco: setup round 5, 1 cells faster, worst -0.2 ps
+  eco: setup round 6, 0 cells faster, worst -0.2 ps
+
+The ECO now also takes a capture register's leaf clock buffer one flavor
+slower where no data cell is left, and keeps the swap only if hold into and
+setup out of that buffer's registers stay met::
+
+  eco: setup round 5, 1 cells faster, worst 0.3 ps
+  eco: hold round 0 at fast, 5 cells slower, worst 0.1 ps
+
+Every check passed (``runs/rxl_link/signoff_run4.txt``)::
+
+  PASS  slack        36 of 36 items passed
+  figures: ... cell_area_um2=4535.8 wire_length_um=1.5998e+05 power_mw=29.766
+           setup_slack_ns=0.003735 hold_slack_ns=0.000555 ...
+  SIGNOFF PASS rxl_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first full run of the same database failed only ``record``, because the
+new figure ``bench_credit_loop_flits_per_cycle`` was not yet in
+``runs/signoff.csv``. The run above wrote the figures (``--record``).
+
+=========================  ===========  ===========
+figure                     signoff-3    signoff-4
+=========================  ===========  ===========
+setup at ``SS``            +1.2 ps      +3.7 ps
+hold at ``FF``             +1.6 ps      +0.6 ps
+cell area                  4,522.6 um2  4,535.8 um2
+synthesized cells          27,593       27,997
+SLVT share                 13.0%        14.4%
+power at ``SS``            29.6 mW      29.8 mW
+die area                   13,080.8     13,080.8 um2
+=========================  ===========  ===========
+
+Mutants: 30 of 30 caught over all modules and 19 of 20 in control logic. The
+survivor is shown to be equivalent below, so it stays uncaught.
+
+Survivor 91 (``rtl/link/rxl_rx_buffer.sv`` line 152, the case match of
+``CARRY_EMPTY`` stuck at 1 in the logic of ``writing``). The mutant applies
+the empty-carry rule for ``writing`` in the other carry states too. It differs
+from the design only in the kept state (``CARRY_KEPT``) with an even write
+pointer. The kept state is entered only from the held state by a half-word
+write, which adds one to the pointer, and the held state always has an even
+pointer: from empty with an even pointer and one arrival the pointer does not
+move, from empty with an odd pointer and two arrivals it moves by one, from
+held with two arrivals by two, from kept with two arrivals by one. The kept
+state keeps its pointer until it leaves, and leaves only for the empty state.
+Reset gives the empty state with pointer 0, and state code 3 is never reached.
+None of these steps depends on ``writing``, so the mutant's ``writing`` equals
+the design's in every reachable state. This was also proved by k-induction
+(SBY, depth 4) on a scratch copy of the buffer with the SRAM and staging
+registers left free, and a variant that also changes the empty-state rule
+fails at step 3 and is caught by the bench run ``full_buffer``. The proof
+files are not kept in the repository.
+
+A probe of the bench found a throughput shortfall that the sign-off workload
+does not reach: once 256 flits are held behind withheld credits and credits
+return, the link settles at 1.895 flits per cycle. It is a listed miss
+(``make check-buffer-throughput``, ``signoff/pending``).
