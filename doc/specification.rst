@@ -660,6 +660,42 @@ ports                             max (ps)        derivation
 all ports in ``shift``            4,000           tester ports at 10 ns
 ================================  ==============  ==============================
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs each level with margins over the sign-off limits, set from
+the measured differences between the flow's own timing, the partition's views,
+flat timing and sign-off.
+
+=====================================  ==================================  =====================
+comparison                             measured                            run
+=====================================  ==================================  =====================
+partition, flow's final report         setup 0.0 ps against +3.7 ps,       signoff-4
+against sign-off                       hold +0.6 ps against +0.6 ps
+partition, the same against sign-off   setup +1.2 ps against +1.2 ps       signoff-3
+paths inside a partition, flat against setup +13.1 ps against +4.3 ps,     top-4
+the partition alone                    hold at ``FF`` +2.5 ps against
+                                       +1.6 ps
+partition inputs, view against flat    ``phy_rxd`` -14.8 ps against +1.7   top-4
+                                       ps, ``vs_credit`` -22.6 ps against
+                                       -3.8 ps
+top, flow against sign-off on the      sign-off 10 ps worse                top-2
+partitions' inputs
+=====================================  ==================================  =====================
+
+The flow's final report of the partition reads no better than sign-off, and
+paths inside a partition read no worse flat than alone, so the partition's
+timing ECO works to 3 ps of setup and 3 ps of hold over the limits. Hold on
+the partition's boundary is carried by its budgets instead (section Partition
+budgets). The views read up to 19 ps worse than flat timing on inputs that the
+die's ports drive, because they assumed slower input edges than the top gives.
+The views now take the edges measured at the top (20 ps on ``phy_rxd``, 40 ps
+on ``vs_credit`` and the scan inputs, 60 ps elsewhere, each a limit that the
+top must keep). The top's ECO works to 3 ps of setup, 4 ps of hold and 15 ps
+of setup on the partitions' inputs, where the flow's extraction and sign-off's
+differed by 10 ps. The kit update adds 10% of wire capacitance later, and its
+ECO repairs under that capacitance, so no margin is held back for it.
+
 Size
 ----
 

@@ -140,6 +140,44 @@ for number, inst in sorted(stages.items()):
     taken.append(inst.getBBox())
     print(f"floorplan: {inst.getName()} fixed at ({session.um(x):.3f}, {session.um(row_y):.3f})")
 
+# Place each slice's configuration registers beside the partition pins that they drive
+# Their paths into a partition have its 150 ps budget. Left to the placer, a register in slice 2 stood some 70 um from
+# its pin behind a cloned leaf buffer, 119 ps after the strip's mean, and its path missed by 35 ps at global route;
+# another drove u_link0/cfg_train_timeout[1] over a wire that left a 69 ps edge against the partition's 60 ps
+# (run top-5). Each register is fixed in the strip's bottom row, on the free sites nearest its pin.
+pattern = session.get("slice_register_pattern")
+pins_prefix = session.get("slice_register_pins")
+registers = {}
+for inst in block.getInsts():
+    registers[inst.getName().replace("\\", "")] = inst
+fixed = 0
+for number, partition in enumerate(partitions):
+    for iterm in partition.getITerms():
+        pin = iterm.getMTerm().getName()
+        if not pin.startswith(pins_prefix):
+            continue
+        start = pattern.replace("NUMBER", str(number)) + pin + "$"
+        found = [inst for name, inst in registers.items() if name.startswith(start)]
+        if len(found) != 1:
+            raise RuntimeError(f"{len(found)} registers named {start}*")
+        inst = found[0]
+        box = iterm.getBBox()
+        centre = (box.xMin() + box.xMax()) // 2
+        cell_width = inst.getMaster().getWidth()
+        home = row_x + (centre - cell_width // 2 - row_x) // site_width * site_width
+        for step in range(0, 4000):
+            x = home + (step + 1) // 2 * site_width * (1 if step % 2 else -1)
+            if not any(box.xMin() < x + cell_width and x < box.xMax() for box in taken):
+                break
+        else:
+            raise RuntimeError(f"no free site near {partition.getName()}/{pin}")
+        inst.setOrient(bottom.getOrient())
+        inst.setLocation(x, row_y)
+        inst.setPlacementStatus("FIRM")
+        taken.append(inst.getBBox())
+        fixed += 1
+print(f"floorplan: {fixed} slice registers fixed beside the partition pins that they drive")
+
 # Build the power grid
 session.tcl(f"source flow/{session.level}/pdn.tcl")
 

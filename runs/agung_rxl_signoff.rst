@@ -383,3 +383,51 @@ final database with sign-off's parasitics): ``phy_rxd`` at most 15.6 ps,
 ``vs_credit`` 32.6 ps, ``scan_in`` 31.3 ps, ``scan_en`` 27.0 ps, ``rst_n``
 41.6 ps, the configuration inputs 64.6 ps (the one pin over the view's limit)
 and ``test_mode``, which the partition does not read, 84.7 ps.
+
+Run top-5
+---------
+
+The top was rebuilt from synthesis on the partition of signoff-4 and the
+closure changes: a reset register beside each partition's ``rst_n`` pin, the
+partition's views at the edges that the top gives (20, 40 and 60 ps) with
+earliest output arcs in the fast view, a slew repair after each hold repair,
+and the frozen outline and pin table.
+
+Global routing first stopped twice. Once the tree's balance at global route
+had taken a delay buffer out of the strip's root through odb, or added one,
+the next repair stopped::
+
+  [ERROR EST-0104] inconsistent parasitics state
+
+Taking the buffer out through the resizer instead broke the incremental route
+(GRT-0116). The tree stage had left the partitions' capture 12.3 ps before the
+target, just outside the 10 ps tolerance, so the global route stage now leaves
+the tree alone within 15 ps.
+
+After routing and the timing ECO, the sign-off command's timing checks
+(``--only slack,electrical,clocks``, ``runs/agung_rxl/signoff_top5_timing.txt``)
+read::
+
+  OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.026353 ns, g_slice[4].u_slice.cfg_train_timeout[2]$_SDFFE_PN1P_/QN
+             to u_link4/cfg_train_timeout[2]; 40 of 10550 endpoints miss, by 0.1234 ns in all
+  FAIL  electrical   12 of 14 items passed
+        fail pending/slew*: nothing fails under the pending row agung_rxl:electrical:slew*: remove the row
+
+=====================  ============================  ===================================
+figure                 top-4                         top-5
+=====================  ============================  ===================================
+setup at ``SS``        -26.6 ps, 958 endpoints,      -26.4 ps, 40 endpoints, -0.12 ns
+                       -6.67 ns in all               in all
+slew at partition      64.6 ps against 60 ps         met
+pins
+=====================  ============================  ===================================
+
+The reset, ``phy_rxd`` and ``vs_credit`` misses are gone. What is left are the
+paths from the slices' configuration registers into the partitions, with their
+150 ps budget. At global route the worst of them
+(``g_slice[2].u_slice.cfg_train_timeout[0]`` into ``u_link2``) was launched
+119 ps after the strip's mean, behind a leaf buffer clone whose input wire the
+global route made 118 ps long, and its register stood some 70 um from its
+pin. The same kind of wire drove ``u_link0/cfg_train_timeout[1]`` at 69 ps,
+over the view's 60 ps, at global route.

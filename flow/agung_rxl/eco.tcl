@@ -12,3 +12,12 @@ set eco_clock_margin 15
 # Hold is repaired at SS too: run top-3 missed hold by 0.2 ps at SS on a scan path from a lane counter's register
 # straight into its neighbour's scan input, which the repair at FF alone passed
 set eco_hold_scenes {fast slow}
+
+# A partition's clock goes one flavor slower where its inputs read less setup than this in the flow
+# Sign-off read phy_rxd into u_link7 at -1.6 ps where the flow read more than 25 ps (run top-6), so every partition
+# whose inputs keep their hold takes the slower clock.
+set eco_clock_setup_margin 60
+
+# A wire at least this long, in um, that still leaves a pin over its slew limit is cut by this buffer
+set eco_cut_length 40
+set eco_cut_buffer BUFx4_ASAP7_75t_SL

@@ -25,3 +25,7 @@ set power_pin_layer M9
 set reset_stage_prefix {u_reset_control.stage_rst_n[}
 set partition_reset_prefix {u_reset_control.partition_rst_n[}
 set partition_reset_pin rst_n
+
+# Slice registers that drive partition inputs, NUMBER standing for the partition's number
+set slice_register_pattern {g_slice[NUMBER].u_slice.}
+set slice_register_pins cfg_
