@@ -111,55 +111,43 @@ foreach inst [find_partitions] {
     }
 }
 
-# Cut each long wire that still leaves a pin over its slew limit with a buffer halfway, and route it again
-# A repeater chain of the strip left a 143 um wire between two buffers, whose far pin read 340 ps against 320 at
-# sign-off with its driver already one flavor faster (run top-6). Only the new buffers move, and only the changed
-# nets are routed again.
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 1
-set text [sta::redirect_string_end]
+# Add a tap beside each cell that stands too far from one in its row
+# The strip's bottom row has taps only at its ends and over the channels, and the registers fixed there beside the
+# partition pins stood up to 70 um from one, against sign-off's 30 um (run top-6). A tap needs no signal wire.
 set block [ord::get_db_block]
-set cut_nets {}
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        lassign [$inst getLocation] x y
+        lappend taps [list $x $y]
+    }
+}
+set reach [ord::microns_to_dbu $eco_tap_reach]
 set added {}
-foreach line [split $text \n] {
-    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit slew slack]} {
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [[$inst getMaster] getName] eq $tap_cell} {
         continue
     }
-    if {[llength [get_pins -quiet $pin]] != 1} {
-        continue
-    }
-    set load [sta::sta_to_db_pin [get_pins $pin]]
-    set net [$load getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach tap $taps {
+        if {[lindex $tap 1] == $y && abs([lindex $tap 0] - $x) <= $reach} {
+            set near 1
+            break
         }
     }
-    if {$driver eq "" || [$net getName] in $cut_nets} {
+    if {$near} {
         continue
     }
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    lassign [$load getAvgXY] ok load_x load_y
-    if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < [ord::microns_to_dbu $eco_cut_length]} {
-        continue
-    }
-    if {![llength $added]} {
-        global_route -start_incremental
-    }
-    set name eco_slew_buffer_[llength $added]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $eco_cut_buffer] $name]
-    $inst setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
-    $inst setPlacementStatus PLACED
-    set cut [odb::dbNet_create $block ${name}_net]
-    $load disconnect
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $cut
-    $load connect $cut
-    lappend cut_nets [$net getName]
-    lappend added $inst
-    puts "eco: $name halfway on [$net getName], [format %.0f [ord::dbu_to_microns [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]]] um, for $pin at $slew ps"
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] eco_tap_[llength $added]]
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    lappend taps [list $x $y]
+    lappend added $tap
 }
+puts "eco: [llength $added] taps added"
+
+# Legalize the new taps with every other cell held
 if {[llength $added]} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -173,21 +161,6 @@ if {[llength $added]} {
         $inst setPlacementStatus PLACED
     }
     global_connect
-    foreach name $cut_nets {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    file mkdir $out/reports
-    detailed_route -output_drc $out/reports/eco_route_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "eco: [llength $added] buffers on long wires, $violations violations after routing them"
-    if {$violations > 0 || ![design_is_routed]} {
-        error "the ECO's routing left $violations violations or unrouted nets"
-    }
 }
 
 report_worst_slack -max -digits 1

@@ -431,3 +431,35 @@ paths from the slices' configuration registers into the partitions, with their
 global route made 118 ps long, and its register stood some 70 um from its
 pin. The same kind of wire drove ``u_link0/cfg_train_timeout[1]`` at 69 ps,
 over the view's 60 ps, at global route.
+
+Mutant survivor of the top
+--------------------------
+
+The top's mutant run (bench, coverage and mutants of the closure RTL) caught
+29 of 30 mutants over all modules and 20 of 20 in control logic, one more
+proved equivalent by the command. The survivor is shown to be equivalent
+here, so it stays uncaught.
+
+Survivor 24 (``rtl/link/rxl_deskew_fifo.sv`` line 61, in ``u_link6``, lane
+13): the enable of deskew word 0 becomes ``write_pointer == 0`` instead of
+``write_next && write_pointer == 0``. Once a lane has started, ``write_next``
+is 1 and the enables agree. A lane that has not started keeps its pointer at
+0, so the mutant loads the word with each cycle's symbol until the start, and
+at the start both load the training symbol of sequence 0, after which the word
+is equal. With *L* the lane's last cycle before its start, the difference can
+reach the lane's read word until *L* + 1, the older read word until *L* + 2,
+the flit aligner's pair until *L* + 3 and the header check and accepted flit
+until *L* + 4. The partition's control keeps every use of them off: reading
+implies that every lane has started, within 4 cycles of a lane that has not
+started the flit aligner is not locked and its wait count is not 0, and the
+run state implies reading for at least 6 cycles. These three invariants were
+proved by k-induction (SBY, depth 16) on a scratch copy of the partition's
+control, with the symbols, the end-of-training flag and the header check left
+free; the same claim at 12 cycles instead of 4 fails at step 29. An accepted
+flit that differs comes with its valid bit at 0, so it can only land in the
+unused slot of a half word, which is rewritten before it is read, and
+``vs_flit`` loads only on a send. A stress run with random data in word 0 of
+every lane that has not started passed every partition bench run (seven
+directed tests and seeds 1 to 7); the same corruption on a started lane
+failed ``workload`` and ``deskew``. The proof files are not kept in the
+repository.

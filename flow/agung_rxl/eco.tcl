@@ -18,6 +18,5 @@ set eco_hold_scenes {fast slow}
 # whose inputs keep their hold takes the slower clock.
 set eco_clock_setup_margin 60
 
-# A wire at least this long, in um, that still leaves a pin over its slew limit is cut by this buffer
-set eco_cut_length 40
-set eco_cut_buffer BUFx4_ASAP7_75t_SL
+# A cell farther than this from every tap, in um, gets a tap of its own
+set eco_tap_reach 25
