@@ -117,8 +117,17 @@ for stage, inst in sorted(stages.items()):
     print(f"floorplan: {inst.getName()} fixed at ({session.um(x):.3f}, {session.um(row_y):.3f})")
 
 # Place each partition's reset stage beside its rst_n pin
-# The stage's path into the partition has the partition's reset budget, so the flop is fixed in the strip's bottom
-# row, on the first free sites from the pin.
+# The stage's path into the partition has the partition's reset budget, so the flop is fixed on the first free
+# sites from the pin, in the lowest row clear of the partitions' grid halo. Over a partition the grid gives the
+# strip's lowest rows no rails and the tap rows no taps: cells fixed in the bottom row there were cut off from both
+# supplies and stood 70 um from a tap (run top-6).
+clearance = session.dbu(float(session.get("fixed_row_clearance")))
+fixed_row = min((row for row in block.getRows() if row.getOrigin()[1] >= strip_bottom + clearance),
+                key=lambda row: row.getOrigin()[1])
+row_x, row_y = fixed_row.getOrigin()
+bottom = fixed_row
+taken = [inst.getBBox() for inst in block.getInsts()
+         if inst.isPlaced() and inst.getBBox().yMin() <= row_y < inst.getBBox().yMax()]
 prefix = session.get("partition_reset_prefix")
 stages = {}
 for inst in block.getInsts():
@@ -144,7 +153,7 @@ for number, inst in sorted(stages.items()):
 # Their paths into a partition have its 150 ps budget. Left to the placer, a register in slice 2 stood some 70 um from
 # its pin behind a cloned leaf buffer, 119 ps after the strip's mean, and its path missed by 35 ps at global route;
 # another drove u_link0/cfg_train_timeout[1] over a wire that left a 69 ps edge against the partition's 60 ps
-# (run top-5). Each register is fixed in the strip's bottom row, on the free sites nearest its pin.
+# (run top-5). Each register is fixed in the same row as the reset stages, on the free sites nearest its pin.
 pattern = session.get("slice_register_pattern")
 pins_prefix = session.get("slice_register_pins")
 registers = {}

@@ -240,3 +240,43 @@ macros and taps.
      - deck passed
      - 3,735 (top)
      - ``agung_rxl_signoff.rst``
+   * - signoff-4
+     - rxl_link
+     - closure changes (registered credits, budgets' minimums, frozen outline); ECO with leaf clock swaps; sign-off
+     - +3.7
+     - 0
+     - +0.6
+     - 0
+     - deck passed
+     - 4,536
+     - ``rxl_link_signoff.rst``
+   * - top-5
+     - agung_rxl
+     - reset stage per partition, views at the top's edges, earliest fast arcs; ECO; timing checks only
+     - -26.4
+     - -123 (40 endpoints)
+     - met
+     - 0
+     - not run
+     - not kept
+     - ``agung_rxl_signoff.rst``
+   * - top-6
+     - agung_rxl
+     - configuration registers fixed beside their pins; ECO with slew swaps, partition clock one stage up, taps; sign-off
+     - +0.2
+     - 0
+     - +0.05
+     - 0
+     - see record
+     - see record
+     - ``agung_rxl_signoff.rst``
+   * - top-7
+     - agung_rxl
+     - fixed cells in the lowest row clear of the grid's halo; stopped after global route
+     - -40.8 (global route)
+     - -123 (global route)
+     - +12.0 (global route)
+     - 0
+     - not run
+     - not kept
+     - ``agung_rxl_signoff.rst``

@@ -463,3 +463,54 @@ every lane that has not started passed every partition bench run (seven
 directed tests and seeds 1 to 7); the same corruption on a started lane
 failed ``workload`` and ``deskew``. The proof files are not kept in the
 repository.
+
+Run top-6
+---------
+
+The slices' configuration registers are now fixed at the floorplan beside the
+partition pins that they drive, in the strip's bottom row. Global route read
+-20.3 ps on those paths (top-5: -35.4 ps) and no slew over a partition pin's
+limit. Sign-off then read setup -1.6 ps on ``phy_rxd`` into ``u_link7`` (8
+endpoints) and one strip pin at 347 ps against 320 ps. The ECO gained three
+steps: the driver of each pin over its slew limit goes one flavor faster; a
+partition's clock goes one flavor slower by the trunk buffer above its own
+where that one is already the slowest flavor (``u_link6`` and ``u_link7``
+share it); and a tap goes beside each cell farther than 25 um from one in its
+row. A buffer halfway along the 143 um wire with an incremental route was
+tried and stopped: the router's first pass ended with 700 violations and its
+second held 670 at 40%.
+
+The full sign-off run of the result (``runs/agung_rxl/signoff_top6.txt``)::
+
+  PASS  slack        (setup_slack_ns=0.000197 hold_slack_ns=5.2e-05)
+  FAIL  placement    taps: 69.714 um (at most 30) ... 160 cells are too far
+  FAIL  grid         connected/VSS: 176 pins and shapes are cut off ...
+  FAIL  lvs          wells: 16 n-wells reach no tap; opens: VDD and VSS at the fixed registers
+  ERROR ir           VSS is not in one piece; see the check grid
+  FAIL  clocks       port_skew/func/SS/lclk: 0.062392 ns (at most 0.04705); slew/func/TT: 80.158 ps (at most 60)
+  OPEN  electrical   slew/func/SS: 1 pins over; worst place2934/A 0.3399 ns (at most 0.32)
+
+Timing closes: the reset, PHY, vault-switch and configuration paths all pass
+against the views, and flat timing passes every interface group, with one
+miss inside the strip (``runs/agung_rxl/flat_timing_top6.txt``)::
+
+  flat_timing: phy_in   SS  4.7  46.1 / FF 135.9 17.4   (DR-9: 17.4 ps)
+  flat_timing: vs_in    SS 87.7 112.2 / FF 270.9 55.9
+  flat_timing: FAIL hold of lclk at FF: -4.7 ps, from g_slice[0].u_slice.g_lane[10].u_lane_counter.count[12]
+               to g_slice[0].u_slice.cfg_retry_timeout[3] SI
+
+The fixed registers are the cause of the new failures. Over a partition the
+top's grid leaves the strip's lowest five rows without rails and the tap rows
+without taps (the placer never uses them, so top-4 passed), and the fixed
+registers stood there cut off from both supplies. The taps that the ECO added
+(8) could not help a row with no rails. Their clusters also changed the
+strip's tree: 9 of the 41 port registers of ``u_register_access`` stood up to
+62.4 ps from the mean (top-4: 39.5 ps), and 5 clock pins of slice 0 reached
+80 ps at ``TT``.
+
+Run top-7 fixes the registers and the partition reset stages in the lowest row
+at least 2 um above the partitions (118.8 um). It was stopped after global
+route, for want of time: setup -40.8 ps on one configuration path into
+``u_link4``, -123 ps in all, with the PHY paths at +0.2 ps
+(``runs/agung_rxl/gr7_timing_summary.txt``); top-6 read -20.3 and -2,267 ps
+there.

@@ -26,6 +26,9 @@ set reset_stage_prefix {u_reset_control.stage_rst_n[}
 set partition_reset_prefix {u_reset_control.partition_rst_n[}
 set partition_reset_pin rst_n
 
+# Cells fixed over a partition stand in the lowest row at least this far above it, in um, clear of its grid halo
+set fixed_row_clearance 2.0
+
 # Slice registers that drive partition inputs, NUMBER standing for the partition's number
 set slice_register_pattern {g_slice[NUMBER].u_slice.}
 set slice_register_pins cfg_
