@@ -359,7 +359,8 @@ beside a load, a hold cell ahead of an endpoint, then an incremental route)
 was tried on top-3's routed database with the derated views. It sized 69
 drivers of partition inputs and added 2 hold cells, and its detailed routing
 still held 352 violations after the third optimization pass when its hour ran
-out. It is kept, run by hand, and is not a stage of the flow.
+out. It was not made a stage of the flow, and was taken out of the repository
+before run top-5.
 
 Clean rebuild
 -------------
