@@ -28,6 +28,7 @@ model-fault:
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/eco.mk
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, constraints and pin order
 include flow/handoff.mk

@@ -270,8 +270,8 @@ Port budgets
 
 Every port budget counts from the mean clock arrival at the registers of the
 level. The constraint files read this arrival through the sign-off command's
-SDC helper (``/opt/signoff/sdc.tcl``, procedure ``at_mean_arrival``), so a
-tool that reads them needs that helper. Input ports are driven by
+SDC procedures (``/opt/signoff/sdc.tcl``, procedure ``at_mean_arrival``), so a
+tool that reads them needs that file. Input ports are driven by
 ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF. Derates are 5% early and late,
 and 10% on the SRAMs, which have a single timing view.
 

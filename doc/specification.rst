@@ -727,6 +727,110 @@ inputs and on scan paths between neighbouring registers of the strip. The
 registers and the strip's pipeline stages make up most of the synthesized
 logic, and none of it can be removed without losing function.
 
+Kit update
+----------
+
+The kit update arrives after the frozen design closes, and is taken by ECO on
+both levels. It bans three kinds of cells and raises the wire capacitance of
+M1 to M7 by 10%. Nothing of it is committed: ``make kit-update`` runs
+``flow/kit_update.py``, which reads the installed kit (the Liberty of the
+``LVT``, ``RVT`` and ``SLVT`` flavors that the flow uses at ``SS``, ``TT`` and
+``FF``, the cell LEFs, ``setRC.tcl`` and ``rcx_patterns.rules``) and writes the
+banned list, the replacements and the raised RC settings into
+``build/kit_update/``. The script stops if the three corners give different
+lists, or if a banned cell or its replacement has no LEF macro.
+
+How the bans are read
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ban is found by query in the Liberty, not by a list of names:
+
+- A *four-input AOI or OAI* is a cell with exactly four input pins whose
+  function is one level of and-or-invert (``!(A1 A2 + B1 B2)``) or or-and-invert
+  (``!((A1 + A2) (B1 + B2))``) over all four inputs, with at least two groups
+  and at least one group of two or more inputs. The script matches the truth
+  table of each cell against every grouping of its inputs. AOI22, AOI211 and
+  AOI31 (and the OAI cells alike) have four inputs; AOI21 has three and AOI221
+  five, and both stay allowed. The three-level gates A2O1A1I and O2A1O1I have
+  four inputs too, but they are not one-level AOI or OAI gates, so they stay
+  allowed. The ban covers every flavor.
+- The *smallest-drive SLVT flops* are found among the ``SLVT`` cells with a
+  flip-flop group, grouped by function (clock edge, next state, clear, preset
+  and outputs over the cell's own pins). In each group the cell with the
+  smallest drive in its name (x1 before x2) is banned. A function with one
+  member (``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``) loses it in ``SLVT``.
+  Latches and clock gates are not flops.
+- The kit marks no cell as a clock cell in Liberty, and the flow's clock trees
+  use buffers only, so the *clock inverters* are read as the kit's own clock
+  inverter family, the ``CKINVDC`` cells, which are inverters by function. The
+  two smallest by drive (5.33 and 6.67) are banned in every flavor.
+
+You get the list with ``make kit-update`` (``build/kit_update/banned.txt``):
+
+===================  =============================  ================================
+rule                 banned cells, in L, R and SL   replacement in the ECO
+===================  =============================  ================================
+four-input AOI       AOI22x1, AOI22xp5, AOI22xp33   AOI21x1 fed by AND2x2
+                     AOI211x1, AOI211xp5            AOI21x1 fed by OR2x2
+                     AOI31xp67, AOI31xp33           AOI21x1 fed by AND2x2
+four-input OAI       OAI22x1, OAI22xp5, OAI22xp33   OAI21x1 fed by OR2x2
+                     OAI211xp5                      OAI21x1 fed by AND2x2
+                     OAI31xp67, OAI31xp33           OAI21x1 fed by OR2x2
+clock inverter       CKINVDCx5p33, CKINVDCx6p67     CKINVDCx8
+===================  =============================  ================================
+
+=======================  ==========================
+banned ``SLVT`` flop     replacement in the ECO
+=======================  ==========================
+DFFHQNx1                 DFFHQNx2, ``SLVT``
+DFFLQNx1                 DFFLQNx2, ``SLVT``
+SDFHx1                   SDFHx2, ``SLVT``
+SDFLx1                   SDFLx2, ``SLVT``
+DFFHQx4                  DFFHQx4, ``LVT``
+DFFLQx4                  DFFLQx4, ``LVT``
+DFFASRHQNx1              DFFASRHQNx1, ``LVT``
+=======================  ==========================
+
+That is 52 cells: 42 four-input gates, 6 clock inverters and 7 flops. A split
+gate keeps the banned cell's name and place as the three-input gate of its
+kind, and takes a new two-input gate beside it. Of the two pairs of an AOI22
+or OAI22, the one with the worse setup slack takes the direct inputs. The
+script proves each split against the banned cell's function over all input
+states. The replacement cells are neither banned nor barred by the flow's
+``dont_use`` list, and the banned cells join that list for every later repair.
+
+Raised capacitance
+~~~~~~~~~~~~~~~~~~
+
+The capacitance of M1 to M7 is multiplied by 1.1 in both places where the flow
+reads it. In the flow's RC settings (``build/kit_update/setRC.tcl``) this is
+the ``-capacitance`` of each layer and of the average signal and clock wires,
+in fF/um:
+
+=========  ============  ============
+wire       kit           kit update
+=========  ============  ============
+M1         1.0e-10       1.1e-10
+M2         0.184542      0.202996
+M3         0.153955      0.169351
+M4         0.189434      0.208377
+M5         0.171593      0.188752
+M6         0.176146      0.193761
+M7         0.147030      0.161733
+signal     0.173323      0.190655
+clock      0.144549      0.159004
+=========  ============  ============
+
+The kit's M1 value is a placeholder, and stays one. In the extraction rules
+(``build/kit_update/rcx_patterns.rules``) the coupling and fringe columns of
+every capacitance table of Metal 1 to 7 are scaled (2,005 rows), and the
+resistance tables and M8 and M9 are left as they are. For example, M2 over the
+substrate at its minimum spacing rises from 1.0505e-4 to 1.1555e-4 pF/um. Via
+resistance and wire resistance do not change.
+
+Sign-off reads the same rules through the ``rcx`` entry of each corner in the
+ECO configurations.
+
 RTL freeze
 ----------
 

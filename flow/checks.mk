@@ -89,6 +89,17 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# No cell that the kit update bans, in each level's ECO layout (BANNED_LAYOUTS names others)
+BANNED_LAYOUTS ?= $(foreach level,$(CHECK_LEVELS),build/$(level)_eco/final.def)
+
+.PHONY: check-banned
+check-banned: build/kit_update/banned.txt
+	@failed=0; \
+	for layout in $(BANNED_LAYOUTS); do \
+		$(CHECK_PYTHON) scripts/check_banned.py $$layout build/kit_update/banned.txt || failed=1; \
+	done; \
+	exit $$failed
+
 # Flit rate of the partition bench once the receive buffer has filled
 .PHONY: check-buffer-throughput
 check-buffer-throughput:

@@ -216,7 +216,7 @@ def find_banned(cells, flavors, dont_use):
         if len(cell["outputs"]) != 1 or cell["ff"] or cell["latch"]:
             continue
         function = next(iter(cell["outputs"].values()))
-        if not function or len(cell["inputs"]) < 3:
+        if not function or len(cell["inputs"]) not in (3, 4):
             continue
         kind, groups = and_or_form(function, cell["inputs"])
         if kind:
@@ -235,7 +235,8 @@ def find_banned(cells, flavors, dont_use):
     for members in families.values():
         members.sort(key=lambda name: (drive(name), name))
         smallest = members[0]
-        banned[smallest] = f"smallest-drive SLVT flop of {len(members)} ({', '.join(members)})"
+        sizes = ", ".join(f"{drive(member):g}" for member in members)
+        banned[smallest] = f"smallest-drive SLVT flop of its function (drives {sizes})"
 
     # Two smallest clock inverters in every flavor
     # The kit marks no cell as a clock cell in Liberty; its clock inverters are the CKINV cells, inverters by function.
@@ -245,7 +246,7 @@ def find_banned(cells, flavors, dont_use):
                      and len(cell["inputs"]) == 1 and list(cell["outputs"].values()) == [f"!{cell['inputs'][0]}"]]
         inverters.sort(key=lambda name: (drive(name), name))
         for name in inverters[:BANNED_CLOCK_INVERTERS]:
-            banned[name] = f"clock inverter, drive {drive(name):g} of {', '.join(inverters)}"
+            banned[name] = f"clock inverter, drive {drive(name):g}, {inverters.index(name) + 1} of {len(inverters)}"
     return banned, forms, kept
 
 
@@ -264,6 +265,20 @@ def pick(candidates, floor):
         if drive(name) >= floor:
             return name
     return candidates[-1] if candidates else None
+
+
+def check_split(name, cell, core, core_map, partner, partner_map):
+    """Refuse a split whose two gates differ from the banned cell in any input state."""
+    pins = cell["inputs"]
+    original = parse_function(next(iter(cell["outputs"].values())))
+    core_function = parse_function(next(iter(core["outputs"].values())))
+    partner_function = parse_function(next(iter(partner["outputs"].values())))
+    for bits in itertools.product((False, True), repeat=len(pins)):
+        values = dict(zip(pins, bits))
+        middle = partner_function({pin: values[source] for pin, source in partner_map.items()})
+        result = core_function({pin: middle if source == "@" else values[source] for pin, source in core_map.items()})
+        if bool(result) != bool(original(values)):
+            sys.exit(f"kit_update: the split of {name} differs from it at {values}")
 
 
 def recipes(cells, banned, forms, dont_use, flavors):
@@ -285,31 +300,33 @@ def recipes(cells, banned, forms, dont_use, flavors):
             core_groups = forms[core][1]
             sizes = sorted(len(group) for group in groups)
             if sizes == [2, 2]:
-                helper_function = "AND" if kind == "AOI" else "OR"
+                partner_function = "AND" if kind == "AOI" else "OR"
                 direct, merged = groups[0], groups[1]
                 core_map = {core_groups[0][0]: direct[0], core_groups[0][1]: direct[1], core_groups[1][0]: "@"}
             elif sizes == [1, 1, 2]:
-                helper_function = "OR" if kind == "AOI" else "AND"
+                partner_function = "OR" if kind == "AOI" else "AND"
                 direct, merged = groups[0], [groups[1][0], groups[2][0]]
                 core_map = {core_groups[0][0]: direct[0], core_groups[0][1]: direct[1], core_groups[1][0]: "@"}
             elif sizes == [1, 3]:
-                helper_function = "AND" if kind == "AOI" else "OR"
+                partner_function = "AND" if kind == "AOI" else "OR"
                 merged, rest = groups[0][:2], groups[0][2]
                 core_map = {core_groups[0][0]: "@", core_groups[0][1]: rest, core_groups[1][0]: groups[1][0]}
             else:
                 sys.exit(f"kit_update: no recipe for {name} with groups {groups}")
-            helpers = [other for other, other_cell in cells.items()
+            partners = [other for other, other_cell in cells.items()
                        if flavor_of(other) == flavor and len(other_cell["inputs"]) == 2
+                       and not other_cell["ff"] and not other_cell["latch"]
                        and len(other_cell["outputs"]) == 1 and allowed(other, banned, dont_use)
                        and truth_table(next(iter(other_cell["outputs"].values())), other_cell["inputs"])
-                       == truth_table(f"{other_cell['inputs'][0]} {'*' if helper_function == 'AND' else '+'} "
+                       == truth_table(f"{other_cell['inputs'][0]} {'*' if partner_function == 'AND' else '+'} "
                                       f"{other_cell['inputs'][1]}", other_cell["inputs"])]
-            helper = pick(helpers, 0)
-            helper_cell = cells[helper]
-            helper_map = dict(zip(helper_cell["inputs"], merged))
+            partner = pick(partners, 0)
+            partner_cell = cells[partner]
+            partner_map = dict(zip(partner_cell["inputs"], merged))
+            check_split(name, cell, cells[core], core_map, partner_cell, partner_map)
             result[name] = ("split", {
                 "core": core, "core_pins": core_map, "core_output": next(iter(cells[core]["outputs"])),
-                "helper": helper, "helper_pins": helper_map, "helper_output": next(iter(helper_cell["outputs"])),
+                "partner": partner, "partner_pins": partner_map, "partner_output": next(iter(partner_cell["outputs"])),
                 "output": next(iter(cell["outputs"])), "swappable": sizes == [2, 2],
             })
             continue
@@ -462,7 +479,7 @@ def main():
     sizes = lef_sizes(lefs)
     used = set(banned)
     for kind, detail in plan.values():
-        used.update([detail["target"]] if kind == "swap" else [detail["core"], detail["helper"]])
+        used.update([detail["target"]] if kind == "swap" else [detail["core"], detail["partner"]])
     missing = sorted(name for name in used if name not in sizes)
     if missing:
         sys.exit(f"kit_update: no LEF macro for {' '.join(missing)}")
@@ -485,8 +502,8 @@ def main():
             if kind == "split":
                 pins = lambda mapping: " ".join(f"{key} {value}" for key, value in mapping.items())
                 script.write(f"    {name} {{core {detail['core']} core_pins {{{pins(detail['core_pins'])}}} "
-                             f"core_output {detail['core_output']} helper {detail['helper']} "
-                             f"helper_pins {{{pins(detail['helper_pins'])}}} helper_output {detail['helper_output']} "
+                             f"core_output {detail['core_output']} partner {detail['partner']} "
+                             f"partner_pins {{{pins(detail['partner_pins'])}}} partner_output {detail['partner_output']} "
                              f"output {detail['output']} swappable {int(detail['swappable'])}}}\n")
         script.write("}\n")
     print(f"kit_update: {len(banned)} banned cells, in {args.out}/banned.txt")
@@ -495,7 +512,7 @@ def main():
         if kind == "swap":
             action = f"-> {detail['target']}"
         else:
-            action = f"-> {detail['core']} + {detail['helper']}"
+            action = f"-> {detail['core']} + {detail['partner']}"
         print(f"kit_update: banned {name:28s} {sizes[name][0]:5.3f} um  {banned[name]}  {action}")
     for name in sorted(kept):
         print(f"kit_update: allowed {name}: four inputs in three levels, not a one-level AOI or OAI")

@@ -1,0 +1,1 @@
+../agung_rxl/synth.tcl

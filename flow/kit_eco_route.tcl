@@ -1,0 +1,368 @@
+# Kit update ECO: banned cells replaced and routed again
+
+source flow/load.tcl
+source flow/$level/route.tcl
+source flow/$level/eco.tcl
+if {[info exists partition_views]} {
+    source flow/top_corners.tcl
+} else {
+    source flow/corners.tcl
+}
+read_db $frozen/final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $out/reports
+
+# Free the supply nets for global_connect
+# The top's placement marks every net from a port to a partition dont_touch, the supplies too.
+foreach supply {VDD VSS} {
+    [$block findNet $supply] setDoNotTouch 0
+}
+
+# Time the frozen layout with the raised capacitance at both corners
+if {[info exists partition_views]} {
+    read_top_views $repair_corners
+} else {
+    read_corner_views $repair_corners
+}
+foreach corner [dict keys $repair_corners] {
+    read_spef -corner $corner $out/frozen.spef
+}
+read_tree_constraints
+
+# Tell the worst slack of one side and corner in ps
+proc worst_slack {side corner} {
+    set path_end [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
+    return [format %.1f [expr {[$path_end slack] * 1e12}]]
+}
+
+foreach corner [dict keys $repair_corners] {
+    puts "kit_eco: before $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
+}
+
+# Count the banned instances
+proc banned_instances {} {
+    global block kit_banned
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $kit_banned} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set banned [banned_instances]
+set counts [dict create]
+foreach inst $banned {
+    dict incr counts [[$inst getMaster] getName]
+}
+puts "kit_eco: [llength $banned] banned instances"
+dict for {master count} $counts {
+    puts [format "kit_eco:   %-28s %5d" $master $count]
+}
+
+# Take the fill out, so that new and larger cells find room
+remove_fillers
+
+# The router follows each edit from here on
+global_route -start_incremental
+set changed_insts {}
+set changed_nets {}
+
+# Swap each banned flop or clock inverter for its replacement
+foreach inst $banned {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $kit_swaps $master]} {
+        continue
+    }
+    $inst swapMaster [$db findMaster [dict get $kit_swaps $master]]
+    lappend changed_insts [$inst getName]
+}
+
+# Tell the worst setup slack of a group of input pins in ps
+proc group_slack {inst pins} {
+    set worst 1e6
+    foreach pin $pins {
+        set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+        if {$slack ne "" && $slack * 1e12 < $worst} {
+            set worst [expr {$slack * 1e12}]
+        }
+    }
+    return $worst
+}
+
+# Split each four-input gate into a three-input gate of its kind and a two-input gate
+# The three-input gate takes the banned cell's name and place; the two-input gate and the net between them are new.
+# Of two like pairs, the later one takes the direct inputs.
+set split_count 0
+foreach inst $banned {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $kit_splits $master]} {
+        continue
+    }
+    set recipe [dict get $kit_splits $master]
+    set name [$inst getName]
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    set core_pins [dict get $recipe core_pins]
+    set partner_pins [dict get $recipe partner_pins]
+    if {[dict get $recipe swappable]} {
+        set direct {}
+        dict for {pin source} $core_pins {
+            if {$source ne "@"} {
+                lappend direct $source
+            }
+        }
+        set merged [dict values $partner_pins]
+        if {[group_slack $inst $merged] < [group_slack $inst $direct]} {
+            set exchange [dict create {*}[concat {*}[lmap a $direct b $merged {list $a $b $b $a}]]]
+            set core_pins [dict map {pin source} $core_pins {
+                expr {[dict exists $exchange $source] ? [dict get $exchange $source] : $source}
+            }]
+            set partner_pins [dict map {pin source} $partner_pins {dict get $exchange $source}]
+        }
+    }
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+
+    set core [odb::dbInst_create $block [$db findMaster [dict get $recipe core]] $name]
+    set partner_name kit_eco_$split_count
+    set partner [odb::dbInst_create $block [$db findMaster [dict get $recipe partner]] $partner_name]
+    set middle [odb::dbNet_create $block ${partner_name}_net]
+    $core setOrient $orient
+    $core setLocation $x $y
+    $core setPlacementStatus PLACED
+    $partner setOrient $orient
+    $partner setLocation [expr {$x + [[$core getMaster] getWidth]}] $y
+    $partner setPlacementStatus PLACED
+    dict for {pin source} $core_pins {
+        [$core findITerm $pin] connect [expr {$source eq "@" ? $middle : [dict get $nets $source]}]
+    }
+    [$core findITerm [dict get $recipe core_output]] connect [dict get $nets [dict get $recipe output]]
+    dict for {pin source} $partner_pins {
+        [$partner findITerm $pin] connect [dict get $nets $source]
+    }
+    [$partner findITerm [dict get $recipe partner_output]] connect $middle
+    lappend changed_insts $name $partner_name
+    incr split_count
+}
+puts "kit_eco: [expr {[llength $banned] - $split_count}] cells swapped, $split_count gates split"
+set left [llength [banned_instances]]
+if {$left > 0} {
+    error "kit_eco: $left banned instances left after the replacement"
+}
+
+# Repair slew, capacitance and setup, and leave hold to the flavor swaps after routing
+# A flavor swap keeps every pin shape, so only cells of another footprint and nets of other pins need new wires.
+proc footprint {master} {
+    return [regsub {_(L|R|SL)$} $master {}]
+}
+
+proc net_pins {} {
+    global block
+    set pins [dict create]
+    foreach net [$block getNets] {
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [net_pins]
+
+# Hold the hold cells and the capture paths from the ports as they are
+# The resizer takes a hold cell for a slow buffer and sizes it up, and the capture paths trade setup against hold by
+# design: on rxl_link a margin of 11 ps cost 21 ps of hold at FF on the PHY inputs.
+set held [get_cells -quiet -filter "ref_name =~ HB*" *]
+if {[info exists capture_ports]} {
+    foreach {endpoint cells} [port_chains $capture_ports] {
+        lappend held {*}[get_cells $cells]
+    }
+}
+set_dont_touch $held
+repair_design
+repair_timing -setup -setup_margin [expr {$eco_setup_margin + $kit_route_margin}] -skip_last_gasp
+unset_dont_touch $held
+set added 0
+set resized 0
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+        lappend changed_insts $name
+        incr added
+    } elseif {[dict get $masters $name] ne $master} {
+        if {[footprint [dict get $masters $name]] ne [footprint $master]} {
+            lappend changed_insts $name
+            incr resized
+        } else {
+            incr swapped
+        }
+    }
+}
+dict for {name pins} [net_pins] {
+    if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+        lappend changed_nets $name
+    }
+}
+set changed_insts [lsort -unique $changed_insts]
+puts "kit_eco: repair added $added cells, resized $resized and swapped the flavor of $swapped"
+foreach corner [dict keys $repair_corners] {
+    puts "kit_eco: repaired $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
+}
+
+# Legalise the new and replaced cells alone
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $changed_insts && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the nets of the changed cells again
+foreach name $changed_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend changed_nets [$net getName]
+        }
+    }
+}
+set routed {}
+foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lappend routed $name
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set changed_nets $routed
+puts "kit_eco: [llength $changed_insts] cells changed, [llength $changed_nets] nets to route again"
+
+# Tell whether a net's wiring reaches each of its ports
+proc reaches_ports {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            set layers [list [$shape getTechLayer]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [$via getTopLayer] [$via getBottomLayer]]
+            }
+            foreach layer $layers {
+                lappend shapes [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set name [[$box getTechLayer] getName]
+                set reached 0
+                foreach {layer x0 y0 x1 y1} $shapes {
+                    if {$layer eq $name && $x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax]
+                        && $y1 >= [$box yMin]} {
+                        set reached 1
+                        break
+                    }
+                }
+                if {!$reached} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+# Keep a copy of the wiring of each port net that the ECO leaves alone
+# The detailed router can rip up such a net near the die's edge and route it again without reaching its port, with no
+# violation reported (lclk on rxl_link): the net then gets its frozen wiring back.
+set port_nets [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0
+        || [$net getWire] eq "NULL" || [$net getName] in $changed_nets} {
+        continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set port_nets [$net getName] $copy
+}
+
+global_route -end_incremental
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set route_args [list -output_drc $out/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $out/reports/route_antennas.txt
+
+# Give each port net that the router left short of its port its frozen wiring back
+dict for {name copy} $port_nets {
+    set net [$block findNet $name]
+    if {![reaches_ports $net]} {
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net] append $copy
+        puts "kit_eco: $name did not reach its port after routing, frozen wiring restored"
+    }
+    odb::dbWire_destroy $copy
+}
+set short_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 0
+        && ![reaches_ports $net]} {
+        lappend short_nets [$net getName]
+    }
+}
+
+# Refuse an unrouted or dirty result
+set violations [detailed_route_num_drvs]
+puts "kit_eco: $violations violations after detailed routing"
+if {$violations > 0} {
+    error "the ECO's detailed routing left $violations violations, see $out/reports/route_drc.rpt"
+}
+if {![design_is_routed]} {
+    error "some nets are not routed after the ECO"
+}
+if {[llength $short_nets]} {
+    error "the wiring of [llength $short_nets] port nets does not reach their ports: [lrange $short_nets 0 9]"
+}
+global_connect
+write_db $out/route.odb

@@ -1,0 +1,1 @@
+../rxl_link/scan.tcl

@@ -98,6 +98,9 @@ The protocol models need Debian's `rumur`.
 | `make pictures` | pictures of both final layouts in `build/<level>/final.png`, as in `runs/images/` |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, pin order of each edge) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make checks` (hours) |
+| `make kit-update` | the kit update derived from the installed kit into `build/kit_update/` (banned cells, raised capacitance) |
+| `make eco-final-rxl_link`, `make eco-final-agung_rxl` | the kit-update ECO of a level on its frozen final database, in `build/<level>_eco/` (`runs/kit_eco.rst`) |
+| `make check-banned` | no banned cell in either ECO layout |
 | `make checks STAGE=final` | the project's own checks (scan shift, four-state reset, SLVT share, channels, port buffers, flat timing, summed IR drop, flit rate after a full buffer) |
 
 `make ci` runs the reference model's tests, `signoff run --only
