@@ -280,3 +280,13 @@ macros and taps.
      - not run
      - not kept
      - ``agung_rxl_signoff.rst``
+   * - kit-eco-dev
+     - rxl_link
+     - kit-update ECO on a copy of signoff-3's database; sign-off of the ECO configuration
+     - +3.0
+     - 0
+     - +4.0
+     - 0
+     - deck passed
+     - 4,534
+     - ``kit_eco.rst``

@@ -31,7 +31,8 @@ taps aside)::
   changed_instances 481
 
 ``make check-banned`` passed on the ECO layout and failed on the frozen one
-(229 banned instances), as it should. The ECO configuration's sign-off run
+(229 banned instances), as it should. On signoff-4's frozen partition it finds
+128 banned instances. The ECO configuration's sign-off run
 (``signoff/rxl_link_eco.toml``) gave::
 
   PASS  slack        setup_slack_ns=0.00304 hold_slack_ns=0.004033
