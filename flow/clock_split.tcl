@@ -16,91 +16,124 @@ proc iterm_xy {iterm} {
 
 # Split every clock net driven by a buffer whose loads span more than max_span um, in x plus y
 # Nets whose names match a pattern in skip are left alone. Returns the number of clones.
-proc split_wide_clock_nets {max_span skip} {
+# The tree builder's nets above the leaves spanned up to 240 um as well (run top-7): a leaf buffer 67 um from its
+# parent's driver, on a net of 30 leaf buffers and 110 fF, saw 89 ps of wire delay, and its configuration registers
+# stood 104 ps after the strip's mean. Those nets are split too, after the leaves, once their loads reach
+# min_buffer_loads, so that the two-way branches of the tree's upper levels stay as built.
+proc split_wide_clock_nets {max_span skip {min_buffer_loads 4}} {
     set block [ord::get_db_block]
     set clones 0
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK"} {
-            lappend nets $net
+    foreach pass {leaf upper} {
+        foreach net [clock_nets $skip] {
+            incr clones [split_clock_net $block $net $max_span $pass $min_buffer_loads]
         }
     }
-    foreach net $nets {
-        set name [$net getName]
+    return $clones
+}
+
+# Tell the clock nets of the block, less those that match a pattern in skip
+proc clock_nets {skip} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
         set skipped 0
         foreach pattern $skip {
-            if {[string match $pattern $name]} {
+            if {[string match $pattern [$net getName]]} {
                 set skipped 1
             }
         }
-        if {$skipped} {
-            continue
+        if {!$skipped} {
+            lappend nets $net
         }
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                lappend loads [concat [iterm_xy $iterm] [list $iterm]]
-            }
-        }
-        if {$driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0} {
-            continue
-        }
+    }
+    return $nets
+}
 
-        # Leaf nets only, whose loads are clock pins of registers and gates: a split above them would load the
-        # nets above with clones and move the arrivals that the tree builder balanced
-        set leaf 1
-        foreach load $loads {
-            if {[string match BUF* [[[[lindex $load 2] getInst] getMaster] getName]]} {
-                set leaf 0
+# Split one net among clones of its driver, in groups of consecutive loads in x that each span at most max_span
+# A leaf net's loads are clock pins of registers and gates. Nets with a buffer among their loads are split only in the
+# upper pass.
+proc split_clock_net {block net max_span pass min_buffer_loads} {
+    set name [$net getName]
+    set driver ""
+    set loads {}
+    set buffer_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads [concat [iterm_xy $iterm] [list $iterm]]
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffer_loads
             }
         }
-        if {!$leaf} {
-            continue
-        }
-        set inst [$driver getInst]
-        set master [$inst getMaster]
-        if {![string match BUF* [$master getName]]} {
-            continue
-        }
-        set xs [lmap load $loads {lindex $load 0}]
-        set ys [lmap load $loads {lindex $load 1}]
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span <= $max_span} {
-            continue
-        }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    if {$pass eq "leaf" && $buffer_loads > 0} {
+        return 0
+    }
+    if {$pass eq "upper" && ($buffer_loads == 0 || [llength $loads] < $min_buffer_loads)} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+        return 0
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $max_span} {
+        return 0
+    }
 
-        # Groups of consecutive loads in x, as many as the span needs, of equal count
-        set groups [expr {min([llength $loads], int(ceil($span / double($max_span))))}]
-        set sorted [lsort -real -index 0 $loads]
-        set input [[$inst findITerm A] getNet]
-        for {set group 0} {$group < $groups} {incr group} {
-            set first [expr {$group * [llength $sorted] / $groups}]
-            set last [expr {($group + 1) * [llength $sorted] / $groups - 1}]
-            set members [lrange $sorted $first $last]
-            set cx [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / [llength $members]}]
-            set cy [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
-            if {$group == 0} {
-                set target $inst
-            } else {
-                set target [odb::dbInst_create $block $master [$inst getName]_split_$group]
-                [$target findITerm A] connect $input
-                set out_net [odb::dbNet_create $block ${name}_split_$group]
-                $out_net setSigType CLOCK
-                [$target findITerm Y] connect $out_net
-                foreach member $members {
-                    set iterm [lindex $member 2]
-                    $iterm disconnect
-                    $iterm connect $out_net
-                }
-                incr clones
-            }
-            $target setLocation [ord::microns_to_dbu $cx] [ord::microns_to_dbu $cy]
-            $target setPlacementStatus PLACED
+    # Group the loads from west to east, a new group wherever the next load would take the span over max_span
+    set groups {}
+    set members {}
+    foreach load [lsort -real -index 0 $loads] {
+        set trial [concat $members [list $load]]
+        set trial_xs [lmap m $trial {lindex $m 0}]
+        set trial_ys [lmap m $trial {lindex $m 1}]
+        set trial_span [expr {[tcl::mathfunc::max {*}$trial_xs] - [tcl::mathfunc::min {*}$trial_xs]
+            + [tcl::mathfunc::max {*}$trial_ys] - [tcl::mathfunc::min {*}$trial_ys]}]
+        if {[llength $members] > 0 && $trial_span > $max_span} {
+            lappend groups $members
+            set members [list $load]
+        } else {
+            set members $trial
         }
+    }
+    lappend groups $members
+
+    # Place the driver at its first group, and a clone fed from its input net at each other group
+    set input [[$inst findITerm A] getNet]
+    set clones 0
+    set group_index 0
+    foreach members $groups {
+        set cx [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / [llength $members]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
+        if {$group_index == 0} {
+            set target $inst
+        } else {
+            set target [odb::dbInst_create $block $master [$inst getName]_split_$group_index]
+            [$target findITerm A] connect $input
+            set out_net [odb::dbNet_create $block ${name}_split_$group_index]
+            $out_net setSigType CLOCK
+            [$target findITerm Y] connect $out_net
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $out_net
+            }
+            incr clones
+        }
+        $target setLocation [ord::microns_to_dbu $cx] [ord::microns_to_dbu $cy]
+        $target setPlacementStatus PLACED
+        incr group_index
     }
     return $clones
 }

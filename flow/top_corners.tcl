@@ -235,10 +235,12 @@ proc repair_hold {} {
 # Ten pins repaired on global-route parasitics came out up to 59 ps over the 320 ps slew limit after detailed routing
 # (full-top1), so the repair keeps a fifth of the limit spare. Slew is repaired again after hold, because a hold cell
 # in front of a partition pin drove it at 84 ps against the view's 60 ps (run top-4, global route).
+# Wires longer than max_wire_length get a buffer, because a 143 um strip wire between two repair buffers, routed on M2
+# and M3, came out at 340 ps of slew against 320 ps after detailed routing (run top-6).
 proc repair_both_corners {} {
-    global setup_margin
-    repair_design -slew_margin 20 -cap_margin 10
+    global setup_margin max_wire_length
+    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
     repair_hold
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length
 }

@@ -36,10 +36,10 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
     -dont_use_dummy_load
 detailed_placement
 
-# Split the wide leaf nets of the strip's tree
+# Split the wide nets of the strip's tree
 source flow/clock_split.tcl
 estimate_parasitics -placement
-puts "cts: [split_wide_clock_nets $cts_leaf_span {clk_trunk* clk_strip*}] leaf buffer clones"
+puts "cts: [split_wide_clock_nets $cts_leaf_span {clk_trunk* clk_strip*}] clock buffer clones"
 detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -170,10 +170,12 @@ proc delay_earlier {offset count name} {
             }
         }
         delay_loads $loads $count clk_strip_delay_$name
+        set ::last_delay clk_strip_delay_${name}_[expr {$count - 1}]
     } else {
         delay_loads [list $trunk_root] $count clk_trunk_delay_$name
         # The trunk now hangs on the first new buffer, which the strip's next delay must pass over
         set trunk_root [[$block findInst clk_trunk_delay_${name}_0] findITerm A]
+        set ::last_delay clk_trunk_delay_${name}_[expr {$count - 1}]
     }
     detailed_placement
     estimate_parasitics -placement
@@ -246,6 +248,31 @@ if {abs($offset) > $balance_tolerance_ps} {
             break
         }
     }
+}
+
+# Size the last delay buffer for what is left
+# A delay stage of 24.5 ps overshot the 10 ps tolerance to -13.9 ps, which took 13 ps of setup from the PHY inputs
+# (top-8 tree). Each size and flavor of the last buffer is timed, and the one nearest the target stays.
+if {$delays > 0 && abs($offset) > $balance_tolerance_ps} {
+    set cell [get_cells $last_delay]
+    set best [list [expr {abs($offset)}] [get_property $cell ref_name]]
+    foreach size $delay_sizes {
+        foreach flavor {L R SL} {
+            replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$flavor] 0]
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set trial [balance_offset]
+            if {abs($trial) < [lindex $best 0]} {
+                set best [list [expr {abs($trial)}] ${size}_ASAP7_75t_$flavor]
+            }
+        }
+    }
+    replace_cell $cell [lindex [get_lib_cells */[lindex $best 1]] 0]
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set offset [balance_offset]
+    puts [format "cts: %s sized to %s, %.1f ps left" $last_delay [lindex $best 1] $offset]
 }
 puts [format "cts: %d delay buffers, partitions' capture %.1f ps from the strip's mean" $delays $offset]
 

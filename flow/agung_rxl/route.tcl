@@ -12,13 +12,16 @@ set cts_cluster_diameter 20
 set cts_leaf_span 60
 
 # Port registers standing this far after the strip's mean at SS move up a stage of the tree
-set port_register_advance_ps 25
+# At 25 ps, the token return's registers stood up to 44.4 ps after the mean at global route, against sign-off's
+# 47.05 ps (top-8 tree), and the register access's 62.4 ps at sign-off (run top-6).
+set port_register_advance_ps 15
 
 # Partition trunk
 # A repeater every 62 um keeps the trunk's slew low on M5 to M7, and every branch of the tree has the same length.
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 62.5
 set delay_buffer BUFx4_ASAP7_75t_L
+set delay_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
 set balance_tolerance_ps 10
 
 # At global route the trunk is balanced again only beyond this offset
@@ -43,6 +46,7 @@ set buffered_partition_ports {scan_in* scan_out*}
 set setup_margin 10
 set hold_margin 12
 set hold_cells {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+set max_wire_length 100
 
 # Global route
 set route_adjustment 0.25
