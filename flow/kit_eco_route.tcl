@@ -30,10 +30,13 @@ foreach corner [dict keys $repair_corners] {
 }
 read_tree_constraints
 
-# Tell the worst slack of one side and corner in ps
+# Tell the worst slack of one side and corner in ps, over every path group
 proc worst_slack {side corner} {
-    set path_end [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
-    return [format %.1f [expr {[$path_end slack] * 1e12}]]
+    set worst 1e6
+    foreach path_end [find_timing_paths -path_delay $side -scenes $corner] {
+        set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+    }
+    return [format %.1f $worst]
 }
 
 foreach corner [dict keys $repair_corners] {
@@ -158,7 +161,8 @@ if {$left > 0} {
     error "kit_eco: $left banned instances left after the replacement"
 }
 
-# Repair slew, capacitance and setup, and leave hold to the flavor swaps after routing
+# Repair slew, capacitance and setup, hold where the level's corners have a hold repair of their own, and leave the
+# rest of hold to the flavor swaps after routing
 # A flavor swap keeps every pin shape, so only cells of another footprint and nets of other pins need new wires.
 proc footprint {master} {
     return [regsub {_(L|R|SL)$} $master {}]
@@ -194,6 +198,11 @@ set_dont_touch $held
 repair_design
 repair_timing -setup -setup_margin [expr {$eco_setup_margin + $kit_route_margin}] -skip_last_gasp
 unset_dont_touch $held
+# The top's flavor swaps alone left 1.3 ps of hold at FF on a path of the token return (development run).
+if {[info procs repair_hold] ne ""} {
+    set hold_margin $eco_hold_margin
+    repair_hold
+}
 set added 0
 set resized 0
 set swapped 0
@@ -323,13 +332,39 @@ foreach bterm [$block getBTerms] {
     dict set port_nets [$net getName] $copy
 }
 
+# Route, and route again where a pin has lost its access point
+# On signoff-4's partition the router stopped with DRT-1231 on a register's pin beside a split gate, on a net that the
+# ECO had not touched. That net's wiring is destroyed, so that its pins are reached afresh, and the route is run again.
+proc route_with_access {args} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < 10} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+            error $message
+        }
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "kit_eco: $pin_name had no access point, [$net getName] routed again"
+    }
+    error "detailed routing still stopped on pins without access after $round rounds"
+}
+
 global_route -end_incremental
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set route_args [list -output_drc $out/reports/route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+route_with_access {*}$route_args
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_with_access {*}$route_args
 }
 check_antennas -report_file $out/reports/route_antennas.txt
 
