@@ -77,7 +77,8 @@ check-flat-timing:
 # Run every check and count them
 checks:
 	@passed=0; failed=0; failures=""; \
-	for target in check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir check-buffer-throughput; do \
+	for target in check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir check-buffer-throughput \
+		check-bench-seeds; do \
 		echo "checks: $$target"; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
 			passed=$$((passed + 1)); \
@@ -99,6 +100,30 @@ check-banned: build/kit_update/banned.txt
 		$(CHECK_PYTHON) scripts/check_banned.py $$layout build/kit_update/banned.txt || failed=1; \
 	done; \
 	exit $$failed
+
+# Random seeds of the partition bench, beyond the sign-off's four
+.PHONY: check-bench-seeds
+check-bench-seeds:
+	@$(CHECK_PYTHON) scripts/bench_seeds.py --threads $(CHECK_THREADS) --out $(CHECK_OUT)/bench_seeds
+
+# The sweep must fail on a bench whose retry checks take no account of a retry beside an accepted flit
+# Seed 32 requests a retry in the cycle that accepts a marked flit, which that bench took for a fault.
+BENCH_SEEDS_SPOILED = $(CHECK_OUT)/bench_seeds_negative/rxl_link_tb.sv
+
+.PHONY: check-bench-seeds-negative
+check-bench-seeds-negative:
+	@mkdir -p $(dir $(BENCH_SEEDS_SPOILED))
+	@sed 's/ \&\& !one_accepted) begin/) begin/' tb/rxl_link_tb.sv > $(BENCH_SEEDS_SPOILED)
+	@if [ "$$(diff tb/rxl_link_tb.sv $(BENCH_SEEDS_SPOILED) | grep -c '^>')" -ne 2 ]; then \
+		echo "bench_seeds: FAIL the spoiled bench does not differ from tb/rxl_link_tb.sv in its two retry checks"; \
+		exit 1; \
+	fi
+	@if $(CHECK_PYTHON) scripts/bench_seeds.py --threads $(CHECK_THREADS) --first 32 --last 32 \
+			--testbench $(BENCH_SEEDS_SPOILED) --out $(CHECK_OUT)/bench_seeds_negative; then \
+		echo "bench_seeds: FAIL the spoiled bench passed seed 32"; exit 1; \
+	else \
+		echo "bench_seeds: PASS the spoiled bench fails seed 32, as it must"; \
+	fi
 
 # Flit rate of the partition bench once the receive buffer has filled
 .PHONY: check-buffer-throughput

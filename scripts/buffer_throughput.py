@@ -23,8 +23,11 @@ VERILATOR_WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                       "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
 
 
+PREFIX = "buffer_throughput"
+
+
 def say(text):
-    print(f"buffer_throughput: {text}", flush=True)
+    print(f"{PREFIX}: {text}", flush=True)
 
 
 def fail(text):
@@ -109,23 +112,8 @@ def run_logged(command, log, timeout):
             return None
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Build the partition bench and measure the flit rate after the "
-                                                 "receive buffer has filled.")
-    parser.add_argument("--out", default="build/checks/buffer_throughput", help="work folder")
-    parser.add_argument("--test", default="full_buffer_rate", help="bench test to run")
-    parser.add_argument("--seed", type=int, help="bench seed (default: the bench's own)")
-    parser.add_argument("--testbench", help="bench file in place of the design's own, for trial copies")
-    parser.add_argument("--minimum", type=float, default=1.99, help="lowest passing rate in flits per cycle")
-    parser.add_argument("--threads", type=int, default=4, help="compile jobs")
-    parser.add_argument("--build-timeout", type=int, default=1800)
-    parser.add_argument("--timeout", type=float, default=600, help="seconds for the simulation")
-    args = parser.parse_args()
-
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    os.chdir(root)
-    out = os.path.abspath(args.out)
-
+def build_bench(out, threads, testbench=None, build_timeout=1800):
+    """Verilate and compile the partition bench in out, and return the binary's path."""
     # Check the tools and inputs
     for tool in ("verilator", "make", "c++"):
         if shutil.which(tool) is None:
@@ -144,17 +132,17 @@ def main():
     if not os.path.exists(liberty):
         fail(f"the kit's Liberty {liberty} is missing")
     bench_files = list(bench["files"])
-    if args.testbench:
+    if testbench:
         replaced = [index for index, path in enumerate(bench_files) if path.endswith("_tb.sv")]
         if len(replaced) != 1:
-            fail(f"cannot tell which bench file of {DESIGN} {args.testbench} replaces")
-        bench_files[replaced[0]] = os.path.abspath(args.testbench)
-        say(f"bench file {bench['files'][replaced[0]]} replaced by {args.testbench}")
+            fail(f"cannot tell which bench file of {DESIGN} {testbench} replaces")
+        bench_files[replaced[0]] = os.path.abspath(testbench)
+        say(f"bench file {bench['files'][replaced[0]]} replaced by {testbench}")
     for path in [SRAM_MODEL] + design["files"] + bench_files:
         if not os.path.exists(path):
             fail(f"{path} is missing")
     os.makedirs(out, exist_ok=True)
-    say(f"{bench['top']} with {len(design['files'])} RTL files from {DESIGN}, work folder {args.out}")
+    say(f"{bench['top']} with {len(design['files'])} RTL files from {DESIGN}, work folder {out}")
 
     # Model the kit cells that the RTL places
     # The kit's own Verilog models rest on UDP tables, which some Verilator releases reject, so each clock gate is
@@ -180,21 +168,41 @@ def main():
                + [f"-I{path}" for path in includes] + sources)
     started = time.time()
     say("verilating the bench")
-    status = run_logged(command, os.path.join(out, "build.log"), args.build_timeout)
+    status = run_logged(command, os.path.join(out, "build.log"), build_timeout)
     if status != 0:
         tail(os.path.join(out, "build.log"))
         fail("Verilator " + ("timed out" if status is None else f"failed with status {status}")
-             + f" (see {args.out}/build.log)")
+             + f" (see {out}/build.log)")
 
     # Compile the model
-    say(f"compiling with {args.threads} jobs")
-    status = run_logged(["make", "-s", "-C", obj, "-f", "Vbench.mk", f"-j{args.threads}", "OPT_FAST=-O1",
-                         "OPT_GLOBAL=-O1"], os.path.join(out, "compile.log"), args.build_timeout)
+    say(f"compiling with {threads} jobs")
+    status = run_logged(["make", "-s", "-C", obj, "-f", "Vbench.mk", f"-j{threads}", "OPT_FAST=-O1",
+                         "OPT_GLOBAL=-O1"], os.path.join(out, "compile.log"), build_timeout)
     if status != 0 or not os.path.exists(binary):
         tail(os.path.join(out, "compile.log"))
         fail("the C++ compile " + ("timed out" if status is None else f"failed with status {status}")
-             + f" (see {args.out}/compile.log)")
+             + f" (see {out}/compile.log)")
     say(f"bench built in {time.time() - started:.0f} s")
+    return binary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the partition bench and measure the flit rate after the "
+                                                 "receive buffer has filled.")
+    parser.add_argument("--out", default="build/checks/buffer_throughput", help="work folder")
+    parser.add_argument("--test", default="full_buffer_rate", help="bench test to run")
+    parser.add_argument("--seed", type=int, help="bench seed (default: the bench's own)")
+    parser.add_argument("--testbench", help="bench file in place of the design's own, for trial copies")
+    parser.add_argument("--minimum", type=float, default=1.99, help="lowest passing rate in flits per cycle")
+    parser.add_argument("--threads", type=int, default=4, help="compile jobs")
+    parser.add_argument("--build-timeout", type=int, default=1800)
+    parser.add_argument("--timeout", type=float, default=600, help="seconds for the simulation")
+    args = parser.parse_args()
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    os.chdir(root)
+    out = os.path.abspath(args.out)
+    binary = build_bench(out, args.threads, args.testbench, args.build_timeout)
 
     # Run the test, showing its phases as they come
     plusargs = [f"+test={args.test}"] + ([f"+seed={args.seed}"] if args.seed is not None else [])

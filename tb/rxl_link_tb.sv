@@ -122,6 +122,8 @@ module rxl_link_tb;
   longint timeout_changed_cycle;
   logic last_pending;
   logic last_retry;
+  logic [7:0] marked_due[$];
+  logic one_accepted;
   longint train_entry_cycle;
   longint lock_checks;
   int lock_losses;
@@ -233,6 +235,7 @@ module rxl_link_tb;
     timeout_watch = -1;
     last_pending = 1'b0;
     last_retry = 1'b0;
+    marked_due.delete();
   endfunction
 
   // Check the outputs of this cycle and step the models
@@ -260,6 +263,13 @@ module rxl_link_tb;
         switch_port.take(vs_valid, cycle);
         for (int slot = 0; slot < 2; slot++) begin
           if (vs_valid[slot]) begin
+            if (marked_due.size() > 0 && vs_flit[128 * slot +: 8] == marked_due[0]) begin
+              if (!vs_flit[128 * slot + 9]) begin
+                bench_fail($sformatf("cycle %0d: flit %0d, accepted beside a retry request that retry-pending hides, has no MARK",
+                                     cycle, marked_due[0]));
+              end
+              void'(marked_due.pop_front());
+            end
             board.deliver(vs_flit[128 * slot +: 128], cycle, slot);
             if (board.measure_latency) begin
               board.note_latency(int'(cycle - tx.arrival[vs_flit[128 * slot +: 8]]));
@@ -313,9 +323,18 @@ module rxl_link_tb;
           end
         end
 
+        // Allow a request beside exactly one accepted flit. A marked flit can end retry-pending
+        // and an error in the other slot start it in the same cycle, in either order, so that
+        // STS_RETRY_PENDING shows no change. That flit must then be delivered with MARK.
+        one_accepted = ret_accept && ret_rrp - last_rrp == 8'd1;
+        if (ret_retry && one_accepted && (last_pending || !sts_retry_pending)) begin
+          marked_due.push_back(ret_rrp);
+          $display("event: retry request beside the accept of flit %0d, cycle %0d", ret_rrp, cycle);
+        end
+
         // Apart from the lock, a retry-pending link asks only at the time-out
         if (ret_retry && last_pending && lock_retry_due < 0 && timeout_changed_cycle < last_request_cycle
-            && cycle - last_request_cycle != retry_timeout_cycles()) begin
+            && cycle - last_request_cycle != retry_timeout_cycles() && !one_accepted) begin
           bench_fail($sformatf("cycle %0d: retry request while retry-pending, %0d cycles after the previous request (time-out %0d)",
                                cycle, cycle - last_request_cycle, retry_timeout_cycles()));
         end
@@ -342,7 +361,7 @@ module rxl_link_tb;
             $display("event: retry request at cycle %0d (rrp %0d)", cycle, ret_rrp);
           end
         end
-        if (ret_retry && !sts_retry_pending) begin
+        if (ret_retry && !sts_retry_pending && !one_accepted) begin
           pending_due = cycle;
         end
         if (sts_retry_pending || sts_state != 2'd2) begin

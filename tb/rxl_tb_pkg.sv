@@ -629,6 +629,7 @@ package rxl_tb_pkg;
       logic [63:0] bits;
       logic data;
       logic replay;
+      logic stale_now;
       flit_seq = -1;
       data = 1'b0;
       replay = 1'b0;
@@ -662,10 +663,14 @@ package rxl_tb_pkg;
         probe_stage = PROBE_BLANK;
       end
 
+      // Hold a stale copy back while the window is full. The receiver may then have taken
+      // all 255 flits and expect the next new FRP, which equals the stale flit's FRP.
+      stale_now = stale_flits > 0 && acked >= 0 && send_ptr == next_new && unacknowledged() < WINDOW;
+
       if (preamble_left > 0) begin
         preamble_left--;
         flit = null_flit();
-      end else if (stale_flits > 0 && acked >= 0 && send_ptr == next_new) begin
+      end else if (stale_now) begin
         stale_flits--;
         flit = window[acked[7:0]];
         data = 1'b1;
