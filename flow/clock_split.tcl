@@ -19,7 +19,9 @@ proc iterm_xy {iterm} {
 # The tree builder's nets above the leaves spanned up to 240 um as well (run top-7): a leaf buffer 67 um from its
 # parent's driver, on a net of 30 leaf buffers and 110 fF, saw 89 ps of wire delay, and its configuration registers
 # stood 104 ps after the strip's mean. Those nets are split too, after the leaves, once their loads reach
-# min_buffer_loads, so that the two-way branches of the tree's upper levels stay as built.
+# min_buffer_loads, so that the two-way branches of the tree's upper levels stay as built. Splitting every level
+# from the bottom up instead moved the reference register of the port budgets 32 ps later (top-9 tree, -27 ps on the
+# PHY inputs at global route).
 proc split_wide_clock_nets {max_span skip {min_buffer_loads 4}} {
     set block [ord::get_db_block]
     set clones 0
@@ -27,6 +29,16 @@ proc split_wide_clock_nets {max_span skip {min_buffer_loads 4}} {
         foreach net [clock_nets $skip] {
             incr clones [split_clock_net $block $net $max_span $pass $min_buffer_loads]
         }
+    }
+    return $clones
+}
+
+# Split the nets above the leaves that have come to min_buffer_loads loads or more since the split
+proc split_heavy_clock_nets {max_span skip min_buffer_loads} {
+    set block [ord::get_db_block]
+    set clones 0
+    foreach net [clock_nets $skip] {
+        incr clones [split_clock_net $block $net $max_span upper $min_buffer_loads]
     }
     return $clones
 }

@@ -112,6 +112,14 @@ sta::worst_slack_cmd max
 puts [format "cts: %d port registers, %d leaf buffers moved up a stage" [llength [lsort -unique $port_registers]] \
     [llength $moved]]
 
+# Split the nets that the moved leaf buffers made heavy
+# Seven leaf buffers of the token return moved up onto one net, which came to 12 loads over 206 um and drew 365 ps of
+# slew at SS after routing (top-8).
+puts "cts: [split_heavy_clock_nets $cts_leaf_span {clk_trunk* clk_strip*} 8] clock buffer clones on heavy nets"
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Build the partition trunk: a binary tree over the partitions' clock pins with repeaters at most trunk_step apart
 # Every branch of one level has the same length and the same repeaters, so the pins stay in step.
 set trunk_y 1e9

@@ -172,3 +172,65 @@ the mean of 1,183.6 ps, and ``rclk``'s 77 registers 88.5 to 90.1 ps
 
 Not checked here: the balance against the routed partition views, clock
 slew at the partitions' pins, and flat timing.
+
+Run top-8, the strip's wide nets split above the leaves
+-------------------------------------------------------
+
+Run top-7 fixed the configuration registers in the row at 118.8 um and
+missed by 40.8 ps at global route on ``g_slice[4].cfg_train_timeout[2]`` into
+``u_link4``. The tree stage already read -16.1 ps there. The launch clock of
+that register came 104 ps after the strip's mean at ``SS``, the latest of all
+3,988 registers::
+
+  clkbuf_4_13__f_lclk_regs/Y (BUFx24)   30 loads  109.6 fF   35.4   499.9
+  clkbuf_leaf_118_lclk_regs/A           slew 271.2 ps        88.7   588.6
+  clkbuf_leaf_118_lclk_regs/Y (BUFx12f)  3 loads               41.1   629.7
+
+The tree builder's net above the leaves (``clknet_4_13__leaf_lclk_regs``) ran
+from x = 461 to 639 um with 30 leaf buffers, 8 of them clones from the leaf
+split. In a strip 16 um tall, every second level of the tree builder's H-tree
+splits in y, across a few um, so its last level still spans about 250 um of
+the strip. Fourteen nets above the leaves spanned 100 to 240 um.
+
+The split (``flow/clock_split.tcl``) now has a second pass. After the leaf
+nets, each net of four or more buffers that spans more than 60 um is split
+among clones of its driver, fed from the driver's input net. The groups are
+formed from west to east so that each spans at most 60 um; the leaf split's
+equal-count groups had left a leaf net of 4 loads over 142 um. The delay
+chain at the root also overshot the 10 ps tolerance, from +10.3 to -14.0 ps in
+one 24.5 ps stage, which took 13 ps of setup from the PHY inputs. The tree
+stage now times the last delay buffer in each size from ``BUFx2`` to
+``BUFx6f`` and each flavor, and keeps the one nearest the target
+(``BUFx2_ASAP7_75t_SL``, -0.1 ps). Port registers standing 15 ps (was 25) after
+the mean move up a stage, and repair buffers every wire longer than 100 um (a
+143 um wire on M2 and M3 broke the slew limit in run top-6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clone buffers
+     - max register arrival after the mean, SS (ps)
+     - WNS after the tree (ps)
+     - WNS at global route (ps)
+     - TNS at global route (ps)
+   * - top-7
+     - 68
+     - 104.9
+     - -16.1
+     - -40.8
+     - -123
+   * - top-8
+     - 103
+     - 83.9
+     - +6.8
+     - -0.1
+     - -0.1
+
+At global route the worst path of top-8 is ``u_token_return.head[21]`` to the
+port ``tk_link[2]`` (-0.1 ps), the PHY inputs read +0.8 ps, hold +4.8 ps, and
+the router reports no overflow (``runs/agung_rxl/gr8_metrics.txt``). With
+placement parasitics on that database the 43 port registers stand from -3.9
+to +24.0 ps of the mean at ``SS`` and to +37.6 ps at ``FF``, against 47.05 ps.
+The nets above the clones' level (two-way branches of the H-tree, 5 to 11
+clones spanning up to 230 um) are left as built.

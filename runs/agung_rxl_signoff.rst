@@ -515,3 +515,57 @@ route, for want of time: setup -40.8 ps on one configuration path into
 ``u_link4``, -123 ps in all, with the PHY paths at +0.2 ps
 (``runs/agung_rxl/gr7_timing_summary.txt``); top-6 read -20.3 and -2,267 ps
 there.
+
+Run top-8 routes the strip's tree with the nets above its leaves split
+(``runs/agung_rxl_cts.rst``) on signoff-4's partition views, and was judged
+by ``signoff run --only`` in two parts: slack, electrical and clocks
+(``runs/agung_rxl/signoff_top8_timing.txt``), and placement, grid, LVS, IR
+drop and routing (``runs/agung_rxl/signoff_top8_layout.txt``). DRC and the
+function checks were not run on it. Every failure of top-6 in those groups is
+gone; each group fails only on the pending rows that now match nothing::
+
+  PASS  slack        36 of 36 items passed      setup +8.5 ps, hold +0.06 ps
+  FAIL  clocks       16 of 18 items passed      port skew 45.5 ps (at most 47.05), clock slew 29.5 ps
+  FAIL  placement    4 of 5 items passed        taps: nothing fails under the pending row
+  FAIL  grid         7 of 8 items passed        connected: nothing fails under the pending row
+  FAIL  lvs          7 of 9 items passed        wells, opens: nothing fails under the pending rows
+  FAIL  ir           2 of 3 items passed        1.50% (9.5 mV)
+  PASS  routing      6 of 6 items passed
+  OPEN  electrical   slew/func/SS: 1 pins over; worst clkbuf_4_15__f_lclk_regs_split_2/A 0.3506 ns (at most 0.32)
+
+The one slew miss is a clock net of the tree's second level above the leaves,
+``clknet_3_7_2_lclk_regs``: a ``BUFx12f`` at x = 619 um drives 11 loads out
+to a clone at x = 825 um over 206 um of M4. It had been split before the net
+below it added that clone, so its span grew after its turn. The top ECO took
+its driver to SLVT (365 to 350 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-6
+     - top-8
+   * - setup at sign-off (ps)
+     - +0.2
+     - +8.5
+   * - hold at sign-off (ps)
+     - +0.05
+     - +0.06
+   * - port skew (ps, at most 47.05)
+     - 62.4
+     - 45.5
+   * - clock-pin slew at ``TT`` (ps, at most 60)
+     - 80.2
+     - 29.5
+   * - cells farther than 30 um from a tap
+     - 160
+     - 0
+   * - supply pins cut off
+     - 176
+     - 0
+   * - IR drop
+     - not judged
+     - 1.50%
+   * - pins over the slew limit
+     - 1 (340 ps)
+     - 1 (350 ps, clock net)
