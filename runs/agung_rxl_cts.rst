@@ -234,3 +234,48 @@ placement parasitics on that database the 43 port registers stand from -3.9
 to +24.0 ps of the mean at ``SS`` and to +37.6 ps at ``FF``, against 47.05 ps.
 The nets above the clones' level (two-way branches of the H-tree, 5 to 11
 clones spanning up to 230 um) are left as built.
+
+Run top-9, heavy nets split after the port registers move
+---------------------------------------------------------
+
+Run top-8 routed with one slew miss on a clock net: ``clknet_3_7_2_lclk_regs``
+reached 12 loads over 206 um and 365 ps at ``SS``. The split had left it
+within 60 um; the step that moves late port registers up a stage then hung
+seven leaf buffers of the token return on it. That step is now followed by a
+split of every net above the leaves with eight loads or more (2 clones).
+
+Two other orders were tried on the same placement and dropped. Repeating the
+upper pass until nothing changed split nets up to the root (140 clones) and
+spread the registers from 439 to 709 ps at ``SS`` (top-8: 475 to 606 ps).
+Splitting the two levels above the leaves from the bottom up (109 clones)
+kept the spread, but the register that the port budgets refer to came 32 ps
+later, and the PHY inputs read -27.2 ps at global route (TNS -33,138 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clone buffers
+     - registers at ``SS`` (ps)
+     - WNS after the tree (ps)
+     - WNS at global route (ps)
+     - TNS at global route (ps)
+     - hold at global route (ps)
+   * - top-8
+     - 103
+     - 475.2 to 606.3
+     - +6.8
+     - -0.1
+     - -0.1
+     - +4.8
+   * - top-9
+     - 105
+     - 479.3 to 606.2
+     - +5.9
+     - +7.8
+     - 0
+     - +11.5
+
+At global route of top-9 the 43 port registers stand from -35.1 to +14.0 ps of
+the mean at ``SS`` (placement parasitics). Top-9 was then routed and judged
+(``runs/agung_rxl_signoff.rst``).
