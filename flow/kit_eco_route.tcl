@@ -332,39 +332,13 @@ foreach bterm [$block getBTerms] {
     dict set port_nets [$net getName] $copy
 }
 
-# Route, and route again where a pin has lost its access point
-# On signoff-4's partition the router stopped with DRT-1231 on a register's pin beside a split gate, on a net that the
-# ECO had not touched. That net's wiring is destroyed, so that its pins are reached afresh, and the route is run again.
-proc route_with_access {args} {
-    set block [ord::get_db_block]
-    for {set round 0} {$round < 10} {incr round} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-            error $message
-        }
-        set split [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-        set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "kit_eco: $pin_name had no access point, [$net getName] routed again"
-    }
-    error "detailed routing still stopped on pins without access after $round rounds"
-}
-
 global_route -end_incremental
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set route_args [list -output_drc $out/reports/route_drc.rpt -verbose 1]
-route_with_access {*}$route_args
+detailed_route {*}$route_args
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas
-    route_with_access {*}$route_args
+    detailed_route {*}$route_args
 }
 check_antennas -report_file $out/reports/route_antennas.txt
 

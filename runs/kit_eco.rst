@@ -46,3 +46,32 @@ The incremental route left the clock port's wire to the root buffer open.
 That is the one fault before the partition's ECO can sign off. The top's ECO
 has not been run: it needs the top's closed database and the partition's ECO
 views.
+
+Partition ECO on signoff-4's database
+-------------------------------------
+
+The ECO stages were run on signoff-4's frozen partition (``make
+eco-final-rxl_link``, 8 threads). The frozen layout holds 128 banned
+instances (114 four-input AOI and OAI gates, 14 SLVT flops of the smallest
+drive). At the raised capacitance it read -15.6 ps of setup at ``SS`` and
++0.5 ps of hold at ``FF`` before repair::
+
+  kit_eco: 14 cells swapped, 114 gates split
+  kit_eco: repair added 0 cells, resized 0 and swapped the flavor of 24
+  kit_eco: repaired slow setup 2.2 ps, hold 19.7 ps
+  kit_eco: 242 cells changed, 693 nets to route again
+
+The incremental detailed route stopped in its third pass, 18 minutes in, on
+a register's pin beside a split gate, on a net that the ECO had not touched::
+
+  [ERROR DRT-1231] Pin g_lane\[7\].u_lane.u_deskew_fifo.g_word\[1\].word_q\[4\]$_DFF_P_/SI does not have access point
+
+The stage was given a retry: destroy that pin's net and run the router again
+in the same session. The second run went through all 64 passes and ended
+with 494 violations, 468 of them M1 and M2 spacing between clock nets of the
+deskew and staging gates and the supply rails, where the first run had
+reached 533 after two passes and was falling. A router run after a failed
+one in the same session does not start from a clean state, so the retry was
+taken out again. The next attempt runs each retry in a fresh session from a
+database written before the router starts. The partition's ECO has no
+sign-off yet, and the top's ECO was not run.
