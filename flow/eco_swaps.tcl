@@ -189,11 +189,13 @@ if {![info exists eco_hold_scenes]} {
     set eco_hold_scenes {fast}
 }
 set slower {SL L L R}
+set clock_swapped {}
 foreach scene $eco_hold_scenes {
     for {set round 0} {$round < $eco_rounds} {incr round} {
         set swapped 0
         foreach {endpoint cells} [failing_paths min $scene $eco_hold_margin] {
             set before [get_property [get_pins $endpoint] slack_min]
+            set done 0
             foreach {cell delay} $cells {
                 set flavor [cell_flavor [get_property [get_cells $cell] ref_name]]
                 if {$flavor ni {SL L}} {
@@ -206,7 +208,41 @@ foreach scene $eco_hold_scenes {
                     continue
                 }
                 incr swapped
+                set done 1
                 break
+            }
+            if {$done || ![info exists eco_hold_clock_swaps] || !$eco_hold_clock_swaps} {
+                continue
+            }
+
+            # Otherwise clock the capture register earlier or the launch register later, by a leaf clock buffer
+            # Run top-9 left scan paths between lane counters of slice 0 2.8 ps short at FF, with the launch register
+            # already RVT and no cell between it and the scan input. The swap stays only if the endpoint gains and the
+            # worst setup at SS and hold at this corner get no worse.
+            # The launch register's leaf clock buffer one flavor slower is tried next, with the same guards.
+            set launch [lindex $cells end-1]
+            foreach {register change} [list [get_cells -of_objects [get_pins $endpoint]] $faster \
+                    [get_cells $launch] $slower] {
+                set buffer [leaf_clock_buffer $register]
+                if {$buffer eq "" || $buffer in $clock_swapped} {
+                    continue
+                }
+                set flavor [cell_flavor [get_property [get_cells $buffer] ref_name]]
+                if {![dict exists $change $flavor] || [dict get $change $flavor] eq $flavor} {
+                    continue
+                }
+                set setup_before [worst_ps max slow]
+                set hold_before [worst_ps min $scene]
+                set master [flavor_swap [get_cells $buffer] [dict get $change $flavor]]
+                if {[get_property [get_pins $endpoint] slack_min] <= $before
+                        || [worst_ps max slow] < min($setup_before, $eco_setup_margin)
+                        || [worst_ps min $scene] < $hold_before} {
+                    replace_cell [get_cells $buffer] [lindex [get_lib_cells */$master] 0]
+                } else {
+                    lappend clock_swapped $buffer
+                    incr swapped
+                    break
+                }
             }
         }
         puts "eco: hold round $round at $scene, $swapped cells slower, worst [worst_ps min $scene] ps"

@@ -20,3 +20,6 @@ set eco_clock_setup_margin 60
 
 # A cell farther than this from every tap, in um, gets a tap of its own
 set eco_tap_reach 25
+
+# A capture register's leaf clock buffer goes one flavor faster where a hold path has no data cell left to slow
+set eco_hold_clock_swaps 1
