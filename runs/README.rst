@@ -290,3 +290,43 @@ macros and taps.
      - deck passed
      - 4,534
      - ``kit_eco.rst``
+   * - top-8
+     - agung_rxl
+     - the strip tree's nets above the leaves split; wires over 100 um buffered; judged by sign-off in part (no DRC)
+     - +8.5
+     - 0
+     - +0.06
+     - 0
+     - not run
+     - 3,807
+     - ``agung_rxl_cts.rst``, ``agung_rxl_signoff.rst``
+   * - top-9
+     - agung_rxl
+     - heavy clock nets split after the port registers move up; ECO hold by leaf clock flavors; sign-off
+     - TOP9_SETUP
+     - 0
+     - TOP9_HOLD
+     - 0
+     - deck passed
+     - TOP9_AREA
+     - ``agung_rxl_cts.rst``, ``agung_rxl_signoff.rst``
+   * - signoff-5
+     - rxl_link
+     - receive buffer with the read-wins arbitration (branch read-wins-arbitration); stopped in detailed route
+     - -4.5 (global route)
+     - not kept
+     - not kept
+     - 0
+     - 1 violation (router)
+     - not kept
+     - ``rxl_link_signoff.rst``
+   * - kit-eco-1
+     - rxl_link
+     - kit-update ECO on signoff-4's database; stopped in the incremental route (DRT-1231, then 494 violations)
+     - +2.2 (before routing)
+     - not kept
+     - +0.5 (before routing)
+     - 0
+     - 494 violations (router)
+     - not kept
+     - ``kit_eco.rst``

@@ -569,3 +569,46 @@ its driver to SLVT (365 to 350 ps).
    * - pins over the slew limit
      - 1 (340 ps)
      - 1 (350 ps, clock net)
+
+Run top-9 routes the tree of ``runs/agung_rxl_cts.rst`` (heavy nets split
+after the port registers move up) on signoff-4's partition views. The
+router finished clean after 3,075 s. The timing ECO then left 11 scan paths
+between slice 0's lane counters short of hold at ``FF``, by up to 2.8 ps at
+sign-off::
+
+  fail hold/func/FF: -0.00276 ns (at least 0), g_slice[0].u_slice.g_lane[4].u_lane_counter.count[1]$_SDFF_PP0_/QN
+       to g_slice[0].u_slice.g_lane[0].u_lane_counter.count[0]$_SDFF_PP0_/SI; 11 of 10548 endpoints miss
+
+These paths have no cell between the launch register's ``QN`` and the scan
+input, and the launch register was already RVT, so the ECO's flavor swaps had
+nothing to slow. The capture clock of lane 0's counter stood 57 ps after the
+launch clock of lane 4's (a clock-gate branch behind a delay buffer of the tree
+builder). The ECO now takes the capture register's leaf clock buffer one
+flavor faster, or the launch register's one slower, where a hold path has no
+data cell left, and keeps the swap only if the endpoint gains and neither the
+worst setup at ``SS`` nor the worst hold gets worse (``flow/eco_swaps.tcl``,
+set for the top only). The ECO was run again on the same routed database:
+hold at ``FF`` in the flow went from -2.8 to 0.0 ps, with 8 more swaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-9, first ECO
+     - top-9, clock swaps in the ECO
+   * - setup at sign-off (ps)
+     - +7.3
+     - +7.2
+   * - hold at sign-off (ps)
+     - -2.76 (11 endpoints)
+     - +0.01
+   * - other failures
+     - none but the pending rows that match nothing
+     - see below
+
+Flat timing of top-9 (``make check-flat-timing STAGE=final``,
+``runs/agung_rxl/flat_timing_top9.txt``) passes every interface group and
+misses hold by 3.0 ps at ``FF`` in both modes, from slice 6's lane 4 counter
+into the scan input of its lane 6 counter, where sign-off on the views reads
+no miss. Why flat timing reads this strip path worse was not found; it is a
+listed miss.

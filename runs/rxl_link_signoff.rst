@@ -174,3 +174,26 @@ A probe of the bench found a throughput shortfall that the sign-off workload
 does not reach: once 256 flits are held behind withheld credits and credits
 return, the link settles at 1.895 flits per cycle. It is a listed miss
 (``make check-buffer-throughput``, ``signoff/pending``).
+
+Run signoff-5, the read-wins arbitration (not completed)
+--------------------------------------------------------
+
+The receive buffer's change for the full-buffer throughput (the read wins a
+same-bank conflict when the output queue would run dry; branch
+``read-wins-arbitration``) was built in a scratch checkout with the flow of
+this commit. Synthesis gave 28,827 cells (+264 flops). The tree stage read
+-11.8 ps on the PHY inputs and global route -4.5 ps (signoff-4: -18.5 ps),
+with the SRAM's write data at +13.3 ps and no overflow. Detailed routing
+ended with one violation that 40 passes did not clear::
+
+  violation type: Metal Spacing
+      srcs: net:ret_rrp[7] net:lclk
+      bbox = (57.0000, 114.6660) - (57.0240, 114.7500) on Layer M5
+
+The frozen pin table places ``lclk`` at 56.988 um and ``ret_rrp[7]`` at
+57.036 um on the north edge, one M5 track apart, and the clock's root net is
+routed with double spacing. Signoff-4 routed the same pins clean. Routing
+``ret_rrp[7]`` again in the same session gave two violations, so the partition
+was not finished and the change stays on its branch. The next attempt routes
+the stub from the ``lclk`` pin to the root buffer without the double-spacing
+rule.
