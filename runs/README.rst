@@ -303,12 +303,12 @@ macros and taps.
    * - top-9
      - agung_rxl
      - heavy clock nets split after the port registers move up; ECO hold by leaf clock flavors; sign-off
-     - TOP9_SETUP
+     - +7.2
      - 0
-     - TOP9_HOLD
+     - +0.01
      - 0
      - deck passed
-     - TOP9_AREA
+     - 3,788
      - ``agung_rxl_cts.rst``, ``agung_rxl_signoff.rst``
    * - signoff-5
      - rxl_link
