@@ -269,109 +269,20 @@ foreach name [lsort -unique $changed_nets] {
 set changed_nets $routed
 puts "kit_eco: [llength $changed_insts] cells changed, [llength $changed_nets] nets to route again"
 
-# Tell whether a net's wiring reaches each of its ports
-proc reaches_ports {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
-    }
-    set shapes {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set item [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $item]} {
-            set shape [odb::dbWirePathShape_shape_get $item]
-            set layers [list [$shape getTechLayer]]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layers [list [$via getTopLayer] [$via getBottomLayer]]
-            }
-            foreach layer $layers {
-                lappend shapes [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-            }
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                set name [[$box getTechLayer] getName]
-                set reached 0
-                foreach {layer x0 y0 x1 y1} $shapes {
-                    if {$layer eq $name && $x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax]
-                        && $y1 >= [$box yMin]} {
-                        set reached 1
-                        break
-                    }
-                }
-                if {!$reached} {
-                    return 0
-                }
-            }
-        }
-    }
-    return 1
-}
-
-# Keep a copy of the wiring of each port net that the ECO leaves alone
-# The detailed router can rip up such a net near the die's edge and route it again without reaching its port, with no
-# violation reported (lclk on rxl_link): the net then gets its frozen wiring back.
-set port_nets [dict create]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0
-        || [$net getWire] eq "NULL" || [$net getName] in $changed_nets} {
-        continue
-    }
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set port_nets [$net getName] $copy
-}
-
-global_route -end_incremental
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set route_args [list -output_drc $out/reports/route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $out/reports/route_antennas.txt
-
-# Give each port net that the router left short of its port its frozen wiring back
-dict for {name copy} $port_nets {
+# Route the clock nets that change at single spacing
+# The tree gave its gated root nets double spacing. Routed again between placed cells, they broke M1 and M2 spacing to
+# the rails at the clock gates' pins (kit-eco-1).
+set cleared 0
+foreach name $changed_nets {
     set net [$block findNet $name]
-    if {![reaches_ports $net]} {
-        odb::dbWire_destroy [$net getWire]
-        [odb::dbWire_create $net] append $copy
-        puts "kit_eco: $name did not reach its port after routing, frozen wiring restored"
-    }
-    odb::dbWire_destroy $copy
-}
-set short_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 0
-        && ![reaches_ports $net]} {
-        lappend short_nets [$net getName]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
     }
 }
+puts "kit_eco: double spacing taken off $cleared clock nets"
 
-# Refuse an unrouted or dirty result
-set violations [detailed_route_num_drvs]
-puts "kit_eco: $violations violations after detailed routing"
-if {$violations > 0} {
-    error "the ECO's detailed routing left $violations violations, see $out/reports/route_drc.rpt"
-}
-if {![design_is_routed]} {
-    error "some nets are not routed after the ECO"
-}
-if {[llength $short_nets]} {
-    error "the wiring of [llength $short_nets] port nets does not reach their ports: [lrange $short_nets 0 9]"
-}
+# Route globally, and keep the database for the detailed route, which runs in a session of its own
+global_route -end_incremental
 global_connect
-write_db $out/route.odb
+write_db $out/guided.odb

@@ -1,0 +1,153 @@
+# Kit update ECO: detailed route of the changed nets
+
+source flow/load.tcl
+source flow/$level/route.tcl
+source flow/$level/eco.tcl
+read_db $out/guided.odb
+set block [ord::get_db_block]
+file mkdir $out/reports
+
+# Destroy the wiring of the nets whose pins lost their access point in an earlier run
+set access_list $out/access_nets.txt
+if {[file exists $access_list]} {
+    set list [open $access_list]
+    foreach name [lsort -unique [split [string trim [read $list]] \n]] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "kit_eco: $name routed afresh"
+    }
+    close $list
+}
+
+# Tell whether a net's wiring reaches each of its ports
+proc reaches_ports {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            set layers [list [$shape getTechLayer]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [$via getTopLayer] [$via getBottomLayer]]
+            }
+            foreach layer $layers {
+                lappend shapes [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set name [[$box getTechLayer] getName]
+                set reached 0
+                foreach {layer x0 y0 x1 y1} $shapes {
+                    if {$layer eq $name && $x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax]
+                        && $y1 >= [$box yMin]} {
+                        set reached 1
+                        break
+                    }
+                }
+                if {!$reached} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+# Keep a copy of the wiring of each port net that the ECO leaves alone
+# The detailed router can rip up such a net near the die's edge and route it again without reaching its port, with no
+# violation reported (lclk on rxl_link): the net then gets its frozen wiring back.
+set port_nets [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0
+        || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set port_nets [$net getName] $copy
+}
+
+# Route, and stop where a pin has lost its access point
+# The router can stop with DRT-1231 on a pin beside a replaced cell, on a net that the ECO did not touch (kit-eco-1).
+# The pin's net is then written to the list above, and make runs this stage again in a new session. A second run in
+# the same session did not start clean and ended with 494 violations.
+proc route_or_list {args} {
+    global block access_list
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+        error $message
+    }
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    set list [open $access_list a]
+    puts $list [$net getName]
+    close $list
+    puts "kit_eco: $pin_name has no access point, [$net getName] listed for the next run"
+    exit 3
+}
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set route_args [list -output_drc $out/reports/route_drc.rpt -verbose 1]
+route_or_list {*}$route_args
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas
+    route_or_list {*}$route_args
+}
+check_antennas -report_file $out/reports/route_antennas.txt
+
+# Give each port net that the router left short of its port its frozen wiring back
+dict for {name copy} $port_nets {
+    set net [$block findNet $name]
+    if {![reaches_ports $net]} {
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net] append $copy
+        puts "kit_eco: $name did not reach its port after routing, frozen wiring restored"
+    }
+    odb::dbWire_destroy $copy
+}
+set short_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 0
+        && ![reaches_ports $net]} {
+        lappend short_nets [$net getName]
+    }
+}
+
+# Refuse an unrouted or dirty result
+set violations [detailed_route_num_drvs]
+puts "kit_eco: $violations violations after detailed routing"
+if {$violations > 0} {
+    error "the ECO's detailed routing left $violations violations, see $out/reports/route_drc.rpt"
+}
+if {![design_is_routed]} {
+    error "some nets are not routed after the ECO"
+}
+if {[llength $short_nets]} {
+    error "the wiring of [llength $short_nets] port nets does not reach their ports: [lrange $short_nets 0 9]"
+}
+global_connect
+write_db $out/route.odb
