@@ -21,6 +21,19 @@ if {[file exists $access_list]} {
     close $list
 }
 
+# Take the tree's double spacing off every net
+# Read back from a routed database, the tree's rule applies to the vias at the clock gates' pins as well, which the
+# first route exempted: the ECO's route on signoff-4's partition started with 148 M1 spacing violations to the rails
+# there, on nets that it had not changed, and never removed them (kit-eco-1).
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "kit_eco: double spacing taken off $cleared nets"
+
 # Tell whether a net's wiring reaches each of its ports
 proc reaches_ports {net} {
     set wire [$net getWire]

@@ -269,19 +269,6 @@ foreach name [lsort -unique $changed_nets] {
 set changed_nets $routed
 puts "kit_eco: [llength $changed_insts] cells changed, [llength $changed_nets] nets to route again"
 
-# Route the clock nets that change at single spacing
-# The tree gave its gated root nets double spacing. Routed again between placed cells, they broke M1 and M2 spacing to
-# the rails at the clock gates' pins (kit-eco-1).
-set cleared 0
-foreach name $changed_nets {
-    set net [$block findNet $name]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr cleared
-    }
-}
-puts "kit_eco: double spacing taken off $cleared clock nets"
-
 # Route globally, and keep the database for the detailed route, which runs in a session of its own
 global_route -end_incremental
 global_connect
