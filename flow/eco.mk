@@ -39,21 +39,14 @@ $$($(1)_ECO)/frozen.spef: $$($(1)_ECO)/frozen.stamp
 # Banned cells replaced and their nets routed again
 $$($(1)_ECO)/route.stamp: $$($(1)_ECO)/frozen.spef $(5) FORCE
 	@$$(STAMP) $$@ build/$(1)/final.odb $$($(1)_ECO)/frozen.spef $$($(1)_ECO_BASE) $(4) $(5) flow/kit_eco_route.tcl \
-		flow/kit_eco_detail.tcl
+		flow/eco_route.tcl flow/eco_detail.tcl flow/eco_detail.sh
 
-# The detailed route runs again, in a new session, while it lists a pin that lost its access point (exit code 3).
+# The detailed route runs in sessions of its own (flow/eco_detail.sh)
 $$($(1)_ECO)/route.odb: $$($(1)_ECO)/route.stamp
-	@rm -f $$($(1)_ECO)/access_nets.txt
+	@rm -f $$($(1)_ECO)/route_access_nets.txt
 	@LEVEL=$(1)_eco $$(RUN) $$($(1)_ECO)/logs/2_route.log $$(OPENROAD_TCL) flow/kit_eco_route.tcl
 	@grep "^kit_eco:" $$($(1)_ECO)/logs/2_route.log
-	@for run in 1 2 3 4; do \
-		status=0; \
-		LEVEL=$(1)_eco $$(RUN) $$($(1)_ECO)/logs/2_detail_route_$$$$run.log $$(OPENROAD_TCL) flow/kit_eco_detail.tcl \
-			|| status=$$$$?; \
-		grep "^kit_eco:" $$($(1)_ECO)/logs/2_detail_route_$$$$run.log; \
-		[ $$$$status -eq 3 ] || exit $$$$status; \
-	done; \
-	echo "kit_eco: pins still without access after 4 runs"; exit 1
+	@flow/eco_detail.sh $(1)_eco route $$($(1)_ECO)/logs/2_detail_route $$(OPENROAD_TCL)
 
 $$($(1)_ECO)/extract.stamp: $$($(1)_ECO)/route.odb FORCE
 	@$$(STAMP) $$@ $$($(1)_ECO)/route.odb $$($(1)_ECO_BASE) flow/kit_extract.tcl

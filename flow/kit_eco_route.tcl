@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/$level/route.tcl
 source flow/$level/eco.tcl
+source flow/eco_route.tcl
 if {[info exists partition_views]} {
     source flow/top_corners.tcl
 } else {
@@ -29,15 +30,6 @@ foreach corner [dict keys $repair_corners] {
     read_spef -corner $corner $out/frozen.spef
 }
 read_tree_constraints
-
-# Tell the worst slack of one side and corner in ps, over every path group
-proc worst_slack {side corner} {
-    set worst 1e6
-    foreach path_end [find_timing_paths -path_delay $side -scenes $corner] {
-        set worst [expr {min($worst, [$path_end slack] * 1e12)}]
-    }
-    return [format %.1f $worst]
-}
 
 foreach corner [dict keys $repair_corners] {
     puts "kit_eco: before $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
@@ -163,27 +155,7 @@ if {$left > 0} {
 
 # Repair slew, capacitance and setup, hold where the level's corners have a hold repair of their own, and leave the
 # rest of hold to the flavor swaps after routing
-# A flavor swap keeps every pin shape, so only cells of another footprint and nets of other pins need new wires.
-proc footprint {master} {
-    return [regsub {_(L|R|SL)$} $master {}]
-}
-
-proc net_pins {} {
-    global block
-    set pins [dict create]
-    foreach net [$block getNets] {
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-    }
-    return $pins
-}
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set connections [net_pins]
+eco_snapshot
 
 # Hold the hold cells and the capture paths from the ports as they are
 # The resizer takes a hold cell for a slow buffer and sizes it up, and the capture paths trade setup against hold by
@@ -203,73 +175,21 @@ if {[info procs repair_hold] ne ""} {
     set hold_margin $eco_hold_margin
     repair_hold
 }
-set added 0
-set resized 0
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $masters $name]} {
-        lappend changed_insts $name
-        incr added
-    } elseif {[dict get $masters $name] ne $master} {
-        if {[footprint [dict get $masters $name]] ne [footprint $master]} {
-            lappend changed_insts $name
-            incr resized
-        } else {
-            incr swapped
-        }
-    }
-}
-dict for {name pins} [net_pins] {
-    if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
-        lappend changed_nets $name
-    }
-}
+lassign [eco_changes] counts insts nets
+lappend changed_insts {*}$insts
+lappend changed_nets {*}$nets
 set changed_insts [lsort -unique $changed_insts]
-puts "kit_eco: repair added $added cells, resized $resized and swapped the flavor of $swapped"
+puts "kit_eco: repair added [dict get $counts added] cells, resized [dict get $counts resized] and swapped the flavor\
+    of [dict get $counts swapped]"
 foreach corner [dict keys $repair_corners] {
     puts "kit_eco: repaired $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
 }
 
-# Legalise the new and replaced cells alone
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getName] ni $changed_insts && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Route the nets of the changed cells again
-foreach name $changed_insts {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend changed_nets [$net getName]
-        }
-    }
-}
-set routed {}
-foreach name [lsort -unique $changed_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    lappend routed $name
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set changed_nets $routed
+# Legalise the new and replaced cells alone, and route their nets again
+set changed_nets [eco_reroute $changed_insts $changed_nets]
 puts "kit_eco: [llength $changed_insts] cells changed, [llength $changed_nets] nets to route again"
 
 # Route globally, and keep the database for the detailed route, which runs in a session of its own
 global_route -end_incremental
 global_connect
-write_db $out/guided.odb
+write_db $out/route_guided.odb

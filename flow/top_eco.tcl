@@ -4,12 +4,13 @@ source flow/load.tcl
 source flow/top_corners.tcl
 source flow/$level/route.tcl
 source flow/$level/eco.tcl
-read_db $out/route.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+read_db $out/$eco_input.odb
 read_top_views $repair_corners
 
 # Annotate the extracted parasitics at both corners
 foreach corner [dict keys $repair_corners] {
-    read_spef -corner $corner $out/route.spef
+    read_spef -corner $corner $out/$eco_input.spef
 }
 read_tree_constraints
 report_worst_slack -max -digits 1

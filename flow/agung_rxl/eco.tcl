@@ -5,6 +5,11 @@ set eco_setup_margin 3
 set eco_hold_margin 4
 set eco_rounds 8
 
+# Hold margin of the repair on the routed database, in ps
+# Flat timing read hold 3 ps worse than sign-off on the strip's scan paths (run top-9), and the flavor swaps after
+# the repair may take a few ps from hold for setup.
+set route_hold_margin 8
+
 # A partition's inputs are judged with more margin: their setup came out 10 ps worse at sign-off than in the flow
 # (run top-2), whose own extraction times the trunk differently
 set eco_clock_margin 15

@@ -1,14 +1,15 @@
-# Kit update ECO: detailed route of the changed nets
+# Detailed route of a routed ECO's changed nets
 
 source flow/load.tcl
 source flow/$level/route.tcl
 source flow/$level/eco.tcl
-read_db $out/guided.odb
+set stage $::env(ECO_STAGE)
+read_db $out/${stage}_guided.odb
 set block [ord::get_db_block]
 file mkdir $out/reports
 
 # Destroy the wiring of the nets whose pins lost their access point in an earlier run
-set access_list $out/access_nets.txt
+set access_list $out/${stage}_access_nets.txt
 if {[file exists $access_list]} {
     set list [open $access_list]
     foreach name [lsort -unique [split [string trim [read $list]] \n]] {
@@ -16,7 +17,7 @@ if {[file exists $access_list]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "kit_eco: $name routed afresh"
+        puts "eco_route: $name routed afresh"
     }
     close $list
 }
@@ -32,7 +33,7 @@ foreach net [$block getNets] {
         incr cleared
     }
 }
-puts "kit_eco: double spacing taken off $cleared nets"
+puts "eco_route: double spacing taken off $cleared nets"
 
 # Tell whether a net's wiring reaches each of its ports
 proc reaches_ports {net} {
@@ -118,12 +119,12 @@ proc route_or_list {args} {
     set list [open $access_list a]
     puts $list [$net getName]
     close $list
-    puts "kit_eco: $pin_name has no access point, [$net getName] listed for the next run"
+    puts "eco_route: $pin_name has no access point, [$net getName] listed for the next run"
     exit 3
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set route_args [list -output_drc $out/reports/route_drc.rpt -verbose 1]
+set route_args [list -output_drc $out/reports/${stage}_drc.rpt -verbose 1]
 route_or_list {*}$route_args
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas
@@ -137,7 +138,7 @@ dict for {name copy} $port_nets {
     if {![reaches_ports $net]} {
         odb::dbWire_destroy [$net getWire]
         [odb::dbWire_create $net] append $copy
-        puts "kit_eco: $name did not reach its port after routing, frozen wiring restored"
+        puts "eco_route: $name did not reach its port after routing, frozen wiring restored"
     }
     odb::dbWire_destroy $copy
 }
@@ -152,9 +153,9 @@ foreach bterm [$block getBTerms] {
 
 # Refuse an unrouted or dirty result
 set violations [detailed_route_num_drvs]
-puts "kit_eco: $violations violations after detailed routing"
+puts "eco_route: $violations violations after detailed routing"
 if {$violations > 0} {
-    error "the ECO's detailed routing left $violations violations, see $out/reports/route_drc.rpt"
+    error "the ECO's detailed routing left $violations violations, see $out/reports/${stage}_drc.rpt"
 }
 if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
@@ -163,4 +164,4 @@ if {[llength $short_nets]} {
     error "the wiring of [llength $short_nets] port nets does not reach their ports: [lrange $short_nets 0 9]"
 }
 global_connect
-write_db $out/route.odb
+write_db $out/$stage.odb

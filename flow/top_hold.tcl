@@ -1,0 +1,47 @@
+# Hold repair of the top on its routed database
+
+source flow/load.tcl
+source flow/top_corners.tcl
+source flow/$level/route.tcl
+source flow/$level/eco.tcl
+source flow/eco_route.tcl
+read_db $out/route.odb
+set block [ord::get_db_block]
+file mkdir $out/reports
+
+# Free the supply nets for global_connect
+foreach supply {VDD VSS} {
+    [$block findNet $supply] setDoNotTouch 0
+}
+
+# Annotate the extracted parasitics at both corners
+read_top_views $repair_corners
+foreach corner [dict keys $repair_corners] {
+    read_spef -corner $corner $out/route.spef
+}
+read_tree_constraints
+foreach corner [dict keys $repair_corners] {
+    puts "hold: before $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
+}
+
+# Repair hold with the routed parasitics
+# From the global route's estimate to the routed extraction, hold at FF fell by 5 to 37 ps on the scan paths of run
+# top-9 that ended under 8 ps, because their launching branches of the strip's tree came out faster once routed. The
+# flavor swaps after this stage cannot add delay where a path has no data cell.
+global_route -start_incremental
+eco_snapshot
+set hold_margin $route_hold_margin
+repair_hold
+lassign [eco_changes] counts insts nets
+puts "hold: added [dict get $counts added] cells, resized [dict get $counts resized] and swapped the flavor of\
+    [dict get $counts swapped]"
+foreach corner [dict keys $repair_corners] {
+    puts "hold: repaired $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
+}
+
+# Legalise the new cells alone, and route their nets again
+set nets [eco_reroute $insts $nets]
+puts "hold: [llength $insts] cells changed, [llength $nets] nets to route again"
+global_route -end_incremental
+global_connect
+write_db $out/hold_guided.odb
