@@ -39,11 +39,6 @@ puts "cts: [llength $macro_clocks] macro clock pins and [llength $early_clocks] 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
     -dont_use_dummy_load
-
-# Route the clock port's own net at single spacing
-# The tree gives its root nets double spacing, and the clock pin stands one M5 track from its neighbour in the frozen
-# pin table, so the router cannot leave the pin with that rule.
-[[$block findBTerm $clock_port] getNet] setNonDefaultRule NULL
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -174,19 +169,16 @@ proc drive_groups {sinks size prefix buffer_name} {
     return $inputs
 }
 set lane_inputs [drive_groups $early_clocks $early_group early_clkbuf_lane $early_buffer]
-set trunk_inputs $lane_inputs
-if {$early_trunk_group > 1} {
-    set trunk_inputs [drive_groups $lane_inputs $early_trunk_group early_clkbuf_trunk $early_trunk_buffer]
-}
+set trunk_inputs [drive_groups $lane_inputs $early_trunk_group early_clkbuf_trunk $early_trunk_buffer]
 detailed_placement
 
 # Hang each trunk on a tree net that arrives nearest its target, within early_reach and early_trunks_per_net
-# The branch's delay from the driver of that net is taken as one leaf stage a buffer at first, then as measured, until
-# the trunks stay put. Without trunk groups, each lane's buffer hangs on the tree itself.
+# The branch's delay from the driver of that net is taken as two leaf stages at first, then as measured, until the
+# trunks stay put.
 set reach [ord::microns_to_dbu $early_reach]
 set branch_delay [dict create]
 foreach iterm $trunk_inputs {
-    dict set branch_delay $iterm [expr {($early_trunk_group > 1 ? 2 : 1) * $stage_delay}]
+    dict set branch_delay $iterm [expr {2 * $stage_delay}]
 }
 for {set round 0} {$round < 6} {incr round} {
     set moved 0
@@ -238,19 +230,14 @@ for {set round 0} {$round < 6} {incr round} {
     foreach iterm $trunk_inputs {
         set sum 0.0
         set count 0
-        set loads [list $iterm]
-        while {[llength $loads]} {
-            set load [lindex $loads 0]
-            set loads [lrange $loads 1 end]
-            set output [[$load getInst] findITerm Y]
-            if {$output eq "NULL"} {
-                set sum [expr {$sum + [slow_arrival [pin_name $load]]}]
-                incr count
+        foreach lane [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {![$lane isInputSignal]} {
                 continue
             }
-            foreach next [[$output getNet] getITerms] {
-                if {[$next isInputSignal]} {
-                    lappend loads $next
+            foreach flop [[[[$lane getInst] findITerm Y] getNet] getITerms] {
+                if {[$flop isInputSignal]} {
+                    set sum [expr {$sum + [slow_arrival [pin_name $flop]]}]
+                    incr count
                 }
             }
         }

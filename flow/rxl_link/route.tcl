@@ -9,15 +9,13 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 
 # Early capture flops
-# Each lane's capture flops get a buffer on the tree net that puts the flops about 25 ps ahead of the mean at SS.
-# With the PHY's minimum input delay of -45 ps, their hold at FF then needs less delay than setup at SS can spare.
-# A trunk buffer for each four lanes, as before, found no tree net early enough within reach once the receive buffer
-# had grown (run signoff-6: the flops 9 to 12 ps ahead at SS, 18 ps behind at FF after routing, and both setup and
-# hold of the PHY inputs missed at sign-off), so the lane buffers hang on the tree directly.
+# Each lane's capture flops get a buffer, and each eight lanes a trunk buffer on the tree net that puts the flops
+# about 25 ps ahead of the mean at SS. With the PHY's minimum input delay of -45 ps, their hold at FF then needs
+# less delay than setup at SS can spare.
 set capture_ports {phy_rxd*}
 set early_clock_ps 25
 set early_group 16
-set early_trunk_group 1
+set early_trunk_group 4
 set early_trunks_per_net 2
 set early_trunk_buffer BUFx24_ASAP7_75t_L
 set early_buffer BUFx12f_ASAP7_75t_L
