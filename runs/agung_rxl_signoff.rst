@@ -612,3 +612,46 @@ misses hold by 3.0 ps at ``FF`` in both modes, from slice 6's lane 4 counter
 into the scan input of its lane 6 counter, where sign-off on the views reads
 no miss. Why flat timing reads this strip path worse was not found; it is a
 listed miss.
+
+Hold repair on the routed top (development run on top-9)
+--------------------------------------------------------
+
+Flat timing read the strip's scan paths worse than sign-off, and top-9's ECO
+had left 163 endpoints within 8 ps of hold at ``FF``, 153 of them scan inputs
+(sign-off's report). Their hold was measured on top-9's database before the
+ECO, once on the global route's estimate and once on the routed extraction,
+on the same netlist:
+
+================================  ==================
+figure                            163 endpoints
+================================  ==================
+hold lost from global route to    5.2 to 36.6 ps,
+routed extraction                 21.3 ps on average
+launch clock, same comparison     up to 34 ps earlier
+capture clock, same comparison    about 1 ps earlier
+================================  ==================
+
+On the worst endpoints the launching branch of the strip's tree came out
+much faster once routed: a repair buffer on a long clock net
+(``wire3996``) read 86.5 ps on the global route and 65.9 ps extracted, at
+``FF``. The global route's hold repair works to 12 ps, and the flavor swaps
+on the routed database cannot add delay where a scan path has no data cell,
+so they ended at 0.0 ps.
+
+The top's flow now repairs hold on the routed database with its extracted
+parasitics (``flow/top_hold.tcl``), to 8 ps (``route_hold_margin``: flat
+timing read 3 ps worse than sign-off, and the flavor swaps after it may take
+a few ps for setup). Only the new cells are legalised, their nets are
+routed again in sessions of their own (``flow/eco_detail.tcl``, shared with
+the kit-update ECO), and the flavor swaps follow. On top-9's routed database
+(4 threads, scratch checkout)::
+
+  hold: before fast setup 133.2 ps, hold -17.7 ps
+  hold: added 224 cells, resized 0 and swapped the flavor of 0
+  hold: repaired fast setup 133.2 ps, hold 8.1 ps
+  eco_route: 0 violations after detailed routing        (23 minutes)
+
+Sign-off of that layout read setup +5.3 ps and hold +7.4 ps, against +7.2 ps
+and +0.01 ps for top-9. The scratch checkout held the receive buffer's
+newer RTL beside top-9's partition views, so its levels and record checks
+failed for that reason, and the run is not recorded in ``runs/signoff.csv``.

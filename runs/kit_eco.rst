@@ -75,3 +75,46 @@ one in the same session does not start from a clean state, so the retry was
 taken out again. The next attempt runs each retry in a fresh session from a
 database written before the router starts. The partition's ECO has no
 sign-off yet, and the top's ECO was not run.
+
+Run kit-eco-2: the route in sessions of its own
+-----------------------------------------------
+
+The route stage was split. The first session makes the edits and the
+incremental global route and writes ``route_guided.odb``. The detailed route
+runs in a session of its own (``flow/eco_detail.tcl``), which lists the net
+of a pin that lost its access point and exits, and ``flow/eco_detail.sh``
+runs it again in a new session up to four times. The first try of the new
+session on signoff-4's partition (4 threads) still started with M1 and M2
+spacing at the rails::
+
+  Viol/Layer          M1     M2
+  Metal Spacing      148    342     (kit-eco-1, first pass)
+
+Those markers sat on the vias at the clock gates' output pins, on nets that
+the ECO had not changed. Read back from a routed database, the tree's
+double-spacing rule applies to those vias too, which the first route had
+exempted. The detailed route session now takes the rule off every net
+before it starts (213 nets); rerouted clock wires then take the kit's own
+spacing. The route went through in 16 minutes with no pin lost and no
+violation::
+
+  kit_eco: 14 cells swapped, 114 gates split
+  kit_eco: repaired slow setup 2.2 ps, hold 19.7 ps
+  kit_eco: 242 cells changed, 693 nets to route again
+  eco_route: double spacing taken off 213 nets
+  eco_route: 0 violations after detailed routing
+
+The rest of the ECO stages ran (flavor swaps, fill, GDS, views). Sign-off of
+this development run, in a scratch checkout whose RTL already held the
+read-wins arbitration, so that its RTL check compares signoff-4's netlist
+with the newer RTL and fails for that reason alone, gave::
+
+  FAIL  slack    setup/func/SS: -0.002614 ns, phy_rxd[149] to g_lane[9].u_lane.captured[5]$_DFF_P_/D
+  FAIL  frozen   placement: 8 changes (capture flops of lane 10 resized by the repair and legalised)
+
+Routing, LVS, DRC, electrical and drop passed. The PHY capture paths lost
+4.5 ps of setup from the repair to the routed extraction, under the raised
+capacitance, and the repair holds those paths' cells as they are. The
+``[frozen]`` exceptions name instances of one netlist, so they are written
+again for each frozen database. This run was not recorded in
+``runs/signoff.csv``.

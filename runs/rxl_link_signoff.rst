@@ -197,3 +197,66 @@ routed with double spacing. Signoff-4 routed the same pins clean. Routing
 was not finished and the change stays on its branch. The next attempt routes
 the stub from the ``lclk`` pin to the root buffer without the double-spacing
 rule.
+
+Run signoff-6, the read-wins arbitration with the clock pin at single spacing
+-----------------------------------------------------------------------------
+
+The receive buffer's change was merged and built again from the tree stage,
+with the clock port's own net routed without the tree's double spacing
+(``flow/cts.tcl``). Detailed routing finished clean in 34 minutes on 8
+threads, so the ``lclk`` pin is no longer a blocker. Sign-off failed on the
+PHY inputs and on two hold cells' slew::
+
+  FAIL  electrical   slew/func/SS: 2 pins over; worst hold4594/Y 0.3402 ns (at most 0.32)
+  FAIL  slack        setup/func/SS: -0.003341 ns, phy_rxd[149] to g_lane[9].u_lane.captured[5]$_DFF_P_/D
+                     hold/func/FF: -0.001496 ns, phy_rxd[68] to g_lane[4].u_lane.captured[4]$_DFF_P_/D
+
+Every other check passed, DRC and LVS among them. The early branch of the
+PHY capture flops missed its place. Four trunk buffers, one for each four
+lanes, hang on tree nets chosen by arrival within 80 um, and with the larger
+receive buffer the tree's mean rose from 270 to 288 ps at ``SS``. No net in
+reach arrived early enough for the trunk and lane stages (75 ps), so the
+flops stood 9 to 12 ps ahead of the mean at ``SS`` where signoff-4 had 22 to
+28 ps. After routing they were 18 ps behind the mean at ``FF``. The capture
+paths then have no window: the balance of hold cells against setup left
+both sides short, and its slower flavors drove two hold cells over the slew
+limit.
+
+=====================================  ===============  ===============
+figure                                 signoff-4        signoff-6
+=====================================  ===============  ===============
+early flops against the mean, ``SS``    -28.4 to -21.7   -12.5 to -9.2
+tree stage, PHY input setup             0.7 ps           -11.8 ps
+sign-off setup at ``SS``                +3.7 ps          -3.3 ps
+sign-off hold at ``FF``                 +0.6 ps          -1.5 ps
+=====================================  ===============  ===============
+
+The capture window was then tried three ways, each judged at global route
+by the worst setup and hold of the PHY inputs:
+
+==============================================  ============  ===========  =======
+tree of the capture flops                       setup (ps)    hold (ps)    sum
+==============================================  ============  ===========  =======
+trunks, 25 ps early (signoff-6)                 -4.5          -4.8         -9.3
+lane buffers on the tree, no trunks             -8.8          -5.3         -14.1
+lane buffers sized to 25 ps early               -4.4          -6.7         -11.1
+trunks, 50 ps early                             -0.8          -3.7         -4.5
+trunks, 75 ps early (signoff-7)                 +9.2          +0.3         +9.5
+==============================================  ============  ===========  =======
+
+The lane buffers that hang on the tree directly found nets from 5 to 48 ps
+ahead of the mean. Sizing each of them to its target (21 sizes, each judged
+on parasitics estimated again, 30 minutes) put them all within 25 ps at the
+tree stage, but global route moved them some 20 ps later again: leaf clock
+nets, the lane nets among them, take the signal layers M1 to M3, while the
+tree stage estimates every clock wire on M5. Neither change opened the
+window, and both were taken out.
+
+What opened it is the balance between the clock and the hold cells. A ps of
+hold at ``FF`` bought with hold cells costs about 2.3 ps of setup at ``SS``
+(the cells' delay ratio between the corners), and a ps bought with an earlier
+capture clock about 1.8 ps. With the flops 75 ps ahead of the mean at ``SS``
+(72 to 89 ps after the tree, 36 to 49 ps at ``FF``), the hold cells that the
+inputs need are fewer, and the window came out positive. The partition's
+settings now take the capture 75 ps early (``early_clock_ps``), and the
+specification's section Partition budgets gives the reason.
