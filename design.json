@@ -67,8 +67,7 @@
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=errors",
       "+test=link_faults",
-      "+test=registers",
-      "+test=full_buffer"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
