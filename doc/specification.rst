@@ -681,6 +681,10 @@ partition inputs, view against flat    ``phy_rxd`` -14.8 ps against +1.7   top-4
                                        -3.8 ps
 top, flow against sign-off on the      sign-off 10 ps worse                top-2
 partitions' inputs
+top, strip scan paths, global route    hold at ``FF`` 5 to 37 ps worse     top-9
+estimate against routed extraction     extracted, 21 ps on average
+top, flat timing against sign-off on   hold at ``FF`` -3.0 ps against      top-9
+the strip's scan paths                 +0.01 ps
 =====================================  ==================================  =====================
 
 The flow's final report of the partition reads no better than sign-off, and
@@ -691,9 +695,13 @@ budgets). The views read up to 19 ps worse than flat timing on inputs that the
 die's ports drive, because they assumed slower input edges than the top gives.
 The views now take the edges measured at the top (20 ps on ``phy_rxd``, 40 ps
 on ``vs_credit`` and the scan inputs, 60 ps elsewhere, each a limit that the
-top must keep). The top's ECO works to 3 ps of setup, 4 ps of hold and 15 ps
-of setup on the partitions' inputs, where the flow's extraction and sign-off's
-differed by 10 ps. The kit update adds 10% of wire capacitance later, and its
+top must keep). The top repairs hold once more on its routed database, with the
+extracted parasitics, to 8 ps. The global route's estimate misjudged the
+strip's clock branches by up to 37 ps of hold, more than any margin before
+routing could hold, and flat timing read the strip's scan paths 3 ps worse
+than sign-off. The top's ECO then works to 3 ps of setup, 4 ps of hold and
+15 ps of setup on the partitions' inputs, where the flow's extraction and
+sign-off's differed by 10 ps. The kit update adds 10% of wire capacitance later, and its
 ECO repairs under that capacitance, so no margin is held back for it.
 
 Size

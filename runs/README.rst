@@ -330,3 +330,43 @@ macros and taps.
      - 494 violations (router)
      - not kept
      - ``kit_eco.rst``
+   * - signoff-6
+     - rxl_link
+     - read-wins arbitration again, the clock pin's net at single spacing; sign-off failed on the PHY inputs
+     - -3.3
+     - not kept
+     - -1.5
+     - 0
+     - deck passed
+     - not kept
+     - ``rxl_link_signoff.rst``
+   * - signoff-7
+     - rxl_link
+     - the same with the PHY capture flops 75 ps early; slack passed, port skew failed (90.5 ps against 47.05)
+     - +10.6
+     - 0
+     - +1.3
+     - 0
+     - deck passed
+     - 4,749
+     - ``rxl_link_signoff.rst``
+   * - kit-eco-2
+     - rxl_link
+     - kit-update ECO on signoff-4, detailed route in sessions of its own; routed clean, setup missed at sign-off
+     - -2.6
+     - not kept
+     - +0.7
+     - 0
+     - deck passed
+     - 4,541
+     - ``kit_eco.rst``
+   * - top-10
+     - agung_rxl
+     - top-9's routed database with the hold repair on the routed database, ECO, fill; sign-off and own checks
+     - +5.3
+     - 0
+     - +7.4
+     - 0
+     - deck passed
+     - 3,811
+     - ``agung_rxl_signoff.rst``

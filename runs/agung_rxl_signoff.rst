@@ -655,3 +655,51 @@ Sign-off of that layout read setup +5.3 ps and hold +7.4 ps, against +7.2 ps
 and +0.01 ps for top-9. The scratch checkout held the receive buffer's
 newer RTL beside top-9's partition views, so its levels and record checks
 failed for that reason, and the run is not recorded in ``runs/signoff.csv``.
+
+Run top-10
+----------
+
+Top-10 is top-9's routed database taken through the hold stage above, the
+flavor swaps, fill and GDS, by the stage scripts of this flow in a scratch
+checkout whose partition views are signoff-4's. Sign-off and the own checks
+were then run on this repository (``runs/agung_rxl/signoff_top10.txt``,
+``runs/agung_rxl/own_checks_top10.txt``)::
+
+  OPEN  electrical   12 of 13 items passed (the port-buffer tool row)
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF OPEN agung_rxl (not signed off): 28 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-9
+     - top-10
+   * - setup at sign-off (ps)
+     - +7.2
+     - +5.3
+   * - hold at sign-off (ps)
+     - +0.01
+     - +7.4
+   * - flat timing, ``lclk`` hold at ``FF`` (ps)
+     - -3.0
+     - +3.1
+   * - flat timing, PHY input setup at ``SS`` (ps)
+     - +2.7
+     - +8.2
+   * - port skew, ``lclk`` at ``SS`` (ps)
+     - 42.7
+     - 42.7
+   * - cell area (um2)
+     - 3,788
+     - 3,811
+
+Flat timing passes in both modes, so its pending row was removed. The first
+sign-off of top-10 ran beside a sign-off of the partition that emptied its
+folder, and failed ``levels`` and left the partitions' power out (8.6 mW);
+the run above followed the partition's and is the one recorded in
+``runs/signoff.csv``. Every own check passes but the full-buffer rate, which
+is a fault of the RTL (``signoff/pending``).

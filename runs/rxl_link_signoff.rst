@@ -260,3 +260,31 @@ capture clock about 1.8 ps. With the flops 75 ps ahead of the mean at ``SS``
 inputs need are fewer, and the window came out positive. The partition's
 settings now take the capture 75 ps early (``early_clock_ps``), and the
 specification's section Partition budgets gives the reason.
+
+Run signoff-7, the read-wins arbitration with the capture 75 ps early
+---------------------------------------------------------------------
+
+The partition of signoff-6 was built again from the tree stage with the PHY
+capture flops 75 ps ahead of the mean. Detailed routing finished clean, the
+flow's final report read setup +10.5 ps at ``SS`` and hold +3.3 ps at
+``FF``, and sign-off passed slack (setup +10.6 ps, hold +1.3 ps), DRC, LVS,
+the benches (2.000 flits per cycle, latency 10) and the RTL check. It failed
+on the locked port-skew limit and on one hold cell's load::
+
+  FAIL  clocks      port_skew/func/SS/lclk: 0.09053 ns (at most 0.04705),
+                    g_lane[2].u_lane.captured[8]$_DFF_P_/CLK at 0.1909, mean 0.2814;
+                    256 of 1104 port registers over
+  FAIL  electrical  slew/func/SS: 2 pins over; worst hold4628/Y 0.3782 ns (at most 0.32)
+                    capacitance: hold4628/Y 23.84 fF (at most 23.04)
+
+Every port register must be clocked within 47.05 ps of the mean, so the
+capture flops cannot stand more than about 40 ps early, and at 50 ps the
+window at global route was still -4.5 ps. Four attempts (the trunks 25 ps
+early, lane buffers on the tree, lane buffers sized, the trunks 75 ps early)
+have not given a partition with the read-wins arbitration that signs off.
+The change goes back to its branch, and main keeps the RTL of signoff-4.
+What limits it is the PHY capture window: the locked budgets (-45 ps and
+662 ps at the pin) and the port-skew limit leave the larger receive buffer's
+tree, whose mean rose by 18 ps, a few ps short. The next attempt is a change
+to the capture itself, for example hold cells of a better delay ratio
+between ``SS`` and ``FF``, judged at global route.

@@ -10,45 +10,46 @@ per link. Each link is the hardened partition `rxl_link` (two
 strip along the north edge holds the error counters, the configuration, the
 register port on `rclk` and the token return.
 
-![Routed top agung_rxl, run top-9](runs/images/agung_rxl_final.png)
+![Routed top agung_rxl, run top-10](runs/images/agung_rxl_final.png)
 
 ## Status
 
-**The partition is signed off. The top is not, but its sign-off now fails only on the port-buffer check, which the command cannot judge at this level.**
+**The partition is signed off. The top is not: its sign-off fails only on the port-buffer check, which the command cannot judge at this level, and flat timing of the whole block now passes.**
 
 | level | state | sign-off run | verdict |
 |---|---|---|---|
-| `rxl_link` | routed, timing ECO, fill, GDS and views | signoff-4 (`runs/rxl_link_signoff.rst`) | SIGNOFF PASS |
-| `agung_rxl` | routed on the partition's views, timing ECO, fill and GDS | top-9 (`runs/agung_rxl_signoff.rst`, `runs/agung_rxl/signoff_top9.txt`) | SIGNOFF OPEN: 28 checks pass; open: electrical, the port-buffer `tool:` row |
+| `rxl_link` | routed, timing ECO, fill, GDS and views | signoff-4 (`runs/rxl_link_signoff.rst`), run again on this commit | SIGNOFF PASS |
+| `agung_rxl` | routed on the partition's views, hold repair on the routed database, timing ECO, fill and GDS | top-10 (`runs/agung_rxl_signoff.rst`, `runs/agung_rxl/signoff_top10.txt`) | SIGNOFF OPEN: 28 checks pass; open: electrical, the port-buffer `tool:` row |
 
-Run top-9 clears every failure of top-6 except the port-buffer row, which
-is a fault of the command (`tool:`) with `make check-port-buffers` standing
-in. The top's tree now splits the tree builder's wide nets above the leaves
-(a configuration register had stood 104 ps after the mean), and the
-registers fixed over the partitions stand in the lowest row with rails, so
-taps, grid, LVS, drop, port skew and clock slew pass. Setup is +7.2 ps and
-hold +0.01 ps at sign-off. Flat timing of the whole block passes every
-interface group and misses hold by 3.0 ps at `FF` on one scan path inside the
-strip, where sign-off on the partition views reads no miss.
+Run top-10 takes top-9's routed database through the top's new hold stage,
+which repairs hold on the routed database with its extracted parasitics and
+routes the new cells' nets again (`flow/top_hold.tcl`). From the global
+route's estimate to the routed extraction, hold on the strip's scan paths
+had fallen by up to 37 ps, which the flavor swaps after routing could not
+win back. Hold at sign-off rose from +0.01 ps to +7.4 ps, setup is +5.3 ps,
+and flat timing passes in both modes (hold +3.1 ps at `FF`, where top-9 read
+-3.0 ps).
 
-Not done this time: the kit-update ECO stopped in the partition's
-incremental route (`runs/kit_eco.rst`), so neither ECO level has a sign-off,
-and the fix for the full-buffer throughput is reviewed and measured on the
-benches but not built (branch `read-wins-arbitration`, `signoff/pending`).
+Not done: the receive buffer's fix for the full-buffer throughput (2.000
+flits per cycle on the benches) is still not on main. Four layouts of the
+partition with it missed the PHY capture window, or with the capture flops
+75 ps early, the locked port-skew limit (`runs/rxl_link_signoff.rst`, runs
+signoff-6 and signoff-7), so main keeps the RTL of the signed-off layouts
+and the change stays on branch `read-wins-arbitration`. The kit-update ECO
+now routes clean on the partition (the detailed route in sessions of its
+own, `runs/kit_eco.rst`), but its sign-off misses setup by 2.6 ps on the
+same PHY capture paths, and the top's ECO has not been run. Release 1.0 is
+not named.
 
 The partition's figures come from the flow of commit 22f63c3 (run
-signoff-4). Its flow files changed since only where the partition does not
-reach them (a setting of the top's ECO, the kit-update ECO). The top's
-figures come from the flow of commit ad359a1 (run top-9). Its tree, global
-route, timing ECO, fill and GDS were run by the stage scripts directly, not
-by make, because the partition's ECO stamp names a script that changed. The
-verification figures come from the benches of this commit.
-`make signoff` was not run from a clean checkout this time. Of the own
-checks on top-9 (`runs/agung_rxl/own_checks_top9.txt`), port buffers, summed
-drop, SLVT share, channels and four-state reset pass, flat timing misses,
-and the scan shift simulation was stopped unfinished after 7 minutes. CI
-(`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on commit
-eb1a954; the commits after it change documents and run records only.
+signoff-4), whose sign-off was run again on this commit with the same
+result. The top's figures come from top-9's routed database (flow of commit
+ad359a1) and the hold, ECO, fill and GDS stages of commit 575fe44, run by
+the stage scripts in a scratch checkout of the same flow files; the
+sign-off and the own checks were run on this commit. `make signoff` was not
+run from a clean checkout. CI (`.ci/run`) passed all 8 steps in a fresh
+clone with an empty HOME on commit d790866; the commits after it change
+documents, records and the pending list only.
 
 ## Targets
 
@@ -56,19 +57,19 @@ eb1a954; the commits after it change documents and run records only.
 |---|---|---|---|
 | setup at `SS`, every mode, partition | 0 | +3.7 ps | signoff-4 |
 | hold at `FF`, every mode, partition | 0 | +0.6 ps | signoff-4 |
-| setup at `SS`, every mode, top (partition views) | 0 | +7.2 ps | top-9 |
-| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +0.01 ps | top-9 |
-| flat timing of the whole block, `SS` and `FF`, `func` and `shift` | 0 | hold -3.0 ps at `FF` on one scan path in the strip; every interface group passes; PHY inputs +2.7 ps setup, +15.3 ps hold (DR-9) | `make check-flat-timing STAGE=final` on top-9 (`runs/agung_rxl/flat_timing_top9.txt`) |
-| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | partition passes (signoff-4); top 1.50% (9.5 mV); summed 1.71% on VDD and 1.62% on VSS (`make check-ir` on top-9) | signoff-4, top-9 |
-| power at `SS`, throughput workload | none | 29.8 mW a partition, 246.7 mW the block | signoff-4, top-9 |
+| setup at `SS`, every mode, top (partition views) | 0 | +5.3 ps | top-10 |
+| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +7.4 ps | top-10 |
+| flat timing of the whole block, `SS` and `FF`, `func` and `shift` | 0 | passes in both modes: `lclk` setup +14.0 ps, hold +3.1 ps at `FF`; PHY inputs +8.2 ps setup, +16.6 ps hold (DR-9) | `make check-flat-timing STAGE=final` on top-10 (`runs/agung_rxl/flat_timing_top10.txt`) |
+| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | partition 0.21% and 0.23%; top 1.50% and 1.39%; summed 1.71% on VDD and 1.62% on VSS (`make check-ir`) | signoff-4, top-10 |
+| power at `SS`, throughput workload | none | 29.8 mW a partition, 246.7 mW the block | signoff-4, top-10 |
 | throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000; 1.895 once the receive buffer has filled (a miss; 2.000 with the fix on branch `read-wins-arbitration`) | `signoff run --only bench`, `make check-buffer-throughput` |
 | credit loop, pool of 8 credits returned one cycle after each flit | 2 flits per cycle | 2.000 | partition bench `credit_loop` |
 | latency with an empty buffer | at most 12 cycles | 10 (both levels, 256 offset pairs) | `signoff run --only bench` |
-| SLVT share of cells | at most 32% | 14.4% partition | signoff-4 |
+| SLVT share of cells | at most 32% | 14.4% partition, 18.7% top, 14.8% block (`make check-slvt`) | signoff-4, top-10 |
 | partition starting utilization | 52% | 52.01% on the frozen outline | floorplan of signoff-4 |
-| die area | 13,081 and 132,175 um2 | 13,080.8 and 132,174.9 um2 (frozen outlines) | signoff-4, top-9 |
+| die area | 13,081 and 132,175 um2 | 13,080.8 and 132,174.9 um2 (frozen outlines) | signoff-4, top-10 |
 | channels between partitions | at most 12 um | 10.134 um | frozen floorplan |
-| DRC, LVS | a stock block's classes only | both pass (the top's deck on 280 of 1,400 windows) | signoff-4, top-9 |
+| DRC, LVS | a stock block's classes only | both pass (the top's deck on 280 of 1,400 windows) | signoff-4, top-10 |
 
 | verification | result |
 |---|---|
@@ -80,6 +81,8 @@ eb1a954; the commits after it change documents and run records only.
 | coverage, top | lines 99.6%, branches 99.0% |
 | reference model | 284 tests pass |
 | protocol models | both pass; 11 planted faults caught (`make model`, `make model-fault`), not run again this time |
+| scan shift, both levels | every chain returns the pattern (73 at the top, 8 in the partition; `make check-scan STAGE=final`) |
+| four-state reset | no control output is X or Z after reset, both levels (`make check-four-state`) |
 | port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition (`make check-port-buffers`); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
 
 Sizes: the partition synthesizes to 27,997 cells at `DESKEW_DEPTH` = 6 and
@@ -101,7 +104,7 @@ The protocol models need Debian's `rumur`.
 | `make test` | the reference model's tests |
 | `make model` | the Murphi protocol models (a few minutes, not in CI) |
 | `make place-rxl_link`, `make place-agung_rxl` | synthesis, floorplan, scan and placement of a level |
-| `make final-rxl_link`, `make final-agung_rxl` | a level through its clock tree, routing, timing ECO, fill and GDS |
+| `make final-rxl_link`, `make final-agung_rxl` | a level through its clock tree, routing, timing ECO, fill and GDS (at the top, a hold repair on the routed database comes first) |
 | `make pictures` | pictures of both final layouts in `build/<level>/final.png`, as in `runs/images/` |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, pin order of each edge) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make checks` (hours) |
@@ -135,8 +138,7 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in; tried again with signoff 1.6d on top-9 |
-| flat timing | hold -3.0 ps at `FF` (top-9) | a scan path between two lane counters of slice 6; sign-off on the partition views reads +0.01 ps at worst, so the top's hold repair does not see it |
-| throughput after a full buffer | 1.895 flits per cycle against 2 | a read blocked by a write to the same bank returns as a gap in arrivals every 19 cycles; the fix is on branch `read-wins-arbitration` (2.000, reviewed, `doc/design_review.rst` rows R4 on that branch), not built: the partition's detailed route stopped on one M5 spacing between the `ret_rrp[7]` and `lclk` pins (`runs/rxl_link_signoff.rst`, signoff-5) |
-| kit-update ECO | partition route stopped (DRT-1231, then 494 violations) | a pin that lost its access point beside a split gate; a retry in the same session does not start clean (`runs/kit_eco.rst`); no ECO sign-off at either level |
-| release 1.0 | not named | `make signoff` from a clean checkout and `signoff run --release` were not run |
+| top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in; tried again with signoff 1.6d on top-9 and top-10 |
+| throughput after a full buffer | 1.895 flits per cycle against 2 | a read blocked by a write to the same bank returns as a gap in arrivals every 19 cycles. The fix (2.000 on both benches, reviewed, on branch `read-wins-arbitration`) has not given a partition that signs off in four layouts: the PHY capture window missed by 4.8 ps at sign-off (signoff-6), and with the capture flops 75 ps early the locked port-skew limit failed (90.5 ps against 47.05, signoff-7). The limit is the PHY capture window under the locked budgets (`runs/rxl_link_signoff.rst`) |
+| kit-update ECO | partition: setup -2.6 ps at sign-off (development run kit-eco-2); top: not run | the ECO now routes clean, but the raised capacitance takes about 6 ps from the same PHY capture window, and the repair holds those paths' cells as they are; its `[frozen]` exceptions must be written again for each frozen database (`runs/kit_eco.rst`) |
+| release 1.0 | not named | `make signoff` from a clean checkout, the ECO sign-offs and `signoff run --release` were not run |
