@@ -65,6 +65,21 @@ proc eco_changes {} {
     return [list $counts $insts $nets]
 }
 
+# Print each corner's worst slacks
+proc report_slacks {prefix label} {
+    global repair_corners
+    foreach corner [dict keys $repair_corners] {
+        puts "$prefix: $label $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
+    }
+}
+
+# Print a repair's changes and each corner's worst slacks after it
+proc report_repair {prefix counts} {
+    puts "$prefix: repair added [dict get $counts added] cells, resized [dict get $counts resized] and swapped the\
+        flavor of [dict get $counts swapped]"
+    report_slacks $prefix repaired
+}
+
 # Legalise the given cells alone, destroy the wires of their nets and of the given nets, and tell those nets
 proc eco_reroute {insts nets} {
     global block

@@ -31,9 +31,7 @@ foreach corner [dict keys $repair_corners] {
 }
 read_tree_constraints
 
-foreach corner [dict keys $repair_corners] {
-    puts "kit_eco: before $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
-}
+report_slacks kit_eco before
 
 # Count the banned instances
 proc banned_instances {} {
@@ -179,11 +177,7 @@ lassign [eco_changes] counts insts nets
 lappend changed_insts {*}$insts
 lappend changed_nets {*}$nets
 set changed_insts [lsort -unique $changed_insts]
-puts "kit_eco: repair added [dict get $counts added] cells, resized [dict get $counts resized] and swapped the flavor\
-    of [dict get $counts swapped]"
-foreach corner [dict keys $repair_corners] {
-    puts "kit_eco: repaired $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
-}
+report_repair kit_eco $counts
 
 # Legalise the new and replaced cells alone, and route their nets again
 set changed_nets [eco_reroute $changed_insts $changed_nets]

@@ -20,9 +20,7 @@ foreach corner [dict keys $repair_corners] {
     read_spef -corner $corner $out/route.spef
 }
 read_tree_constraints
-foreach corner [dict keys $repair_corners] {
-    puts "hold: before $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
-}
+report_slacks hold before
 
 # Repair hold with the routed parasitics
 # From the global route's estimate to the routed extraction, hold at FF fell by 5 to 37 ps on the scan paths of run
@@ -33,11 +31,7 @@ eco_snapshot
 set hold_margin $route_hold_margin
 repair_hold
 lassign [eco_changes] counts insts nets
-puts "hold: added [dict get $counts added] cells, resized [dict get $counts resized] and swapped the flavor of\
-    [dict get $counts swapped]"
-foreach corner [dict keys $repair_corners] {
-    puts "hold: repaired $corner setup [worst_slack max $corner] ps, hold [worst_slack min $corner] ps"
-}
+report_repair hold $counts
 
 # Legalise the new cells alone, and route their nets again
 set nets [eco_reroute $insts $nets]
