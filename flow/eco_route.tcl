@@ -81,18 +81,27 @@ proc report_repair {prefix counts} {
 }
 
 # Legalise the given cells alone, destroy the wires of their nets and of the given nets, and tell those nets
+# A changed cell that the floorplan fixed (the top's registers beside the partition pins) may move for legalisation,
+# and is fixed again where it lands.
 proc eco_reroute {insts nets} {
     global block
     set held {}
+    set fixed {}
     foreach inst [$block getInsts] {
         if {[$inst getName] ni $insts && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
+        } elseif {[$inst getName] in $insts && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend fixed $inst
         }
     }
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $fixed {
+        $inst setPlacementStatus FIRM
     }
     check_placement -verbose
 
