@@ -42,14 +42,16 @@ same PHY capture paths, and the top's ECO has not been run. Release 1.0 is
 not named.
 
 The partition's figures come from the flow of commit 22f63c3 (run
-signoff-4), whose sign-off was run again on this commit with the same
+signoff-4), whose sign-off was run again on commit d790866 with the same
 result. The top's figures come from top-9's routed database (flow of commit
 ad359a1) and the hold, ECO, fill and GDS stages of commit 575fe44, run by
-the stage scripts in a scratch checkout of the same flow files; the
-sign-off and the own checks were run on this commit. `make signoff` was not
-run from a clean checkout. CI (`.ci/run`) passed all 8 steps in a fresh
-clone with an empty HOME on commit d790866; the commits after it change
-documents, records and the pending list only.
+the stage scripts in a scratch checkout; the sign-off and the own checks
+were run on commit d790866. The later commits change documents, records and
+the routed-ECO scripts: the hold stage's reports are now shared with the
+kit-update ECO, and a changed cell that the floorplan fixed may now move,
+which none of top-10's new hold cells is. `make signoff` was not run from a
+clean checkout. CI (`.ci/run`) passed all 8 steps in a fresh clone with an
+empty HOME on commit d790866.
 
 ## Targets
 
