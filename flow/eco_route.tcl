@@ -1,4 +1,4 @@
-# Routed ECO helpers
+# Routed ECO procedures
 
 # Tell the worst slack of one side and corner in ps, over every path group
 proc worst_slack {side corner} {
