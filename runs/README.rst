@@ -370,3 +370,13 @@ macros and taps.
      - deck passed
      - 3,811
      - ``agung_rxl_signoff.rst``
+   * - kit-eco-3
+     - agung_rxl
+     - the top's kit-update ECO on top-10 with kit-eco-2's views; routed clean, one setup path and one clock slew missed
+     - -1.0
+     - not kept
+     - +3.8
+     - 0
+     - deck passed
+     - 3,818
+     - ``kit_eco.rst``

@@ -118,3 +118,45 @@ capacitance, and the repair holds those paths' cells as they are. The
 ``[frozen]`` exceptions name instances of one netlist, so they are written
 again for each frozen database. This run was not recorded in
 ``runs/signoff.csv``.
+
+Run kit-eco-3: the top's ECO on top-10 (development run)
+--------------------------------------------------------
+
+The top's ECO stages were run for the first time, by their scripts in a
+scratch checkout, on top-10's frozen database with kit-eco-2's partition
+views (6 threads). The first try stopped in legalisation (DPL-0033): 24
+banned SLVT flops of the smallest drive took the next drive, one site
+wider, and 22 of them are the slice registers that the floorplan fixes
+beside the partition pins. A changed cell that the floorplan fixed may now
+move for legalisation and is fixed again where it lands
+(``flow/eco_route.tcl``). The second try::
+
+  kit_eco: before slow setup -24.4 ps, hold 15.2 ps
+  kit_eco: 124 banned instances (99 OAI22, 1 AOI211, 24 SDFHx1 SLVT)
+  kit_eco: 24 cells swapped, 100 gates split
+  kit_eco: repaired slow setup 4.1 ps, hold 15.2 ps
+  kit_eco: 234 cells changed, 566 nets to route again
+  eco_route: 0 violations after detailed routing          (14 minutes)
+  eco: setup round 7, 1 cells faster, worst -1.0 ps
+  eco: 2 drivers of pins over their slew limit one flavor faster
+
+Its sign-off (``signoff/agung_rxl_eco.toml``, not recorded) kept the frozen
+outline, pins and pin order (``frozen`` passed) and failed on three points
+besides the port-buffer tool row, which has no pending row in this
+configuration yet::
+
+  FAIL  slack       setup/func/SS: -0.000989 ns, u_token_return.train[1]$_SDFF_PN1_/QN
+                    to u_token_return.head[8]$_SDFFE_PN0P_/D; 1 of 10550 endpoints
+  FAIL  electrical  slew/func/SS: clkbuf_leaf_31_lclk_split_1/A 0.3229 ns (at most 0.32)
+
+The setup miss is one token-return path that the flavor swaps could not
+finish (the same cell went faster in every round); the slew is the input
+of a split leaf buffer of the strip's tree, on a long clock net that the
+raised capacitance took 3 ps over the limit, which the ECO's slew step did
+not see in the flow's extraction. Power, drop, ``levels`` and ``record``
+could not run (ERROR), since they need the partition ECO's own sign-off
+report, which kit-eco-2 in its scratch checkout did not leave where this
+configuration looks. DRC, LVS, routing, clocks, the benches and the
+mutants passed (24 checks). Next: repair
+setup once more on the routed database as the hold stage does, with the
+flow's slew limit on clock nets held 5% tighter as for data pins.
