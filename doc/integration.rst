@@ -524,8 +524,8 @@ floorplan to fill use 6.
    * - ``make place-agung_rxl``
      - the same stages of the top, on the partition's placed views
    * - ``make final-agung_rxl``
-     - the top's clock tree, routing, timing ECO, fill and GDS, on the
-       partition's routed views
+     - the top's clock tree, routing, hold repair on the routed database,
+       timing ECO, fill and GDS, on the partition's routed views
    * - ``make routed-views-agung_rxl``
      - the top's final parasitics and routed views
    * - ``make views``
@@ -536,4 +536,6 @@ floorplan to fill use 6.
 
 Each target builds whatever it needs from the levels below it. In a fresh
 clone ``make signoff`` took about 1 h 15 for the partition and 1 h 5 for the
-top at 8 threads, most of it in detailed routing.
+top at 8 threads, most of it in detailed routing, before the top's hold
+repair was added. That stage routes its new cells' nets again, which took 23
+minutes on 4 threads for top-10's 224 hold cells.
