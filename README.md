@@ -53,7 +53,8 @@ the routed-ECO scripts: the hold stage's reports are now shared with the
 kit-update ECO, and a changed cell that the floorplan fixed may now move,
 which none of top-10's new hold cells is. `make signoff` was not run from a
 clean checkout. CI (`.ci/run`) passed all 8 steps in a fresh clone with an
-empty HOME on commit d790866.
+empty HOME on commit 4a1ddeb; the commits after it change documents and the
+pending list only.
 
 ## Targets
 
