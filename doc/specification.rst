@@ -673,7 +673,7 @@ comparison                             measured                            run
 partition, flow's final report         setup 0.0 ps against +3.7 ps,       signoff-4
 against sign-off                       hold +0.6 ps against +0.6 ps
 partition, the same against sign-off   setup +1.2 ps against +1.2 ps       signoff-3
-paths inside a partition, flat against setup +13.1 ps against +4.3 ps,     top-4
+inside a partition, flat against       setup +13.1 ps against +4.3 ps,     top-4
 the partition alone                    hold at ``FF`` +2.5 ps against
                                        +1.6 ps
 partition inputs, view against flat    ``phy_rxd`` -14.8 ps against +1.7   top-4

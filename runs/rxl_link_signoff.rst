@@ -240,6 +240,7 @@ tree of the capture flops                       setup (ps)    hold (ps)    sum
 trunks, 25 ps early (signoff-6)                 -4.5          -4.8         -9.3
 lane buffers on the tree, no trunks             -8.8          -5.3         -14.1
 lane buffers sized to 25 ps early               -4.4          -6.7         -11.1
+trunks, 40 ps early                             +0.2          -3.4         -3.2
 trunks, 50 ps early                             -0.8          -3.7         -4.5
 trunks, 75 ps early (signoff-7)                 +9.2          +0.3         +9.5
 ==============================================  ============  ===========  =======
@@ -278,8 +279,11 @@ on the locked port-skew limit and on one hold cell's load::
                     capacitance: hold4628/Y 23.84 fF (at most 23.04)
 
 Every port register must be clocked within 47.05 ps of the mean, so the
-capture flops cannot stand more than about 40 ps early, and at 50 ps the
-window at global route was still -4.5 ps. Four attempts (the trunks 25 ps
+capture flops cannot stand much more than 40 ps early. With a target of 40
+ps the tree put them 40 to 46 ps ahead at ``SS``, and the window at global
+route was -3.2 ps, against -9.3 ps at 25 ps. Signoff-6 gained 4.5 ps of
+window from global route to sign-off, so that setting is the nearest to
+signing off; it was not routed in this session. Four attempts (the trunks 25 ps
 early, lane buffers on the tree, lane buffers sized, the trunks 75 ps early)
 have not given a partition with the read-wins arbitration that signs off.
 The change goes back to its branch, and main keeps the RTL of signoff-4.
