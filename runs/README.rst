@@ -380,3 +380,13 @@ macros and taps.
      - deck passed
      - 3,818
      - ``kit_eco.rst``
+   * - signoff-8
+     - rxl_link
+     - read-wins arbitration, capture 40 ps early (branch); slack and port skew pass, 4 hold cells over the slew limit
+     - +1.9
+     - 0
+     - +1.8
+     - 0
+     - deck passed
+     - 4,773
+     - ``rxl_link_signoff.rst``

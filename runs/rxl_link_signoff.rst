@@ -292,3 +292,23 @@ What limits it is the PHY capture window: the locked budgets (-45 ps and
 tree, whose mean rose by 18 ps, a few ps short. The next attempt is a change
 to the capture itself, for example hold cells of a better delay ratio
 between ``SS`` and ``FF``, judged at global route.
+
+Run signoff-8, the read-wins arbitration with the capture 40 ps early
+---------------------------------------------------------------------
+
+The setting nearest the port-skew limit was routed on branch
+``read-wins-arbitration`` (commit f27b085, 8 threads, detailed route clean
+in 34 minutes). The flow's final report read setup +2.4 ps at ``SS`` and hold
++1.4 ps at ``FF``. Sign-off, not recorded, passed slack (setup +1.9 ps, hold
++1.8 ps), clocks (port skew within the limit), DRC, LVS, the benches (2.000
+flits per cycle) and the RTL check, and failed on hold cells' load::
+
+  FAIL  electrical  slew/func/SS: 4 pins over; worst hold4599/Y 0.3781 ns (at most 0.32)
+                    capacitance: hold4599/Y 23.65 fF (at most 23.04)
+  FAIL  record      the new netlist's figures differ from signoff-4's row
+
+The record row is written once the partition is taken. The slews are those
+of signoff-6 and signoff-7: the capture-path balance after routing swaps
+hold cells to slower flavors without looking at their load. That is the one
+fault left before the read-wins arbitration can come back to main; the
+balance must keep each swapped cell within its slew and capacitance limits.

@@ -144,6 +144,6 @@ through global placement with its constraint checks, the floorplan check, and
 | item | figure | cause |
 |---|---|---|
 | top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in; tried again with signoff 1.6d on top-9 and top-10 |
-| throughput after a full buffer | 1.895 flits per cycle against 2 | a read blocked by a write to the same bank returns as a gap in arrivals every 19 cycles. The fix (2.000 on both benches, reviewed, on branch `read-wins-arbitration`) has not given a partition that signs off in four layouts: the PHY capture window missed by 4.8 ps at sign-off (signoff-6), and with the capture flops 75 ps early the locked port-skew limit failed (90.5 ps against 47.05, signoff-7). The nearest setting within that limit, 40 ps early, read -3.2 ps of window at global route and was not routed. The limit is the PHY capture window under the locked budgets (`runs/rxl_link_signoff.rst`) |
+| throughput after a full buffer | 1.895 flits per cycle against 2 | a read blocked by a write to the same bank returns as a gap in arrivals every 19 cycles. The fix (2.000 on both benches, reviewed, on branch `read-wins-arbitration`) has not given a partition that signs off in four layouts: the PHY capture window missed by 4.8 ps at sign-off (signoff-6), and with the capture flops 75 ps early the locked port-skew limit failed (90.5 ps against 47.05, signoff-7). With the capture 40 ps early (signoff-8) slack and port skew pass, and four hold cells that the capture-path balance swapped to slower flavors exceed the slew limit (378 ps against 320): the one fault left (`runs/rxl_link_signoff.rst`) |
 | kit-update ECO | partition: setup -2.6 ps at sign-off (kit-eco-2); top: setup -1.0 ps on one path and one clock pin 3 ps over the slew limit (kit-eco-3) | the ECO now routes clean, but the raised capacitance takes about 6 ps from the same PHY capture window, and the repair holds those paths' cells as they are; its `[frozen]` exceptions must be written again for each frozen database (`runs/kit_eco.rst`) |
 | release 1.0 | not named | `make signoff` from a clean checkout, the ECO sign-offs and `signoff run --release` were not run |
