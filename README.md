@@ -31,10 +31,11 @@ and flat timing passes in both modes (hold +3.1 ps at `FF`, where top-9 read
 -3.0 ps).
 
 Not done: the receive buffer's fix for the full-buffer throughput (2.000
-flits per cycle on the benches) is still not on main. Four layouts of the
-partition with it missed the PHY capture window, or with the capture flops
-75 ps early, the locked port-skew limit (`runs/rxl_link_signoff.rst`, runs
-signoff-6 and signoff-7), so main keeps the RTL of the signed-off layouts
+flits per cycle on the benches) is still not on main. Its partition layouts
+missed the PHY capture window, or with the capture flops 75 ps early, the
+locked port-skew limit; with them 40 ps early (run signoff-8) slack and port
+skew pass and only four hold cells exceed the slew limit
+(`runs/rxl_link_signoff.rst`). Main keeps the RTL of the signed-off layouts,
 and the change stays on branch `read-wins-arbitration`. The kit-update ECO
 now routes clean on the partition (the detailed route in sessions of its
 own, `runs/kit_eco.rst`), but its sign-off misses setup by 2.6 ps on the
@@ -144,6 +145,6 @@ through global placement with its constraint checks, the floorplan check, and
 | item | figure | cause |
 |---|---|---|
 | top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in; tried again with signoff 1.6d on top-9 and top-10 |
-| throughput after a full buffer | 1.895 flits per cycle against 2 | a read blocked by a write to the same bank returns as a gap in arrivals every 19 cycles. The fix (2.000 on both benches, reviewed, on branch `read-wins-arbitration`) has not given a partition that signs off in four layouts: the PHY capture window missed by 4.8 ps at sign-off (signoff-6), and with the capture flops 75 ps early the locked port-skew limit failed (90.5 ps against 47.05, signoff-7). With the capture 40 ps early (signoff-8) slack and port skew pass, and four hold cells that the capture-path balance swapped to slower flavors exceed the slew limit (378 ps against 320): the one fault left (`runs/rxl_link_signoff.rst`) |
+| throughput after a full buffer | 1.895 flits per cycle against 2 | a read blocked by a write to the same bank returns as a gap in arrivals every 19 cycles. The fix (2.000 on both benches, reviewed, on branch `read-wins-arbitration`) has not given a partition that signs off in five layouts: the PHY capture window missed by 4.8 ps at sign-off (signoff-6), and with the capture flops 75 ps early the locked port-skew limit failed (90.5 ps against 47.05, signoff-7). With the capture 40 ps early (signoff-8) slack and port skew pass, and four hold cells that the capture-path balance swapped to slower flavors exceed the slew limit (378 ps against 320): the one fault left (`runs/rxl_link_signoff.rst`) |
 | kit-update ECO | partition: setup -2.6 ps at sign-off (kit-eco-2); top: setup -1.0 ps on one path and one clock pin 3 ps over the slew limit (kit-eco-3) | the ECO now routes clean, but the raised capacitance takes about 6 ps from the same PHY capture window, and the repair holds those paths' cells as they are; its `[frozen]` exceptions must be written again for each frozen database (`runs/kit_eco.rst`) |
 | release 1.0 | not named | `make signoff` from a clean checkout, the ECO sign-offs and `signoff run --release` were not run |
