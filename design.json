@@ -67,7 +67,8 @@
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=errors",
       "+test=link_faults",
-      "+test=registers"
+      "+test=registers",
+      "+test=full_buffer"
     ]
   },
   "spec": "doc/specification.rst",

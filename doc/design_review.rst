@@ -221,3 +221,71 @@ leaves reset in cycle 8, within the stated 8 cycles.
        which fails on the model before the fix.
      - pass: ``make test``
 
+
+Review of the read-wins arbitration
+-----------------------------------
+
+After the closure runs, a sweep of the partition bench showed the link at
+1.895 flits per cycle once the receive buffer had filled behind withheld
+credits (``make check-buffer-throughput``). The receive buffer was changed
+so that the read wins a same-bank conflict when the output queue would run
+dry, and the write waits one cycle in a one-word holding register. That
+change was reviewed from the specification and the change alone, on a bench
+of the single module (112 runs, with flit order and data, the token count,
+the held count and bank use checked every cycle, and three planted faults
+caught). Conflicts with the holding register empty and occupied, a half word
+while a word is held, cut-through, reset and scan shift with a held word,
+and the empty-buffer latency were worked cycle by cycle. No flit was lost,
+duplicated or reordered. The sustained rate after filling was 2.000 for token
+loops of 4, 16 and 64 cycles and for credit pools of 8 to 16, where the
+earlier design gave 1.714, 1.895 and 1.970.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - R4-1
+     - At full rate with a word held, one cycle without credits leaves the
+       read behind a held word that must be written, because a new word is
+       formed behind it, so a second send is empty. The specification said
+       that no read is lost.
+     - low
+     - The specification says that a gap in arrivals costs no read, and
+       names the two cases that still cost one, after which the rate
+       returns to two flits per cycle.
+     - review bench: 36 closed-loop runs with credit gaps return to 2.000
+     - open: no project bench test of this case
+   * - R4-2
+     - A gap in arrivals while the carry holds an odd flit meets a half word
+       and its rewrite, which cannot wait, and one send is empty. This was
+       so before the change too.
+     - low
+     - As R4-1.
+     - review bench: runs with odd offsets and credit gaps stay at 2.000
+     - open: no project bench test of this case
+   * - R4-3
+     - The specification said that a word waiting in the holding register
+       adds a cycle of latency. A word can wait two cycles, and a flit's
+       latency never grows, because the write waits only while the read is
+       at least two words behind on the same bank.
+     - low
+     - The specification says so, and states the 12-cycle bound of the
+       empty-buffer latency that it cites.
+     - partition and top benches: latency 10 cycles, histogram unchanged
+     - pass: ``signoff run --only bench``
+   * - R4-4
+     - The SRAM's enables and address select and the holding register's
+       clock-gate enable now depend on the send decision: 19 levels of
+       generic gates where there were 15.
+     - medium
+     - None in the RTL. The partition's timing at the macro pins is checked
+       after routing.
+     - partition timing at the macro input pins
+     - open: global route of the changed partition read +13.3 ps at the SRAM's write data, and its detailed route
+       stopped on one M5 spacing between the ``ret_rrp[7]`` and ``lclk`` pins, so it has no sign-off yet

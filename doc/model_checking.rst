@@ -139,6 +139,7 @@ SRAM flits                              256            8
 words per bank                          64             2
 pointer width, bits                     9              4
 output queue, flits                     3              3
+holding register, words                 1              1
 flits in and out per cycle              2              2
 credits held, at most                   256            8
 ======================================  =============  ==========
@@ -196,7 +197,8 @@ as a half word). At most one word is written per cycle:
    * - held
      - 0
      - half word with the carry in slot 0, pointer + 1, kept; only if the
-       SRAM holds at most 254 flits, otherwise wait
+       SRAM holds at most 254 flits and the holding register is empty,
+       otherwise wait
    * - held
      - 1 or 2
      - whole word of carry and first flit, pointer + 2; a second flit goes
@@ -215,24 +217,35 @@ cannot free the slot in time. The kept copy is dropped when the read pointer
 reaches the write pointer, because its flit has then been read. The buffer
 then counts as empty again, and cut-through resumes.
 
+The write pointer moves on when a word is formed. A whole word (the rows
+that step the pointer by 2) can wait one cycle in the holding register, and
+the SRAM holds the flits between the read pointer and the write pointer less
+those of a held word.
+
 The read side reads the word at the read pointer when the SRAM is not empty.
 It takes one flit when the read pointer is odd or when only the half-written
-flit is left, and two otherwise. The read goes ahead only if no word is
-written to the same bank in that cycle, and only if the flits left in the
-queue after this cycle's output, plus the flits read, fit in the 3-flit
-queue. The read pointer moves on when the read is made. The macro's output
-is valid in the next cycle and joins the output stream behind the queue.
+flit is left, and two otherwise. The read is wanted only if the flits left in
+the queue after this cycle's output, plus the flits read, fit in the 3-flit
+queue. When a wanted read and the word to be written (the held word first,
+otherwise the one formed in this cycle) are on the same bank, the read wins
+if fewer than 2 flits are left in the queue and the word can wait: a whole
+word with the holding register empty, or a held word with no new word formed
+behind it. Otherwise the write wins and the read waits. A held word that does
+not wait is written, and a new whole word takes its place. The read pointer
+moves on when the read is made. The macro's output is valid in the next cycle
+and joins the output stream behind the queue.
 
 In each cycle the output register takes up to two flits from the queue and
 then the read data, one credit each, and the rest go into the queue.
 Cut-through takes the accepted flits straight to the output register when the
-queue, the read data, the SRAM and the carry are all empty, and only if the
-credits held cover every flit accepted in that cycle. Otherwise all of them
-go to the write side.
+queue, the read data, the SRAM, the holding register and the carry are all
+empty, and only if the credits held cover every flit accepted in that cycle.
+Otherwise all of them go to the write side.
 
 With these rules, a whole word reaches ``vs_flit`` 2 cycles later than by
 cut-through, and a lone flit that waits in the carry 3 cycles later. Each
-bank conflict adds a cycle. The model does not check these figures.
+bank conflict adds a cycle to the side that waits. The model does not check
+these figures.
 
 Results
 -------
@@ -245,11 +258,11 @@ between runs on the same machine, against the limit of 300 s.
 run                           states        rules        time    result
 ============================  ============  ===========  ======  ==========
 link message model            9,390,142     42,835,029   86 s    no error
-buffer pipeline model         17,232        104,680      1 s     no error
+buffer pipeline model         18,544        111,960      1 s     no error
 ============================  ============  ===========  ======  ==========
 
-At 16 flits the pipeline model gives the same result with 90,528 states in
-6 s. With a bound of one retry after faults stop, the message model fails,
+At 16 flits the pipeline model gives the same result with 104,416 states in
+12 s on one thread. With a bound of one retry after faults stop, the message model fails,
 because duplicates of an early time-out's replay are still in flight.
 
 Counterexamples
@@ -335,6 +348,20 @@ are those of the Agung-RXL design review.
      - Flit 0 waits in the carry for lack of a credit. Flit 1 arrives with a
        credit, cuts through and reaches the switch first ("flit at the
        switch out of order, lost or repeated").
+   * - buffer 5
+     - held word written at the current write pointer
+     - new
+     - A whole word waits while word 1 is read, and is then written two
+       flits too far on. A later word is written over it before it is read
+       ("SRAM write over an unread flit").
+   * - buffer 6
+     - read wins every conflict while the queue would run dry
+     - new
+     - Tokens freed at the SRAM read, credits given one or two at a time. A
+       word waits, a credit stall fills the queue and the read falls behind,
+       and the read then takes the bank from the held word while a new word
+       is formed behind it. Two words would have to wait ("holding register
+       overflow").
 
 Findings
 --------
@@ -395,9 +422,10 @@ them.
    are those the model was checked with: the three carry states, the
    half-word condition on the read pointer at the start of the cycle,
    dropping the kept copy once its flit is read, reading a half-written word
-   (buffer fault 3), the queue space test before a read, and cut-through
-   only when the carry is empty (buffer fault 4) and the credits cover every
-   accepted flit.
+   (buffer fault 3), the queue space test before a read, the held word's
+   own pointer and the single word of holding (buffer faults 5 and 6), and
+   cut-through only when the carry is empty (buffer fault 4) and the credits
+   cover every accepted flit.
 #. **Read data path.** The macro's read data feeds the output register
    directly in the cycle after the read, behind the queue. This is a timing
    path from the macro (218 ps clock to output) through the queue selection

@@ -330,17 +330,60 @@ holds two flits, flit 2*w* in bits 127:0 and 2*w* + 1 in bits 255:128 of word
 flits held is full and not empty.
 
 Accepted flits are packed in order. In each cycle at most one word is written
-and one word read. A write wins a bank conflict and the read waits one cycle.
-A flit left without a partner waits one cycle in a carry register. If no
-partner comes, it is written as a half word and the word is written again,
-whole, when the partner arrives. The SRAM has no write mask, so a half word is
-never written over a word whose other slot holds an unread flit: the flit
-stays in the carry until that slot has been read.
+and one word read. A flit left without a partner waits one cycle in a carry
+register. If no partner comes, it is written as a half word and the word is
+written again, whole, when the partner arrives. The SRAM has no write mask, so
+a half word is never written over a word whose other slot holds an unread
+flit: the flit stays in the carry until that slot has been read.
 
 The read side reads words in order into an output queue of at least three
 flits, so that it can send two flits per cycle when the read pointer is odd.
-When the SRAM, the carry and the queue are empty, accepted flits go straight
-to the output register (cut-through), behind nothing, so order holds.
+When the SRAM, the carry, the holding register and the queue are empty,
+accepted flits go straight to the output register (cut-through), behind
+nothing, so order holds.
+
+A write and a read to the same bank conflict. The read wins when, without it,
+the queue would hold fewer than two flits in the next cycle and the write can
+wait. The write then waits one cycle in a one-word holding register. In every
+other conflict the write wins and the read waits one cycle. Only a whole word
+can wait, so a half word, its rewrite and a slot 1 written alone always win.
+
+================================  =============================================
+holding register                  in the cycle
+================================  =============================================
+empty, read wins the conflict     the new word is loaded, and nothing is
+                                  written
+occupied, new word formed         the held word is written and the new word is
+                                  loaded
+occupied, no new word             the held word is written, or waits again if
+                                  the read wins
+================================  =============================================
+
+A held word is always written when a new word is formed behind it, so one word
+of holding is enough. A half word is written only while the holding register
+is empty.
+
+At full rate both pointers advance one word per cycle, and the write and the
+read take alternate banks while the pointers are an odd number of words
+apart. A cycle in which only one of them advances, such as a gap in arrivals,
+puts them on the same bank. The read then wins, and the write that waits sets
+the banks alternating again, so a gap in arrivals costs no read. The next gap
+in arrivals empties the holding register without a conflict. Two cases still
+cost one read. A pause on the read side while a word is held (a cycle without
+credits) meets a held word that must be written because a new word is formed
+behind it. A gap in arrivals while the carry holds an odd flit meets a half
+word and its rewrite, which cannot wait. Either leaves one send empty, and the
+link returns to two flits per cycle, because the empty send leaves its two
+credits in stock and its tokens return as a gap that the holding register
+absorbs. If the write always won, a
+read blocked after the buffer had filled would leave a send empty. Its two
+tokens would come back one token loop later as a gap in arrivals, the gap
+would block the next read, and the link would settle below two flits per
+cycle (1.895 in the partition testbench).
+
+The carry, the holding register and the queue hold only flits whose tokens
+have not been returned, so the 256 tokens still bound every flit in the
+buffer, and the token and credit rules are unchanged.
 
 Flits leave on ``vs_flit`` and ``vs_valid`` only against credits held: the
 switch gives credits on ``vs_credit`` (one per bit per cycle), the partition
@@ -352,7 +395,8 @@ cycle after it is given. A flit spent in cycle *t* is on the pins in cycle
 arrives closes a loop of *k* + 3 cycles, and needs a pool of 2(*k* + 3)
 credits per link to sustain two flits per cycle: 8 credits when it gives each
 credit back in the next cycle. Sustained throughput, in and out
-together, is two flits per cycle.
+together, is two flits per cycle, also once the buffer has filled behind
+withheld credits.
 
 Latency
 ~~~~~~~
@@ -360,6 +404,7 @@ Latency
 Latency is counted in ``lclk`` cycles from the cycle in which the last-arriving
 lane word of a flit is on ``phy_rxd`` to the cycle in which the flit is on
 ``vs_flit`` with its ``vs_valid`` bit, with an empty buffer and credits held.
+It must be at most 12 cycles.
 
 ========================================  =========
 stage                                     cycles
@@ -378,7 +423,10 @@ total                                     8 to 10
 The bit aligner and the flit aligner each take one cycle more when the flit's
 last bits sit in the older word of their window, which the training offsets
 decide. Through the SRAM a flit takes up to 3 cycles more, which the 12-cycle
-bound does not cover.
+bound does not cover. The holding register adds no latency to a flit: a word
+waits there at most two cycles, and only while the read is at least two words
+behind it on the same bank, so the word is in the SRAM before the read reaches
+it.
 
 Top ``agung_rxl``
 -----------------
@@ -624,9 +672,17 @@ derate on the partition's own clock path leave about 190 ps from the
 partition pin to the capture flop, so the capture flops sit within a few
 microns of their pins.
 
-With a minimum input delay of 0, hold at ``FF`` needs about 55 ps of delay on
-each PHY input, or capture clocks 20 to 25 ps ahead of the mean. The top has
-no cells near the south edge, so this is built inside the partition.
+Hold at ``FF`` needs about 55 ps of delay on each PHY input. A ps of hold at
+``FF`` bought with hold cells costs about 2.3 ps of setup at ``SS``, and one
+bought with an earlier capture clock about 1.8 ps, so the capture flops are
+clocked as early as the port-skew limit of the sign-off allows, about 40 ps
+ahead of the partition's mean at ``SS``, and hold cells and flavor swaps make
+up the rest. At global route, the worst setup and hold of the PHY inputs
+summed to -9.3 ps with the capture 25 ps early, -3.2 ps at 40 ps, -4.5 ps at
+50 ps and +9.5 ps at 75 ps (runs signoff-6 to signoff-8); at 75 ps the port
+skew read 90.5 ps against its limit of 47.05 ps (run signoff-7), and at 40 ps
+it passed (run signoff-8). The top has no cells near the south edge, so this
+is built inside the partition.
 
 The minimum delays count the same terms early. A partition register may be
 clocked up to 30 ps off the top's mean, and a path from a die port also sees
@@ -685,9 +741,22 @@ top, strip scan paths, global route    hold at ``FF`` 5 to 37 ps worse     top-9
 estimate against routed extraction     extracted, 21 ps on average
 top, flat timing against sign-off on   hold at ``FF`` -3.0 ps against      top-9
 the strip's scan paths                 +0.01 ps
+partition, ``phy_rxd`` setup, flow's   +2.5 ps against -0.8 ps             signoff-9
+final report against sign-off
 =====================================  ==================================  =====================
 
-The flow's final report of the partition reads no better than sign-off, and
+Port budgets count from the register nearest the mean clock arrival. Sign-off
+loads one corner at a time and takes the register nearest that corner's mean;
+the flow loads the slow and fast corners together and took the register
+nearest both means. The two registers' mean latencies agreed to 0.05 ps, but
+sign-off's arrived 3.3 ps later at ``SS``, so the flow read the PHY inputs'
+setup 3.3 ps better than sign-off (run signoff-9). The partition's
+constraints now add that offset of the latest corner to the maximum budgets
+and that of the earliest corner to the minimums whenever several corners are
+loaded; with one corner loaded, as in sign-off, the budgets are those
+written. The flow's final report then read the same -0.8 ps and -0.6 ps as
+sign-off on signoff-9's database. With that, the flow's final report of the
+partition reads no better than sign-off, and
 paths inside a partition read no worse flat than alone, so the partition's
 timing ECO works to 3 ps of setup and 3 ps of hold over the limits. Hold on
 the partition's boundary is carried by its budgets instead (section Partition

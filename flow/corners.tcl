@@ -60,6 +60,14 @@ proc repair_both_corners {} {
         set_dont_use $dont_use
     }
     set_opt_config -disable_buffer_pruning false
+
+    # Repair slew and capacitance again where a level asks for it, with margins for the routed wires
+    # A hold cell goes in at the driver after repair_design and takes the whole net's load. In run signoff-8 four
+    # HB4xp67 cells each drove one write-data bit to both SRAM banks: 18.3 fF and 294 ps at SS on the placement
+    # estimate, 23.65 fF and 378 ps once routed (limits 23.04 fF and 320 ps).
+    if {[info exists ::design_cap_margin]} {
+        repair_design -slew_margin $::design_slew_margin -cap_margin $::design_cap_margin
+    }
 }
 
 # Follow a net through single-fanout buffers to the register pin it ends on: {cells endpoint}

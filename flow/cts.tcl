@@ -39,6 +39,11 @@ puts "cts: [llength $macro_clocks] macro clock pins and [llength $early_clocks] 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
     -dont_use_dummy_load
+
+# Route the clock port's own net at single spacing
+# The tree gives its root nets double spacing, and the clock pin stands one M5 track from its neighbour in the frozen
+# pin table, so the router cannot leave the pin with that rule.
+[[$block findBTerm $clock_port] getNet] setNonDefaultRule NULL
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]

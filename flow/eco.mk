@@ -70,7 +70,7 @@ $$($(1)_ECO)/eco.spef: $$($(1)_ECO)/eco_extract.stamp
 
 # Fill, and the final database and DEF
 $$($(1)_ECO)/fill.stamp: $$($(1)_ECO)/eco.spef FORCE
-	@$$(STAMP) $$@ $$($(1)_ECO)/eco.odb $$($(1)_ECO)/eco.spef $$($(1)_ECO_BASE) $(3) $(4) $(5)
+	@$$(STAMP) $$@ $$($(1)_ECO)/eco.odb $$($(1)_ECO)/eco.spef $$($(1)_ECO_BASE) $(3) $(4) $(5) flow/capture_registers.tcl
 
 $$($(1)_ECO)/final.odb $$($(1)_ECO)/final.def &: $$($(1)_ECO)/fill.stamp
 	@LEVEL=$(1)_eco $$(RUN) $$($(1)_ECO)/logs/6_fill.log $$(OPENROAD_TCL) $(3)
@@ -111,6 +111,13 @@ endef
 
 $(eval $(call kit_eco_level,rxl_link,flow/eco.tcl,flow/fill.tcl,flow/corners.tcl,))
 $(eval $(call kit_eco_level,agung_rxl,flow/top_eco.tcl,flow/top_fill.tcl,flow/top_corners.tcl,$(rxl_link_ECO_VIEWS)))
+
+# The partition's [frozen] exceptions, from the ECO's changed cells: each cell that the ECO widened from a banned
+# master and legalization moved. The configuration is committed after each ECO of a new frozen database.
+.PHONY: eco-frozen-except
+eco-frozen-except: build/rxl_link_eco/eco_changes.txt build/kit_update/banned.txt
+	@$(FLOW_PYTHON) flow/frozen_except.py build/rxl_link_eco/eco_changes_cells.txt build/kit_update/banned.txt \
+		signoff/rxl_link_eco.toml
 
 # GDS of the partition
 build/rxl_link_eco/gds.stamp: build/rxl_link_eco/final.def FORCE

@@ -51,7 +51,7 @@ proc failing_paths {side scene margin} {
         foreach {output input} $stages {
             set delay [expr {[get_property [get_pins $output] arrival_${side}_rise]
                              - [get_property [get_pins $input] arrival_${side}_rise]}]
-            lappend cells [get_full_name [get_cells -of_objects [get_pins $output]]] [expr {$delay * 1e12}]
+            lappend cells [get_full_name [get_cells -of_objects [get_pins $output]]] $delay
         }
         lappend found $endpoint $cells
     }
@@ -59,12 +59,13 @@ proc failing_paths {side scene margin} {
 }
 
 # Worst setup slack through a cell's outputs, in ps
+# get_property gives times in the session's unit, ps; a path end's slack is in seconds.
 proc setup_through {cell} {
     set worst 1e6
     foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
         set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack * 1e12 < $worst} {
-            set worst [expr {$slack * 1e12}]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
         }
     }
     return $worst
@@ -116,8 +117,8 @@ proc clock_sinks_worst {buffer} {
                 continue
             }
             set slack [get_property $pin [expr {[get_property $pin direction] eq "input" ? "slack_min" : "slack_max"}]]
-            if {$slack ne "" && $slack * 1e12 < $worst} {
-                set worst [expr {$slack * 1e12}]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
             }
         }
     }
@@ -151,7 +152,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         set flavor [cell_flavor [get_property $register ref_name]]
         if {$flavor in {R L} && [get_full_name $register] ni $swapped} {
             set master [flavor_swap $register [dict get $faster $flavor]]
-            if {[get_property [get_pins $endpoint] slack_min] * 1e12 < $eco_hold_margin} {
+            if {[get_property [get_pins $endpoint] slack_min] < $eco_hold_margin} {
                 replace_cell $register [lindex [get_lib_cells */$master] 0]
             } else {
                 lappend swapped [get_full_name $register]

@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/$level/route.tcl
+source flow/$level/eco.tcl
 read_db $out/eco.odb
 read_corner_views $repair_corners
 
@@ -20,6 +21,8 @@ read_tree_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 balance_port_paths $capture_ports $balance_ratio $balance_target $balance_rounds read_parasitics
+source flow/capture_registers.tcl
+balance_capture_registers $capture_ports $balance_ratio $balance_target $eco_setup_margin $eco_hold_margin
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

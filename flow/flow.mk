@@ -164,7 +164,7 @@ build/$(1)/eco.spef: build/$(1)/eco_extract.stamp
 
 # Capture path trim, fill, and the final database and DEF
 build/$(1)/fill.stamp: build/$(1)/eco.spef FORCE
-	@$$(STAMP) $$@ build/$(1)/eco.odb build/$(1)/eco.spef $$($(1)_BACK) flow/fill.tcl
+	@$$(STAMP) $$@ build/$(1)/eco.odb build/$(1)/eco.spef $$($(1)_BACK) flow/$(1)/eco.tcl flow/fill.tcl flow/capture_registers.tcl
 
 build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/fill.stamp
 	@LEVEL=$(1) $$(RUN) build/$(1)/logs/14_fill.log $$(OPENROAD_TCL) flow/fill.tcl

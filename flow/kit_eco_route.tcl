@@ -74,12 +74,13 @@ foreach inst $banned {
 }
 
 # Tell the worst setup slack of a group of input pins in ps
+# get_property gives times in the session's unit, ps.
 proc group_slack {inst pins} {
     set worst 1e6
     foreach pin $pins {
         set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
-        if {$slack ne "" && $slack * 1e12 < $worst} {
-            set worst [expr {$slack * 1e12}]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
         }
     }
     return $worst

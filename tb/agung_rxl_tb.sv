@@ -112,6 +112,11 @@ module agung_rxl_tb;
   longint access_worst;
   realtime port_free_time;
   realtime last_ack_time;
+  logic [LINKS-1:0] tally_links;
+  longint last_new_sent[LINKS];
+  logic last_single[LINKS];
+  longint single_cycles[LINKS];
+  longint single_gaps[LINKS];
 
   // Clocks: lclk from +period_ns, rclk at 8 ns
   initial begin
@@ -148,6 +153,24 @@ module agung_rxl_tb;
 
   always @(negedge rclk) begin
     rclk_cycle = rclk_cycle + 1;
+  end
+
+  // Count the cycles with a single new data flit, and those that the next cycle leaves without a partner
+  always @(posedge lclk) begin
+    longint sent_now;
+    if (tx[LINKS - 1] != null) begin
+      for (int l = 0; l < LINKS; l++) begin
+        sent_now = tx[l].new_sent - last_new_sent[l];
+        last_new_sent[l] = tx[l].new_sent;
+        if (tally_links[l] && last_single[l] && sent_now == 0) begin
+          single_gaps[l]++;
+        end
+        if (tally_links[l] && sent_now == 1) begin
+          single_cycles[l]++;
+        end
+        last_single[l] = sent_now == 1;
+      end
+    end
   end
 
   // Watchdog
@@ -1415,6 +1438,131 @@ module agung_rxl_tb;
     drain_all(3000, "faults");
   endtask
 
+  // Two receive buffers filled behind withheld credits while traffic goes on, then released
+  task automatic test_full_buffer();
+    int filled[2];
+    int loads[2];
+    longint delivered_before[LINKS];
+    longint received_before[LINKS];
+    longint received_start[2];
+    longint window_start;
+    longint start;
+    real rates[2];
+    real worst;
+    int link;
+    watchdog_cycles = 12000;
+    filled = '{4, 5};
+    loads = '{55, 100};
+    start_links("full buffer");
+    tk_ready_percent = 100;
+    for (int l = 0; l < LINKS; l++) begin
+      delivered_before[l] = board[l].delivered;
+      tx[l].load_percent = 60 + 5 * l;
+      switch_port[l].mode = CREDIT_RANDOM;
+      switch_port[l].percent = 80;
+    end
+    wait_cycles(200);
+
+    // Withhold the credits of two links, one at light and one at full load
+    foreach (filled[i]) begin
+      link = filled[i];
+      switch_port[link].mode = CREDIT_STALL;
+      tx[link].load_percent = loads[i];
+      tally_links[link] = 1'b1;
+    end
+    start = cycle;
+    foreach (filled[i]) begin
+      link = filled[i];
+      while (switch_port[link].outstanding != 0) begin
+        @(posedge lclk);
+        if (cycle - start > 1500) begin
+          bench_fail($sformatf("full buffer: link %0d did not spend its %0d credits", link,
+                               switch_port[link].outstanding));
+        end
+      end
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      received_before[l] = switch_port[l].received;
+    end
+
+    // Wait until the far transmitters have spent every token
+    foreach (filled[i]) begin
+      link = filled[i];
+      while (tx[link].tokens != 0) begin
+        @(posedge lclk);
+        if (cycle - start > 2500) begin
+          bench_fail($sformatf("full buffer: link %0d transmitter still holds %0d tokens behind withheld credits",
+                               link, tx[link].tokens));
+        end
+      end
+    end
+    wait_cycles(100);
+    for (int l = 0; l < LINKS; l++) begin
+      if (tally_links[l] && (switch_port[l].received != received_before[l] || board[l].pending() != TOKENS
+                             || tx[l].tokens != 0)) begin
+        bench_fail($sformatf("full buffer: link %0d delivered %0d flits with no credit and holds %0d, with %0d tokens left, expected none, 256 and none",
+                             l, switch_port[l].received - received_before[l], board[l].pending(), tx[l].tokens));
+      end
+      if (!tally_links[l] && switch_port[l].received <= received_before[l]) begin
+        bench_fail($sformatf("full buffer: link %0d stopped delivering beside the full buffers", l));
+      end
+    end
+    $display("phase: links %0d and %0d hold 256 flits each at cycle %0d", filled[0], filled[1], cycle);
+
+    // Trickle credits, so that the full buffers take flits in odd numbers as tokens come back
+    foreach (filled[i]) begin
+      switch_port[filled[i]].mode = CREDIT_RANDOM;
+      switch_port[filled[i]].percent = 25;
+    end
+    wait_cycles(400);
+    foreach (filled[i]) begin
+      link = filled[i];
+      $display("phase: link %0d had %0d cycles with a single new flit, %0d of them followed by a cycle with none",
+               link, single_cycles[link], single_gaps[link]);
+      if (single_gaps[link] < 8) begin
+        bench_fail($sformatf("full buffer: link %0d had only %0d single flits left without a partner",
+                             link, single_gaps[link]));
+      end
+      tally_links[link] = 1'b0;
+    end
+
+    // Release the credits at full load and measure once the token loop has settled
+    foreach (filled[i]) begin
+      switch_port[filled[i]].mode = CREDIT_FULL;
+      tx[filled[i]].load_percent = 100;
+    end
+    wait_cycles(600);
+    window_start = cycle;
+    foreach (filled[i]) begin
+      received_start[i] = switch_port[filled[i]].received;
+    end
+    wait_cycles(2000);
+    worst = 2.0;
+    foreach (filled[i]) begin
+      link = filled[i];
+      rates[i] = real'(switch_port[link].received - received_start[i]) / real'(cycle - window_start);
+      $display("phase: link %0d after a full buffer, %0d flits in %0d cycles from cycle %0d, %0.3f flits per cycle",
+               link, switch_port[link].received - received_start[i], cycle - window_start, window_start, rates[i]);
+      if (rates[i] < worst) begin
+        worst = rates[i];
+      end
+    end
+    $display("FIGURE full_buffer_flits_per_cycle %0.3f", worst);
+    if (worst < 1.99) begin
+      bench_fail($sformatf("full buffer: %0.3f flits per cycle after a full buffer (link %0d %0.3f, link %0d %0.3f), expected 2",
+                           worst, filled[0], rates[0], filled[1], rates[1]));
+    end
+
+    // Every flit delivered exactly once and in order, without a retry
+    drain_all(3000, "full buffer");
+    foreach (filled[i]) begin
+      link = filled[i];
+      $display("phase: link %0d delivered %0d flits in order in this test", link,
+               board[link].delivered - delivered_before[link]);
+    end
+    expect_messages(1, 0, 1, "full buffer");
+  endtask
+
   // Register map and requests that meet
   task automatic test_registers();
     logic [31:0] data;
@@ -1605,6 +1753,7 @@ module agung_rxl_tb;
     tk_ready_hold = 0;
     test_mode = 1'b0;
     lrst_glitch = 1'b0;
+    tally_links = '0;
     lock_checks = 0;
     tk_ready = 1'b1;
     messages = 0;
@@ -1638,6 +1787,10 @@ module agung_rxl_tb;
       awaiting_reset[l] = 1'b0;
       flag_watch[l] = 1'b0;
       watched_flags[l] = '0;
+      last_new_sent[l] = 0;
+      last_single[l] = 1'b0;
+      single_cycles[l] = 0;
+      single_gaps[l] = 0;
       board[l] = new(l);
       switch_port[l] = new(l, rng);
       tx[l] = new(l, rng, board[l]);
@@ -1652,6 +1805,7 @@ module agung_rxl_tb;
       "errors": test_errors();
       "link_faults": test_link_faults();
       "registers": test_registers();
+      "full_buffer": test_full_buffer();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("phase: %s done at cycle %0d, %0d flits delivered, %0d lane locks timed", test_name, cycle,

@@ -9,11 +9,12 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 
 # Early capture flops
-# Each lane's capture flops get a buffer, and each eight lanes a trunk buffer on the tree net that puts the flops
-# about 25 ps ahead of the mean at SS. With the PHY's minimum input delay of -45 ps, their hold at FF then needs
-# less delay than setup at SS can spare.
+# Each lane's capture flops get a buffer, and each four lanes a trunk buffer on the tree net that puts the flops
+# about 40 ps ahead of the mean at SS. An earlier capture clock buys hold at FF for less setup at SS than hold cells
+# do (specification, section Partition budgets). At 25 ps the PHY inputs missed setup and hold at sign-off (run
+# signoff-6); at 75 ps they met both, but the port skew broke its limit (run signoff-7); 40 ps met both (signoff-8).
 set capture_ports {phy_rxd*}
-set early_clock_ps 25
+set early_clock_ps 40
 set early_group 16
 set early_trunk_group 4
 set early_trunks_per_net 2
@@ -36,6 +37,12 @@ set balance_setup_bias 10
 set setup_margin 15
 set hold_margin 8
 set hold_cells {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+
+# Slew and capacitance margins of the last repair_design, in percent of the limits
+# Routed, the nets of run signoff-8 read 29% more capacitance and slew than their placement estimate (18.3 fF and
+# 294 ps against 23.65 fF and 378 ps at SS); the margins cover that.
+set design_slew_margin 25
+set design_cap_margin 30
 
 # Global route
 set route_adjustment 0.25

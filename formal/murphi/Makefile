@@ -22,6 +22,8 @@ EXPECT_buffer_pipeline_fault1 := flits inside are accounted for
 EXPECT_buffer_pipeline_fault2 := flit at the switch holds data never written
 EXPECT_buffer_pipeline_fault3 := deadlock
 EXPECT_buffer_pipeline_fault4 := flit at the switch out of order, lost or repeated
+EXPECT_buffer_pipeline_fault5 := SRAM write over an unread flit
+EXPECT_buffer_pipeline_fault6 := holding register overflow
 
 FAULT_RUNS := $(patsubst EXPECT_%,%,$(filter EXPECT_%,$(.VARIABLES)))
 

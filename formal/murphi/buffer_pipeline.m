@@ -6,7 +6,9 @@ const
 
   -- Planted faults, 0 for the design as specified:
   -- 1 pointers wrap at CAPACITY, 2 no half-word rule,
-  -- 3 the read side waits for whole words, 4 cut-through ignores the carry
+  -- 3 the read side waits for whole words, 4 cut-through ignores the carry,
+  -- 5 a held word is written at the write pointer of the cycle,
+  -- 6 the read wins every conflict while the queue would run dry
   FAULT : 0;
 
   POINTER_RANGE : 2 * CAPACITY;
@@ -34,6 +36,11 @@ var
 
   carry_state : CarryState;
   carry_tag : Tag;
+
+  -- whole word formed but not yet written, at hold_pointer
+  hold_valid : boolean;
+  hold_pointer : Pointer;
+  hold_tag : array [0..1] of Tag;
 
   -- SRAM read data, registered, one cycle after the read
   read_count : 0..2;
@@ -73,9 +80,18 @@ begin
   return p % Modulus();
 end;
 
-function Held() : 0..POINTER_RANGE - 1;
+-- Flits formed into words, and those of them written to the SRAM
+function Formed() : 0..POINTER_RANGE - 1;
 begin
   return (write_pointer + Modulus() - read_pointer) % Modulus();
+end;
+
+function Held() : 0..POINTER_RANGE - 1;
+begin
+  if hold_valid then
+    return Formed() - 2;
+  end;
+  return Formed();
 end;
 
 function Bank(p : Pointer) : 0..1;
@@ -88,8 +104,8 @@ begin
   if FAULT = 4 then
     return queue_count = 0 & read_count = 0 & read_pointer = write_pointer;
   end;
-  return queue_count = 0 & read_count = 0 & read_pointer = write_pointer &
-         carry_state = CARRY_EMPTY;
+  return queue_count = 0 & read_count = 0 & Held() = 0 &
+         carry_state = CARRY_EMPTY & !hold_valid;
 end;
 
 function CutThrough(n : Arrivals) : boolean;
@@ -167,6 +183,9 @@ begin
   read_pointer := 0;
   carry_state := CARRY_EMPTY;
   undefine carry_tag;
+  hold_valid := false;
+  undefine hold_pointer;
+  undefine hold_tag;
   read_count := 0;
   undefine read_data;
   queue_count := 0;
@@ -189,6 +208,13 @@ var
   from_stream : 0..2;
   writing : boolean;
   write_bank : 0..1;
+  whole : boolean;
+  whole_tag : array [0..1] of Tag;
+  commit : boolean;
+  commit_bank : 0..1;
+  wanted : boolean;
+  conflict : boolean;
+  defer : boolean;
   next_write : Pointer;
   next_carry : CarryState;
   next_carry_tag : Tag;
@@ -226,6 +252,8 @@ begin
   end;
 
   -- Pack accepted flits into words
+  whole := false;
+  undefine whole_tag;
   writing := false;
   write_bank := 0;
   next_write := write_pointer;
@@ -244,10 +272,9 @@ begin
           next_carry := CARRY_HELD;
           next_carry_tag := arrival[0];
         elsif n = 2 then
-          writing := true;
-          write_bank := Bank(write_pointer);
-          WriteSlot(write_pointer, arrival[0]);
-          WriteSlot(write_pointer + 1, arrival[1]);
+          whole := true;
+          whole_tag[0] := arrival[0];
+          whole_tag[1] := arrival[1];
           next_write := Wrap(write_pointer + 2);
         end;
       elsif n > 0 then
@@ -265,8 +292,9 @@ begin
 
     case CARRY_HELD:
       if n = 0 then
-        -- Write the lone flit as a half word once the other slot is read.
-        if Held() <= CAPACITY - 2 | FAULT = 2 then
+        -- Write the lone flit as a half word once the other slot is read
+        -- and no word is held.
+        if (Held() <= CAPACITY - 2 | FAULT = 2) & !hold_valid then
           writing := true;
           write_bank := Bank(write_pointer);
           WriteJunk(write_pointer + 1);
@@ -275,10 +303,9 @@ begin
           next_carry := CARRY_WRITTEN;
         end;
       else
-        writing := true;
-        write_bank := Bank(write_pointer);
-        WriteSlot(write_pointer, carry_tag);
-        WriteSlot(write_pointer + 1, arrival[0]);
+        whole := true;
+        whole_tag[0] := carry_tag;
+        whole_tag[1] := arrival[0];
         next_write := Wrap(write_pointer + 2);
         if n = 2 then
           next_carry := CARRY_HELD;
@@ -311,7 +338,7 @@ begin
   -- Read the next word when the queue has room for it
   reading := false;
   read_size := 0;
-  if read_pointer != write_pointer then
+  if Held() > 0 then
     if read_pointer % 2 = 1 | Held() = 1 then
       read_size := 1;
     else
@@ -320,8 +347,56 @@ begin
     if FAULT = 3 & read_pointer % 2 = 0 & Held() = 1 then
       read_size := 0;
     end;
-    reading := read_size > 0 & left + read_size <= QUEUE_DEPTH &
-               !(writing & write_bank = Bank(read_pointer));
+  end;
+  wanted := read_size > 0 & left + read_size <= QUEUE_DEPTH;
+
+  -- A word formed behind a held word is always whole
+  if hold_valid & writing then
+    error "half word formed behind a held word";
+  end;
+
+  -- The read takes the bank from a whole or held word when the queue would
+  -- run dry, and the word waits in the holding register.
+  commit := writing | whole | hold_valid;
+  if hold_valid then
+    commit_bank := Bank(hold_pointer);
+  elsif writing then
+    commit_bank := write_bank;
+  else
+    commit_bank := Bank(write_pointer);
+  end;
+  conflict := wanted & commit & commit_bank = Bank(read_pointer);
+  defer := conflict & left < 2 & !writing & (hold_valid -> (!whole | FAULT = 6));
+  reading := wanted & (!conflict | defer);
+
+  -- Write the held word, or else the new whole word unless it waits
+  if hold_valid then
+    if !defer then
+      if FAULT = 5 then
+        hold_pointer := write_pointer;
+      end;
+      WriteSlot(hold_pointer, hold_tag[0]);
+      WriteSlot(hold_pointer + 1, hold_tag[1]);
+      hold_valid := whole;
+      if whole then
+        hold_pointer := write_pointer;
+        hold_tag := whole_tag;
+      else
+        undefine hold_pointer;
+        undefine hold_tag;
+      end;
+    elsif whole then
+      error "holding register overflow";
+    end;
+  elsif whole then
+    if defer then
+      hold_valid := true;
+      hold_pointer := write_pointer;
+      hold_tag := whole_tag;
+    else
+      WriteSlot(write_pointer, whole_tag[0]);
+      WriteSlot(write_pointer + 1, whole_tag[1]);
+    end;
   end;
 
   -- Move the stream on into the queue
@@ -374,6 +449,11 @@ begin
   if carry_state != CARRY_EMPTY then
     carry_tag := Age(carry_tag, sent);
   end;
+  if hold_valid then
+    for i : 0..1 do
+      hold_tag[i] := Age(hold_tag[i], sent);
+    end;
+  end;
   for i : 0..QUEUE_DEPTH - 1 do
     if i < queue_count then
       queue[i] := Age(queue[i], sent);
@@ -407,7 +487,7 @@ invariant "SRAM holds at most its capacity"
   Held() <= CAPACITY;
 
 invariant "flits inside are accounted for"
-  inside = queue_count + read_count + Held() +
+  inside = queue_count + read_count + Held() + (hold_valid ? 2 : 0) +
            (carry_state = CARRY_HELD ? 1 : 0);
 
 liveness "buffer drains"

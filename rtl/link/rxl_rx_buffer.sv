@@ -80,6 +80,20 @@ module rxl_rx_buffer (
   logic [2:0]        queue_load;
   logic [1:0]        output_load;
   logic [1:0][127:0] output_flit;
+  logic              read_wanted;
+  logic              read_urgent;
+  logic              bank_conflict;
+  logic              defer_write;
+  logic              commit;
+  logic              commit_bank;
+  logic [1:0]        commit_step;
+  logic [5:0]        commit_address;
+  logic [255:0]      commit_word;
+  logic              hold_valid;
+  logic              hold_bank;
+  logic              hold_load;
+  logic [5:0]        hold_address;
+  logic [255:0]      hold_word;
   logic [1:0]        bank_write;
   logic [1:0]        bank_read;
   logic [1:0]        bank_enable;
@@ -122,7 +136,7 @@ module rxl_rx_buffer (
   // Send by cut-through only behind nothing and with credits for every flit
   assign credits_one = (credits != 9'd0);
   assign credits_two = (credits[8:1] != 8'd0);
-  assign buffer_empty = (stream_count == 3'd0) && held_none && (carry_state == CARRY_EMPTY);
+  assign buffer_empty = (stream_count == 3'd0) && held_none && (carry_state == CARRY_EMPTY) && !hold_valid;
   assign cut_through = buffer_empty && (arrivals == 2'd2 ? credits_two : (arrivals == 2'd1) && credits_one);
 
   always_comb begin
@@ -170,7 +184,8 @@ module rxl_rx_buffer (
         CARRY_HELD: begin
           if (arrivals == 2'd0) begin
             // Write a half word only if the other slot holds no unread flit
-            if (half_word_room) begin
+            // A deferred word must reach the SRAM first, so the half word also waits for an empty holding register.
+            if (half_word_room && !hold_valid) begin
               writing = 1'b1;
               write_step = 2'd1;
               next_carry = CARRY_KEPT;
@@ -221,16 +236,32 @@ module rxl_rx_buffer (
   assign write_word[255:128] = ((carry_state == CARRY_EMPTY) && !write_pointer[0]) ? arrival1 : arrival0;
   assign carry_data = ((carry_state == CARRY_EMPTY) && !write_pointer[0]) ? arrival0 : arrival1;
 
-  // Read the next word when the queue has room and the bank is free
+  // Read the next word when the queue has room
   assign read_size = (read_pointer[0] || held_one) ? 2'd1 : 2'd2;
-  assign reading = !held_none && (left + {1'b0, read_size} <= 3'd3) && !(writing && (write_pointer[1] == read_pointer[1]));
+  assign read_wanted = !held_none && (left + {1'b0, read_size} <= 3'd3);
+
+  // Take the bank from the write only when the queue would run dry
+  // The write then waits one cycle in the holding register. Only a whole word waits, and a held word waits again
+  // only when no new word is formed behind it, so one word of holding is enough.
+  assign commit = hold_valid || writing;
+  assign commit_bank = hold_valid ? hold_bank : write_pointer[1];
+  assign bank_conflict = read_wanted && commit && (commit_bank == read_pointer[1]);
+  assign read_urgent = (left < 3'd2);
+  assign defer_write = bank_conflict && read_urgent && (hold_valid ? !writing : (write_step == 2'd2));
+  assign reading = read_wanted && (!bank_conflict || defer_write);
   assign next_read = !reading ? read_pointer : (read_size == 2'd1) ? read_plus_one : read_plus_two;
 
   // A kept copy can only meet the read side when no word is written
   assign kept_read = (carry_state == CARRY_KEPT) && !writing && reading && (held_one || (held_two && (read_size == 2'd2)));
 
-  // Count the flits held, from sums formed early
-  assign held_change = 3'(write_step) - (reading ? 3'(read_size) : 3'd0);
+  // Pick the word written this cycle
+  assign commit_step = defer_write ? 2'd0 : hold_valid ? 2'd2 : write_step;
+  assign commit_address = hold_valid ? hold_address : write_pointer[7:2];
+  assign commit_word = hold_valid ? hold_word : write_word;
+  assign hold_load = writing && (hold_valid || defer_write);
+
+  // Count the flits held in the SRAM, from sums formed early
+  assign held_change = 3'(commit_step) - (reading ? 3'(read_size) : 3'd0);
 
   always_comb begin
     case (held_change)
@@ -268,7 +299,9 @@ module rxl_rx_buffer (
       carry_state <= CARRY_EMPTY;
       read_count <= 2'd0;
       queue_count <= 2'd0;
+      hold_valid <= 1'b0;
     end else begin
+      hold_valid <= defer_write || (hold_valid && writing);
       write_pointer <= next_write;
       read_pointer <= next_read;
       held <= held_next;
@@ -293,6 +326,13 @@ module rxl_rx_buffer (
     if (reading) begin
       read_slot <= read_pointer[0];
       read_bank <= read_pointer[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_bank <= write_pointer[1];
+      hold_address <= write_pointer[7:2];
     end
   end
 
@@ -338,6 +378,14 @@ module rxl_rx_buffer (
     .data_out    (carry_flit)
   );
 
+  rxl_staging_register #(.WIDTH(256)) u_hold (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .data_in     (write_word),
+    .data_out    (hold_word)
+  );
+
   for (genvar i = 0; i < 3; i++) begin : g_queue
     rxl_staging_register u_entry (
       .clk         (clk),
@@ -375,16 +423,15 @@ module rxl_rx_buffer (
   end
 
   // Drive the banks, even words in bank 0 and odd words in bank 1
-  // A write wins the bank, and the read waits.
-  assign bank_write[0] = writing && !write_pointer[1];
-  assign bank_write[1] = writing && write_pointer[1];
+  assign bank_write[0] = commit && !defer_write && !commit_bank;
+  assign bank_write[1] = commit && !defer_write && commit_bank;
   assign bank_read[0] = reading && !read_pointer[1];
   assign bank_read[1] = reading && read_pointer[1];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_enable[b] = bank_write[b] || bank_read[b];
-      bank_address[b] = bank_write[b] ? write_pointer[7:2] : read_pointer[7:2];
+      bank_address[b] = bank_write[b] ? commit_address : read_pointer[7:2];
     end
   end
 
@@ -393,7 +440,7 @@ module rxl_rx_buffer (
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
-    .write_data   (write_word),
+    .write_data   (commit_word),
     .read_data    (bank0_data)
   );
 
@@ -402,7 +449,7 @@ module rxl_rx_buffer (
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
-    .write_data   (write_word),
+    .write_data   (commit_word),
     .read_data    (bank1_data)
   );
 
