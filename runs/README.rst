@@ -390,3 +390,23 @@ macros and taps.
      - deck passed
      - 4,773
      - ``rxl_link_signoff.rst``
+   * - signoff-9
+     - rxl_link
+     - read-wins arbitration on main, repair_design after hold repair; electrical passes, two PHY inputs miss
+     - -0.8
+     - -0.8
+     - -0.6
+     - 0
+     - deck passed
+     - 4,773
+     - ``rxl_link_signoff.rst``
+   * - signoff-10
+     - rxl_link
+     - budgets with sign-off's reference offset, capture flop flavors, ECO margins in ps; SIGNOFF PASS
+     - +7.2
+     - 0
+     - +3.2
+     - 0
+     - deck passed
+     - 4,774
+     - ``rxl_link_signoff.rst``, ``rxl_link/signoff_run10.txt``

@@ -312,3 +312,85 @@ of signoff-6 and signoff-7: the capture-path balance after routing swaps
 hold cells to slower flavors without looking at their load. That is the one
 fault left before the read-wins arbitration can come back to main; the
 balance must keep each swapped cell within its slew and capacitance limits.
+
+The diagnosis above was wrong. The four cells are ``HB4xp67`` SLVT hold
+cells that the repair after the clock tree put in at the drivers of four
+write-data bits, each net running to both SRAM banks. They were never
+swapped. The placement estimate gave them 18.3 fF and 294 ps at ``SS``; once
+routed they drove 23.65 fF and 378 ps.
+
+Run signoff-9, the read-wins arbitration on main
+------------------------------------------------
+
+The read-wins arbitration came back to main with the capture 40 ps early,
+and ``repair_design`` now runs once more after the hold repair, with 25% of
+slew and 30% of capacitance held back for the routed wires
+(``design_slew_margin`` and ``design_cap_margin`` in the partition's route
+settings). The partition was rebuilt from the clock tree (8 threads, detailed
+route clean). Sign-off passed electrical, and missed slack on two PHY inputs::
+
+  fail setup/func/SS: -0.000774 ns, phy_rxd[204] to g_lane[12].u_lane.captured[12]$_DFF_P_/D
+  fail hold/func/FF: -0.000603 ns, phy_rxd[53] to g_lane[3].u_lane.captured[5]$_DFF_P_/D
+
+The flow's final report had read setup +2.5 ps on the first path. The data
+and capture clock arrivals agree to 0.1 ps between the two tools. The
+difference is the register that the budgets count from. Sign-off loads one
+corner at a time and takes the register nearest that corner's mean arrival
+(a deskew word register of lane 4, 310.9 ps late arrival at ``SS``). The flow
+loads both corners and took the register nearest both means (a credit counter
+register, 307.6 ps). Their mean latencies differ by 0.05 ps, but the deskew
+register sits behind a clock gate, so the derates spread its late arrival
+3.3 ps further.
+
+Two faults of the flow's own scripts were found while reading these paths.
+The ECO's checks of setup through a cell, of hold at a capture register and
+of the leaf clock buffer's sinks multiplied ``get_property`` slacks by 1e12,
+but that command already gives ps, so their 3 ps margins acted as 0. The same
+was true of the kit-update ECO's slack of a gate's inputs. Both are fixed.
+
+Run signoff-10
+--------------
+
+Three changes went into the next run, each against a cause above:
+
+- The partition's functional constraints add the offset of sign-off's
+  reference register to the budgets when several corners are loaded: the
+  late arrival's offset at the slowest corner to the maximums, the early
+  arrival's at the fastest to the minimums. With one corner loaded they add
+  nothing. On signoff-9's database the flow then read -0.8 ps and -0.6 ps,
+  as sign-off did.
+- After the capture-path balance, each PHY capture flop that scores under the
+  balance target tries the other flavors, and keeps the best score of setup
+  and twice the hold, as long as its own outputs keep the repair margins
+  (``flow/capture_registers.tcl``). An SLVT ``SDFHx1`` has a shorter setup
+  time and a shorter hold requirement at ``FF`` than the LVT one; on the two
+  paths above it gave +4.4 ps of setup and +2.6 ps of hold. 174 capture flops
+  took SLVT.
+- The ECO's margins act in ps, as written.
+
+The partition was rebuilt from placement (the placement itself came out
+unchanged, since the budgets only move once the tree exists). The flow's
+final report read setup +7.2 ps at ``SS`` and hold +3.2 ps at ``FF``, and
+sign-off, recorded, read the same::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       10 of 10 items passed
+  SIGNOFF PASS rxl_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  ===========  ===========
+figure                     signoff-4    signoff-10
+=========================  ===========  ===========
+setup at ``SS``            +3.7 ps      +7.2 ps
+hold at ``FF``             +0.6 ps      +3.2 ps
+cell area                  4,535.8 um2  4,773.8 um2
+synthesized cells          27,997       28,825
+wire length                160.0 mm     164.9 mm
+power at ``SS``            29.8 mW      30.2 mW
+benches, flits per cycle   2.000        2.000
+=========================  ===========  ===========
+
+The benches pass, and the full-buffer rate is measured again on the top
+bench. The mutant run caught 30 of 30 over all modules and 19 of 20 in
+control logic; the survivor is treated below. The full report is
+``runs/rxl_link/signoff_run10.txt``.

@@ -17,15 +17,15 @@ agung_rxl,wire_length_um,289676
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10
-rxl_link,cell_area_um2,4535.75
+rxl_link,cell_area_um2,4773.75
 rxl_link,core_area_um2,12957.6
 rxl_link,die_area_um2,13080.8
 rxl_link,excepted_endpoints,0
 rxl_link,exceptions,4
-rxl_link,hold_slack_ns,0.000555
+rxl_link,hold_slack_ns,0.00318
 rxl_link,period_ns,0.941
-rxl_link,power_mw,29.7659
-rxl_link,setup_slack_ns,0.003735
-rxl_link,synth_cells,27997
-rxl_link,timed_endpoints,22898
-rxl_link,wire_length_um,159978
+rxl_link,power_mw,30.2345
+rxl_link,setup_slack_ns,0.007219
+rxl_link,synth_cells,28825
+rxl_link,timed_endpoints,23956
+rxl_link,wire_length_um,164894
