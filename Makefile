@@ -7,7 +7,7 @@ export THREADS
 
 LEVELS := rxl_link agung_rxl
 
-.PHONY: all ci test model model-fault signoff views clean
+.PHONY: all ci test model model-fault prove-mutant91 signoff views clean
 
 all: ci
 
@@ -25,6 +25,10 @@ model:
 
 model-fault:
 	$(MAKE) -C formal/murphi fault
+
+# Prove mutant 91 of the receive buffer equivalent to the design (outside CI)
+prove-mutant91:
+	$(MAKE) -C formal/mutant91 prove
 
 -include flow/flow.mk
 -include flow/checks.mk

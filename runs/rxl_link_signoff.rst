@@ -394,3 +394,31 @@ The benches pass, and the full-buffer rate is measured again on the top
 bench. The mutant run caught 30 of 30 over all modules and 19 of 20 in
 control logic; the survivor is treated below. The full report is
 ``runs/rxl_link/signoff_run10.txt``.
+
+Survivor 91 (``rtl/link/rxl_rx_buffer.sv`` line 166). The sign-off names it
+by the first statement of a case item. In its mutated netlist the mutant
+forces the ``CARRY_EMPTY`` case-item match to 1 in the logic of ``writing``
+alone (the decoder of ``write_step``, ``next_carry`` and ``carry_load`` is
+not mutated), below the ``CARRY_HELD`` match. It therefore changes
+``writing`` only in the kept state (and the unused state code 3), where it
+gives ``arrivals == 2`` with an even write pointer instead of ``arrivals !=
+0``. That state cannot be reached. After reset, state code 3 is never
+entered, the held state always has an even pointer and the kept state an
+odd one: held is entered from empty with an even pointer and one arrival
+(no step), from empty with an odd pointer and two arrivals (step 1), from
+held with two arrivals (step 2) and from kept with two arrivals (step 1);
+kept is entered only from held by the half-word write (step 1). The read of
+a kept copy (``kept_read``) leaves for the empty state without moving the
+pointer, so an empty carry with an odd pointer is reachable, but there the
+mutant changes nothing. None of these steps depends on ``writing``. The
+mutant is equivalent to the design, so no test can catch it, and it stays
+uncaught.
+
+``make prove-mutant91`` proves this on copies of the buffer generated from
+the RTL (``formal/mutant91``): the invariants and the mutant's ``writing``
+by PDR and by k-induction, the states above by cover, and a lockstep miter of
+the design against the mutant over its outputs and every write into the
+staging registers and SRAM banks. Negative controls (the write pointer test
+itself stuck at 1) fail as they must. Run on this RTL, all 7 verdicts came
+out as expected in 6 minutes. The sign-off's own attempt at this proof did
+not finish, so its report keeps listing the mutant as a survivor.

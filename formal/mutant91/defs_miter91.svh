@@ -1,0 +1,2 @@
+// Miter against mutant 91
+`define MUTANT_MODULE rxl_rx_buffer_m91

@@ -1,0 +1,2 @@
+// Miter of the design against itself
+`define MUTANT_MODULE rxl_rx_buffer
