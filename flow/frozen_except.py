@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # Exceptions of an ECO configuration's [frozen] table, from the ECO's own changes
 #
-# The ECO may move a cell of the frozen layout only where it replaced a banned cell by a wider one of the same function
-# and legalization had to shift it. This writes exactly those cells into the configuration's except list, each with
-# its old and new master, between the marker lines. A cell that moved for any other reason is not written, and is
-# printed, so that the sign-off's frozen check still fails on it.
+# The ECO may move a cell of the frozen layout only where it gave the cell a wider master, in place of a banned one or
+# in its timing repair, and legalization had to shift it, and it may remove only hold cells from capture paths. This writes exactly those cells into the configuration's
+# except list, each with its old and new master, between the marker lines. A cell that moved without a new master is
+# not written, and is printed, so that the sign-off's frozen check still fails on it.
 #
 # usage: frozen_except.py CHANGED_CELLS BANNED CONFIG
 
@@ -52,17 +52,25 @@ def main():
     for kind, name, old, new in changes:
         if kind == "moved":
             if old in banned and new not in banned:
-                excepted.append((name, old, new))
+                excepted.append((name, old, new, "banned"))
+            elif old != new and new not in banned:
+                excepted.append((name, old, new, "resized by the repair"))
             else:
                 refused.append((name, old, new))
         elif kind == "removed":
-            refused.append((name, old, new))
+            if re.fullmatch(r"hold\d+", name):
+                excepted.append((name, old, new, "hold cell taken off a capture path"))
+            else:
+                refused.append((name, old, new))
 
     lines = [BEGIN, "except = ["]
-    for name, old, new in sorted(excepted):
+    for name, old, new, why in sorted(excepted):
         # DEF escapes the brackets of a flattened name; the sign-off names cells as the netlist does
         name = re.sub(r"\\(.)", r"\1", name)
-        lines.append(f'    "{name}",  # banned {old}, now {new}, wider, moved by legalization')
+        if new == "-":
+            lines.append(f'    "{name}",  # {old}, {why}')
+        else:
+            lines.append(f'    "{name}",  # {old} {why}, now {new}, moved by legalization')
     lines.append("]")
     lines.append(END)
 
@@ -77,7 +85,7 @@ def main():
 
     print(f"frozen_except: {len(excepted)} cells excepted in {config_path}")
     for name, old, new in refused:
-        print(f"frozen_except: not excepted, changed without a banned master: {name} ({old} -> {new})")
+        print(f"frozen_except: not excepted, moved without a new master: {name} ({old} -> {new})")
 
 
 if __name__ == "__main__":

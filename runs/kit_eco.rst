@@ -160,3 +160,52 @@ configuration looks. DRC, LVS, routing, clocks, the benches and the
 mutants passed (24 checks). Next: repair
 setup once more on the routed database as the hold stage does, with the
 flow's slew limit on clock nets held 5% tighter as for data pins.
+
+Run kit-eco-4: the partition's ECO on signoff-10
+-------------------------------------------------
+
+The partition's ECO ran on main from signoff-10's frozen database, which now
+holds the read-wins arbitration and 174 SLVT capture flops of the smallest
+drive (8 threads). The detailed route needed a second session for one pin
+without an access point, then routed clean::
+
+  kit_eco: before slow setup -4.3 ps, hold 8.7 ps
+  kit_eco: 419 banned instances (174 SDFHx1 SLVT, 151 OAI22, 49 AOI211, 42 AOI22, 3 OAI22 SLVT)
+  kit_eco: 174 cells swapped, 245 gates split
+  kit_eco: repaired slow setup 4.9 ps, hold 8.7 ps
+  eco: setup round 0, 0 cells faster, worst -2.6 ps
+
+The ``[frozen]`` exceptions were written by ``make eco-frozen-except`` from
+the ECO's changed cells: 96 banned flops that took the next drive and moved,
+and one buffer that the repair widened. Sign-off, recorded
+(``runs/rxl_link/signoff_kit_eco4.txt``), passed ``frozen``, electrical,
+DRC, LVS, drop and the benches, and failed twice::
+
+  FAIL  slack   setup/func/SS: -0.002565 ns, phy_rxd[77] to g_lane[4].u_lane.captured[13]$_DFF_P_/D
+  FAIL  clocks  port_skew/func/SS/lclk: 0.047426 ns (at most 0.04705), g_lane[2].u_lane.captured[7]$_DFF_P_/CLK;
+                13 of 1104 port registers over
+
+Both are the PHY capture window again. The next drive of the SLVT scan flop
+(``SDFHx2``) needs 22.5 ps of setup at ``SS`` where ``SDFHx1`` needed
+14.1 ps, and every other cell on the failing path is SLVT already, while
+its hold at ``FF`` is 11.4 ps. Timed in place on the routed database, the
+allowed flops of the old footprint were worse (``SDFHx1`` LVT -8.0 ps,
+RVT -18.6 ps). The added wire capacitance delays the tree's mean more than
+the short lane branches, so lane 2's capture flops, 45.5 ps ahead of the
+mean on the frozen layout, came out 47.4 ps ahead.
+
+=====================  ==============  ===============
+figure                 signoff-10      kit-eco-4
+=====================  ==============  ===============
+setup at ``SS``        +7.2 ps         -2.6 ps
+hold at ``FF``         +3.2 ps         +1.2 ps
+port skew at ``SS``    45.5 ps         47.4 ps
+cell area              4,773.8 um2     4,789.2 um2
+power at ``SS``        30.2 mW         30.5 mW
+static drop            0.46%           0.47%
+=====================  ==============  ===============
+
+Changed against the frozen layout (``flow/eco_changes.py``): 245 cells
+added, 463 resized, 97 moved, 0 removed, 1,894 nets routed again, 708
+changed instances in all (the sign-off counts 805, with the flavor swaps of
+the stages after the route).
