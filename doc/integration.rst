@@ -169,8 +169,8 @@ bounded to one ``lclk`` period each way and have no hold check.
 Each timing view gives the insertion delay of its clock ports as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the port. Read
 them from the views that you are handed, because they move with every
-closure run. In the routed views of run signoff-3 the partition's rising
-``max_clock_tree_path`` is 236.6 ps at ``SS`` and 149.5 ps at ``FF``.
+closure run. In the routed views of run signoff-10 the partition's rising
+``max_clock_tree_path`` is 245.3 ps at ``SS`` and 161.6 ps at ``FF``.
 
 The top balances the partitions against its strip at ``SS``. The strip's
 registers get the tree builder's own tree, and the partitions' clock pins hang

@@ -36,6 +36,10 @@ report_repair hold $counts
 # Legalise the new cells alone, and route their nets again
 set nets [eco_reroute $insts $nets]
 puts "hold: [llength $insts] cells changed, [llength $nets] nets to route again"
-global_route -end_incremental
+
+# Leave the last overflow to the detailed router
+# In run top-11 the incremental route of 462 nets around 115 new hold cells stopped on congestion (GRT-0116); the
+# detailed route that follows reports any violation that it cannot clear, and the sign-off's DRC judges the rest.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_hold.rpt
 global_connect
 write_db $out/hold_guided.odb

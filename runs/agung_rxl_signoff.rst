@@ -703,3 +703,62 @@ folder, and failed ``levels`` and left the partitions' power out (8.6 mW);
 the run above followed the partition's and is the one recorded in
 ``runs/signoff.csv``. Every own check passes but the full-buffer rate, which
 is a fault of the RTL (``signoff/pending``).
+
+Run top-11
+----------
+
+Top-11 is the top rebuilt on main from its placement, on the routed views of
+signoff-10, whose partition holds the read-wins arbitration (6 threads). The
+top's netlist and placement did not change, since neither depends on the
+partition's routing, so the flow went on from the clock tree. The tree gave
++15.8 ps of setup after its repair, the global route -9.1 ps, and the routed
+database -40.5 ps at ``SS``, on a path of 33 levels from the access address
+of slice 4 to the read data of slice 3 whose launch clock arrived 133 ps after
+its capture clock. The strip's registers spread over about 200 ps of clock
+arrival within each slice, so such paths are sensitive to the routed tree.
+
+The hold stage then stopped in its incremental global route with
+``GRT-0116`` (congestion), after 115 hold cells and their 462 nets. It now
+leaves the last overflow to the detailed router, which routed those nets
+clean in one session. The flavor swaps took setup from -40.5 ps to -1.7 ps
+in the flow's own extraction (66 cells in the first round), and fill and GDS
+followed. Sign-off, recorded (``runs/agung_rxl/signoff_top11.txt``)::
+
+  OPEN  electrical   12 of 13 items passed (the port-buffer tool row)
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  bench        12 of 12 items passed
+  SIGNOFF OPEN agung_rxl (not signed off): 28 passed; open: electrical
+
+The top bench now measures 2.000 flits per cycle after a full buffer
+(``bench_full_buffer_flits_per_cycle`` in ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-10
+     - top-11
+   * - setup at sign-off (ps)
+     - +5.3
+     - +2.5
+   * - hold at sign-off (ps)
+     - +7.4
+     - +1.1
+   * - port skew, ``lclk`` at ``SS`` (ps)
+     - 42.7
+     - 28.4
+   * - clock slew (ps)
+     - 29.7
+     - 40.4
+   * - static drop, top (%)
+     - 1.50
+     - 1.53
+   * - power at ``SS`` (mW)
+     - 246.7
+     - 250.2
+   * - cell area (um2)
+     - 3,811
+     - 3,795

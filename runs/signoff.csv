@@ -1,19 +1,20 @@
 name,figure,value
 agung_rxl,bench_flits_per_cycle,16
+agung_rxl,bench_full_buffer_flits_per_cycle,2
 agung_rxl,bench_latency_cycles,10
-agung_rxl,cell_area_um2,3810.89
+agung_rxl,cell_area_um2,3794.97
 agung_rxl,core_area_um2,131346
 agung_rxl,die_area_um2,132174
 agung_rxl,excepted_endpoints,300
 agung_rxl,exceptions,16
-agung_rxl,hold_slack_ns,0.007417
+agung_rxl,hold_slack_ns,0.001057
 agung_rxl,max_delays_ns,0.941
 agung_rxl,period_ns,0.941
-agung_rxl,power_mw,246.686
-agung_rxl,setup_slack_ns,0.005293
+agung_rxl,power_mw,250.17
+agung_rxl,setup_slack_ns,0.002455
 agung_rxl,synth_cells,17618
 agung_rxl,timed_endpoints,25748
-agung_rxl,wire_length_um,289676
+agung_rxl,wire_length_um,288093
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10
