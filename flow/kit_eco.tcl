@@ -15,6 +15,11 @@ set frozen build/[regsub {_eco$} $level {}]
 # smallest size, whose SLVT twin is banned.
 set kit_route_margin 8
 
+# Port skew at SS that the ECO leaves to a capture lane, in ps
+# The sign-off's limit is 47.05 ps, and 2 ps are held back for the difference between the flow's extraction and the
+# sign-off's.
+set kit_port_skew_ps 45.0
+
 # Keep the banned cells out of repair
 lappend dont_use {*}$kit_banned
 

@@ -63,15 +63,73 @@ global_route -start_incremental
 set changed_insts {}
 set changed_nets {}
 
+# Worst of setup and twice the hold over a cell's data pins, in ps
+# get_property gives times in the session's unit, ps.
+# Hold counts twice, as in the partition's capture-path balance.
+proc flop_score {cell} {
+    set worst 1e6
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup ne ""} {
+            set worst [expr {min($worst, $setup)}]
+        }
+        if {$hold ne ""} {
+            set worst [expr {min($worst, 2.0 * $hold)}]
+        }
+    }
+    return $worst
+}
+
 # Swap each banned flop or clock inverter for its replacement
+# The kit's replacement of a flop is the next drive of its flavor, which is wider, so legalization moves it, and
+# which can need more setup: an SDFHx2 SLVT capture flop needs 22.5 ps at SS, where the banned SDFHx1 SLVT needed
+# 14.1 ps. A flop therefore also tries the allowed flavors of its own drive, which keep the footprint, and keeps the
+# best score in place; within 0.5 ps the footprint is kept.
+set footprint_kept 0
 foreach inst $banned {
     set master [[$inst getMaster] getName]
     if {![dict exists $kit_swaps $master]} {
         continue
     }
-    $inst swapMaster [$db findMaster [dict get $kit_swaps $master]]
+    set target [dict get $kit_swaps $master]
     lappend changed_insts [$inst getName]
+    if {[string match CKINV* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base flavor]} {
+        $inst swapMaster [$db findMaster $target]
+        continue
+    }
+
+    # Time the kit's replacement, then each allowed flavor of the same width
+    set cell [get_cells [string map {\\ {}} [$inst getName]]]
+    set width [[$db findMaster $master] getWidth]
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    set target_score [flop_score $cell]
+    set best ""
+    set best_score -1e6
+    foreach other {L R SL} {
+        set candidate $base$other
+        if {$candidate in $kit_banned || ![llength [get_lib_cells -quiet */$candidate]]
+                || [[$db findMaster $candidate] getWidth] != $width} {
+            continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+        set score [flop_score $cell]
+        if {$score > $best_score} {
+            set best $candidate
+            set best_score $score
+        }
+    }
+    if {$best ne "" && $best_score > $target_score - 0.5} {
+        replace_cell $cell [lindex [get_lib_cells */$best] 0]
+        incr footprint_kept
+    } else {
+        replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    }
 }
+puts "kit_eco: $footprint_kept banned flops took an allowed flavor of their own footprint"
 
 # Tell the worst setup slack of a group of input pins in ps
 # get_property gives times in the session's unit, ps.
@@ -169,6 +227,68 @@ set_dont_touch $held
 repair_design
 repair_timing -setup -setup_margin [expr {$eco_setup_margin + $kit_route_margin}] -skip_last_gasp
 unset_dont_touch $held
+
+# Take hold cells off the capture paths that the raised capacitance leaves short of setup
+# The route takes about as much setup from these paths as kit_route_margin holds back: in run kit-eco-4 a PHY input
+# repaired to +4.9 ps came out at -2.6 ps once routed, with 11.4 ps of hold at FF, and every cell on it was SLVT
+# already, so the flavor swaps after the route could not win it back.
+if {[info exists capture_ports]} {
+    trim_port_paths $capture_ports $balance_ratio $balance_target hold* $kit_route_margin
+}
+
+# Clock a capture lane one flavor later where the raised capacitance leaves it too early
+# The added wire capacitance delays the tree's mean more than the short lane branches: in run kit-eco-4 the port
+# skew at SS read 47.4 ps against the limit of 47.05 ps (45.5 ps on the frozen layout).
+proc lane_skew {buffer mean} {
+    global clock_port
+    set worst 0.0
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        set arrival [dict get $found [get_name [get_clocks $clock_port]] slow]
+        set worst [expr {max($worst, ($mean - $arrival) * 1e12)}]
+    }
+    return $worst
+}
+
+proc lane_hold {buffer} {
+    set worst 1e6
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    foreach clock_pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
+            set hold [get_property $pin slack_min]
+            if {$hold ne "" && ![get_property $pin is_clock]} {
+                set worst [expr {min($worst, $hold)}]
+            }
+        }
+    }
+    return $worst
+}
+
+if {[info exists capture_ports]} {
+    lassign [::clock_arrival::measure [get_clocks $clock_port]] name pins means
+    set mean [dict get $means slow]
+    set later {SL L L R}
+    foreach buffer [get_cells -quiet early_clkbuf_lane_*] {
+        set skew [lane_skew $buffer $mean]
+        set master [get_property $buffer ref_name]
+        if {$skew <= $kit_port_skew_ps || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavor]} {
+            continue
+        }
+        replace_cell $buffer [lindex [get_lib_cells */$base[dict get $later $flavor]] 0]
+        set new_skew [lane_skew $buffer $mean]
+        set hold [lane_hold $buffer]
+        if {$new_skew >= $skew || $hold < $eco_hold_margin} {
+            replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+            puts [format "kit_eco: %s left as %s, skew %.1f ps (%.1f later, hold %.1f ps)" \
+                [get_full_name $buffer] $master $skew $new_skew $hold]
+        } else {
+            puts [format "kit_eco: %s from %s, skew %.1f -> %.1f ps, hold %.1f ps" \
+                [get_full_name $buffer] $master $skew $new_skew $hold]
+        }
+    }
+}
+
 # The top's flavor swaps alone left 1.3 ps of hold at FF on a path of the token return (development run).
 if {[info procs repair_hold] ne ""} {
     set hold_margin $eco_hold_margin
