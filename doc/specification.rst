@@ -681,8 +681,14 @@ up the rest. At global route, the worst setup and hold of the PHY inputs
 summed to -9.3 ps with the capture 25 ps early, -3.2 ps at 40 ps, -4.5 ps at
 50 ps and +9.5 ps at 75 ps (runs signoff-6 to signoff-8); at 75 ps the port
 skew read 90.5 ps against its limit of 47.05 ps (run signoff-7), and at 40 ps
-it passed (run signoff-8). The top has no cells near the south edge, so this
-is built inside the partition.
+it passed (run signoff-8). The capture flops themselves take the flavor that
+scores best: an SLVT ``SDFHx1`` needs about 4 ps less setup at ``SS`` and
+leaves about 2.6 ps more hold at ``FF`` than the LVT one (run signoff-10,
+where 174 of the 256 took it). The top has no cells near the south edge, so
+this is built inside the partition. On the frozen layout of signoff-10 the
+capture flops of lane 2 stand 45.5 ps ahead of the mean, within 1.6 ps of
+the port-skew limit, which the kit update's wire capacitance used up (run
+kit-eco-4).
 
 The minimum delays count the same terms early. A partition register may be
 clocked up to 30 ps off the top's mean, and a path from a die port also sees
@@ -911,9 +917,20 @@ ECO configurations.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7376f79, the last change to ``rtl/``. The first
-full pass of both levels through routing and sign-off called for no RTL
-change, because every miss it found lies in the clock tree, the repair or the
-grid, and is mended or listed as open there.
-After the freeze, an RTL change must give its reason from a report, a review
-or a failing test, and the reason is recorded with the change.
+The RTL was frozen at commit 7376f79. The first full pass of both levels
+through routing and sign-off called for no RTL change, because every miss it
+found lay in the clock tree, the repair or the grid. After the freeze, an RTL
+change must give its reason from a report, a review or a failing test, and
+the reason is recorded with the change. Three changes have been made since:
+
+===============================================  ======================================
+change                                           reason
+===============================================  ======================================
+a register stage beside each partition's         flat timing of run top-4 (reset across
+``rst_n``                                        the east end, -14.0 ps)
+``vs_credit`` registered at the partition's pin  top-4 and flat timing (``vs_credit``
+                                                 into the 14-level credit counter)
+the read wins a same-bank conflict when the      the full-buffer bench test (1.895
+output queue would run dry, and the write waits  flits per cycle after a full buffer);
+in a one-word holding register                   design review, rows R4
+===============================================  ======================================

@@ -762,3 +762,30 @@ The top bench now measures 2.000 flits per cycle after a full buffer
    * - cell area (um2)
      - 3,811
      - 3,795
+
+The own checks ran on top-11 and signoff-10's partition
+(``runs/agung_rxl/own_checks_top11.txt``, ``runs/agung_rxl/flat_timing_top11.txt``).
+Seven pass: four-state reset, scan shift (73 chains at the top, 8 in the
+partition), SLVT share (16.4% partition, 18.3% top, 16.6% block), port
+buffers, summed drop (1.73% on VDD, 1.87% on VSS), the rate after a full
+buffer (2.000) and 150 bench seeds. Two fail::
+
+  channels: starting utilization: 52.9% (3739.5 um2 of cells and 3112.2 um2 of macros in 12957.6 um2 of core;
+            target 52%, 50.5% to 52.1%)  FAIL
+  flat_timing: FAIL hold of lclk at FF: -1.3 ps, from u_link6/u_flit_accept.ret_rrp[5]$_SDFFE_PN1P_/QN
+               to g_slice[6].u_slice.event_rrp[5]$_DFF_P_/D          (func and shift)
+
+The partition's outline is held at its size at RTL freeze, and the read-wins
+arbitration's holding register and control add 112 um2 of cells, which
+takes the starting utilization from 52.0% to 52.9% on that outline. Growing
+the outline would move every edge of the top and break the die-area goal,
+so the miss stays listed.
+
+The flat hold miss is a path that a partition launches into the strip. Flat
+timing reads its data 19 ps earlier at the strip register's pin than the
+top's sign-off does with the partition's fast view (376.1 ps against
+395.2 ps), and its capture clock 12 ps earlier (366.7 ps against 378.8 ps).
+Sign-off reads +5.5 ps on it with the view, under the hold stage's margin of
+8 ps, so the stage's own timing must have read it above 8 ps. The path was
+not traced further in this run. Flat setup passes (``lclk`` +2.5 ps at ``SS``, PHY
+inputs +13.4 ps) and the PHY input hold at ``FF`` is +17.1 ps (DR-9).
