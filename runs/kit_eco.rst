@@ -209,3 +209,48 @@ Changed against the frozen layout (``flow/eco_changes.py``): 245 cells
 added, 463 resized, 97 moved, 0 removed, 1,894 nets routed again, 708
 changed instances in all (the sign-off counts 805, with the flavor swaps of
 the stages after the route).
+
+Run kit-eco-5: the partition's ECO with the capture-path steps
+--------------------------------------------------------------
+
+Three steps were added to the ECO's route stage against kit-eco-4's misses
+(``flow/kit_eco_route.tcl``): a banned flop also tries the allowed flavors of
+its own footprint, timed in place; hold cells come off the capture paths
+whose setup, less the 8 ps that the route takes, scores under the balance
+target; and a capture lane that stands more than 45 ps ahead of the tree's
+mean is tried one flavor later, kept only if its flops keep the hold margin::
+
+  kit_eco: 0 banned flops took an allowed flavor of their own footprint
+  balance: 4 cells removed
+  kit_eco: early_clkbuf_lane_2 left as BUFx12f_ASAP7_75t_L, skew 45.9 ps (45.9 later, hold 0.4 ps)
+  kit_eco: repaired slow setup 6.9 ps, hold 8.7 ps
+  eco: setup round 0, 0 cells faster, worst 4.7 ps
+
+No flop found a better flavor of its own footprint: the next drive in SLVT
+scored best everywhere. Removing 4 hold cells mended the setup. The lane
+step changed no lane, and it could not have: it reads the lane's new arrival
+without updating the timer's arrivals first, so every trial reads the old
+skew and is undone (a fault of the step, listed). The hold of lanes 1 to 3
+would have fallen under the margin in any case. The flow's final report read
+setup +4.6 ps and hold +1.8 ps. Sign-off, recorded
+(``runs/rxl_link/signoff_kit_eco5.txt``), passed slack, ``frozen`` (101
+exceptions written by ``make eco-frozen-except``: 97 widened flops that
+moved and the 4 hold cells), electrical, DRC, LVS and drop, and failed only
+on port skew::
+
+  FAIL  clocks  port_skew/func/SS/lclk: 0.047421 ns (at most 0.04705), g_lane[2].u_lane.captured[7]$_DFF_P_/CLK
+  SIGNOFF FAIL rxl_link-eco (not signed off): 28 passed; failed: clocks
+
+=====================  ==============  ===============
+figure                 kit-eco-4       kit-eco-5
+=====================  ==============  ===============
+setup at ``SS``        -2.6 ps         +4.6 ps
+hold at ``FF``         +1.2 ps         +1.8 ps
+port skew at ``SS``    47.4 ps         47.4 ps
+changed instances      708             755
+=====================  ==============  ===============
+
+Changed against the frozen layout: 245 cells added, 4 removed, 506
+resized, 97 moved, 1,901 nets routed again, 755 changed instances (the
+sign-off counts 852). The port skew is 0.4 ps over; the frozen layout leaves
+1.6 ps of headroom, which the raised capacitance takes.

@@ -33,16 +33,16 @@ rxl_link,wire_length_um,164894
 rxl_link-eco,bench_credit_loop_flits_per_cycle,2
 rxl_link-eco,bench_flits_per_cycle,2
 rxl_link-eco,bench_latency_cycles,10
-rxl_link-eco,cell_area_um2,4789.18
+rxl_link-eco,cell_area_um2,4788.9
 rxl_link-eco,core_area_um2,12957.6
 rxl_link-eco,die_area_um2,13080.8
-rxl_link-eco,eco_changed_cells,805
+rxl_link-eco,eco_changed_cells,852
 rxl_link-eco,excepted_endpoints,0
 rxl_link-eco,exceptions,4
-rxl_link-eco,hold_slack_ns,0.001241
+rxl_link-eco,hold_slack_ns,0.001797
 rxl_link-eco,period_ns,0.941
-rxl_link-eco,power_mw,30.4679
-rxl_link-eco,setup_slack_ns,-0.002565
+rxl_link-eco,power_mw,30.4609
+rxl_link-eco,setup_slack_ns,0.004638
 rxl_link-eco,synth_cells,28825
 rxl_link-eco,timed_endpoints,23956
-rxl_link-eco,wire_length_um,165383
+rxl_link-eco,wire_length_um,165366
