@@ -242,6 +242,9 @@ if {[info exists capture_ports]} {
 proc lane_skew {buffer mean} {
     global clock_port
     set worst 0.0
+
+    # Bring the arrivals up to date after a swap, as the mean's own measure does
+    sta::worst_slack_cmd max
     set output [get_pins -of_objects $buffer -filter "direction == output"]
     foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
         set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]

@@ -230,8 +230,10 @@ No flop found a better flavor of its own footprint: the next drive in SLVT
 scored best everywhere. Removing 4 hold cells mended the setup. The lane
 step changed no lane, and it could not have: it reads the lane's new arrival
 without updating the timer's arrivals first, so every trial reads the old
-skew and is undone (a fault of the step, listed). The hold of lanes 1 to 3
-would have fallen under the margin in any case. The flow's final report read
+skew and is undone. The step now updates the arrivals first. It would not
+have changed a lane in this run either, since every trial left the lane's
+flops under the 3 ps hold margin (-0.2 to 2.9 ps), and that reading does not
+depend on the stale arrivals. The flow's final report read
 setup +4.6 ps and hold +1.8 ps. Sign-off, recorded
 (``runs/rxl_link/signoff_kit_eco5.txt``), passed slack, ``frozen`` (101
 exceptions written by ``make eco-frozen-except``: 97 widened flops that
