@@ -789,3 +789,31 @@ Sign-off reads +5.5 ps on it with the view, under the hold stage's margin of
 8 ps, so the stage's own timing must have read it above 8 ps. The path was
 not traced further in this run. Flat setup passes (``lclk`` +2.5 ps at ``SS``, PHY
 inputs +13.4 ps) and the PHY input hold at ``FF`` is +17.1 ps (DR-9).
+
+The top's mutant run caught 29 of 30 over all modules (the survivor in the
+deskew FIFO of ``u_link6`` lane 13 is the one shown equivalent in the section
+Mutant survivor of the top above) and 19 of 20 in control logic, with 2 more proved equivalent by the
+command. The control survivor is new with the read-wins arbitration:
+survivor 98, ``half_word_room`` held at 1 in ``half_word_room &&
+!hold_valid`` (``rtl/link/rxl_rx_buffer.sv`` line 188). In the mutated
+netlist it forces that term for ``writing``, ``write_step`` and
+``next_carry`` of the held-carry arm with no arrival. It differs from the
+design only with the carry held, no arrival, an empty holding register and
+255 or 256 flits held, where the mutant would write a half word over an
+unread flit. That state cannot be reached under the link's token rule (256
+tokens at reset, one spent by each flit that enters, each returned token
+given back). The rule bounds the held flits, the carry, the holding register
+and the output queue to 256 together, so a held carry needs exactly 255 held
+flits with the queue empty and no read in flight. The cycle before then
+wanted a read and did not make one, so it was blocked by a bank conflict
+without a deferred write, which needs a write of one flit into slot 1 of the
+word before the read's word; consecutive words sit in different banks, so
+there was no conflict. This was proved on a scratch copy of the buffer with
+the staging registers and SRAMs left free and the token rule as the only
+assumption: by k-induction (depth 4) and by PDR (with the invariants
+``held = write_pointer - read_pointer - 2 hold_valid`` and an even write
+pointer under a held carry). Without the token rule the same property fails
+at step 133, and bounded runs reach 256 held flits and the state one flit
+short of the mutant's, so the rule is not tighter than the protocol. PDR on
+the bare property without the invariants did not finish in 25 minutes. The
+proof files were not taken into the repository.

@@ -256,3 +256,42 @@ Changed against the frozen layout: 245 cells added, 4 removed, 506
 resized, 97 moved, 1,901 nets routed again, 755 changed instances (the
 sign-off counts 852). The port skew is 0.4 ps over; the frozen layout leaves
 1.6 ps of headroom, which the raised capacitance takes.
+
+Run kit-eco-6: the top's ECO on top-11
+--------------------------------------
+
+The top's ECO ran on top-11's frozen database with kit-eco-5's partition
+views (6 threads), and routed clean in one session::
+
+  kit_eco: before slow setup -27.9 ps, hold 13.5 ps
+  kit_eco: 111 banned instances (99 OAI22, 1 AOI211, 11 SDFHx1 SLVT)
+  kit_eco: 11 cells swapped, 100 gates split
+  kit_eco: repaired slow setup 7.4 ps, hold 13.5 ps
+  kit_eco: 229 cells changed, 539 nets to route again
+  eco: setup round 0, 120 cells faster, worst -49.6 ps
+  eco: setup round 7, 43 cells faster, worst -44.1 ps
+
+Its sign-off (``runs/agung_rxl/signoff_kit_eco6.txt``) passed DRC, LVS,
+drop and the benches and kept the frozen outline, pins and pin order, and
+failed setup by 44.1 ps on 43 paths, and ``levels``, since the partition's
+ECO sign-off fails, besides the port-buffer ``tool:`` row. Hold passed by
+0.03 ps::
+
+  FAIL  slack   setup/func/SS: -0.044088 ns, g_slice[2].u_slice.access_valid_out$_SDFF_PN0_/QN
+                to g_slice[0].u_slice.read_data[21]$_SDFFE_PN0P_/D; 43 of 10550 endpoints miss
+  FAIL  levels  rxl_link: build/signoff/rxl_link-eco/report.json says FAIL
+  SIGNOFF FAIL agung_rxl-eco (not signed off): 27 passed; failed: slack, levels; open: electrical
+
+The failing paths are the strip's long cross-slice paths, which top-11
+closed with +2.5 ps. Their launch flops were banned SLVT scan flops of the
+smallest drive and took the next drive (61.5 ps from clock to output at
+``SS`` on the worst path), one of their gates was split, and their long
+wires carry the raised capacitance. The repair before the route estimated
++7.4 ps and the route read -49.6 ps; the flavor swaps after it stopped at
+-44 ps with every cell of the worst path already SLVT. The next step is a
+setup repair on the routed database with its extracted parasitics, with the
+new cells' nets routed again, as the frozen top's hold stage does.
+
+Changed against the frozen layout: 108 cells added, 298 resized, 10 moved,
+0 removed, 648 nets routed again, 406 changed instances. With eight
+partitions of kit-eco-5 (755 each), the block changes 6,446 instances.

@@ -15,6 +15,23 @@ agung_rxl,setup_slack_ns,0.002455
 agung_rxl,synth_cells,17618
 agung_rxl,timed_endpoints,25748
 agung_rxl,wire_length_um,288093
+agung_rxl-eco,bench_flits_per_cycle,16
+agung_rxl-eco,bench_full_buffer_flits_per_cycle,2
+agung_rxl-eco,bench_latency_cycles,10
+agung_rxl-eco,cell_area_um2,3802.13
+agung_rxl-eco,core_area_um2,131346
+agung_rxl-eco,die_area_um2,132174
+agung_rxl-eco,eco_changed_cells,416
+agung_rxl-eco,excepted_endpoints,300
+agung_rxl-eco,exceptions,16
+agung_rxl-eco,hold_slack_ns,3.2e-05
+agung_rxl-eco,max_delays_ns,0.941
+agung_rxl-eco,period_ns,0.941
+agung_rxl-eco,power_mw,252.179
+agung_rxl-eco,setup_slack_ns,-0.044088
+agung_rxl-eco,synth_cells,17618
+agung_rxl-eco,timed_endpoints,25748
+agung_rxl-eco,wire_length_um,288243
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10
