@@ -410,3 +410,43 @@ macros and taps.
      - deck passed
      - 4,774
      - ``rxl_link_signoff.rst``, ``rxl_link/signoff_run10.txt``
+   * - top-11
+     - agung_rxl
+     - top rebuilt from its placement on signoff-10's views; hold stage with overflow left to the detailed router; sign-off and own checks (flat hold -1.3 ps, utilization 52.9%)
+     - +2.5
+     - 0
+     - +1.1
+     - 0
+     - deck passed
+     - 3,795
+     - ``agung_rxl_signoff.rst``, ``agung_rxl/signoff_top11.txt``
+   * - kit-eco-4
+     - rxl_link
+     - the partition's kit-update ECO on signoff-10; setup and port skew miss
+     - -2.6
+     - -2.6
+     - +1.2
+     - 0
+     - deck passed
+     - 4,789
+     - ``kit_eco.rst``, ``rxl_link/signoff_kit_eco4.txt``
+   * - kit-eco-5
+     - rxl_link
+     - the same with hold cells taken off short capture paths; only port skew misses (47.4 ps)
+     - +4.6
+     - 0
+     - +1.8
+     - 0
+     - deck passed
+     - 4,789
+     - ``kit_eco.rst``, ``rxl_link/signoff_kit_eco5.txt``
+   * - kit-eco-6
+     - agung_rxl
+     - the top's kit-update ECO on top-11 with kit-eco-5's views; setup misses on 43 strip paths
+     - -44.1
+     - -763.6
+     - +0.03
+     - 0
+     - deck passed
+     - 3,802
+     - ``kit_eco.rst``, ``agung_rxl/signoff_kit_eco6.txt``
