@@ -2,11 +2,21 @@
 
 CHECK_PYTHON ?= python3
 CHECK_THREADS ?= 4
-STAGE ?= place
+
+# Layouts under check
+# ECO=1 points the layout checks at the kit-update ECO's final databases (build/LEVEL_eco) and at the sign-off
+# reports of its configurations (SIGNOFF_OUT/LEVEL-eco), and keeps their work under CHECK_OUT/eco.
+ECO ?=
+CHECK_ECO = $(filter 1,$(ECO))
+STAGE ?= $(if $(CHECK_ECO),final,place)
 CHECK_LEVELS = $(or $(LEVEL),rxl_link agung_rxl)
 CHECK_OUT = build/checks
+CHECK_WORK = $(CHECK_OUT)$(if $(CHECK_ECO),/eco)
 SIGNOFF_OUT ?= build/signoff
-TIMING_WORK = $(CHECK_OUT)/timing/$(STAGE)
+TIMING_WORK = $(CHECK_WORK)/timing/$(STAGE)
+ECO_DATABASES = $(if $(CHECK_ECO), --rxl_link build/rxl_link_eco/$(STAGE).odb \
+	--agung_rxl build/agung_rxl_eco/$(STAGE).odb)
+ECO_REPORTS = $(if $(CHECK_ECO), --rxl_link $(SIGNOFF_OUT)/rxl_link-eco --agung_rxl $(SIGNOFF_OUT)/agung_rxl-eco)
 
 .PHONY: checks check-scan check-four-state check-slvt check-channels check-flat-timing check-ir check-port-buffers \
 	check-port-buffers-negative
@@ -26,11 +36,11 @@ check-four-state:
 
 # SLVT share per level and for the block
 check-slvt:
-	@$(CHECK_PYTHON) scripts/slvt_share.py --stage $(STAGE) --out $(CHECK_OUT)/slvt
+	@$(CHECK_PYTHON) scripts/slvt_share.py --stage $(STAGE) --out $(CHECK_WORK)/slvt$(ECO_DATABASES)
 
 # Channels and partition utilization
 check-channels:
-	@$(CHECK_PYTHON) scripts/channels.py --stage $(STAGE) --out $(CHECK_OUT)/channels
+	@$(CHECK_PYTHON) scripts/channels.py --stage $(STAGE) --out $(CHECK_WORK)/channels$(ECO_DATABASES)
 
 # A single buffer at each signal port of the partition, and nothing but a partition pin on a pass-through port
 # Sign-off at the top takes a partition pin as logic, so the top's pass-through ports are judged by the partition's
@@ -50,15 +60,18 @@ check-port-buffers-negative:
 
 # Static drop summed over the levels, from the sign-off reports
 check-ir:
-	@$(CHECK_PYTHON) scripts/ir_sum.py --out $(SIGNOFF_OUT)
+	@$(CHECK_PYTHON) scripts/ir_sum.py --out $(SIGNOFF_OUT)$(ECO_REPORTS)
 
-# Flat timing of both levels in both modes
+# Flat timing of both levels in both modes, one corner a session
 # The netlists come from each level's database, with parasitics estimated from the placement for use until the
-# sign-off runs have extracted their own.
+# sign-off runs have extracted their own. An ECO level's estimate takes the kit update's wire RC.
+FLAT_FOLDER = $(if $(CHECK_ECO),$${level}_eco,$$level)
+FLAT_ECO = $(if $(CHECK_ECO), FLAT_DATABASE_SUFFIX=_eco FLAT_REPORT_SUFFIX=-eco)
+
 check-flat-timing:
 	@set -o pipefail; mkdir -p $(TIMING_WORK); \
 	for level in rxl_link agung_rxl; do \
-		LEVEL=$$level THREADS=$(CHECK_THREADS) CHECK_ODB=build/$$level/$(STAGE).odb \
+		LEVEL=$(FLAT_FOLDER) THREADS=$(CHECK_THREADS) CHECK_ODB=build/$(FLAT_FOLDER)/$(STAGE).odb \
 			CHECK_NETLIST=$(TIMING_WORK)/$$level.v CHECK_SPEF=$(TIMING_WORK)/$$level.spef \
 			openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/write_netlist.tcl \
 			> $(TIMING_WORK)/write_$$level.log 2>&1 || { tail -n 20 $(TIMING_WORK)/write_$$level.log; \
@@ -67,18 +80,33 @@ check-flat-timing:
 	done; \
 	failed=0; \
 	for mode in func shift; do \
-		FLAT_STAGE=$(STAGE) FLAT_MODE=$$mode FLAT_WORK=$(TIMING_WORK) FLAT_SPEF_ROOT=$(SIGNOFF_OUT) \
-			sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl 2>&1 \
-			| tee $(TIMING_WORK)/flat_$$mode.log | grep --line-buffered "^flat_timing:" \
-			|| { echo "flat_timing: $$mode FAILED (see $(TIMING_WORK)/flat_$$mode.log)"; failed=1; }; \
+		for corner in SS FF; do \
+			FLAT_STAGE=$(STAGE) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(TIMING_WORK) \
+				FLAT_SPEF_ROOT=$(SIGNOFF_OUT)$(FLAT_ECO) \
+				sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl 2>&1 \
+				| tee $(TIMING_WORK)/flat_$${mode}_$$corner.log | grep --line-buffered "^flat_timing:" \
+				|| { echo "flat_timing: $$mode at $$corner FAILED (see $(TIMING_WORK)/flat_$${mode}_$$corner.log)"; \
+					failed=1; }; \
+		done; \
 	done; \
 	exit $$failed
 
+# Sign off one configuration into its own report folder (signoff/LEVEL_eco.toml reports to SIGNOFF_OUT/LEVEL-eco)
+# The run is a target of its own, so that make -n on a target that calls it lists the run without starting it.
+.PHONY: signoff-config
+signoff-config:
+	@if [ -z "$(SIGNOFF_CONFIG)" ]; then echo "signoff-config: FAIL no SIGNOFF_CONFIG given"; exit 1; fi
+	@signoff run signoff/$(SIGNOFF_CONFIG).toml --out $(SIGNOFF_OUT)/$(subst _eco,-eco,$(SIGNOFF_CONFIG))
+
 # Run every check and count them
+# On the ECO layouts (ECO=1) only the layout checks run. The rest judge the RTL or the frozen layouts.
+CHECK_TARGETS = check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir \
+	check-buffer-throughput check-bench-seeds
+ECO_CHECK_TARGETS = check-slvt check-channels check-flat-timing check-ir
+
 checks:
 	@passed=0; failed=0; failures=""; \
-	for target in check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir check-buffer-throughput \
-		check-bench-seeds; do \
+	for target in $(if $(CHECK_ECO),$(ECO_CHECK_TARGETS),$(CHECK_TARGETS)); do \
 		echo "checks: $$target"; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
 			passed=$$((passed + 1)); \

@@ -18,14 +18,16 @@ foreach lib [concat [corner_libs $process] $macro_libs] {
 }
 read_spef $out/final.spef
 
-# Write the constraints without port drivers
-# write_timing_model would count a driver's delay into every arc, and the top adds its own.
+# Write the constraints without port drivers or port loads
+# write_timing_model would count a driver's delay into every arc, and the top adds its own. It sets port loads aside,
+# but each output's arc still carried the SDC's 5 fF, to which the top adds its own wire: the fast view of run
+# signoff-10 gave ret_rrp[5] 6.2 ps more delay than flat timing found, and hid a hold miss at the top (run top-11).
 file mkdir $out/views
 set source [open $sdc_func]
 set views_sdc $out/views/${design}_views.sdc
 set target [open $views_sdc w]
 foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
         puts $target $line
     }
 }

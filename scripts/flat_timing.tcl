@@ -4,10 +4,16 @@ set stage [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "place"}
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/timing/$stage"}]
 set spef_root [expr {[info exists ::env(FLAT_SPEF_ROOT)] ? $::env(FLAT_SPEF_ROOT) : "build/signoff"}]
+set database_suffix [expr {[info exists ::env(FLAT_DATABASE_SUFFIX)] ? $::env(FLAT_DATABASE_SUFFIX) : ""}]
+set report_suffix [expr {[info exists ::env(FLAT_REPORT_SUFFIX)] ? $::env(FLAT_REPORT_SUFFIX) : ""}]
 set top agung_rxl
 set partition rxl_link
 set instances {u_link0 u_link1 u_link2 u_link3 u_link4 u_link5 u_link6 u_link7}
-set corners {SS FF}
+# One corner a session
+# With both corners in one session, the fast corner's nets were reduced with the slow corner's pin capacitances, which
+# moved the clock and the data at FF by up to 14 ps on the top's trunk (run top-11).
+set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "SS"}]
+set corners [list $corner]
 set failures 0
 
 proc say {text} {
@@ -26,7 +32,14 @@ proc need {path} {
     }
 }
 
-say "$mode mode, $stage databases, corners [join $corners {, }]"
+say "$mode mode, $stage databases, corner $corner"
+if {$corner ni {SS FF}} {
+    fail "FLAT_CORNER is $corner, not SS or FF"
+}
+if {$database_suffix ne "" || $report_suffix ne ""} {
+    say "databases of build/$partition$database_suffix and build/$top$database_suffix, sign-off reports of\
+         $spef_root/$partition$report_suffix and $spef_root/$top$report_suffix"
+}
 
 # Libraries by corner
 # The kit's fast SIMPLE view lacks a few XOR arcs of the slow one (1111), taps have no view (198), and the SRAM's
@@ -84,13 +97,13 @@ say "linked $top with [llength $instances] copies of $partition: [llength [get_c
 # Extracted ones come from the sign-off runs of the routed levels; until they exist the placement's estimate stands in.
 set extracted [expr {$stage ne "place"}]
 foreach level [list $partition $top] {
+    set database build/$level$database_suffix/$stage.odb
     foreach corner $corners {
-        set spef $spef_root/$level/parasitics/$corner.spef
+        set spef $spef_root/$level$report_suffix/parasitics/$corner.spef
         if {![file exists $spef]} {
             set extracted 0
-        } elseif {$extracted && (![file exists build/$level/$stage.odb]
-                                 || [file mtime $spef] < [file mtime build/$level/$stage.odb])} {
-            fail "$spef is older than build/$level/$stage.odb, or that is missing: run the level's sign-off again"
+        } elseif {$extracted && (![file exists $database] || [file mtime $spef] < [file mtime $database])} {
+            fail "$spef is older than $database, or that is missing: run the level's sign-off again"
         }
     }
 }
@@ -104,30 +117,12 @@ if {$extracted} {
 }
 say "parasitics: $kind"
 
-# Read every level's parasitics once into the timer's default set, which serves both corners
-# A read_spef with -corner starts a new set for that corner and drops what the last read gave it, so the top and the
-# eight partitions cannot be read corner by corner. The extracted files of the two corners must then be the same.
-proc same_parasitics {first second} {
-    foreach path [list $first $second] {
-        set source [open $path]
-        set text [read $source]
-        close $source
-        lappend texts [regsub {\*DATE "[^"]*"} $text {}]
-    }
-    return [string equal [lindex $texts 0] [lindex $texts 1]]
-}
-
+# Read the corner's parasitics of every level
 proc read_parasitics {} {
-    global extracted spef_root work partition top instances corners
+    global extracted spef_root report_suffix work partition top instances corner
     if {$extracted} {
-        foreach level [list $top $partition] {
-            set files [lmap corner $corners {expr {"$spef_root/$level/parasitics/$corner.spef"}}]
-            if {![same_parasitics {*}$files]} {
-                fail "the parasitics of $level differ between [join $corners { and }], which one set cannot hold"
-            }
-        }
-        set top_spef $spef_root/$top/parasitics/[lindex $corners 0].spef
-        set partition_spef $spef_root/$partition/parasitics/[lindex $corners 0].spef
+        set top_spef $spef_root/$top$report_suffix/parasitics/$corner.spef
+        set partition_spef $spef_root/$partition$report_suffix/parasitics/$corner.spef
     } else {
         set top_spef $work/$top.spef
         set partition_spef $work/$partition.spef
@@ -232,10 +227,10 @@ proc worst {group corner side} {
                 [get_full_name [get_property $path_end endpoint]]]
 }
 
-set summary [open $work/flat_$mode.txt w]
-set paths $work/flat_${mode}_paths.txt
+set summary [open $work/flat_${mode}_$corner.txt w]
+set paths $work/flat_${mode}_${corner}_paths.txt
 file delete $paths
-puts $summary "$mode mode, $stage databases, $kind"
+puts $summary "$mode mode at $corner, $stage databases, $kind"
 set header [format "%-17s %-6s %10s %10s  %s" group corner setup_ps hold_ps "worst setup path"]
 say $header
 puts $summary $header
@@ -274,7 +269,7 @@ foreach group $groups {
 }
 
 # DR-9: PHY input hold at the fast corner
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "FF"} {
     set hold [worst phy_in FF min]
     if {![llength $hold]} {
         fail "DR-9 finds no hold check on the PHY inputs"
@@ -307,7 +302,7 @@ proc strip_path {from to} {
                 [get_full_name [get_property $path_end endpoint]]]
 }
 
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "SS"} {
     set slices {}
     set east {}
     foreach cell [all_registers -cells] {
@@ -383,12 +378,13 @@ foreach cell [all_registers -cells] {
 if {[dict size $inside] != 8} {
     fail "found registers of [dict size $inside] partitions, not 8"
 }
-say "inside each partition, worst slack in ps: link, setup at SS, hold at SS, hold at FF"
-puts $summary "inside each partition (ps): link, setup SS, hold SS, hold FF"
+set checks [dict get {SS {max min} FF {min}} $corner]
+say "inside each partition, worst slack in ps at $corner: link, [join [lmap side $checks {dict get {max setup min hold} $side}] {, }]"
+puts $summary "inside each partition (ps) at $corner: link, [join [lmap side $checks {dict get {max setup min hold} $side}] {, }]"
 foreach link [lsort [dict keys $inside]] {
     set cells [dict get $inside $link]
     set figures {}
-    foreach {corner side} {SS max SS min FF min} {
+    foreach side $checks {
         set ends [find_timing_paths -from $cells -to $cells -scenes $corner -path_delay $side -group_path_count 1]
         if {![llength $ends]} {
             fail "no $side path inside u_link$link at $corner"
@@ -401,11 +397,11 @@ foreach link [lsort [dict keys $inside]] {
 }
 
 close $summary
-say "summary in $work/flat_$mode.txt, worst paths in $paths"
+say "summary in $work/flat_${mode}_$corner.txt, worst paths in $paths"
 
 set verdict [expr {$failures ? "FAIL $failures" : "PASS"}]
 if {!$extracted} {
     append verdict " (an estimate, without extracted parasitics[expr {$clock_tree_built ? {} : { and with ideal clocks}}])"
 }
-say "$mode: $verdict"
+say "$mode at $corner: $verdict"
 exit [expr {$failures ? 1 : 0}]
