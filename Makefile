@@ -7,7 +7,7 @@ export THREADS
 
 LEVELS := rxl_link agung_rxl
 
-.PHONY: all ci test model model-fault prove-mutant91 signoff views clean
+.PHONY: all ci test model model-fault prove-mutant91 prove-mutant98 signoff views clean
 
 all: ci
 
@@ -30,6 +30,10 @@ model-fault:
 prove-mutant91:
 	$(MAKE) -C formal/mutant91 prove
 
+# Prove mutant 98 of the receive buffer unreachable under the link's token rule (outside CI)
+prove-mutant98:
+	$(MAKE) -C formal/mutant98 prove
+
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/eco.mk
@@ -44,14 +48,25 @@ pictures: build/rxl_link/final.gds build/agung_rxl/final.gds
 	@$(PYTHON_EXE) flow/layout_picture.py build/rxl_link/final.gds build/rxl_link/final.png 1000
 	@$(PYTHON_EXE) flow/layout_picture.py build/agung_rxl/final.gds build/agung_rxl/final.png 1600 M2,M3,M4,M5,M6,M7
 
-# Build both levels to GDS from a clean checkout, then run the sign-off command and the own checks on the results
-# Every run goes ahead whatever the one before it gave, and the target fails if any failed.
-signoff: views
-	@failed=0; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; \
+# Build both levels, frozen and kit-update ECO, from a clean checkout, sign off all four configurations, then run the
+# own checks on the frozen and on the ECO layouts and look for banned cells in the ECO layouts
+# Every run goes ahead whatever the one before it gave, and the target fails if any failed. A failed build stops the
+# target, since there is nothing to sign off. Each step is a make of its own, so that make -n lists them in order.
+signoff:
+	@failed=0; results=(); \
+	step() { \
+		local label=$$1; shift; \
+		if "$$@"; then results+=("signoff: PASS $$label"); else results+=("signoff: FAIL $$label"); failed=1; fi; \
+	}; \
+	step "build of the frozen and ECO databases" $(MAKE) --no-print-directory views HANDOFF_ECO=1; \
+	if [ $$failed -ne 0 ]; then printf '%s\n' "$${results[@]}"; exit 1; fi; \
+	for config in rxl_link agung_rxl rxl_link_eco agung_rxl_eco; do \
+		step "signoff run signoff/$$config.toml" $(MAKE) --no-print-directory signoff-config SIGNOFF_CONFIG=$$config; \
 	done; \
-	$(MAKE) --no-print-directory checks STAGE=final SIGNOFF_OUT=build/signoff || failed=1; \
+	step "own checks on the frozen layouts" $(MAKE) --no-print-directory checks STAGE=final SIGNOFF_OUT=build/signoff; \
+	step "own checks on the ECO layouts" $(MAKE) --no-print-directory checks ECO=1 STAGE=final SIGNOFF_OUT=build/signoff; \
+	step "banned cells in the ECO layouts" $(MAKE) --no-print-directory check-banned; \
+	printf '%s\n' "$${results[@]}"; \
 	exit $$failed
 
 clean:

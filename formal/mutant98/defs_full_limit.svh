@@ -1,0 +1,3 @@
+// Full buffer reached under the token rule
+`define TOKEN_RULE
+`define FULL_LIMIT

@@ -1,0 +1,2 @@
+// Mutant 98 check without the token rule
+`define MUTANT_MATCH

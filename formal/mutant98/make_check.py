@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+# Receive buffer check copy for the mutant 98 proof
+
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+
+TITLE = "// Receive flit buffer\n"
+
+# Packing block of the RTL, from its label to the pointer step below it
+PACK_START = "  // Pack the flits into words, one word write per cycle\n  always_comb begin\n"
+PACK_STOP = "\n  // Step the pointers by 1 or 2 from sums formed early\n"
+PACK_OUTPUTS = ("writing", "write_step", "next_carry", "carry_load")
+
+# Mutant 98, the half-word room of the held-carry arm stuck at 1
+ROOM_TEST = "if (half_word_room && !hold_valid) begin"
+ROOM_STUCK = "if (1'b1 && !hold_valid) begin"
+
+MUTANT_HEAD = """
+  // Mutant 98: half_word_room stuck at 1 in the CARRY_HELD arm without arrivals
+  // The block below is the RTL's packing block with that one edit and its outputs renamed.
+  logic       writing_mutant;
+  logic [1:0] write_step_mutant;
+  logic [1:0] next_carry_mutant;
+  logic       carry_load_mutant;
+
+"""
+
+MODULE_END = "\nendmodule\n"
+
+# Token rule, invariants and the selected assertions
+CHECKS = """
+  // Check only after the first reset
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) started <= 1'b1;
+  end
+
+  // Count the far transmitter's tokens
+  // Returned tokens can be spent in the cycle in which ret_tokens shows them. Every real token loop is slower,
+  // so this allows every legal arrival pattern and more.
+  localparam logic [9:0] LINK_TOKENS = 10'd256;
+
+  logic [9:0] tokens;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) tokens <= LINK_TOKENS;
+    else tokens <= tokens + 10'(ret_tokens) - 10'(arrivals);
+  end
+
+`ifdef TOKEN_RULE
+  always_comb begin
+    if (started && rst_n) assume (10'(arrivals) <= tokens + 10'(ret_tokens));
+  end
+`endif
+
+  // Count the flits in the buffer whose tokens are still out
+  logic [9:0] resident;
+
+  assign resident = 10'(held) + 10'(carry_state == CARRY_HELD) + 10'({hold_valid, 1'b0})
+                  + 10'(queue_count) + 10'(read_count);
+
+  always_comb begin
+    if (started && rst_n) begin
+`ifdef MUTANT_MATCH
+      assert (writing_mutant == writing);
+      assert (write_step_mutant == write_step);
+      assert (next_carry_mutant == next_carry);
+      assert (carry_load_mutant == carry_load);
+`endif
+`ifdef INVARIANTS
+      assert (carry_state != 2'd3);
+      assert ((carry_state != CARRY_HELD) || !write_pointer[0]);
+      assert ((carry_state != CARRY_KEPT) || write_pointer[0]);
+      assert (held == 9'(write_pointer - read_pointer - {hold_valid, 1'b0}));
+      assert (held <= 9'd256);
+      assert (stream_count <= 3'd3);
+      assert (read_count != 2'd3);
+      assert (ret_tokens != 2'd3);
+      assert (tokens <= LINK_TOKENS);
+      assert (tokens + 10'(ret_tokens) + resident == LINK_TOKENS);
+`endif
+`ifdef FULL_LIMIT
+      assert (resident < LINK_TOKENS);
+`endif
+`ifdef NEAR_STATE
+      assert (!(carry_state == CARRY_HELD && arrivals == 2'd0 && !hold_valid && held == 9'd254));
+`endif
+    end
+  end
+
+endmodule
+"""
+
+
+def replace_once(text, old, new, what):
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"[check] {what}: '{old.strip().splitlines()[0]}' found {count} times, expected exactly once")
+    return text.replace(old, new)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--rtl", type=Path, default=ROOT / "rtl/link/rxl_rx_buffer.sv")
+parser.add_argument("--out", type=Path, default=ROOT / "build/formal/mutant98")
+args = parser.parse_args()
+
+rtl = args.rtl.resolve()
+if not rtl.is_file():
+    sys.exit(f"[check] {args.rtl}: no such file")
+source = rtl.read_text()
+name = rtl.relative_to(ROOT) if rtl.is_relative_to(ROOT) else rtl
+print(f"[check] reading {name}, sha256 {hashlib.sha256(source.encode()).hexdigest()}")
+
+# Cut the packing block out of the RTL
+replace_once(source, PACK_START, PACK_START, "packing block")
+replace_once(source, PACK_STOP, PACK_STOP, "packing block")
+start = source.index(PACK_START)
+stop = source.index(PACK_STOP)
+if stop < start:
+    sys.exit("[check] packing block: the pointer step comes before it")
+block = source[start + len(PACK_START.splitlines(keepends=True)[0]):stop]
+
+# Rename its outputs and apply the mutation
+renamed = block
+for output in PACK_OUTPUTS:
+    renamed, count = re.subn(rf"\b{output}\b", f"{output}_mutant", renamed)
+    if count == 0:
+        sys.exit(f"[check] packing block: {output} not assigned")
+mutant = MUTANT_HEAD + replace_once(renamed, ROOM_TEST, ROOM_STUCK, "mutant 98")
+first_line = source.count("\n", 0, start) + 2
+last_line = source.count("\n", 0, stop)
+print(f"[check] mutant 98 built from the packing block, lines {first_line} to {last_line}")
+
+# Add the mutant and the checks at the module end
+text = replace_once(source, TITLE, f"// Receive flit buffer, check copy generated by make_check.py from {name}\n", "title")
+if not text.startswith("// Receive flit buffer, check copy"):
+    sys.exit("[check] the title is not the first line")
+text = replace_once(text, MODULE_END, mutant + CHECKS, "module end")
+
+# Write only when every edit applied
+args.out.mkdir(parents=True, exist_ok=True)
+path = args.out / "check_rx_buffer.sv"
+path.write_text(text)
+print(f"[check] wrote {path}")
