@@ -20,7 +20,7 @@ $(KIT_UPDATE) &: build/kit_update/kit_update.stamp
 kit-update: $(KIT_UPDATE)
 
 # ECO stages of one level: $(1) level, $(2) flavor swap script, $(3) fill script, $(4) timing corners script,
-# $(5) inputs from other levels
+# $(5) inputs from other levels, $(6) routed database that the flavor swaps take (route, or hold after a routed repair)
 define kit_eco_level
 
 $(1)_ECO = build/$(1)_eco
@@ -55,11 +55,11 @@ $$($(1)_ECO)/route.spef: $$($(1)_ECO)/extract.stamp
 	@EXTRACT_STAGE=route LEVEL=$(1)_eco $$(RUN) $$($(1)_ECO)/logs/3_extract.log $$(OPENROAD_TCL) flow/kit_extract.tcl
 
 # Setup and hold by the flow's flavor swaps, which need no new wires
-$$($(1)_ECO)/eco.stamp: $$($(1)_ECO)/route.spef FORCE
-	@$$(STAMP) $$@ $$($(1)_ECO)/route.odb $$($(1)_ECO)/route.spef $$($(1)_ECO_BASE) $(2) $(4) $(5) flow/eco_swaps.tcl
+$$($(1)_ECO)/eco.stamp: $$($(1)_ECO)/$(6).spef FORCE
+	@$$(STAMP) $$@ $$($(1)_ECO)/$(6).odb $$($(1)_ECO)/$(6).spef $$($(1)_ECO_BASE) $(2) $(4) $(5) flow/eco_swaps.tcl
 
 $$($(1)_ECO)/eco.odb: $$($(1)_ECO)/eco.stamp
-	@LEVEL=$(1)_eco $$(RUN) $$($(1)_ECO)/logs/4_eco.log $$(OPENROAD_TCL) $(2)
+	@ECO_INPUT=$(6) LEVEL=$(1)_eco $$(RUN) $$($(1)_ECO)/logs/4_eco.log $$(OPENROAD_TCL) $(2)
 	@grep "^eco:" $$($(1)_ECO)/logs/4_eco.log
 
 $$($(1)_ECO)/eco_extract.stamp: $$($(1)_ECO)/eco.odb FORCE
@@ -109,8 +109,28 @@ eco-final-$(1): $$($(1)_ECO)/final.odb $$($(1)_ECO)/final.gds $$($(1)_ECO)/final
 
 endef
 
-$(eval $(call kit_eco_level,rxl_link,flow/eco.tcl,flow/fill.tcl,flow/corners.tcl,))
-$(eval $(call kit_eco_level,agung_rxl,flow/top_eco.tcl,flow/top_fill.tcl,flow/top_corners.tcl,$(rxl_link_ECO_VIEWS)))
+$(eval $(call kit_eco_level,rxl_link,flow/eco.tcl,flow/fill.tcl,flow/corners.tcl,,route))
+$(eval $(call kit_eco_level,agung_rxl,flow/top_eco.tcl,flow/top_fill.tcl,flow/top_corners.tcl,$(rxl_link_ECO_VIEWS),hold))
+
+# Setup and hold repair of the top's ECO on its routed database, with its parasitics, and its nets routed again
+# The strip's long paths need new buffers and sizes once their new gates are routed, which flavor swaps cannot give.
+build/agung_rxl_eco/hold.stamp: build/agung_rxl_eco/route.spef FORCE
+	@$(STAMP) $@ build/agung_rxl_eco/route.odb build/agung_rxl_eco/route.spef $(agung_rxl_ECO_BASE) \
+		flow/top_corners.tcl $(rxl_link_ECO_VIEWS) flow/top_hold.tcl flow/eco_route.tcl flow/eco_detail.tcl \
+		flow/eco_detail.sh
+
+build/agung_rxl_eco/hold.odb: build/agung_rxl_eco/hold.stamp
+	@rm -f build/agung_rxl_eco/hold_access_nets.txt
+	@LEVEL=agung_rxl_eco $(RUN) build/agung_rxl_eco/logs/3_hold.log $(OPENROAD_TCL) flow/top_hold.tcl
+	@grep "^hold:" build/agung_rxl_eco/logs/3_hold.log
+	@flow/eco_detail.sh agung_rxl_eco hold build/agung_rxl_eco/logs/3_hold_route $(OPENROAD_TCL)
+
+build/agung_rxl_eco/hold_extract.stamp: build/agung_rxl_eco/hold.odb FORCE
+	@$(STAMP) $@ build/agung_rxl_eco/hold.odb $(agung_rxl_ECO_BASE) flow/kit_extract.tcl
+
+build/agung_rxl_eco/hold.spef: build/agung_rxl_eco/hold_extract.stamp
+	@EXTRACT_STAGE=hold LEVEL=agung_rxl_eco $(RUN) build/agung_rxl_eco/logs/3_hold_extract.log $(OPENROAD_TCL) \
+		flow/kit_extract.tcl
 
 # The partition's [frozen] exceptions, from the ECO's changed cells: each cell that the ECO widened from a banned
 # master and legalization moved. The configuration is committed after each ECO of a new frozen database.

@@ -271,24 +271,48 @@ proc lane_hold {buffer} {
 if {[info exists capture_ports]} {
     lassign [::clock_arrival::measure [get_clocks $clock_port]] name pins means
     set mean [dict get $means slow]
-    set later {SL L L R}
     foreach buffer [get_cells -quiet early_clkbuf_lane_*] {
         set skew [lane_skew $buffer $mean]
         set master [get_property $buffer ref_name]
-        if {$skew <= $kit_port_skew_ps || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavor]} {
+        if {$skew <= $kit_port_skew_ps || ![regexp {_ASAP7_75t_(SL|L|R)$} $master]} {
             continue
         }
-        replace_cell $buffer [lindex [get_lib_cells */$base[dict get $later $flavor]] 0]
-        set new_skew [lane_skew $buffer $mean]
-        set hold [lane_hold $buffer]
-        if {$new_skew >= $skew || $hold < $eco_hold_margin} {
-            replace_cell $buffer [lindex [get_lib_cells */$master] 0]
-            puts [format "kit_eco: %s left as %s, skew %.1f ps (%.1f later, hold %.1f ps)" \
-                [get_full_name $buffer] $master $skew $new_skew $hold]
-        } else {
-            puts [format "kit_eco: %s from %s, skew %.1f -> %.1f ps, hold %.1f ps" \
-                [get_full_name $buffer] $master $skew $new_skew $hold]
+
+        # Try each smaller drive and later flavor, and keep the one that reaches the target with the most hold, or
+        # else the least skew
+        # A whole flavor step delays a lane by about 1.5 ps, which took the lane's hold at FF under 1 ps in run
+        # kit-eco-5, where 0.5 ps of skew was needed. A smaller drive of the same flavor moves it by less.
+        set best $master
+        set best_skew $skew
+        set best_hold [lane_hold $buffer]
+        foreach size $kit_lane_buffers {
+            foreach flavor {SL L R} {
+                set candidate ${size}_ASAP7_75t_$flavor
+                if {$candidate eq $master || $candidate in $kit_banned
+                        || ![llength [get_lib_cells -quiet */$candidate]]} {
+                    continue
+                }
+                replace_cell $buffer [lindex [get_lib_cells */$candidate] 0]
+                set new_skew [lane_skew $buffer $mean]
+                set hold [lane_hold $buffer]
+                puts [format "kit_eco: %s as %s, skew %.1f ps, hold %.1f ps" [get_full_name $buffer] $candidate \
+                    $new_skew $hold]
+                if {$hold < $kit_lane_hold_margin || $new_skew >= $skew} {
+                    continue
+                }
+                set reaches [expr {$new_skew <= $kit_port_skew_ps}]
+                set best_reaches [expr {$best_skew <= $kit_port_skew_ps}]
+                if {($reaches && (!$best_reaches || $hold > $best_hold))
+                        || (!$reaches && !$best_reaches && $new_skew < $best_skew)} {
+                    set best $candidate
+                    set best_skew $new_skew
+                    set best_hold $hold
+                }
+            }
         }
+        replace_cell $buffer [lindex [get_lib_cells */$best] 0]
+        puts [format "kit_eco: %s from %s to %s, skew %.1f -> %.1f ps, hold %.1f ps" [get_full_name $buffer] \
+            $master $best $skew [lane_skew $buffer $mean] [lane_hold $buffer]]
     }
 }
 

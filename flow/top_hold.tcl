@@ -1,4 +1,4 @@
-# Hold repair of the top on its routed database
+# Timing repair of the top on its routed database
 
 source flow/load.tcl
 source flow/top_corners.tcl
@@ -26,8 +26,23 @@ report_slacks hold before
 # From the global route's estimate to the routed extraction, hold at FF fell by 5 to 37 ps on the scan paths of run
 # top-9 that ended under 8 ps, because their launching branches of the strip's tree came out faster once routed. The
 # flavor swaps after this stage cannot add delay where a path has no data cell.
+# Route globally afresh where setup is repaired, so that the resizer can build its buffer trees from every net
+# The kit update's route leaves the guides of nets around its resized flops short of their pins, and buffering then
+# stops the session (RSZ-0074 on the net of a resized flop's output, run kit-eco-7).
+if {[info exists route_setup_margin]} {
+    set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+    global_route -congestion_report_file $out/reports/congestion_hold_guides.rpt
+}
 global_route -start_incremental
 eco_snapshot
+
+# Repair setup first where the level asks for it
+# The kit update's ECO repaired the strip's cross-slice paths to +7.4 ps on the frozen wires and read -49.6 ps once
+# its split gates and resized flops were routed (run kit-eco-6). Only the routed parasitics show those wires.
+# Buffer removal is left out, since it stopped the session on this database (signal 11 in stitchTrees, run kit-eco-7).
+if {[info exists route_setup_margin]} {
+    repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_buffer_removal
+}
 set hold_margin $route_hold_margin
 repair_hold
 lassign [eco_changes] counts insts nets

@@ -26,7 +26,7 @@ rcx = "build/kit_update/rcx_patterns.rules"
 [frozen]
 start = "build/agung_rxl/final.odb"
 keep = ["outline", "pins", "pin_order", "ports"]
-reason = "the ECO replaces the banned cells, each four-input AOI or OAI by a three-input gate of its kind in its place and a new two-input gate beside it, and each banned flop by its next drive, then swaps flavors and adds fill; placement and wiring change around them"
+reason = "the ECO replaces the banned cells, each four-input AOI or OAI by a three-input gate of its kind in its place and a new two-input gate beside it, and each banned flop by its next drive, repairs setup and hold on the routed database with new buffers and sizes, then swaps flavors and adds fill; placement and wiring change around them"
 
 [[macro]]
 name = "fakeram7_64x256"
