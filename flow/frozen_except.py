@@ -2,8 +2,9 @@
 # Exceptions of an ECO configuration's [frozen] table, from the ECO's own changes
 #
 # The ECO may move a cell of the frozen layout only where it gave the cell a wider master, in place of a banned one or
-# in its timing repair, and legalization had to shift it, and it may remove only hold cells from capture paths. This writes exactly those cells into the configuration's
-# except list, each with its old and new master, between the marker lines. A cell that moved without a new master is
+# in its timing repair, and legalization had to shift it, it may remove only hold cells from capture paths, and it may
+# resize only the capture lanes' clock buffers in the clock tree. This writes exactly those cells into the
+# configuration's except list, each with its old and new master, between the marker lines. A cell that moved without a new master is
 # not written, and is printed, so that the sign-off's frozen check still fails on it.
 #
 # usage: frozen_except.py CHANGED_CELLS BANNED CONFIG
@@ -52,16 +53,25 @@ def main():
     for kind, name, old, new in changes:
         if kind == "moved":
             if old in banned and new not in banned:
-                excepted.append((name, old, new, "banned"))
+                excepted.append((name, old, new, "banned, now {new}, moved by legalization"))
             elif old != new and new not in banned:
-                excepted.append((name, old, new, "resized by the repair"))
+                excepted.append((name, old, new, "resized by the repair, now {new}, moved by legalization"))
             else:
                 refused.append((name, old, new))
+        elif kind == "resized" and re.fullmatch(r"early_clkbuf_lane_\d+", name) and new not in banned:
+            excepted.append((name, old, new, "capture lane's clock buffer, taken by the port-skew step to {new}"))
         elif kind == "removed":
             if re.fullmatch(r"hold\d+", name):
                 excepted.append((name, old, new, "hold cell taken off a capture path"))
             else:
                 refused.append((name, old, new))
+
+    # Name each cell once: a lane's clock buffer that legalization also moved is listed for its resize
+    unique = {}
+    for entry in excepted:
+        if entry[0] not in unique or "port-skew" in entry[3]:
+            unique[entry[0]] = entry
+    excepted = list(unique.values())
 
     lines = [BEGIN, "except = ["]
     for name, old, new, why in sorted(excepted):
@@ -70,7 +80,7 @@ def main():
         if new == "-":
             lines.append(f'    "{name}",  # {old}, {why}')
         else:
-            lines.append(f'    "{name}",  # {old} {why}, now {new}, moved by legalization')
+            lines.append(f'    "{name}",  # {old} {why.format(new=new)}')
     lines.append("]")
     lines.append(END)
 

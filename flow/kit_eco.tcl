@@ -16,9 +16,9 @@ set frozen build/[regsub {_eco$} $level {}]
 set kit_route_margin 8
 
 # Port skew at SS that the ECO leaves to a capture lane, in ps
-# The sign-off's limit is 47.05 ps, and 2 ps are held back for the difference between the flow's extraction and the
-# sign-off's.
-set kit_port_skew_ps 45.0
+# The sign-off's limit is 47.05 ps. The step runs ahead of the route, and sign-off read lane 2 of run kit-eco-5 1.1 ps
+# further ahead than the step does, so 2.5 ps are held back.
+set kit_port_skew_ps 44.5
 
 # Lane clock buffers that the port-skew step may take, and the hold at FF that it must leave on the lane's flops, in ps
 # In run kit-eco-5 sign-off read lane 2's capture paths at +7.0 ps of setup at SS and +2.7 ps of hold at FF, so a

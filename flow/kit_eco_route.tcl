@@ -268,51 +268,71 @@ proc lane_hold {buffer} {
     return $worst
 }
 
-if {[info exists capture_ports]} {
-    lassign [::clock_arrival::measure [get_clocks $clock_port]] name pins means
-    set mean [dict get $means slow]
-    foreach buffer [get_cells -quiet early_clkbuf_lane_*] {
-        set skew [lane_skew $buffer $mean]
-        set master [get_property $buffer ref_name]
-        if {$skew <= $kit_port_skew_ps || ![regexp {_ASAP7_75t_(SL|L|R)$} $master]} {
-            continue
-        }
-
-        # Try each smaller drive and later flavor, and keep the one that reaches the target with the most hold, or
-        # else the least skew
-        # A whole flavor step delays a lane by about 1.5 ps, which took the lane's hold at FF under 1 ps in run
-        # kit-eco-5, where 0.5 ps of skew was needed. A smaller drive of the same flavor moves it by less.
-        set best $master
-        set best_skew $skew
-        set best_hold [lane_hold $buffer]
-        foreach size $kit_lane_buffers {
-            foreach flavor {SL L R} {
-                set candidate ${size}_ASAP7_75t_$flavor
-                if {$candidate eq $master || $candidate in $kit_banned
-                        || ![llength [get_lib_cells -quiet */$candidate]]} {
-                    continue
-                }
-                replace_cell $buffer [lindex [get_lib_cells */$candidate] 0]
-                set new_skew [lane_skew $buffer $mean]
-                set hold [lane_hold $buffer]
-                puts [format "kit_eco: %s as %s, skew %.1f ps, hold %.1f ps" [get_full_name $buffer] $candidate \
-                    $new_skew $hold]
-                if {$hold < $kit_lane_hold_margin || $new_skew >= $skew} {
-                    continue
-                }
-                set reaches [expr {$new_skew <= $kit_port_skew_ps}]
-                set best_reaches [expr {$best_skew <= $kit_port_skew_ps}]
-                if {($reaches && (!$best_reaches || $hold > $best_hold))
-                        || (!$reaches && !$best_reaches && $new_skew < $best_skew)} {
-                    set best $candidate
-                    set best_skew $new_skew
-                    set best_hold $hold
-                }
+# Try each smaller drive and later flavor of a lane's buffer, and keep the one that reaches the target with the most
+# hold, or else the least skew; tell whether the buffer changed
+# A flavor step delays a lane by about 6 ps at SS and costs it about 2.5 ps of hold at FF, and a smaller drive of
+# the same flavor moves it by less (run kit-eco-8).
+proc lane_step {buffer mean} {
+    global kit_lane_buffers kit_banned kit_port_skew_ps kit_lane_hold_margin
+    set skew [lane_skew $buffer $mean]
+    set master [get_property $buffer ref_name]
+    if {$skew <= $kit_port_skew_ps || ![regexp {_ASAP7_75t_(SL|L|R)$} $master]} {
+        return 0
+    }
+    set best $master
+    set best_skew $skew
+    set best_hold [lane_hold $buffer]
+    foreach size $kit_lane_buffers {
+        foreach flavor {SL L R} {
+            set candidate ${size}_ASAP7_75t_$flavor
+            if {$candidate eq $master || $candidate in $kit_banned || ![llength [get_lib_cells -quiet */$candidate]]} {
+                continue
+            }
+            replace_cell $buffer [lindex [get_lib_cells */$candidate] 0]
+            set new_skew [lane_skew $buffer $mean]
+            set hold [lane_hold $buffer]
+            if {$hold < $kit_lane_hold_margin || $new_skew >= $skew} {
+                continue
+            }
+            set reaches [expr {$new_skew <= $kit_port_skew_ps}]
+            set best_reaches [expr {$best_skew <= $kit_port_skew_ps}]
+            if {($reaches && (!$best_reaches || $hold > $best_hold))
+                    || (!$reaches && !$best_reaches && $new_skew < $best_skew)} {
+                set best $candidate
+                set best_skew $new_skew
+                set best_hold $hold
             }
         }
-        replace_cell $buffer [lindex [get_lib_cells */$best] 0]
-        puts [format "kit_eco: %s from %s to %s, skew %.1f -> %.1f ps, hold %.1f ps" [get_full_name $buffer] \
-            $master $best $skew [lane_skew $buffer $mean] [lane_hold $buffer]]
+    }
+    replace_cell $buffer [lindex [get_lib_cells */$best] 0]
+    if {$best eq $master} {
+        return 0
+    }
+    puts [format "kit_eco: %s from %s to %s, skew %.1f -> %.1f ps, hold %.1f ps" [get_full_name $buffer] $master $best \
+        $skew [lane_skew $buffer $mean] [lane_hold $buffer]]
+    return 1
+}
+
+# Step the lanes in passes until none changes
+# The lane buffers of one trunk load it together, so a smaller lane buffer speeds up its neighbours: in run kit-eco-8
+# lane 0 went from 46.4 to 48.0 ps at sign-off when lanes 1 to 3 took a smaller drive after lane 0 had been judged.
+# Each pass measures the mean again.
+if {[info exists capture_ports]} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        lassign [::clock_arrival::measure [get_clocks $clock_port]] name pins means
+        set mean [dict get $means slow]
+        set changed 0
+        foreach buffer [get_cells -quiet early_clkbuf_lane_*] {
+            incr changed [lane_step $buffer $mean]
+        }
+        set worst 0.0
+        foreach buffer [get_cells -quiet early_clkbuf_lane_*] {
+            set worst [expr {max($worst, [lane_skew $buffer $mean])}]
+        }
+        puts [format "kit_eco: lane pass %d, %d lane buffers changed, worst lane skew %.1f ps" $pass $changed $worst]
+        if {$changed == 0} {
+            break
+        }
     }
 }
 

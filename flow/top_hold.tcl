@@ -22,17 +22,6 @@ foreach corner [dict keys $repair_corners] {
 read_tree_constraints
 report_slacks hold before
 
-# Repair hold with the routed parasitics
-# From the global route's estimate to the routed extraction, hold at FF fell by 5 to 37 ps on the scan paths of run
-# top-9 that ended under 8 ps, because their launching branches of the strip's tree came out faster once routed. The
-# flavor swaps after this stage cannot add delay where a path has no data cell.
-# Route globally afresh where setup is repaired, so that the resizer can build its buffer trees from every net
-# The kit update's route leaves the guides of nets around its resized flops short of their pins, and buffering then
-# stops the session (RSZ-0074 on the net of a resized flop's output, run kit-eco-7).
-if {[info exists route_setup_margin]} {
-    set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-    global_route -congestion_report_file $out/reports/congestion_hold_guides.rpt
-}
 global_route -start_incremental
 eco_snapshot
 
@@ -40,9 +29,42 @@ eco_snapshot
 # The kit update's ECO repaired the strip's cross-slice paths to +7.4 ps on the frozen wires and read -49.6 ps once
 # its split gates and resized flops were routed (run kit-eco-6). Only the routed parasitics show those wires.
 # Buffer removal is left out, since it stopped the session on this database (signal 11 in stitchTrees, run kit-eco-7).
+# The resizer stops where it cannot build a net's tree from its guides (RSZ-0074 on a resized flop's two-pin output
+# net, with fresh guides too, and again when the incremental route ended). The cells on that net then get their masters
+# back and keep them, the net keeps its routed wire, and the repair starts again.
 if {[info exists route_setup_margin]} {
-    repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_buffer_removal
+    for {set attempt 0} {$attempt < 20} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_buffer_removal}]
+        set text [utl::redirectStringEnd]
+        puts [string map {{[ERROR RSZ-0074]} {[RSZ-0074, handled below]}} $text]
+        if {!$failed} {
+            break
+        }
+        if {![regexp {RSZ-0074\] Failed to build tree .* and net '([^']+)'} $text -> name]} {
+            error "hold: the setup repair stopped, see the log"
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "hold: cannot find net $name"
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [dict get $eco_masters [$inst getName]]
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+        }
+        set_dont_touch [get_nets $name]
+        set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $name]]]
+        puts "hold: $name keeps its cells and wire, since the resizer cannot build its tree"
+    }
+    report_slacks hold "setup repaired"
 }
+# Repair hold with the routed parasitics
+# From the global route's estimate to the routed extraction, hold at FF fell by 5 to 37 ps on the scan paths of run
+# top-9 that ended under 8 ps, because their launching branches of the strip's tree came out faster once routed. The
+# flavor swaps after this stage cannot add delay where a path has no data cell.
 set hold_margin $route_hold_margin
 repair_hold
 lassign [eco_changes] counts insts nets
