@@ -50,6 +50,8 @@ pictures: build/rxl_link/final.gds build/agung_rxl/final.gds
 
 # Build both levels, frozen and kit-update ECO, from a clean checkout, sign off all four configurations, then run the
 # own checks on the frozen and on the ECO layouts and look for banned cells in the ECO layouts
+# The partition ECO's [frozen] exceptions are written from its changed cells before its sign-off, and a list that
+# differs from the committed one is reported, to be committed with the run's records.
 # Every run goes ahead whatever the one before it gave, and the target fails if any failed. A failed build stops the
 # target, since there is nothing to sign off. Each step is a make of its own, so that make -n lists them in order.
 signoff:
@@ -60,6 +62,8 @@ signoff:
 	}; \
 	step "build of the frozen and ECO databases" $(MAKE) --no-print-directory views HANDOFF_ECO=1; \
 	if [ $$failed -ne 0 ]; then printf '%s\n' "$${results[@]}"; exit 1; fi; \
+	step "frozen exceptions of the partition's ECO" $(MAKE) --no-print-directory eco-frozen-except; \
+	git diff --quiet signoff/rxl_link_eco.toml || echo "signoff: signoff/rxl_link_eco.toml has new frozen exceptions"; \
 	for config in rxl_link agung_rxl rxl_link_eco agung_rxl_eco; do \
 		step "signoff run signoff/$$config.toml" $(MAKE) --no-print-directory signoff-config SIGNOFF_CONFIG=$$config; \
 	done; \

@@ -406,8 +406,8 @@ Each level has a Liberty view at ``SS`` (0.63 V, 100 C), ``TT`` (0.70 V, 25 C)
 and ``FF`` (0.77 V, 0 C), written by ``write_timing_model`` from the routed
 database with its extracted parasitics. The views are taken in mode ``func``
 with ``scan_en`` and ``test_mode`` left free, so they keep the scan and test
-arcs, and without the SDC's port drivers, because the model would count a
-driver's delay into every arc. There is no separate view of mode ``shift``.
+arcs, and without the SDC's port drivers and loads, because the model would
+count a driver's delay, and the 5 fF load, into every arc. There is no separate view of mode ``shift``.
 
 The partition's views are changed after writing in the following ways:
 

@@ -815,5 +815,49 @@ assumption: by k-induction (depth 4) and by PDR (with the invariants
 pointer under a held carry). Without the token rule the same property fails
 at step 133, and bounded runs reach 256 held flits and the state one flit
 short of the mutant's, so the rule is not tighter than the protocol. PDR on
-the bare property without the invariants did not finish in 25 minutes. The
-proof files were not taken into the repository.
+the bare property without the invariants did not finish in 25 minutes.
+
+The proof is now kept in ``formal/mutant98`` (``make prove-mutant98``). Its
+copy of the packing block is cut from the buffer's RTL by
+``formal/mutant98/make_check.py``, so it follows the design, and it asserts
+all four outputs of the block (``carry_load`` as well). Run on commit
+da89505, all five jobs gave their expected verdicts in 20 min 27 s:
+k-induction and PDR pass, and the three negative controls fail (without the
+token rule at step 160, and bounded runs to 256 held flits and to 254 with
+the carry held). The run was also seen to fail on a copy of the buffer whose
+room test is changed to 254 flits, on RTL that already holds the mutant, on
+a time-out and on a wrong expected verdict.
+
+Trace of the flat hold miss
+---------------------------
+
+The 19 ps were traced term by term at ``FF`` on the top-11 files. Two
+faults add up to the miss, one in the partition's fast view and one in the
+flat check:
+
+=========================================  ===========  ===========  ===========  ===========
+ps, func mode at FF                        sign-off     view         flat, FF     flat check
+                                           (FF view)    without      alone        (SS and FF
+                                                        port load                 together)
+=========================================  ===========  ===========  ===========  ===========
+top trunk to the partition's trunk buffer  178.6        178.6        176.4        169.8
+partition clock to ``ret_rrp[5]`` clock    134.9        134.9        137.6        132.5
+clock to the partition pin                 70.6         64.5         64.3         62.5
+top wire to ``event_rrp[5]``               11.1         11.1         11.5         11.3
+capture clock                              378.8        378.8        378.8        366.7
+slack                                      +5.5         -0.7         +0.2         -1.3
+=========================================  ===========  ===========  ===========  ===========
+
+The view writers dropped the SDC's port drivers but kept its 5 fF output
+load. ``write_timing_model`` sets port loads aside, yet every output arc
+kept the 5 fF, and the top then adds its own wire: the view gave each
+partition output 5.3 to 6.0 ps more delay at ``FF`` than flat timing on
+all 20 of the worst partition-launched paths, and 12 to 16 ps more at
+``SS``. The view writers now drop ``set_load`` too (commit e15fcb9), and
+the corrected view reads 0.2 to 1.0 ps less slack than flat timing on
+those paths. The flat check loaded both corners in one session with one
+set of parasitics, and the fast corner's nets were reduced with the slow
+corner's pin capacitances: 14 ps of clock and data at ``FF`` on the trunk,
+1.5 ps of net slack on this path. It now times each corner in a session of
+its own. Both changes take effect in the next build of the top, which
+starts at its clock tree.
