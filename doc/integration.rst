@@ -498,6 +498,19 @@ off as described above. Until they exist, every hand-off view comes from the
 frozen databases, which were built with the kit as it was before the update.
 Every figure in these notes comes from runs made before the update.
 
+The ECO of a level replaces each banned flop or clock inverter by an allowed
+drive or flavor of its function, and each four-input gate by a three-input
+gate of its kind and a new two-input gate beside it. It then repairs slew,
+capacitance and setup on the frozen wires under the raised capacitance. In the
+partition it clocks any capture lane that stands more than 44.5 ps ahead of
+the mean one step later, by a smaller drive or a later flavor of the lane's
+clock buffer, while the lane keeps 1 ps of hold. The changed cells are
+legalized alone and their nets routed again. The top then repairs setup and
+hold once more with the routed parasitics and routes those nets again. Both
+levels finish with flavor swaps, fill, GDS and extraction under the raised
+capacitance. The partition's ``[frozen]`` exceptions are written from its
+changed cells (``make eco-frozen-except``).
+
 Rebuilding the databases
 ------------------------
 
@@ -530,9 +543,13 @@ floorplan to fill use 6.
      - the top's final parasitics and routed views
    * - ``make views``
      - the hand-off of every database, with the stages that it needs
+   * - ``make eco-final-rxl_link``, ``make eco-final-agung_rxl``
+     - the kit-update ECO of a level on its frozen final database, with GDS,
+       final parasitics and routed views
    * - ``make signoff``
-     - both levels to GDS, the hand-off, the sign-off command on each level
-       and the project's own checks
+     - both levels, frozen and ECO, to GDS, the hand-off, the sign-off command
+       on all four configurations, and the project's own checks on the frozen
+       and the ECO layouts
 
 Each target builds whatever it needs from the levels below it. In a fresh
 clone ``make signoff`` took about 1 h 15 for the partition and 1 h 5 for the

@@ -23,7 +23,7 @@ set kit_port_skew_ps 44.5
 # Lane clock buffers that the port-skew step may take, and the hold at FF that it must leave on the lane's flops, in ps
 # In run kit-eco-5 sign-off read lane 2's capture paths at +7.0 ps of setup at SS and +2.7 ps of hold at FF, so a
 # later lane clock has setup to spare, and the flavor swaps after the route take its hold back up where setup allows.
-set kit_lane_buffers {BUFx12f BUFx10 BUFx8}
+set kit_lane_buffers {BUFx12f BUFx12 BUFx10 BUFx8}
 set kit_lane_hold_margin 1.0
 
 # Keep the banned cells out of repair

@@ -295,3 +295,62 @@ new cells' nets routed again, as the frozen top's hold stage does.
 Changed against the frozen layout: 108 cells added, 298 resized, 10 moved,
 0 removed, 648 nets routed again, 406 changed instances. With eight
 partitions of kit-eco-5 (755 each), the block changes 6,446 instances.
+
+Run kit-eco-8: capture lanes by a smaller drive
+-----------------------------------------------
+
+The port-skew step of the partition's route stage now tries every smaller
+drive and later flavor of a lane's clock buffer (``BUFx12f``, ``BUFx10`` and
+``BUFx8`` in each flavor) and keeps the one that reaches the target with the
+most hold, or else the least skew, as long as the lane keeps 1 ps of hold at
+``FF``. With the arrivals brought up to date, the step read six lanes over
+45 ps before the route, and a flavor step moved a lane by about 6 ps at
+``SS`` for about 2.5 ps of its hold::
+
+  kit_eco: early_clkbuf_lane_2 as BUFx12f_ASAP7_75t_R, skew 40.4 ps, hold 0.7 ps
+  kit_eco: early_clkbuf_lane_2 as BUFx10_ASAP7_75t_SL, skew 45.5 ps, hold 2.0 ps
+  kit_eco: early_clkbuf_lane_2 from BUFx12f_ASAP7_75t_L to BUFx10_ASAP7_75t_SL, skew 46.3 -> 45.5 ps, hold 2.0 ps
+
+Sign-off (4 threads, ``/var/cache`` scratch, not recorded) passed slack
+(+4.4 ps, +1.9 ps) and failed port skew at 48.0 ps on lane 0, which the step
+had left alone, and ``frozen``, whose clock-tree list did not yet allow the
+lane buffers. Lanes 0 to 3 hang from one trunk buffer, and when lanes 1 to
+3 took the smaller ``BUFx10`` the trunk sped up and lane 0 came earlier
+(46.4 ps in kit-eco-5, 48.0 ps here); lanes 1 to 3 gained nothing at
+sign-off. The step now runs in passes against a new mean until no lane
+changes, and ``flow/frozen_except.py`` lists each stepped lane buffer as a
+clock-tree exception.
+
+Run kit-eco-9: lane passes to 44.5 ps
+-------------------------------------
+
+The step ran in passes to a target of 44.5 ps (sign-off read lane 2 of
+kit-eco-5 1.1 ps further ahead than the step does on that layout). Eight
+lanes changed in the first pass and none in the second. Sign-off (scratch,
+not recorded) passed ``frozen`` with the eight lane buffers excepted, setup
+at +1.7 ps and hold at +1.0 ps, and failed port skew at 47.33 ps against
+47.05 on lane 3, with 7 of 1,104 port registers over. Its DRC and LVS
+failures in that run came from a GDS that was not written again after the
+ECO was rebuilt, and say nothing of the layout. Per lane, at sign-off:
+
+====  ============  ==================  ==============
+lane  skew (ps)     setup at SS (ps)    hold at FF (ps)
+====  ============  ==================  ==============
+0     47.1          +1.8                +1.9
+1     47.2          +3.0                +1.5
+2     43.0          +5.9                +2.0
+3     47.3          +1.7                +1.0
+8     43.1          +6.0                +1.9
+9     38.9          +7.5                +3.2
+10    39.3          +8.1                +3.0
+11    38.9          +5.5                +2.6
+====  ============  ==================  ==============
+
+Lanes 0, 1 and 3 sit between the skew limit, a setup of under 3 ps and a
+hold of 1 to 2 ps. The window is that narrow because the kit update bans
+the ``SLVT`` ``SDFHx1`` that 174 of the 256 capture flops took in the frozen
+layout: its replacement ``SDFHx2`` needs 22.5 ps of setup at ``SS`` against
+14.1 ps, and the ``LVT`` ``SDFHx1`` leaves less hold. The step's candidates
+moved a lane by 0.5 to 6 ps, and the ones that reached the target took the
+lane's hold under 1 ps. ``BUFx12`` was then added to the candidates, which
+moves a lane by about 2 ps.
