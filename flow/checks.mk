@@ -93,10 +93,13 @@ check-flat-timing:
 
 # Sign off one configuration into its own report folder (signoff/LEVEL_eco.toml reports to SIGNOFF_OUT/LEVEL-eco)
 # The run is a target of its own, so that make -n on a target that calls it lists the run without starting it.
+# SIGNOFF_ARGS passes more options, such as --release --record for a release run.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff-config
 signoff-config:
 	@if [ -z "$(SIGNOFF_CONFIG)" ]; then echo "signoff-config: FAIL no SIGNOFF_CONFIG given"; exit 1; fi
-	@signoff run signoff/$(SIGNOFF_CONFIG).toml --out $(SIGNOFF_OUT)/$(subst _eco,-eco,$(SIGNOFF_CONFIG))
+	@signoff run signoff/$(SIGNOFF_CONFIG).toml --out $(SIGNOFF_OUT)/$(subst _eco,-eco,$(SIGNOFF_CONFIG)) $(SIGNOFF_ARGS)
 
 # Run every check and count them
 # On the ECO layouts (ECO=1) only the layout checks run. The rest judge the RTL or the frozen layouts.

@@ -354,3 +354,54 @@ layout: its replacement ``SDFHx2`` needs 22.5 ps of setup at ``SS`` against
 moved a lane by 0.5 to 6 ps, and the ones that reached the target took the
 lane's hold under 1 ps. ``BUFx12`` was then added to the candidates, which
 moves a lane by about 2 ps.
+
+Run kit-eco-7: the top's setup repair on its routed database
+-------------------------------------------------------------
+
+The top's ECO took a repair stage on its routed database between the route
+and the flavor swaps, the one the frozen top has for hold
+(``flow/top_hold.tcl``), with a setup repair ahead of the hold repair when
+the level sets ``route_setup_margin`` (8 ps for ``agung_rxl_eco``). It ran
+on top-11 with kit-eco-5's views (5 threads, scratch). The resizer stopped
+the session twice before it ran through: buffer removal ended in signal 11
+(``stitchTrees``), and buffering stopped with RSZ-0074 on the two-pin output
+net of the resized launch flop of the worst path, also with fresh guides::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'g_slice\[2\].u_slice.access_valid_out$_SDFF_PN0_/QN' and net '_00826_' ...: found route to 1 pins, expected 2
+
+The repair now skips buffer removal, and where RSZ-0074 names a net, the
+cells on it get their masters back and keep them, and the repair starts
+again. The stage then read::
+
+  hold: before slow setup -60.6 ps, hold 13.4 ps
+  hold: setup repaired slow setup -10.6 ps, hold 13.4 ps
+  hold: repaired fast setup 138.3 ps, hold 8.0 ps
+  hold: 66 cells changed, 138 nets to route again
+
+Once those nets were routed, the flavor swaps read -48.0 ps and could not
+move it: the worst path is the one of kit-eco-6, with every data cell SLVT.
+Its wires tell why. The cross-slice paths run between repair buffers on M2,
+89 to 117 um a hop, and each hop costs 89 to 122 ps at ``SS`` under the
+raised capacitance, in the frozen layout and in the ECO alike (``place2886``
+drives 117 um of M2 and 5 um of M3). The repair estimates every net it
+touches from its guides and read those paths 38 ps better than the routed
+extraction did. A trial that first split the long wires of the failing
+paths with ``repair_design -max_wire_length 50`` estimated +7.3 ps and
+routed at -407 ps; it was not kept.
+
+==========================  ==============  ==============
+figure, flow's last timing  kit-eco-6       kit-eco-7
+==========================  ==============  ==============
+setup at SS                 -44.1 ps        -48.0 ps
+hold at FF                  0.0 ps          +8.1 ps
+==========================  ==============  ==============
+
+This is the third way that the top's ECO has tried on these paths, after
+the repair before the route (kit-eco-3 and kit-eco-6) and the flavor swaps
+after it (kit-eco-6). The miss stays open. The strip's long M2 runs were
+built by the frozen top with 2.5 ps to spare, and 10% more capacitance on
+them costs about 30 ps (-27.9 ps on the frozen wires before any cell
+changed, kit-eco-6). Closing them takes new buffers placed and routed with
+their wires on the upper layers, which the ECO's incremental route does
+not control.
