@@ -688,7 +688,9 @@ where 174 of the 256 took it). The top has no cells near the south edge, so
 this is built inside the partition. On the frozen layout of signoff-10 the
 capture flops of lane 2 stand 45.5 ps ahead of the mean, within 1.6 ps of
 the port-skew limit, which the kit update's wire capacitance used up (run
-kit-eco-4).
+kit-eco-4). The update's ban of the ``SLVT`` ``SDFHx1`` also narrows each
+lane's window of setup and hold, so the ECO's later lane clocks leave lanes
+0, 1 and 3 just over the limit (47.3 ps, run kit-eco-9).
 
 The minimum delays count the same terms early. A partition register may be
 clocked up to 30 ps off the top's mean, and a path from a die port also sees
@@ -777,7 +779,11 @@ routing could hold, and flat timing read the strip's scan paths 3 ps worse
 than sign-off. The top's ECO then works to 3 ps of setup, 4 ps of hold and
 15 ps of setup on the partitions' inputs, where the flow's extraction and
 sign-off's differed by 10 ps. The kit update adds 10% of wire capacitance later, and its
-ECO repairs under that capacitance, so no margin is held back for it.
+ECO repairs under that capacitance, so no margin was held back for it. That
+left the top's cross-slice paths in the strip, which run between repair
+buffers in hops of up to 117 um on M2, about 30 ps short under the raised
+capacitance (run kit-eco-6), more than the ECO could recover (section Kit
+update).
 
 Size
 ----

@@ -405,3 +405,46 @@ them costs about 30 ps (-27.9 ps on the frozen wires before any cell
 changed, kit-eco-6). Closing them takes new buffers placed and routed with
 their wires on the upper layers, which the ECO's incremental route does
 not control.
+
+Run clean-2: both ECO levels from a clean checkout
+--------------------------------------------------
+
+The release run rebuilt both frozen levels in a fresh clone (the top with
+the views that no longer carry the SDC's output load) and then both ECO
+levels on them, at 8 threads (``runs/clean_signoff.txt``).
+
+The partition's ECO took the same eight lane steps as kit-eco-9, with
+``BUFx12`` on lanes 3, 8 and 11, and its flow read setup +1.7 ps and hold
++0.5 ps. Its sign-off, recorded, is open only on port skew, 0.13 ps over on
+lane 1, with 4 of 1,104 port registers over::
+
+  OPEN  clocks  port_skew/func/SS/lclk: 0.047182 ns (at most 0.04705), g_lane[1].u_lane.captured[12]$_DFF_P_/CLK
+  SIGNOFF OPEN rxl_link-eco (not signed off): 27 passed; open: clocks
+
+The top's ECO ran on the rebuilt top, whose strip paths start 25 ps short
+under the raised capacitance. The repair before the route estimated
++3.0 ps, the route read -60.8 ps, and the setup repair on the routed
+database met it this time: no net stopped the resizer, and the paths kept
+their repair once routed::
+
+  hold: before slow setup -60.8 ps, hold 11.3 ps
+  hold: setup repaired slow setup 1.9 ps, hold 11.3 ps
+  hold: 35 cells changed, 73 nets to route again
+  eco: setup round 0, 0 cells faster, worst 1.8 ps
+
+=========================  ==================  ==================
+figure                     rxl_link-eco        agung_rxl-eco
+=========================  ==================  ==================
+banned instances, before   419                 109
+replaced                   174 flops,          9 flops,
+                           245 gates split     100 gates split
+changed instances          792                 290
+  added                    245                 140
+  removed                  4                   0
+  resized                  543                 150
+  moved                    97                  9
+nets routed again          1,900               676
+=========================  ==================  ==================
+
+With eight partitions the block changes 6,626 instances. ``make
+check-banned`` finds no banned instance in either ECO layout.
