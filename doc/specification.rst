@@ -781,9 +781,10 @@ than sign-off. The top's ECO then works to 3 ps of setup, 4 ps of hold and
 sign-off's differed by 10 ps. The kit update adds 10% of wire capacitance later, and its
 ECO repairs under that capacitance, so no margin was held back for it. That
 left the top's cross-slice paths in the strip, which run between repair
-buffers in hops of up to 117 um on M2, about 30 ps short under the raised
-capacitance (run kit-eco-6), more than the ECO could recover (section Kit
-update).
+buffers in hops of up to 117 um on M2, 25 to 30 ps short under the raised
+capacitance before any cell changed (runs kit-eco-6 and clean-2). The top's
+ECO repairs setup once more on its routed database for them, and closed
+them with 2.7 ps to spare in run clean-2.
 
 Size
 ----

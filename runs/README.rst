@@ -450,3 +450,73 @@ macros and taps.
      - deck passed
      - 3,802
      - ``kit_eco.rst``, ``agung_rxl/signoff_kit_eco6.txt``
+   * - kit-eco-7
+     - agung_rxl
+     - the top's ECO with a setup repair on its routed database, on top-11 with kit-eco-5's views (flow figures, no sign-off)
+     - -48.0
+     - not kept
+     - +8.1
+     - 0
+     - not run
+     - not kept
+     - ``kit_eco.rst``
+   * - kit-eco-8
+     - rxl_link
+     - the partition's ECO with the lane step by smaller drives (scratch sign-off); port skew 48.0 ps
+     - +4.4
+     - 0
+     - +1.9
+     - 0
+     - deck passed
+     - 4,789
+     - ``kit_eco.rst``
+   * - kit-eco-9
+     - rxl_link
+     - the lane step in passes to 44.5 ps (scratch sign-off); port skew 47.33 ps
+     - +1.7
+     - 0
+     - +1.0
+     - 0
+     - not judged (stale GDS)
+     - 4,789
+     - ``kit_eco.rst``
+   * - clean-2
+     - rxl_link
+     - release run from a clean checkout: frozen partition, recorded
+     - +7.2
+     - 0
+     - +3.2
+     - 0
+     - deck passed
+     - 4,774
+     - ``clean_signoff.txt``, ``rxl_link/signoff_clean2.txt``
+   * - clean-2
+     - agung_rxl
+     - frozen top on the partition's views without output load, recorded
+     - +3.5
+     - 0
+     - +5.4
+     - 0
+     - deck passed
+     - 3,794
+     - ``clean_signoff.txt``, ``agung_rxl/signoff_clean2.txt``
+   * - clean-2
+     - rxl_link
+     - the partition's kit-update ECO, recorded; port skew 47.18 ps
+     - +1.7
+     - 0
+     - +0.5
+     - 0
+     - deck passed
+     - 4,789
+     - ``kit_eco.rst``, ``rxl_link/signoff_clean2_eco.txt``
+   * - clean-2
+     - agung_rxl
+     - the top's kit-update ECO with the setup and hold repair on its routed database, recorded; slack passes
+     - +2.7
+     - 0
+     - +7.9
+     - 0
+     - deck passed
+     - 3,805
+     - ``kit_eco.rst``, ``agung_rxl/signoff_clean2_eco.txt``

@@ -448,3 +448,19 @@ nets routed again          1,900               676
 
 With eight partitions the block changes 6,626 instances. ``make
 check-banned`` finds no banned instance in either ECO layout.
+
+The top's ECO sign-off, recorded, passes slack (setup +2.7 ps at ``SS``,
+hold +7.9 ps at ``FF``), ``frozen``, DRC, LVS and drop, and is open only on
+the port-buffer ``tool:`` row and on ``levels``, since the partition's ECO
+is open rather than passed::
+
+  SIGNOFF OPEN agung_rxl-eco (not signed off): 27 passed; open: electrical, levels
+
+The routed setup repair that read its paths 38 ps too well on top-11's
+database (kit-eco-7) held on this one. Why was not traced. One difference
+is that no net stopped the resizer here (RSZ-0074), while in kit-eco-7 the
+worst path kept the cells and wiring of its first stage. The top's setup at
+sign-off is thin, and a rebuild of the frozen top can move it, as top-11
+against clean-2 shows (+2.5 ps and +3.5 ps frozen). The sign-off counts 299
+changed cells at the top (the flow's count is 290, without the flavor swaps
+of the stage after the route).

@@ -2,36 +2,36 @@ name,figure,value
 agung_rxl,bench_flits_per_cycle,16
 agung_rxl,bench_full_buffer_flits_per_cycle,2
 agung_rxl,bench_latency_cycles,10
-agung_rxl,cell_area_um2,3794.97
+agung_rxl,cell_area_um2,3794.14
 agung_rxl,core_area_um2,131346
 agung_rxl,die_area_um2,132174
 agung_rxl,excepted_endpoints,300
 agung_rxl,exceptions,16
-agung_rxl,hold_slack_ns,0.001057
+agung_rxl,hold_slack_ns,0.005392
 agung_rxl,max_delays_ns,0.941
 agung_rxl,period_ns,0.941
-agung_rxl,power_mw,250.17
-agung_rxl,setup_slack_ns,0.002455
+agung_rxl,power_mw,250.176
+agung_rxl,setup_slack_ns,0.003548
 agung_rxl,synth_cells,17618
 agung_rxl,timed_endpoints,25748
-agung_rxl,wire_length_um,288093
+agung_rxl,wire_length_um,288025
 agung_rxl-eco,bench_flits_per_cycle,16
 agung_rxl-eco,bench_full_buffer_flits_per_cycle,2
 agung_rxl-eco,bench_latency_cycles,10
-agung_rxl-eco,cell_area_um2,3802.13
+agung_rxl-eco,cell_area_um2,3804.72
 agung_rxl-eco,core_area_um2,131346
 agung_rxl-eco,die_area_um2,132174
-agung_rxl-eco,eco_changed_cells,416
+agung_rxl-eco,eco_changed_cells,299
 agung_rxl-eco,excepted_endpoints,300
 agung_rxl-eco,exceptions,16
-agung_rxl-eco,hold_slack_ns,3.2e-05
+agung_rxl-eco,hold_slack_ns,0.007948
 agung_rxl-eco,max_delays_ns,0.941
 agung_rxl-eco,period_ns,0.941
-agung_rxl-eco,power_mw,252.179
-agung_rxl-eco,setup_slack_ns,-0.044088
+agung_rxl-eco,power_mw,252.225
+agung_rxl-eco,setup_slack_ns,0.002734
 agung_rxl-eco,synth_cells,17618
 agung_rxl-eco,timed_endpoints,25748
-agung_rxl-eco,wire_length_um,288243
+agung_rxl-eco,wire_length_um,288221
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10
@@ -50,16 +50,16 @@ rxl_link,wire_length_um,164894
 rxl_link-eco,bench_credit_loop_flits_per_cycle,2
 rxl_link-eco,bench_flits_per_cycle,2
 rxl_link-eco,bench_latency_cycles,10
-rxl_link-eco,cell_area_um2,4788.9
+rxl_link-eco,cell_area_um2,4788.7
 rxl_link-eco,core_area_um2,12957.6
 rxl_link-eco,die_area_um2,13080.8
-rxl_link-eco,eco_changed_cells,852
+rxl_link-eco,eco_changed_cells,889
 rxl_link-eco,excepted_endpoints,0
 rxl_link-eco,exceptions,4
-rxl_link-eco,hold_slack_ns,0.001797
+rxl_link-eco,hold_slack_ns,0.000454
 rxl_link-eco,period_ns,0.941
-rxl_link-eco,power_mw,30.4609
-rxl_link-eco,setup_slack_ns,0.004638
+rxl_link-eco,power_mw,30.467
+rxl_link-eco,setup_slack_ns,0.001716
 rxl_link-eco,synth_cells,28825
 rxl_link-eco,timed_endpoints,23956
-rxl_link-eco,wire_length_um,165366
+rxl_link-eco,wire_length_um,165363

@@ -10,74 +10,63 @@ per link. Each link is the hardened partition `rxl_link` (two
 strip along the north edge holds the error counters, the configuration, the
 register port on `rclk` and the token return.
 
-![Routed top agung_rxl, run top-11](runs/images/agung_rxl_final.png)
+![Routed top agung_rxl after the kit-update ECO, run clean-2](runs/images/agung_rxl_eco_final.png)
 
 ## Status
 
-**The partition is signed off. The top is not: its sign-off fails only on the port-buffer check, which the command cannot judge at this level, and flat timing of the whole block misses hold by 1.3 ps on one path. The kit-update ECO is not signed off at either level, and release 1.0 is not named.**
+**Release 1.0 is commit 966780f. The partition `rxl_link` is signed off. The top `agung_rxl` is not: its sign-off is open only on the port-buffer check, which the command cannot judge at this level. Neither kit-update ECO level is signed off: the partition's ECO is open on port skew, 0.13 ps over its limit, and the top's ECO is open on the port-buffer check and on the partition's ECO below it. `signoff run --release` passes only `rxl_link`.**
 
 | level | state | sign-off run | verdict |
 |---|---|---|---|
-| `rxl_link` | routed, timing ECO, fill, GDS and views | signoff-10 (`runs/rxl_link_signoff.rst`, `runs/rxl_link/signoff_run10.txt`) | SIGNOFF PASS |
-| `agung_rxl` | routed on the partition's views, hold repair on the routed database, timing ECO, fill and GDS | top-11 (`runs/agung_rxl_signoff.rst`, `runs/agung_rxl/signoff_top11.txt`) | SIGNOFF OPEN: 28 checks pass; open: electrical, the port-buffer `tool:` row |
-| `rxl_link-eco` | kit update by ECO on signoff-10 | kit-eco-5 (`runs/kit_eco.rst`, `runs/rxl_link/signoff_kit_eco5.txt`) | SIGNOFF FAIL: 28 checks pass; port skew 47.4 ps against 47.05 |
-| `agung_rxl-eco` | kit update by ECO on top-11, with kit-eco-5's partition views | kit-eco-6 (`runs/kit_eco.rst`, `runs/agung_rxl/signoff_kit_eco6.txt`) | SIGNOFF FAIL: setup -44.1 ps on 43 strip paths |
+| `rxl_link` | routed, timing ECO, fill, GDS and views | clean-2 (`runs/clean_signoff.txt`, `runs/rxl_link/signoff_clean2.txt`) | SIGNOFF PASS |
+| `agung_rxl` | routed on the partition's views, hold repair on the routed database, timing ECO, fill and GDS | clean-2 (`runs/agung_rxl/signoff_clean2.txt`) | SIGNOFF OPEN: 28 checks pass; open: electrical, the port-buffer `tool:` row |
+| `rxl_link-eco` | kit update by ECO on the frozen partition | clean-2 (`runs/kit_eco.rst`, `runs/rxl_link/signoff_clean2_eco.txt`) | SIGNOFF OPEN: 27 checks pass; open: clocks, port skew 47.18 ps against 47.05 |
+| `agung_rxl-eco` | kit update by ECO on the frozen top, with the partition ECO's views and a setup and hold repair on the routed database | clean-2 (`runs/agung_rxl/signoff_clean2_eco.txt`) | SIGNOFF OPEN: 27 checks pass; open: electrical (the port-buffer `tool:` row) and levels (the partition's ECO is open) |
 
-The receive buffer's read-wins arbitration is on main, so the buffer keeps
-2.000 flits per cycle after it has filled (`make check-buffer-throughput`,
-and the top bench's `full_buffer` test). Its partition signs off after four
-causes were fixed in the flow: hold cells that drove SRAM write data over
-the slew limit once routed, port budgets that the flow counted from another
-reference register than sign-off (3.3 ps of setup on the PHY inputs), PHY
-capture flops of the slower flavor, and ECO margins that acted as 0 because
-the scripts scaled ps slacks as seconds.
-
-The partition's figures come from the flow and sign-off of commit 163ec20
-(run signoff-10). The top's figures come from run top-11, built by the flow
-of commit 7f02e21 from its placement, its sign-off on that commit and its
-own checks on commit 7f02e21's files. The ECO figures come from runs
-kit-eco-5 and kit-eco-6, built by the ECO flow of commit 8649de3; the later
-commits change only the capture-lane step, which changed no lane there.
-`make signoff` was not run from a clean checkout. CI (`.ci/run`) passed all 8
-steps in a fresh clone with an empty HOME on commit 53056a0; the floorplan
-step reports the partition's starting utilization as a listed miss. The
-commits after it change documents and records only.
+Every figure below comes from run clean-2, a `make signoff` at 8 threads in a
+fresh clone with an empty build folder, started on commit a1b11ca. The clone
+took the later commits of the flow before the stages that they change ran,
+up to commit 966780f, and `runs/clean_signoff.txt` lists each stage with its
+time, each verdict and the commit it ran on. The commits after 966780f add
+records and documents only. CI (`.ci/run`) passed all 8 steps in a fresh clone
+with an empty HOME on commit 86af3e6; the commits after it change the
+pending list, records and documents.
 
 ## Targets
 
-| target | limit | measured | run |
+| target | limit | frozen (clean-2) | ECO (clean-2) |
 |---|---|---|---|
-| setup at `SS`, every mode, partition | 0 | +7.2 ps | signoff-10 |
-| hold at `FF`, every mode, partition | 0 | +3.2 ps | signoff-10 |
-| setup at `SS`, every mode, top (partition views) | 0 | +2.5 ps | top-11 |
-| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +1.1 ps | top-11 |
-| flat timing of the whole block, `SS` and `FF`, `func` and `shift` | 0 | setup passes (`lclk` +2.5 ps, PHY inputs +13.4 ps); hold misses by 1.3 ps at `FF` in both modes on one path from `u_link6` into the strip (a miss); PHY input hold +17.1 ps (DR-9) | `make check-flat-timing STAGE=final` on top-11 (`runs/agung_rxl/own_checks_top11.txt`) |
-| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | partition 0.21% and 0.46%; top 1.53% and 1.41%; summed 1.73% on VDD and 1.87% on VSS (`make check-ir`) | signoff-10, top-11 |
-| power at `SS`, throughput workload | none | 30.2 mW a partition, 250.2 mW the block | signoff-10, top-11 |
-| throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000; 2.000 after a full buffer | `signoff run --only bench`, `make check-buffer-throughput` |
-| credit loop, pool of 8 credits returned one cycle after each flit | 2 flits per cycle | 2.000 | partition bench `credit_loop` |
-| latency with an empty buffer | at most 12 cycles | 10 (both levels) | `signoff run --only bench` |
-| SLVT share of cells | at most 32% | 16.4% partition, 18.3% top, 16.6% block (`make check-slvt`) | signoff-10, top-11 |
-| partition starting utilization | 52% | 52.9% on the frozen outline (a miss: the read-wins arbitration adds 112 um2 of cells) | `make check-channels` on signoff-10 |
-| die area | 13,081 and 132,175 um2 | 13,080.8 and 132,174.9 um2 (frozen outlines) | signoff-10, top-11 |
-| channels between partitions | at most 12 um | 10.134 um | frozen floorplan |
-| DRC, LVS | a stock block's classes only | both pass (the top's deck on a sample of its windows) | signoff-10, top-11 |
-| kit-update ECO, banned instances | 0 | 0 in both ECO layouts (`check_banned: PASS`, kit-eco-5 and kit-eco-6) | `make check-banned` |
-| kit-update ECO, changed instances | recorded | partition 755 (245 added, 4 removed, 506 resized, 97 moved; 1,901 nets routed again), top 406 (108 added, 298 resized, 10 moved; 648 nets), block 6,446 (eight partitions and the top) | kit-eco-5, kit-eco-6 (`flow/eco_changes.py`) |
+| setup at `SS`, every mode, partition | 0 | +7.2 ps | +1.7 ps |
+| hold at `FF`, every mode, partition | 0 | +3.2 ps | +0.5 ps |
+| setup at `SS`, every mode, top (partition views) | 0 | +3.5 ps | +2.7 ps |
+| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +5.4 ps | +7.9 ps |
+| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +5.4 ps, hold +5.4 ps; PHY input hold at `FF` +14.0 ps (DR-9; `runs/agung_rxl/flat_timing_clean2.txt`) | setup +3.5 ps, hold +5.7 ps; PHY input hold at `FF` +11.3 ps (`runs/agung_rxl/flat_timing_clean2_eco.txt`) |
+| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | passes at both levels | partition 47.18 ps (a miss, open); top passes |
+| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | 1.73% on VDD and 1.87% on VSS | 1.75% on VDD and 1.89% on VSS |
+| power at `SS`, throughput workload | none | 30.2 mW a partition, 250.2 mW the block | 30.5 mW a partition, 252.2 mW the block |
+| throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000; 2.000 after a full buffer | 2.000 and 16.000, and 2.000 after a full buffer, on the ECO netlists (the sign-off's gate-level runs) |
+| latency with an empty buffer | at most 12 cycles | 10 (both levels) | 10 (both ECO netlists) |
+| SLVT share of cells | at most 32% | 16.4% partition, 18.2% top, 16.6% block | 16.1% partition, 18.4% top, 16.3% block |
+| partition starting utilization | 52% | 52.9% on the frozen outline (a miss: the read-wins arbitration adds 112 um2 of cells) | the same outline and start |
+| die area | 13,081 and 132,175 um2 | 13,080.8 and 132,174.9 um2 (frozen outlines) | the same (the ECO keeps both outlines) |
+| channels between partitions | at most 12 um | 10.134 um | 10.134 um |
+| DRC, LVS | a stock block's classes only | both pass (the top's deck on a sample of its windows) | both pass |
+| banned instances | 0 | | 0 in both ECO layouts (`make check-banned`) |
+| changed instances | recorded | | partition 792 (245 added, 4 removed, 543 resized, 97 moved; 1,900 nets routed again), top 290 (140 added, 150 resized, 9 moved; 676 nets), block 6,626 (eight partitions and the top) |
 
 | verification | result |
 |---|---|
 | benches, partition and top | pass (15 of 15 bench items on the partition, 12 of 12 on the top) |
 | random seeds 1 to 150 of the partition bench | 150 of 150 pass (`make check-bench-seeds`, `runs/bench_seeds.rst`); fails as it should on the earlier bench (`make check-bench-seeds-negative`) |
-| mutants, partition | 30 of 30 caught, control 19 of 20; the survivor is proved equivalent (`make prove-mutant91`, `runs/rxl_link_signoff.rst`, run signoff-10) |
-| mutants, top | 29 of 30 caught, control 19 of 20 and 2 proved equivalent by the command; the survivor over all modules is shown equivalent (section Mutant survivor of the top), and the control survivor (the receive buffer's half-word room) is proved unreachable under the link's token rule on a scratch copy, not kept in the repository (`runs/agung_rxl_signoff.rst`, run top-11) |
+| mutants, partition | 30 of 30 caught, control 19 of 20; the survivor is proved equivalent (`make prove-mutant91`, `runs/rxl_link_signoff.rst`) |
+| mutants, top | 29 of 30 caught, control 19 of 20 and 2 proved equivalent by the command; the survivor over all modules is shown equivalent (section Mutant survivor of the top), and the control survivor, the receive buffer's half-word room, is proved unreachable under the link's token rule (`make prove-mutant98`, 5 verdicts as expected in 20 min, `runs/agung_rxl_signoff.rst`) |
 | coverage, partition | lines 99.5%, branches 99.1% |
 | coverage, top | lines 100.0%, branches 99.4% |
 | reference model | 284 tests pass |
-| protocol models | both pass on the read-wins arbitration (link messages 9.4 million states, buffer pipeline 18,544); 13 planted faults caught (`make model`, `make model-fault`, run on this commit's models) |
+| protocol models | both pass on the read-wins arbitration (link messages 9.4 million states, buffer pipeline 18,544); 13 planted faults caught (`make model`, `make model-fault`) |
 | scan shift, both levels | every chain returns the pattern (73 at the top, 8 in the partition; `make check-scan STAGE=final`) |
 | four-state reset | no control output is X or Z after reset, both levels (`make check-four-state`) |
-| port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition (`make check-port-buffers`); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
+| port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition (`make check-port-buffers`, frozen layouts); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
 
 Sizes: the partition synthesizes to 28,825 cells at `DESKEW_DEPTH` = 6 and
 places about 32,900 (signoff-10), against the planned 27,000 that the locked
@@ -102,13 +91,15 @@ The protocol models need Debian's `rumur`.
 | `make final-rxl_link`, `make final-agung_rxl` | a level through its clock tree, routing, timing ECO, fill and GDS (at the top, a hold repair on the routed database comes first) |
 | `make pictures` | pictures of both final layouts in `build/<level>/final.png`, as in `runs/images/` |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, pin order of each edge) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make checks` (hours) |
+| `make signoff` | both levels, frozen and ECO, from a clean checkout to GDS, `signoff run` on all four configurations, then the own checks on the frozen and the ECO layouts and `make check-banned` (hours); `SIGNOFF_ARGS=--record` records the runs |
 | `make kit-update` | the kit update derived from the installed kit into `build/kit_update/` (banned cells, raised capacitance) |
 | `make eco-final-rxl_link`, `make eco-final-agung_rxl` | the kit-update ECO of a level on its frozen final database, in `build/<level>_eco/` (`runs/kit_eco.rst`) |
 | `make check-banned` | no banned cell in either ECO layout |
 | `make eco-frozen-except` | the partition ECO's `[frozen]` exceptions written into `signoff/rxl_link_eco.toml` from the ECO's changed cells |
 | `make prove-mutant91` | the equivalence proof of the partition's surviving mutant (a few minutes, not in CI) |
+| `make prove-mutant98` | the proof that the top's control survivor cannot be reached under the token rule (20 minutes, not in CI) |
 | `make checks STAGE=final` | the project's own checks (scan shift, four-state reset, SLVT share, channels, port buffers, flat timing, summed IR drop, flit rate after a full buffer, random seeds of the partition bench) |
+| `make checks ECO=1` | the layout checks (SLVT share, channels, flat timing, summed IR drop) on the ECO databases |
 
 `make ci` runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's flow
@@ -125,6 +116,7 @@ through global placement with its constraint checks, the floorplan check, and
 | `model/` | the Python reference model and its tests |
 | `formal/murphi/` | the protocol models |
 | `formal/mutant91/` | the equivalence proof of the partition's surviving mutant |
+| `formal/mutant98/` | the reachability proof of the top's control survivor |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the OpenROAD and Yosys stages and the OpenDB scripts |
 | `scripts/` | the own checks |
@@ -136,9 +128,7 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| top port buffers (`agung_rxl:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes; tried again with signoff 1.6d on top-9, top-10 and top-11 |
-| flat timing, hold at `FF` | -1.3 ps, one path from `u_link6` into the strip, `func` and `shift` | flat timing reads the partition's launch 19 ps earlier than its fast view does; sign-off with the view reads +5.5 ps (`runs/agung_rxl_signoff.rst`, run top-11) |
-| partition starting utilization | 52.9% against 52% | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; CI's floorplan check reports it as open from `scripts/listed_misses`, and fails if it passes while listed |
-| kit-update ECO, partition | port skew 47.4 ps against 47.05 (kit-eco-5); slack passes | the raised capacitance delays the tree's mean more than the short capture-lane branches, and the frozen layout leaves 1.6 ps of headroom (`runs/kit_eco.rst`) |
-| kit-update ECO, top | setup -44.1 ps on 43 strip paths (kit-eco-6); the port-buffer `tool:` row as at the frozen top | the strip's long cross-slice paths, launched by banned SLVT scan flops that now take the next drive (61.5 ps from clock to output at `SS` on the worst path) and carrying the raised capacitance on their long wires; the repair before the route estimated +7.4 ps, the route read -49.6 ps, and the flavor swaps after it stop at -44 ps; a setup repair on the routed database, as the frozen top has for hold, is the next step (`runs/kit_eco.rst`) |
-| release 1.0 | not named | `make signoff` from a clean checkout, the ECO sign-offs and `signoff run --release` were not run to a pass |
+| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen layouts, and was not run on the ECO layout; tried again with signoff 1.6d on top-9, top-10, top-11 and clean-2 |
+| partition ECO port skew (`rxl_link-eco:clocks`) | 47.18 ps against 47.05 on lane 1, 4 of 1,104 port registers over (clean-2); 47.42, 48.0 and 47.33 ps in kit-eco-5, kit-eco-8 and kit-eco-9 | the kit update bans the SLVT `SDFHx1` that 174 of the 256 PHY capture flops took, which leaves lanes 0, 1 and 3 under 3 ps of setup and 1 to 2 ps of hold at the frozen lane skew; the ECO's lane step keeps 1 ps of hold, and a later lane clock would take it below (`runs/kit_eco.rst`). The next attempt is a lane step that keeps 0.5 ps |
+| top ECO level check (`agung_rxl-eco:levels`) | open | the partition's ECO sign-off is open, not passed |
+| partition starting utilization | 52.9% against 52% | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, and CI's floorplan check reports it as open from `scripts/listed_misses` and fails if it passes while listed |
