@@ -33,7 +33,7 @@ The check proves the following invariants together with the match of the four ou
 
 ## Model
 
-The staging registers and SRAM banks are black boxes (`boxes.sv`) whose outputs become free data, so the flit contents are unconstrained. `accept_valid`, `vs_credit`, `scan_en` and reset are free inputs. The token counter is added to the check copy. Returned tokens can be spent in the same cycle in which `ret_tokens` shows them, which is faster than any real token loop, so the assumption `arrivals <= tokens + ret_tokens` allows every legal arrival pattern. Assertions and the assumption apply only after the first reset and never in a reset cycle.
+The staging registers and SRAM banks are black boxes (`boxes.sv` of the mutant 91 proof) whose outputs become free data, so the flit contents are unconstrained. `accept_valid`, `vs_credit`, `scan_en` and reset are free inputs. The token counter is added to the check copy. Returned tokens can be spent in the same cycle in which `ret_tokens` shows them, which is faster than any real token loop, so the assumption `arrivals <= tokens + ret_tokens` allows every legal arrival pattern. Assertions and the assumption apply only after the first reset and never in a reset cycle.
 
 The generator `make_check.py` reads the RTL and writes `check_rx_buffer.sv` into the build folder. It takes the packing block of the RTL, renames its four outputs with the suffix `_mutant`, sets the half-word room test to `1'b1` and adds this block with the checks at the end of the module. The mutant therefore follows the RTL when the packing block changes. Every edit is made by matching RTL text that must occur exactly once, so the run stops when the RTL no longer matches rather than proving something else. The copy's first line names the generator and its source. The defines files select the assertions of each job.
 
