@@ -29,9 +29,9 @@ took the later commits of the flow before the stages that they change ran,
 up to commit 966780f, and `runs/clean_signoff.txt` lists each stage with its
 time, each verdict and the commit it ran on. The commits after 966780f add
 records and documents, and let mutant 98's proof share mutant 91's black
-boxes. CI (`.ci/run`) passed all 8 steps in a fresh clone
-with an empty HOME on commit 86af3e6; the commits after it change the
-pending list, records and documents.
+boxes. CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME
+on commit 86af3e6; the commits after it change the pending list, records,
+documents and the proof files, which CI does not run.
 
 ## Targets
 
@@ -60,7 +60,7 @@ pending list, records and documents.
 | benches, partition and top | pass (15 of 15 bench items on the partition, 12 of 12 on the top) |
 | random seeds 1 to 150 of the partition bench | 150 of 150 pass (`make check-bench-seeds`, `runs/bench_seeds.rst`); fails as it should on the earlier bench (`make check-bench-seeds-negative`) |
 | mutants, partition | 30 of 30 caught, control 19 of 20; the survivor is proved equivalent (`make prove-mutant91`, `runs/rxl_link_signoff.rst`) |
-| mutants, top | 29 of 30 caught, control 19 of 20 and 2 proved equivalent by the command; the survivor over all modules is shown equivalent (section Mutant survivor of the top), and the control survivor, the receive buffer's half-word room, is proved unreachable under the link's token rule (`make prove-mutant98`, 5 verdicts as expected in 20 min, `runs/agung_rxl_signoff.rst`) |
+| mutants, top | 29 of 30 caught, control 19 of 20 and 2 proved equivalent by the command; the survivor over all modules is shown equivalent (section Mutant survivor of the top), and the control survivor, the receive buffer's half-word room, is proved unreachable under the link's token rule (`make prove-mutant98`, 5 verdicts as expected in 20 min on commit da89505, and the k-induction and the check without the token rule again after its black boxes were shared; `runs/agung_rxl_signoff.rst`) |
 | coverage, partition | lines 99.5%, branches 99.1% |
 | coverage, top | lines 100.0%, branches 99.4% |
 | reference model | 284 tests pass |
