@@ -23,8 +23,10 @@ set kit_port_skew_ps 44.5
 # Lane clock buffers that the port-skew step may take, and the hold at FF that it must leave on the lane's flops, in ps
 # In run kit-eco-5 sign-off read lane 2's capture paths at +7.0 ps of setup at SS and +2.7 ps of hold at FF, so a
 # later lane clock has setup to spare, and the flavor swaps after the route take its hold back up where setup allows.
+# At 1 ps lanes 0 and 1 stopped 0.1 ps short of the port-skew limit (run clean-2); at 0.5 ps they took BUFx12 and
+# sign-off read the lanes within 45.9 ps and hold at +0.5 ps (run kit-eco-10).
 set kit_lane_buffers {BUFx12f BUFx12 BUFx10 BUFx8}
-set kit_lane_hold_margin 1.0
+set kit_lane_hold_margin 0.5
 
 # Keep the banned cells out of repair
 lappend dont_use {*}$kit_banned

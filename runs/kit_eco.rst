@@ -464,3 +464,33 @@ sign-off is thin, and a rebuild of the frozen top can move it, as top-11
 against clean-2 shows (+2.5 ps and +3.5 ps frozen). The sign-off counts 299
 changed cells at the top (the flow's count is 290, without the flavor swaps
 of the stage after the route).
+
+Run kit-eco-10: the lane step to 0.5 ps of hold
+-----------------------------------------------
+
+After clean-2 the lane step's hold margin was lowered from 1 ps to 0.5 ps
+and the partition's ECO run again on the same frozen partition (8 threads,
+scratch worktree, not recorded). Lanes 0 and 1 then took ``BUFx12`` in
+``SLVT`` as well::
+
+  kit_eco: early_clkbuf_lane_1 from BUFx12f_ASAP7_75t_L to BUFx12_ASAP7_75t_SL, skew 45.7 -> 43.5 ps, hold 0.6 ps
+  kit_eco: early_clkbuf_lane_0 from BUFx10_ASAP7_75t_SL to BUFx12_ASAP7_75t_SL, skew 45.4 -> 43.9 ps, hold 0.9 ps
+  kit_eco: lane pass 2, 0 lane buffers changed, worst lane skew 44.2 ps
+
+Sign-off passed port skew at 45.94 ps, setup at +2.6 ps and hold at
++0.5 ps. It failed only because the pending row for port skew had nothing
+left under it, and on ``record``, since the changed-cell count (883) was
+not recorded. This is the change that closes the partition's ECO, and it is
+in the flow from the commit after the release record. Both ECO levels must
+be built and signed off again with it, the top's on the new partition
+views; that was not done in this release, whose figures stay those of
+clean-2.
+
+=========================  ==============  ==============
+figure                     clean-2         kit-eco-10
+=========================  ==============  ==============
+lane hold margin           1.0 ps          0.5 ps
+port skew at SS            47.18 ps        45.94 ps
+setup at SS                +1.7 ps         +2.6 ps
+hold at FF                 +0.5 ps         +0.5 ps
+=========================  ==============  ==============

@@ -130,6 +130,6 @@ through global placement with its constraint checks, the floorplan check, and
 | item | figure | cause |
 |---|---|---|
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen layouts, and was not run on the ECO layout; tried again with signoff 1.6d on top-9, top-10, top-11 and clean-2 |
-| partition ECO port skew (`rxl_link-eco:clocks`) | 47.18 ps against 47.05 on lane 1, 4 of 1,104 port registers over (clean-2); 47.42, 48.0 and 47.33 ps in kit-eco-5, kit-eco-8 and kit-eco-9 | the kit update bans the SLVT `SDFHx1` that 174 of the 256 PHY capture flops took, which leaves lanes 0, 1 and 3 under 3 ps of setup and 1 to 2 ps of hold at the frozen lane skew; the ECO's lane step keeps 1 ps of hold, and a later lane clock would take it below (`runs/kit_eco.rst`). The next attempt is a lane step that keeps 0.5 ps |
+| partition ECO port skew (`rxl_link-eco:clocks`) | 47.18 ps against 47.05 on lane 1, 4 of 1,104 port registers over (clean-2); 47.42, 48.0 and 47.33 ps in kit-eco-5, kit-eco-8 and kit-eco-9 | the kit update bans the SLVT `SDFHx1` that 174 of the 256 PHY capture flops took, which leaves lanes 0, 1 and 3 under 3 ps of setup and 1 to 2 ps of hold at the frozen lane skew; the ECO's lane step kept 1 ps of hold, and a later lane clock would have taken it below. With 0.5 ps (in the flow since the commit after the release record) a scratch run passed port skew at 45.94 ps with hold +0.5 ps (kit-eco-10, `runs/kit_eco.rst`); both ECO levels are still to be rebuilt and signed off with it |
 | top ECO level check (`agung_rxl-eco:levels`) | open | the partition's ECO sign-off is open, not passed |
 | partition starting utilization | 52.9% against 52% | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, and CI's floorplan check reports it as open from `scripts/listed_misses` and fails if it passes while listed |
