@@ -504,7 +504,7 @@ gate of its kind and a new two-input gate beside it. It then repairs slew,
 capacitance and setup on the frozen wires under the raised capacitance. In the
 partition it clocks any capture lane that stands more than 44.5 ps ahead of
 the mean one step later, by a smaller drive or a later flavor of the lane's
-clock buffer, while the lane keeps 1 ps of hold. The changed cells are
+clock buffer, while the lane keeps 0.5 ps of hold. The changed cells are
 legalized alone and their nets routed again. The top then repairs setup and
 hold once more with the routed parasitics and routes those nets again. Both
 levels finish with flavor swaps, fill, GDS and extraction under the raised

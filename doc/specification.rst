@@ -689,8 +689,10 @@ this is built inside the partition. On the frozen layout of signoff-10 the
 capture flops of lane 2 stand 45.5 ps ahead of the mean, within 1.6 ps of
 the port-skew limit, which the kit update's wire capacitance used up (run
 kit-eco-4). The update's ban of the ``SLVT`` ``SDFHx1`` also narrows each
-lane's window of setup and hold, so the ECO's later lane clocks leave lanes
-0, 1 and 3 just over the limit (47.3 ps, run kit-eco-9).
+lane's window of setup and hold. The ECO clocks the earliest lanes later
+while each keeps 0.5 ps of hold at ``FF``, which brought them within 45.9 ps
+(run kit-eco-10); at 1 ps of hold they stayed just over the limit (47.2 ps,
+run clean-2).
 
 The minimum delays count the same terms early. A partition register may be
 clocked up to 30 ps off the top's mean, and a path from a die port also sees

@@ -28,8 +28,9 @@ fresh clone with an empty build folder, started on commit a1b11ca. The clone
 took the later commits of the flow before the stages that they change ran,
 up to commit 966780f, and `runs/clean_signoff.txt` lists each stage with its
 time, each verdict and the commit it ran on. The commits after 966780f add
-records and documents, and let mutant 98's proof share mutant 91's black
-boxes. CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME
+records and documents, let mutant 98's proof share mutant 91's black boxes,
+and lower the partition ECO's lane-step hold margin to 0.5 ps (see Open
+items), with which neither ECO level has been rebuilt from a clean checkout. CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME
 on commit 86af3e6; the commits after it change the pending list, records,
 documents and the proof files, which CI does not run.
 
