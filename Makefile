@@ -53,23 +53,45 @@ pictures: build/rxl_link/final.gds build/agung_rxl/final.gds
 # The partition ECO's [frozen] exceptions are written from its changed cells before its sign-off, and a list that
 # differs from the committed one is reported, to be committed with the run's records.
 # Every run goes ahead whatever the one before it gave, and the target fails if any failed. A failed build stops the
-# target, since there is nothing to sign off. Each step is a make of its own, so that make -n lists them in order.
+# target, since there is nothing to sign off. The four sign-off runs go side by side, then the two check sets and the
+# banned-cell check; each writes its own log under build/signoff-logs, printed in order once all of its group end.
+SIGNOFF_LOGS = build/signoff-logs
+
 signoff:
-	@failed=0; results=(); \
+	@failed=0; results=(); labels=(); logs=(); pids=(); mkdir -p $(SIGNOFF_LOGS); \
 	step() { \
 		local label=$$1; shift; \
 		if "$$@"; then results+=("signoff: PASS $$label"); else results+=("signoff: FAIL $$label"); failed=1; fi; \
+	}; \
+	start() { \
+		local label=$$1 log=$(SIGNOFF_LOGS)/$$2.log; shift 2; \
+		"$$@" > $$log 2>&1 & \
+		pids+=($$!); labels+=("$$label"); logs+=($$log); \
+	}; \
+	finish() { \
+		local i; \
+		for i in "$${!pids[@]}"; do \
+			if wait $${pids[$$i]}; then results+=("signoff: PASS $${labels[$$i]}"); \
+			else results+=("signoff: FAIL $${labels[$$i]}"); failed=1; fi; \
+			cat $${logs[$$i]}; \
+		done; \
+		pids=(); labels=(); logs=(); \
 	}; \
 	step "build of the frozen and ECO databases" $(MAKE) --no-print-directory views HANDOFF_ECO=1; \
 	if [ $$failed -ne 0 ]; then printf '%s\n' "$${results[@]}"; exit 1; fi; \
 	step "frozen exceptions of the partition's ECO" $(MAKE) --no-print-directory eco-frozen-except; \
 	git diff --quiet signoff/rxl_link_eco.toml || echo "signoff: signoff/rxl_link_eco.toml has new frozen exceptions"; \
 	for config in rxl_link agung_rxl rxl_link_eco agung_rxl_eco; do \
-		step "signoff run signoff/$$config.toml" $(MAKE) --no-print-directory signoff-config SIGNOFF_CONFIG=$$config; \
+		start "signoff run signoff/$$config.toml" $$config \
+			$(MAKE) --no-print-directory signoff-config SIGNOFF_CONFIG=$$config; \
 	done; \
-	step "own checks on the frozen layouts" $(MAKE) --no-print-directory checks STAGE=final SIGNOFF_OUT=build/signoff; \
-	step "own checks on the ECO layouts" $(MAKE) --no-print-directory checks ECO=1 STAGE=final SIGNOFF_OUT=build/signoff; \
-	step "banned cells in the ECO layouts" $(MAKE) --no-print-directory check-banned; \
+	finish; \
+	start "own checks on the frozen layouts" checks \
+		$(MAKE) --no-print-directory checks STAGE=final SIGNOFF_OUT=build/signoff; \
+	start "own checks on the ECO layouts" checks_eco \
+		$(MAKE) --no-print-directory checks ECO=1 STAGE=final SIGNOFF_OUT=build/signoff; \
+	start "banned cells in the ECO layouts" banned $(MAKE) --no-print-directory check-banned; \
+	finish; \
 	printf '%s\n' "$${results[@]}"; \
 	exit $$failed
 

@@ -44,15 +44,16 @@ check-channels:
 
 # A single buffer at each signal port of the partition, and nothing but a partition pin on a pass-through port
 # Sign-off at the top takes a partition pin as logic, so the top's pass-through ports are judged by the partition's
-# own port buffers. Set PORT_BUFFERS_REPORT to the top's sign-off report.json to hold the ports against its
-# port_buffers row. Without it, the ports are those whose net reaches a partition pin.
+# own port buffers. With ECO=1 it judges the ECO's final databases. Set PORT_BUFFERS_REPORT to the top's sign-off
+# report.json to hold the ports against its port_buffers row. Without it, the ports are those whose net reaches a
+# partition pin.
 PORT_BUFFERS_BUILD ?= build
 PORT_BUFFERS_REPORT ?=
 PORT_BUFFERS = $(CHECK_PYTHON) scripts/partition_port_buffers.py --stage $(STAGE) --build $(PORT_BUFFERS_BUILD) \
 	$(if $(PORT_BUFFERS_REPORT),--report $(PORT_BUFFERS_REPORT))
 
 check-port-buffers:
-	@$(PORT_BUFFERS) --out $(CHECK_OUT)/port_buffers
+	@$(PORT_BUFFERS) --out $(CHECK_WORK)/port_buffers$(ECO_DATABASES)
 
 # Expect check-port-buffers to fail on spoiled copies of the databases
 check-port-buffers-negative:
@@ -105,7 +106,7 @@ signoff-config:
 # On the ECO layouts (ECO=1) only the layout checks run. The rest judge the RTL or the frozen layouts.
 CHECK_TARGETS = check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir \
 	check-buffer-throughput check-bench-seeds
-ECO_CHECK_TARGETS = check-slvt check-channels check-flat-timing check-ir
+ECO_CHECK_TARGETS = check-slvt check-channels check-port-buffers check-flat-timing check-ir
 
 checks:
 	@passed=0; failed=0; failures=""; \
