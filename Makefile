@@ -53,8 +53,10 @@ pictures: build/rxl_link/final.gds build/agung_rxl/final.gds
 # The partition ECO's [frozen] exceptions are written from its changed cells before its sign-off, and a list that
 # differs from the committed one is reported, to be committed with the run's records.
 # Every run goes ahead whatever the one before it gave, and the target fails if any failed. A failed build stops the
-# target, since there is nothing to sign off. The four sign-off runs go side by side, then the two check sets and the
-# banned-cell check; each writes its own log under build/signoff-logs, printed in order once all of its group end.
+# target, since there is nothing to sign off. The two partition sign-offs run side by side, then each top's alone,
+# since four runs at once took 46 of the machine's 48 GB before the tops had reached their timing. The two check sets
+# and the banned-cell check then run side by side. Each run writes its own log under build/signoff-logs, printed in
+# order once its group ends.
 SIGNOFF_LOGS = build/signoff-logs
 
 signoff:
@@ -81,11 +83,13 @@ signoff:
 	if [ $$failed -ne 0 ]; then printf '%s\n' "$${results[@]}"; exit 1; fi; \
 	step "frozen exceptions of the partition's ECO" $(MAKE) --no-print-directory eco-frozen-except; \
 	git diff --quiet signoff/rxl_link_eco.toml || echo "signoff: signoff/rxl_link_eco.toml has new frozen exceptions"; \
-	for config in rxl_link agung_rxl rxl_link_eco agung_rxl_eco; do \
-		start "signoff run signoff/$$config.toml" $$config \
-			$(MAKE) --no-print-directory signoff-config SIGNOFF_CONFIG=$$config; \
+	for group in "rxl_link rxl_link_eco" agung_rxl agung_rxl_eco; do \
+		for config in $$group; do \
+			start "signoff run signoff/$$config.toml" $$config \
+				$(MAKE) --no-print-directory signoff-config SIGNOFF_CONFIG=$$config; \
+		done; \
+		finish; \
 	done; \
-	finish; \
 	start "own checks on the frozen layouts" checks \
 		$(MAKE) --no-print-directory checks STAGE=final SIGNOFF_OUT=build/signoff; \
 	start "own checks on the ECO layouts" checks_eco \
