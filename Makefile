@@ -79,7 +79,7 @@ signoff:
 		done; \
 		pids=(); labels=(); logs=(); \
 	}; \
-	step "build of the frozen and ECO databases" $(MAKE) --no-print-directory views HANDOFF_ECO=1; \
+	step "build of the frozen and ECO databases" $(MAKE) --no-print-directory views eco-final HANDOFF_ECO=1; \
 	if [ $$failed -ne 0 ]; then printf '%s\n' "$${results[@]}"; exit 1; fi; \
 	step "frozen exceptions of the partition's ECO" $(MAKE) --no-print-directory eco-frozen-except; \
 	git diff --quiet signoff/rxl_link_eco.toml || echo "signoff: signoff/rxl_link_eco.toml has new frozen exceptions"; \

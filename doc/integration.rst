@@ -519,9 +519,9 @@ inputs, so make reruns a stage only when one of them has changed. The flow
 uses 8 threads unless you set ``THREADS``, and the top's stages from
 floorplan to fill use 6 unless ``THREADS`` is given on make's command line,
 which then sets them too. The thread count is one of each stage's inputs, so
-keep the same setting from one make to the next: run clean-2 built
-everything with ``THREADS=8`` on the command line, and a later make without
-it began to build the top again from its floorplan.
+keep the same setting from one make to the next: runs clean-2 and clean-3
+built everything with ``THREADS=8`` on the command line, and a later make
+without it began to build the top again from its floorplan.
 
 .. list-table::
    :header-rows: 1

@@ -691,8 +691,8 @@ the port-skew limit, which the kit update's wire capacitance used up (run
 kit-eco-4). The update's ban of the ``SLVT`` ``SDFHx1`` also narrows each
 lane's window of setup and hold. The ECO clocks the earliest lanes later
 while each keeps 0.5 ps of hold at ``FF``, which brought them within 45.9 ps
-(run kit-eco-10); at 1 ps of hold they stayed just over the limit (47.2 ps,
-run clean-2).
+(runs kit-eco-10 and clean-3); at 1 ps of hold they stayed just over the limit
+(47.2 ps, run clean-2).
 
 The minimum delays count the same terms early. A partition register may be
 clocked up to 30 ps off the top's mean, and a path from a die port also sees
@@ -786,7 +786,7 @@ left the top's cross-slice paths in the strip, which run between repair
 buffers in hops of up to 117 um on M2, 25 to 30 ps short under the raised
 capacitance before any cell changed (runs kit-eco-6 and clean-2). The top's
 ECO repairs setup once more on its routed database for them, and closed
-them with 2.7 ps to spare in run clean-2.
+them with 2.7 ps to spare in run clean-2 and 3.5 ps in run clean-3.
 
 Size
 ----

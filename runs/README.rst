@@ -520,3 +520,43 @@ macros and taps.
      - deck passed
      - 3,805
      - ``kit_eco.rst``, ``agung_rxl/signoff_clean2_eco.txt``
+   * - clean-3
+     - rxl_link
+     - both levels from an empty build folder in the workspace: frozen partition, recorded; the same layout as clean-2
+     - +7.2
+     - 0
+     - +3.2
+     - 0
+     - deck passed
+     - 4,774
+     - ``clean3_signoff.txt``, ``rxl_link/signoff_clean3.txt``
+   * - clean-3
+     - agung_rxl
+     - frozen top, recorded; the same layout as clean-2
+     - +3.5
+     - 0
+     - +5.4
+     - 0
+     - deck passed
+     - 3,794
+     - ``clean3_signoff.txt``, ``agung_rxl/signoff_clean3.txt``
+   * - clean-3
+     - rxl_link
+     - the partition's kit-update ECO with the lane step at 0.5 ps of hold, recorded; port skew 45.94 ps, signed off
+     - +2.6
+     - 0
+     - +0.5
+     - 0
+     - deck passed
+     - 4,789
+     - ``kit_eco.rst``, ``rxl_link/signoff_clean3_eco.txt``
+   * - clean-3
+     - agung_rxl
+     - the top's kit-update ECO on clean-3's partition views, recorded; open only on the port-buffer ``tool:`` row
+     - +3.5
+     - 0
+     - +7.9
+     - 0
+     - deck passed
+     - 3,805
+     - ``kit_eco.rst``, ``agung_rxl/signoff_clean3_eco.txt``

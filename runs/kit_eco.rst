@@ -462,8 +462,10 @@ is that no net stopped the resizer here (RSZ-0074), while in kit-eco-7 the
 worst path kept the cells and wiring of its first stage. The top's setup at
 sign-off is thin, and a rebuild of the frozen top can move it, as top-11
 against clean-2 shows (+2.5 ps and +3.5 ps frozen). The sign-off counts 299
-changed cells at the top (the flow's count is 290, without the flavor swaps
-of the stage after the route).
+changed cells at the top against the flow's 290. The reason given here
+before, the flavor swaps after the route, was wrong: every moved cell was
+also resized, and the sign-off's figure equals the sum of the four kinds, so
+it counts those cells twice (run clean-3 below).
 
 Run kit-eco-10: the lane step to 0.5 ps of hold
 -----------------------------------------------
@@ -494,3 +496,50 @@ port skew at SS            47.18 ps        45.94 ps
 setup at SS                +1.7 ps         +2.6 ps
 hold at FF                 +0.5 ps         +0.5 ps
 =========================  ==============  ==============
+
+Run clean-3: both ECO levels with the lane step at 0.5 ps
+---------------------------------------------------------
+
+Both levels, frozen and ECO, were built again from an empty build folder in
+the workspace at 8 threads (``runs/clean3_signoff.txt``). The frozen levels
+came out as in clean-2, with the same stage reports and sign-off figures. The
+partition's ECO took the lane step of kit-eco-10, ten lane buffers in three
+passes::
+
+  kit_eco: early_clkbuf_lane_1 from BUFx12f_ASAP7_75t_L to BUFx12_ASAP7_75t_SL, skew 45.7 -> 43.5 ps, hold 0.6 ps
+  kit_eco: lane pass 0, 8 lane buffers changed, worst lane skew 45.3 ps
+  kit_eco: early_clkbuf_lane_0 from BUFx10_ASAP7_75t_SL to BUFx12_ASAP7_75t_SL, skew 45.4 -> 43.9 ps, hold 0.9 ps
+  kit_eco: lane pass 2, 0 lane buffers changed, worst lane skew 44.2 ps
+
+Its sign-off passed every check, port skew at 45.94 ps against 47.05, and
+``--release`` passed as well::
+
+  SIGNOFF PASS rxl_link-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rxl_link-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The top's ECO ran on these partition views. Its routed repair met setup again
+(-60.8 ps after the route, +2.6 ps repaired, 35 cells changed), and the
+sign-off read +3.5 ps of setup and +7.9 ps of hold. It is open only on the
+port-buffer ``tool:`` row; ``levels`` passes now that the partition's ECO is
+signed off::
+
+  SIGNOFF OPEN agung_rxl-eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+figure                     rxl_link-eco        agung_rxl-eco
+=========================  ==================  ==================
+setup at SS                +2.6 ps             +3.5 ps
+hold at FF                 +0.5 ps             +7.9 ps
+port skew at SS            45.94 ps            33.10 ps
+changed instances          786                 290
+  added                    245                 140
+  removed                  4                   0
+  resized                  537                 150
+  moved                    97                  9
+nets routed again          1,900               676
+sign-off's count           883                 299
+=========================  ==================  ==================
+
+Every moved cell was also resized, so the flow counts 786 and 290 instances,
+while the sign-off's figure is the sum of the four kinds. With eight
+partitions the block changes 6,578 instances (8 x 786 + 290).

@@ -27,8 +27,8 @@ agung_rxl-eco,exceptions,16
 agung_rxl-eco,hold_slack_ns,0.007948
 agung_rxl-eco,max_delays_ns,0.941
 agung_rxl-eco,period_ns,0.941
-agung_rxl-eco,power_mw,252.225
-agung_rxl-eco,setup_slack_ns,0.002734
+agung_rxl-eco,power_mw,252.239
+agung_rxl-eco,setup_slack_ns,0.003454
 agung_rxl-eco,synth_cells,17618
 agung_rxl-eco,timed_endpoints,25748
 agung_rxl-eco,wire_length_um,288221
@@ -50,16 +50,16 @@ rxl_link,wire_length_um,164894
 rxl_link-eco,bench_credit_loop_flits_per_cycle,2
 rxl_link-eco,bench_flits_per_cycle,2
 rxl_link-eco,bench_latency_cycles,10
-rxl_link-eco,cell_area_um2,4788.7
+rxl_link-eco,cell_area_um2,4788.76
 rxl_link-eco,core_area_um2,12957.6
 rxl_link-eco,die_area_um2,13080.8
-rxl_link-eco,eco_changed_cells,889
+rxl_link-eco,eco_changed_cells,883
 rxl_link-eco,excepted_endpoints,0
 rxl_link-eco,exceptions,4
-rxl_link-eco,hold_slack_ns,0.000454
+rxl_link-eco,hold_slack_ns,0.000518
 rxl_link-eco,period_ns,0.941
-rxl_link-eco,power_mw,30.467
-rxl_link-eco,setup_slack_ns,0.001716
+rxl_link-eco,power_mw,30.4688
+rxl_link-eco,setup_slack_ns,0.002568
 rxl_link-eco,synth_cells,28825
 rxl_link-eco,timed_endpoints,23956
-rxl_link-eco,wire_length_um,165363
+rxl_link-eco,wire_length_um,165362

@@ -10,40 +10,40 @@ per link. Each link is the hardened partition `rxl_link` (two
 strip along the north edge holds the error counters, the configuration, the
 register port on `rclk` and the token return.
 
-![Routed top agung_rxl after the kit-update ECO, run clean-2](runs/images/agung_rxl_eco_final.png)
+![Routed top agung_rxl after the kit-update ECO, run clean-3](runs/images/agung_rxl_eco_final.png)
 
 ## Status
 
-**Release 1.0 is commit 966780f. The partition `rxl_link` is signed off. The top `agung_rxl` is not: its sign-off is open only on the port-buffer check, which the command cannot judge at this level. Neither kit-update ECO level is signed off: the partition's ECO is open on port skew, 0.13 ps over its limit, and the top's ECO is open on the port-buffer check and on the partition's ECO below it. `signoff run --release` passes only `rxl_link`.**
+**Release 1.1 is the flow of commit 7c4bfd3, built and signed off by run clean-3 from an empty build folder. The partition `rxl_link` is signed off, frozen and after the kit-update ECO, and `signoff run --release` passes both. The top `agung_rxl` is not signed off, frozen or ECO: each is open only on the port-buffer check, which the command cannot judge at this level (a `tool:` row, with `make check-port-buffers` standing in), and `--release` fails on that row.**
 
 | level | state | sign-off run | verdict |
 |---|---|---|---|
-| `rxl_link` | routed, timing ECO, fill, GDS and views | clean-2 (`runs/clean_signoff.txt`, `runs/rxl_link/signoff_clean2.txt`) | SIGNOFF PASS |
-| `agung_rxl` | routed on the partition's views, hold repair on the routed database, timing ECO, fill and GDS | clean-2 (`runs/agung_rxl/signoff_clean2.txt`) | SIGNOFF OPEN: 28 checks pass; open: electrical, the port-buffer `tool:` row |
-| `rxl_link-eco` | kit update by ECO on the frozen partition | clean-2 (`runs/kit_eco.rst`, `runs/rxl_link/signoff_clean2_eco.txt`) | SIGNOFF OPEN: 27 checks pass; open: clocks, port skew 47.18 ps against 47.05 |
-| `agung_rxl-eco` | kit update by ECO on the frozen top, with the partition ECO's views and a setup and hold repair on the routed database | clean-2 (`runs/agung_rxl/signoff_clean2_eco.txt`) | SIGNOFF OPEN: 27 checks pass; open: electrical (the port-buffer `tool:` row) and levels (the partition's ECO is open) |
+| `rxl_link` | routed, timing ECO, fill, GDS and views | clean-3 (`runs/clean3_signoff.txt`, `runs/rxl_link/signoff_clean3.txt`) | SIGNOFF PASS; `--release` PASS |
+| `agung_rxl` | routed on the partition's views, hold repair on the routed database, timing ECO, fill and GDS | clean-3 (`runs/agung_rxl/signoff_clean3.txt`) | SIGNOFF OPEN: 28 checks pass; open: electrical, the port-buffer `tool:` row; `--release` FAIL on that row |
+| `rxl_link-eco` | kit update by ECO on the frozen partition | clean-3 (`runs/kit_eco.rst`, `runs/rxl_link/signoff_clean3_eco.txt`) | SIGNOFF PASS; `--release` PASS |
+| `agung_rxl-eco` | kit update by ECO on the frozen top, with the partition ECO's views and a setup and hold repair on the routed database | clean-3 (`runs/agung_rxl/signoff_clean3_eco.txt`) | SIGNOFF OPEN: 29 checks pass; open: electrical, the port-buffer `tool:` row; `--release` FAIL on that row |
 
-Every figure below comes from run clean-2, a `make signoff` at 8 threads in a
-fresh clone with an empty build folder, started on commit a1b11ca. The clone
-took the later commits of the flow before the stages that they change ran,
-up to commit 966780f, and `runs/clean_signoff.txt` lists each stage with its
-time, each verdict and the commit it ran on. The commits after 966780f add
-records and documents, let mutant 98's proof share mutant 91's black boxes,
-and lower the partition ECO's lane-step hold margin to 0.5 ps (see Open
-items), with which neither ECO level has been rebuilt from a clean checkout. CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME
-on commit 86af3e6; the commits after it change the pending list, records,
-documents and the proof files, which CI does not run.
+Every figure below comes from run clean-3 (`runs/clean3_signoff.txt`):
+`make views HANDOFF_ECO=1 THREADS=8` on commit 3db59f0 with the build
+folder emptied, then `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
+commit 7c4bfd3, whose flow inputs are the same, which found every stage up
+to date and ran the sign-offs and the own checks, and then `signoff run
+--release` on each configuration. The frozen levels came out as in run
+clean-2 (release 1.0, commit 966780f), whose partition ECO missed port skew
+by 0.13 ps. The commit after 7c4bfd3 records the run and adds the top ECO's
+change count to the build step of `make signoff`. CI (`.ci/run`) passed all
+8 steps in a fresh clone with an empty HOME on commit CI_COMMIT.
 
 ## Targets
 
-| target | limit | frozen (clean-2) | ECO (clean-2) |
+| target | limit | frozen (clean-3) | ECO (clean-3) |
 |---|---|---|---|
-| setup at `SS`, every mode, partition | 0 | +7.2 ps | +1.7 ps |
+| setup at `SS`, every mode, partition | 0 | +7.2 ps | +2.6 ps |
 | hold at `FF`, every mode, partition | 0 | +3.2 ps | +0.5 ps |
-| setup at `SS`, every mode, top (partition views) | 0 | +3.5 ps | +2.7 ps |
+| setup at `SS`, every mode, top (partition views) | 0 | +3.5 ps | +3.5 ps |
 | hold at `FF` and `SS`, every mode, top (partition views) | 0 | +5.4 ps | +7.9 ps |
-| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +5.4 ps, hold +5.4 ps; PHY input hold at `FF` +14.0 ps (DR-9; `runs/agung_rxl/flat_timing_clean2.txt`) | setup +3.5 ps, hold +5.7 ps; PHY input hold at `FF` +11.3 ps (`runs/agung_rxl/flat_timing_clean2_eco.txt`) |
-| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | passes at both levels | partition 47.18 ps (a miss, open); top passes |
+| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +5.4 ps, hold +5.4 ps; PHY input hold at `FF` +14.0 ps (DR-9; `runs/agung_rxl/flat_timing_clean3.txt`) | setup +3.5 ps, hold +5.7 ps; PHY input hold at `FF` +11.2 ps (`runs/agung_rxl/flat_timing_clean3_eco.txt`) |
+| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | passes at both levels | partition 45.94 ps, top 33.10 ps |
 | static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | 1.73% on VDD and 1.87% on VSS | 1.75% on VDD and 1.89% on VSS |
 | power at `SS`, throughput workload | none | 30.2 mW a partition, 250.2 mW the block | 30.5 mW a partition, 252.2 mW the block |
 | throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000; 2.000 after a full buffer | 2.000 and 16.000, and 2.000 after a full buffer, on the ECO netlists (the sign-off's gate-level runs) |
@@ -54,7 +54,7 @@ documents and the proof files, which CI does not run.
 | channels between partitions | at most 12 um | 10.134 um | 10.134 um |
 | DRC, LVS | a stock block's classes only | both pass (the top's deck on a sample of its windows) | both pass |
 | banned instances | 0 | | 0 in both ECO layouts (`make check-banned`) |
-| changed instances | recorded | | partition 792 (245 added, 4 removed, 543 resized, 97 moved; 1,900 nets routed again), top 290 (140 added, 150 resized, 9 moved; 676 nets), block 6,626 (eight partitions and the top) |
+| changed instances | recorded | | partition 786 (245 added, 4 removed, 537 resized, 97 of them also moved; 1,900 nets routed again), top 290 (140 added, 150 resized, 9 of them also moved; 676 nets), block 6,578 (eight partitions and the top); the sign-off's figure, the sum of the four kinds, is 883 and 299 |
 
 | verification | result |
 |---|---|
@@ -68,7 +68,7 @@ documents and the proof files, which CI does not run.
 | protocol models | both pass on the read-wins arbitration (link messages 9.4 million states, buffer pipeline 18,544); 13 planted faults caught (`make model`, `make model-fault`) |
 | scan shift, both levels | every chain returns the pattern (73 at the top, 8 in the partition; `make check-scan STAGE=final`) |
 | four-state reset | no control output is X or Z after reset, both levels (`make check-four-state`) |
-| port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition (`make check-port-buffers`, frozen layouts); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
+| port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition, in the frozen and the ECO layouts (`make check-port-buffers`, `make check-port-buffers ECO=1`); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
 
 Sizes: the partition synthesizes to 28,825 cells at `DESKEW_DEPTH` = 6 and
 places about 32,900 (signoff-10), against the planned 27,000 that the locked
@@ -93,7 +93,7 @@ The protocol models need Debian's `rumur`.
 | `make final-rxl_link`, `make final-agung_rxl` | a level through its clock tree, routing, timing ECO, fill and GDS (at the top, a hold repair on the routed database comes first) |
 | `make pictures` | pictures of both final layouts in `build/<level>/final.png`, as in `runs/images/` |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, pin order of each edge) |
-| `make signoff` | both levels, frozen and ECO, from a clean checkout to GDS, `signoff run` on all four configurations, then the own checks on the frozen and the ECO layouts and `make check-banned` (hours); `SIGNOFF_ARGS=--record` records the runs |
+| `make signoff` | both levels, frozen and ECO, from a clean checkout to GDS, `signoff run` on all four configurations (the partitions side by side, then each top alone), then the own checks on the frozen and the ECO layouts and `make check-banned` side by side (about 4 h at 8 threads); `SIGNOFF_ARGS=--record` records the runs, and each run's log is in `build/signoff-logs/` |
 | `make kit-update` | the kit update derived from the installed kit into `build/kit_update/` (banned cells, raised capacitance) |
 | `make eco-final-rxl_link`, `make eco-final-agung_rxl` | the kit-update ECO of a level on its frozen final database, in `build/<level>_eco/` (`runs/kit_eco.rst`) |
 | `make check-banned` | no banned cell in either ECO layout |
@@ -101,7 +101,7 @@ The protocol models need Debian's `rumur`.
 | `make prove-mutant91` | the equivalence proof of the partition's surviving mutant (a few minutes, not in CI) |
 | `make prove-mutant98` | the proof that the top's control survivor cannot be reached under the token rule (20 minutes, not in CI) |
 | `make checks STAGE=final` | the project's own checks (scan shift, four-state reset, SLVT share, channels, port buffers, flat timing, summed IR drop, flit rate after a full buffer, random seeds of the partition bench) |
-| `make checks ECO=1` | the layout checks (SLVT share, channels, flat timing, summed IR drop) on the ECO databases |
+| `make checks ECO=1` | the layout checks (SLVT share, channels, port buffers, flat timing, summed IR drop) on the ECO databases |
 
 `make ci` runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's flow
@@ -130,7 +130,5 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen layouts, and was not run on the ECO layout; tried again with signoff 1.6d on top-9, top-10, top-11 and clean-2 |
-| partition ECO port skew (`rxl_link-eco:clocks`) | 47.18 ps against 47.05 on lane 1, 4 of 1,104 port registers over (clean-2); 47.42, 48.0 and 47.33 ps in kit-eco-5, kit-eco-8 and kit-eco-9 | the kit update bans the SLVT `SDFHx1` that 174 of the 256 PHY capture flops took, which leaves lanes 0, 1 and 3 under 3 ps of setup and 1 to 2 ps of hold at the frozen lane skew; the ECO's lane step kept 1 ps of hold, and a later lane clock would have taken it below. With 0.5 ps (in the flow since the commit after the release record) a scratch run passed port skew at 45.94 ps with hold +0.5 ps (kit-eco-10, `runs/kit_eco.rst`); both ECO levels are still to be rebuilt and signed off with it |
-| top ECO level check (`agung_rxl-eco:levels`) | open | the partition's ECO sign-off is open, not passed |
+| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2 and clean-3 |
 | partition starting utilization | 52.9% against 52% | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, and CI's floorplan check reports it as open from `scripts/listed_misses` and fails if it passes while listed |
