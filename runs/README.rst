@@ -560,3 +560,13 @@ macros and taps.
      - deck passed
      - 3,805
      - ``kit_eco.rst``, ``agung_rxl/signoff_clean3_eco.txt``
+   * - util-1
+     - rxl_link
+     - synthesis without ABC's buffering and sizing (scratch, not in the flow); starting utilization 51.5%, sign-off fails only ``record``
+     - +0.9
+     - 0
+     - +1.6
+     - 0
+     - deck passed
+     - 4,758
+     - ``rxl_link_utilization.rst``

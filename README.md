@@ -23,6 +23,10 @@ register port on `rclk` and the token return.
 | `rxl_link-eco` | kit update by ECO on the frozen partition | clean-3 (`runs/kit_eco.rst`, `runs/rxl_link/signoff_clean3_eco.txt`) | SIGNOFF PASS; `--release` PASS |
 | `agung_rxl-eco` | kit update by ECO on the frozen top, with the partition ECO's views and a setup and hold repair on the routed database | clean-3 (`runs/agung_rxl/signoff_clean3_eco.txt`) | SIGNOFF OPEN: 29 checks pass; open: electrical, the port-buffer `tool:` row; `--release` FAIL on that row |
 
+The own checks pass on the frozen and the ECO layouts except the
+partition's starting utilization, a listed miss (see Open items), so `make
+signoff` ends with a failure on the two check sets.
+
 Every figure below comes from run clean-3 (`runs/clean3_signoff.txt`):
 `make views HANDOFF_ECO=1 THREADS=8` on commit 3db59f0 with the build
 folder emptied, then `make signoff THREADS=8 SIGNOFF_ARGS=--record` on
@@ -32,7 +36,7 @@ to date and ran the sign-offs and the own checks, and then `signoff run
 clean-2 (release 1.0, commit 966780f), whose partition ECO missed port skew
 by 0.13 ps. The commit after 7c4bfd3 records the run and adds the top ECO's
 change count to the build step of `make signoff`. CI (`.ci/run`) passed all
-8 steps in a fresh clone with an empty HOME on commit CI_COMMIT.
+8 steps in a fresh clone with an empty HOME on commit 4fe7a52 (18 minutes); the commit after it changes only this README.
 
 ## Targets
 
@@ -131,4 +135,4 @@ through global placement with its constraint checks, the floorplan check, and
 | item | figure | cause |
 |---|---|---|
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2 and clean-3 |
-| partition starting utilization | 52.9% against 52% | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, and CI's floorplan check reports it as open from `scripts/listed_misses` and fails if it passes while listed |
+| partition starting utilization | 52.9% against 52% (clean-3) | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, and CI's floorplan check reports it as open from `scripts/listed_misses` and fails if it passes while listed. A scratch run that ends ABC's script before its buffering and sizing (util-1, `runs/rxl_link_utilization.rst`) started at 51.5% and signed off the partition at +0.9 ps setup and +1.6 ps hold, failing only the record of its cell count; it is not in the flow, since both levels and both ECO levels must then be rebuilt and signed off again |
