@@ -10,10 +10,12 @@ switch at the north edge. These notes give what you need to place the block
 in the die and to time it there. The function and the ports are given in the
 Agung-RXL specification and the Agung-RXL interface.
 
-The partition is signed off (run signoff-3). The top is not signed off. Its
-sign-off (run top-4, rebuilt clean) is open on slack and on electrical checks,
-and the repository's pending list gives each open item. Figures below that the
-current closure runs will change name the run they come from.
+In release 1.1 (run clean-3) the partition is signed off, both frozen and
+after the kit update. The top is not signed off, frozen or after the kit
+update. Its sign-off is open only on the port-buffer check, which the
+sign-off command cannot judge at this level, and the repository's pending
+list gives that item with the check that stands in for it. Figures below
+name the run they come from.
 
 Outline
 -------
@@ -555,8 +557,9 @@ without it began to build the top again from its floorplan.
        on all four configurations, and the project's own checks on the frozen
        and the ECO layouts
 
-Each target builds whatever it needs from the levels below it. In a fresh
-clone ``make signoff`` took about 1 h 15 for the partition and 1 h 5 for the
-top at 8 threads, most of it in detailed routing, before the top's hold
-repair was added. That stage routes its new cells' nets again, which took 23
+Each target builds whatever it needs from the levels below it. From an
+empty build folder at 8 threads (run clean-3) the frozen partition took
+48 minutes and the frozen top 55, most of it in detailed routing, the
+partition's ECO 25 minutes and the top's 27. The four sign-offs and the own
+checks then took 1 h 15, so ``make signoff`` takes about 4 h. That stage routes its new cells' nets again, which took 23
 minutes on 4 threads for top-10's 224 hold cells.
