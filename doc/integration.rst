@@ -561,5 +561,6 @@ Each target builds whatever it needs from the levels below it. From an
 empty build folder at 8 threads (run clean-3) the frozen partition took
 47 minutes and the frozen top 64, most of it in detailed routing, the
 partition's ECO 18 minutes and the top's 28. The four sign-offs and the own
-checks then took 1 h 15, so ``make signoff`` takes about 4 h. That stage routes its new cells' nets again, which took 23
+checks then took 1 h 15, so ``make signoff`` takes about 4 h.
+The top's hold repair on its routed database routes its new cells' nets again, which took 23
 minutes on 4 threads for top-10's 224 hold cells.
