@@ -36,7 +36,7 @@ to date and ran the sign-offs and the own checks, and then `signoff run
 clean-2 (release 1.0, commit 966780f), whose partition ECO missed port skew
 by 0.13 ps. The commit after 7c4bfd3 records the run and adds the top ECO's
 change count to the build step of `make signoff`. CI (`.ci/run`) passed all
-8 steps in a fresh clone with an empty HOME on commit 4fe7a52 (18 minutes); the commits after it change only this README and the run records.
+8 steps in a fresh clone with an empty HOME on commit 4fe7a52 (18 minutes); the commits after it change only documents and run records.
 
 ## Targets
 
