@@ -54,7 +54,21 @@ This meets the starting utilization on the frozen outline with the same
 final area, but the partition closes with 6.3 ps less setup slack. It is not
 in the flow. Taking it means rebuilding and signing off both levels and both
 ECO levels again: the top on the new partition views, and the partition's
-ECO with less setup for its lane step and for the raised capacitance. The
+ECO with less setup for its lane step and for the raised capacitance (see below). The
 setting belongs in the partition's synthesis settings, not in the shared
 synthesis script, since the top's figures do not depend on it. That rebuild
 was not run.
+
+The partition's kit-update ECO was then started on util-1's database, in the
+same worktree. It stopped after 83 s in its route stage, in the step that
+takes hold cells off the PHY capture paths, after the repair before the
+route had left 190 endpoints short of its margin (worst -2.0 ps, a capture
+flop of lane 9)::
+
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+  flow: build/rxl_link_eco/logs/2_route.log FAILED (exit 1) after 83 s
+
+The pin and its net were not traced in this run. The ECO of the frozen
+partition does not meet this error (runs clean-2 and clean-3), so util-1's
+netlist must pass the ECO before it can replace the frozen one.

@@ -135,4 +135,4 @@ through global placement with its constraint checks, the floorplan check, and
 | item | figure | cause |
 |---|---|---|
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2 and clean-3 |
-| partition starting utilization | 52.9% against 52% (clean-3) | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, and CI's floorplan check reports it as open from `scripts/listed_misses` and fails if it passes while listed. A scratch run that ends ABC's script before its buffering and sizing (util-1, `runs/rxl_link_utilization.rst`) started at 51.5% and signed off the partition at +0.9 ps setup and +1.6 ps hold, failing only the record of its cell count; it is not in the flow, since both levels and both ECO levels must then be rebuilt and signed off again |
+| partition starting utilization | 52.9% against 52% (clean-3) | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, and CI's floorplan check reports it as open from `scripts/listed_misses` and fails if it passes while listed. A scratch run that ends ABC's script before its buffering and sizing (util-1, `runs/rxl_link_utilization.rst`) started at 51.5% and signed off the partition at +0.9 ps setup and +1.6 ps hold, failing only the record of its cell count, but its kit-update ECO stopped in the route stage on GRT-0703, not yet traced; it is not in the flow, since its ECO must pass first and both levels and both ECO levels must then be rebuilt and signed off again |
