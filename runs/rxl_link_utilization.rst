@@ -72,3 +72,43 @@ flop of lane 9)::
 The pin and its net were not traced in this run. The ECO of the frozen
 partition does not meet this error (runs clean-2 and clean-3), so util-1's
 netlist must pass the ECO before it can replace the frozen one.
+
+Run util-1-eco: the ECO again, with the trim fixed (scratch)
+------------------------------------------------------------
+
+The trim step before the route takes hold cells off the PHY capture paths with
+``remove_buffers``. Inside the incremental global route, the resizer then
+joins the two nets' global routes at the buffer's pins, and the router stops
+where no segment ends at a pin position. On clean-3's layout the step removed
+4 cells and met no such pin, and on util-1's it had 51 to remove. The step now
+reconnects each removed cell's loads to its input net and destroys the cell and
+its output net, so the joined net is only marked for routing, like every other
+net whose pins change. The frozen flow's trim, which runs before any routing,
+keeps ``remove_buffers``.
+
+The partition's ECO was run again on util-1's frozen database with that change,
+in the same scratch worktree and at 8 threads, and signed off with
+``signoff/rxl_link_eco.toml`` after ``make eco-frozen-except``::
+
+  balance: 51 cells removed
+  kit_eco: repaired slow setup 0.5 ps, hold 11.8 ps
+  eco: setup round 1, 0 cells faster, worst 1.1 ps
+  eco: hold round 1 at fast, 0 cells slower, worst 0.1 ps
+  FAIL  record       16 of 18 items passed, 0 s
+          fail eco_changed_cells: 957, recorded as 883 (within 17.7)
+          fail synth_cells: 26449, recorded as 28825 (within 576)
+
+=============================  ===============  ===============
+partition ECO, sign-off        clean-3          util-1-eco
+=============================  ===============  ===============
+setup at ``SS``                +2.6 ps          +1.1 ps
+hold at ``FF``                 +0.5 ps          +0.3 ps
+port skew at ``SS``            45.94 ps         45.78 ps
+changed cells (sign-off)       883              957
+=============================  ===============  ===============
+
+Every check but ``record`` passed, and ``record`` fails only because both
+figures differ from the recorded run. The setting and the fix were then taken
+into the flow, and both levels and both ECO levels were rebuilt from an empty
+build folder (run clean-4).
+
