@@ -786,7 +786,15 @@ strip's clock branches by up to 37 ps of hold, more than any margin before
 routing could hold, and flat timing read the strip's scan paths 3 ps worse
 than sign-off. The top's ECO then works to 3 ps of setup, 4 ps of hold and
 15 ps of setup on the partitions' inputs, where the flow's extraction and
-sign-off's differed by 10 ps. The kit update adds 10% of wire capacitance later, and its
+sign-off's differed by 10 ps. The ports drive those inputs with no cell of the
+top between, so the top meets that margin by clocking the partition later. The
+ECO steps the first trunk buffer above the partition that is not yet the
+slowest flavor one flavor slower, looking up to four buffers up the trunk,
+and takes up to three such steps while every partition below the buffer keeps
+15 ps of input hold at ``FF`` and of output setup at ``SS``. In run clean-4
+both buffers next to ``u_link4`` were the slowest flavor already, and its PHY
+inputs missed setup by 6.1 ps. Three steps higher up its trunk gave them
++10.8 ps (run clean-6). The kit update adds 10% of wire capacitance later, and its
 ECO repairs under that capacitance, so no margin was held back for it. That
 left the top's cross-slice paths in the strip, which run between repair
 buffers in hops of up to 117 um on M2, 25 to 30 ps short under the raised

@@ -112,3 +112,68 @@ figures differ from the recorded run. The setting and the fix were then taken
 into the flow, and both levels and both ECO levels were rebuilt from an empty
 build folder (run clean-4).
 
+Run clean-4: the setting and the fix in the flow
+------------------------------------------------
+
+Commit f583b27 puts the shortened ABC script in the partition's synthesis
+settings and the detaching trim in the kit-update ECO. ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` ran on it in a fresh checkout with an empty
+build folder, with the partition's ECO started by hand beside the frozen top
+as in run clean-3. The partition came out as in util-1, cell for cell, and so
+did its ECO::
+
+  floorplan: starting utilization 0.5153, written build/rxl_link/floorplan.odb
+  SIGNOFF PASS rxl_link: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rxl_link-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen top then missed setup on the paths from the PHY ports into
+``u_link4``, which run through no cell of the top (the flow's timing of the
+final database, with the views and the extracted parasitics)::
+
+  u_link4/phy_rxd[153] (rxl_link)      1196.1 1202.2   -6.1 (VIOLATED)
+  u_link4/phy_rxd[213] (rxl_link)      1194.9 1200.0   -5.1 (VIOLATED)
+  eco: u_link4 clock through BUFx12f_ASAP7_75t_R, input setup -6.1 ps
+
+The partition's own worst PHY input, ``phy_rxd[153]`` into the capture flop
+of lane 9, bit 9, reads +0.9 ps (clean-3: +7.2 ps on lane 4). The top reads
+each partition's PHY inputs less the offset of that partition's clock from
+the top's mean, which was about 7 ps early at ``u_link4`` here and 4.3 ps in
+clean-3. The top's ECO delays such a partition's clock by one flavor step on
+the trunk buffer next to it, or the one above that, and both were the slowest
+flavor already. The make was stopped once the partition sign-offs had
+passed. The frozen top's sign-off, left to end on its own, read 2.7 ps worse
+than the flow on the same path::
+
+  FAIL  slack        35 of 36 items passed, 54 s
+          fail setup/func/SS: -0.008798 ns (at least 0), phy_rxd[1177] to u_link4/phy_rxd[153]; 148 of 10550 endpoints miss, by 0.333 ns in all
+  SIGNOFF FAIL agung_rxl (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its hold was +7.8 ps, and ``electrical`` failed only on the port-buffer row
+that the pending list holds. The top's ECO was built but not signed off in this
+run.
+
+Run trim-3: the capture trim again after the detailed route (scratch)
+--------------------------------------------------------------------
+
+On clean-4's partition, ``phy_rxd[153]`` has five hold cells and 16.2 ps of
+hold at ``FF`` after the detailed route, while the trim before the route saw
+it at -7.2 ps of setup with too little hold to give up a cell. A stage after
+the route's extraction ran the same trim on the extracted parasitics,
+detached the cells and routed their nets again (clean-4's build copied, the
+stages before it found up to date)::
+
+  balance: 21 cells removed
+  trim: trimmed slow setup -0.2 ps, hold 11.9 ps
+
+=============================  ===============  ===============
+partition, flow's final        clean-4          trim-3
+=============================  ===============  ===============
+worst PHY input setup          +0.9 ps          +4.4 ps
+worst hold at ``FF``           +1.6 ps          +0.3 ps
+=============================  ===============  ===============
+
+The worst PHY input then has two ``HB4xp67`` cells, whose 63 ps at ``SS``
+each are too coarse a step, at +4.4 ps of setup and +10.3 ps of hold, and
+the earliest lanes lost hold. Against the 7 ps at ``u_link4`` this would
+still miss at the top, so the stage was not taken into the flow.
+
