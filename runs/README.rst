@@ -570,3 +570,63 @@ macros and taps.
      - deck passed
      - 4,758
      - ``rxl_link_utilization.rst``
+   * - util-1-eco
+     - rxl_link
+     - the kit-update ECO on util-1's layout, its trim detaching the hold cells (scratch); sign-off fails only ``record``
+     - +1.1
+     - 0
+     - +0.3
+     - 0
+     - deck passed
+     - 4,770
+     - ``rxl_link_utilization.rst``
+   * - clean-4
+     - rxl_link
+     - both levels from an empty build folder on commit f583b27 (the partition's ABC script in the flow); starting utilization 51.5%, signed off
+     - +0.9
+     - 0
+     - +1.6
+     - 0
+     - deck passed
+     - 4,758
+     - ``rxl_link_utilization.rst``
+   * - clean-4
+     - rxl_link
+     - the partition's kit-update ECO, signed off
+     - +1.1
+     - 0
+     - +0.3
+     - 0
+     - deck passed
+     - 4,770
+     - ``rxl_link_utilization.rst``
+   * - clean-4
+     - agung_rxl
+     - frozen top on clean-4's partition views; PHY inputs into ``u_link4`` miss setup, sign-off FAIL on ``slack``
+     - -8.8
+     - -333
+     - +7.8
+     - 0
+     - deck passed
+     - 3,809
+     - ``rxl_link_utilization.rst``
+   * - trim-3
+     - rxl_link
+     - clean-4's partition with the capture trim run again after the detailed route (scratch, not in the flow); flow's final report
+     - +4.4
+     - not kept
+     - +0.3
+     - 0
+     - not run
+     - not kept
+     - ``rxl_link_utilization.rst``
+   * - clean-6
+     - agung_rxl
+     - clean-4's partition, the top redone from its hold repair with the clock steps of commit 816df5c; setup met, sign-off FAIL on slew at 16 partition pins
+     - +7.8
+     - 0
+     - +7.8
+     - 0
+     - deck passed
+     - 3,809
+     - ``rxl_link_utilization.rst``

@@ -177,3 +177,52 @@ each are too coarse a step, at +4.4 ps of setup and +10.3 ps of hold, and
 the earliest lanes lost hold. Against the 7 ps at ``u_link4`` this would
 still miss at the top, so the stage was not taken into the flow.
 
+Run clean-6: the top's clock steps, and the slew at two PHY pins
+----------------------------------------------------------------
+
+Commit 816df5c lets the top's ECO step a partition's clock further: up to three
+flavor steps, each on the nearest of the first four trunk buffers above the
+partition that is not the slowest flavor yet, while every partition below that
+buffer keeps 15 ps of input hold at ``FF`` and of output setup at ``SS``.
+Clean-4's build folder was copied, and ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on that commit redid the top from its hold repair on,
+since only the top's ECO settings had changed. The stages of the partition and
+of its ECO were found up to date::
+
+  eco: u_link4 clock through clk_trunk_1_0_1 now BUFx12f_ASAP7_75t_R, input setup 2.5 ps
+  eco: u_link4 clock through clk_trunk_1_4 now BUFx12f_ASAP7_75t_R, input setup 10.8 ps
+  PASS  slack        36 of 36 items passed, 59 s
+  FAIL  electrical   10 of 13 items passed, 59 s
+          fail slew/func/SS: 16 pins over; worst u_link0/phy_rxd[76] 0.02916 ns (at most 0.02), u_link1/phy_rxd[76] 0.02916 ns (at most 0.02)
+
+Setup now passes at +7.8 ps and hold at +7.8 ps. The electrical check fails on
+``phy_rxd[76]`` and ``phy_rxd[147]`` of every partition (29.2 ps and 28.0 ps
+against the 20 ps that the partition's views set at those pins). The same 16
+pins failed in clean-4's top sign-off, behind its setup miss. The die's port
+drives each of them through no cell of the top, and inside the partition their
+first load is a hold cell that the setup repair sized up to
+``BUFx12f_ASAP7_75t_SL`` (``HB1xp67`` in clean-3). The partition's constraints
+give its PHY inputs an edge rate but no driver, so the larger input capacitance
+costs the partition nothing while the top's port buffer cannot drive it within
+20 ps.
+
+The partition and the partition ECO signed off, and ``signoff run
+--release`` passed the frozen partition in the workspace (lock applied). The
+top cannot mend the two pins, so the flow was put back to release 1.1's for
+the landing, and the commits stay in the history. The next run keeps the first
+cell on each PHY input at a small input capacitance (the top's port buffer
+modelled as the PHY inputs' driver in the partition's flow constraints, or
+that cell held out of the setup repair), and then rebuilds the partition, the
+top and both ECOs.
+
+=============================  ===============  ===============  ===============
+figure                         clean-3          clean-4          clean-6
+=============================  ===============  ===============  ===============
+starting utilization           52.9%            51.5%            51.5%
+partition setup / hold         +7.2 / +3.2 ps   +0.9 / +1.6 ps   +0.9 / +1.6 ps
+partition ECO setup / hold     +2.6 / +0.5 ps   +1.1 / +0.3 ps   +1.1 / +0.3 ps
+top setup / hold               +3.5 / +5.4 ps   -8.8 / +7.8 ps   +7.8 / +7.8 ps
+top slew at partition pins     passes           16 pins over     16 pins over
+top verdict                    OPEN (tool row)  FAIL             FAIL
+=============================  ===============  ===============  ===============
+
