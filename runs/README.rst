@@ -630,3 +630,13 @@ macros and taps.
      - deck passed
      - 3,809
      - ``rxl_link_utilization.rst``
+   * - clean-6
+     - agung_rxl
+     - the top's kit-update ECO on clean-4's partition ECO views; setup and hold met, sign-off FAIL on slew at the same 16 partition pins
+     - +5.1
+     - 0
+     - +8.0
+     - 0
+     - deck passed
+     - 3,817
+     - ``rxl_link_utilization.rst``

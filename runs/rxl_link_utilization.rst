@@ -148,12 +148,13 @@ than the flow on the same path::
           fail setup/func/SS: -0.008798 ns (at least 0), phy_rxd[1177] to u_link4/phy_rxd[153]; 148 of 10550 endpoints miss, by 0.333 ns in all
   SIGNOFF FAIL agung_rxl (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Its hold was +7.8 ps, and ``electrical`` failed only on the port-buffer row
-that the pending list holds. The top's ECO was built but not signed off in this
+Its hold was +7.8 ps. ``electrical`` failed on the port-buffer row that the
+pending list holds and on slew at 16 partition pins, which run clean-6 below
+traces. The top's ECO was built but not signed off in this
 run.
 
 Run trim-3: the capture trim again after the detailed route (scratch)
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 On clean-4's partition, ``phy_rxd[153]`` has five hold cells and 16.2 ps of
 hold at ``FF`` after the detailed route, while the trim before the route saw
@@ -195,7 +196,9 @@ of its ECO were found up to date::
   FAIL  electrical   10 of 13 items passed, 59 s
           fail slew/func/SS: 16 pins over; worst u_link0/phy_rxd[76] 0.02916 ns (at most 0.02), u_link1/phy_rxd[76] 0.02916 ns (at most 0.02)
 
-Setup now passes at +7.8 ps and hold at +7.8 ps. The electrical check fails on
+Setup now passes at +7.8 ps and hold at +7.8 ps, and the top's ECO on the
+partition ECO's views at +5.1 ps and +8.0 ps. The electrical check of both
+fails on
 ``phy_rxd[76]`` and ``phy_rxd[147]`` of every partition (29.2 ps and 28.0 ps
 against the 20 ps that the partition's views set at those pins). The same 16
 pins failed in clean-4's top sign-off, behind its setup miss. The die's port
@@ -222,6 +225,7 @@ starting utilization           52.9%            51.5%            51.5%
 partition setup / hold         +7.2 / +3.2 ps   +0.9 / +1.6 ps   +0.9 / +1.6 ps
 partition ECO setup / hold     +2.6 / +0.5 ps   +1.1 / +0.3 ps   +1.1 / +0.3 ps
 top setup / hold               +3.5 / +5.4 ps   -8.8 / +7.8 ps   +7.8 / +7.8 ps
+top ECO setup / hold           +3.5 / +7.9 ps   not signed off   +5.1 / +8.0 ps
 top slew at partition pins     passes           16 pins over     16 pins over
 top verdict                    OPEN (tool row)  FAIL             FAIL
 =============================  ===============  ===============  ===============

@@ -35,8 +35,13 @@ to date and ran the sign-offs and the own checks, and then `signoff run
 --release` on each configuration. The frozen levels came out as in run
 clean-2 (release 1.0, commit 966780f), whose partition ECO missed port skew
 by 0.13 ps. The commit after 7c4bfd3 records the run and adds the top ECO's
-change count to the build step of `make signoff`. CI (`.ci/run`) passed all
-8 steps in a fresh clone with an empty HOME on commit 4fe7a52 (18 minutes); the commits after it change only documents and run records.
+change count to the build step of `make signoff`. Commits f583b27 to
+816df5c put the partition's shortened ABC script and the top's further clock
+steps into the flow (runs clean-4 and clean-6, see Open items), and commit
+606479e takes them out again, so the flow at the head is release 1.1's.
+CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
+commit 4fe7a52 (18 minutes) and on commit 1888d07 with the shortened ABC
+script.
 
 ## Targets
 
