@@ -40,8 +40,8 @@ change count to the build step of `make signoff`. Commits f583b27 to
 steps into the flow (runs clean-4 and clean-6, see Open items), and commit
 606479e takes them out again, so the flow at the head is release 1.1's.
 CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
-commit 4fe7a52 (18 minutes) and on commit 1888d07 with the shortened ABC
-script.
+commit 729eef8, whose flow is release 1.1's (25 minutes at 3 jobs beside
+other runs), and on commit 1888d07 with the shortened ABC script.
 
 ## Targets
 
