@@ -640,3 +640,14 @@ macros and taps.
      - deck passed
      - 3,817
      - ``rxl_link_utilization.rst``
+   * - firstload-1
+     - rxl_link
+     - clean-6's flow with the capture paths held through the global route's repair (scratch, not in the flow); flow's final report, every PHY input's first load a small hold cell
+     - +1.9
+     - not kept
+     - +3.2
+     - 0
+     - not run
+     - not kept
+     - ``rxl_link_utilization.rst``
+

@@ -211,6 +211,13 @@ costs the partition nothing while the top's port buffer cannot drive it within
 
 The partition and the partition ECO signed off, and ``signoff run
 --release`` passed the frozen partition in the workspace (lock applied). The
+own checks passed on both layouts, 9 of 9 frozen and 5 of 5 after the ECO,
+the starting utilization among them::
+
+  channels: starting utilization: 51.5% (3565.2 um2 of cells and 3112.2 um2 of macros in 12957.6 um2 of core; target 52%, 50.5% to 52.1%)  ok
+  flat_timing: DR-9 PHY input hold at FF: 19.1 ps, phy_rxd[1574] to u_link6/g_lane[2].u_lane.captured[6]$_DFF_P_/D
+  ir_sum: VDD                  0.207%             1.538%   1.744%     3%  ok
+  ir_sum: VSS                  0.439%             1.419%   1.858%     3%  ok The
 top cannot mend the two pins, so the flow was put back to release 1.1's for
 the landing, and the commits stay in the history. The next run keeps the first
 cell on each PHY input at a small input capacitance (the top's port buffer
@@ -229,4 +236,31 @@ top ECO setup / hold           +3.5 / +7.9 ps   not signed off   +5.1 / +8.0 ps
 top slew at partition pins     passes           16 pins over     16 pins over
 top verdict                    OPEN (tool row)  FAIL             FAIL
 =============================  ===============  ===============  ===============
+
+Run firstload-1: the capture paths held through the global route's repair (scratch)
+-----------------------------------------------------------------------------------
+
+The two hold cells were ``HB1xp67`` after the clock tree's hold repair and
+``BUFx12f`` after the global route's repair, which sized them up for setup
+(read from each stage's database). The global route stage now holds every cell
+on the chains from the PHY ports to their capture flops as it is during that
+repair, as the kit-update ECO already does before its route, and leaves those
+paths to the trim and the flavor swaps that follow. The partition was run from
+its global route on, on clean-6's flow and clean-4's earlier stages (commit
+on top of 816df5c, not on main)::
+
+  input           1.9      4  phy_rxd[167] / g_lane[10].u_lane.captured[7]$_DFF_P_/D
+
+=============================  ===============  ===============  ===============
+partition, flow's final        clean-3          clean-4          firstload-1
+=============================  ===============  ===============  ===============
+setup at ``SS``                +7.2 ps          +0.9 ps          +1.9 ps
+hold at ``FF``                 +3.2 ps          +1.6 ps          +3.2 ps
+``BUFx12f`` on a PHY pin       0                2                0
+=============================  ===============  ===============  ===============
+
+Every first load on a PHY input is an ``HB1xp67`` or ``HB4xp67`` hold cell
+again, as in clean-3. The partition was not signed off, and the top, the ECOs and
+the sign-offs were not run on it: that rebuild, with the three changes
+together, is the next run.
 
