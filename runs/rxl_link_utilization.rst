@@ -245,9 +245,20 @@ The two hold cells were ``HB1xp67`` after the clock tree's hold repair and
 (read from each stage's database). The global route stage now holds every cell
 on the chains from the PHY ports to their capture flops as it is during that
 repair, as the kit-update ECO already does before its route, and leaves those
-paths to the trim and the flavor swaps that follow. The partition was run from
-its global route on, on clean-6's flow and clean-4's earlier stages (commit
-on top of 816df5c, not on main)::
+paths to the trim and the flavor swaps that follow. In ``flow/global_route.tcl``
+the repair became::
+
+  set held {}
+  foreach {endpoint cells} [port_chains $capture_ports] {
+      lappend held {*}[get_cells $cells]
+  }
+  set_dont_touch $held
+  repair_both_corners
+  unset_dont_touch $held
+
+The partition was run from its global route on, on clean-6's flow (commit
+816df5c with this change, in a scratch worktree) and clean-4's earlier
+stages::
 
   input           1.9      4  phy_rxd[167] / g_lane[10].u_lane.captured[7]$_DFF_P_/D
 
