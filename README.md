@@ -140,4 +140,4 @@ through global placement with its constraint checks, the floorplan check, and
 | item | figure | cause |
 |---|---|---|
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4 and clean-6, same result |
-| partition starting utilization | 52.9% against 52% (clean-3); 51.5% in runs clean-4 and clean-6, which are not the release | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, `signoff/pending` lists it, and CI's floorplan check reports it as open from `scripts/listed_misses`. Ending the partition's ABC script after its mapping step (its buffers are removed at the floorplan anyway) gives 51.5%, and the partition and its ECO then sign off (runs clean-4 and clean-6, `runs/rxl_link_utilization.rst`). The top first missed setup on the PHY inputs into `u_link4` (-8.8 ps, clean-4); with its clock steps extended it met setup (+7.8 ps, clean-6) but failed electrical slew at `phy_rxd[76]` and `phy_rxd[147]` of every partition (29.2 ps against the views' 20 ps), whose first load inside the partition the setup repair had sized up to `BUFx12f`. The flow is back at release 1.1's until the partition keeps a small first load on each PHY input and all four databases are rebuilt; the changes are commits f583b27 and 816df5c |
+| partition starting utilization | 52.9% against 52% (clean-3); 51.5% in runs clean-4 and clean-6, which are not the release | the read-wins arbitration adds 112 um2 of cells on the outline frozen at RTL freeze; `make check-channels` fails on it at both databases, `signoff/pending` lists it, and CI's floorplan check reports it as open from `scripts/listed_misses`. Ending the partition's ABC script after its mapping step (its buffers are removed at the floorplan anyway) gives 51.5%, and the partition and its ECO then sign off (runs clean-4 and clean-6, `runs/rxl_link_utilization.rst`). The top first missed setup on the PHY inputs into `u_link4` (-8.8 ps, clean-4); with its clock steps extended it met setup (+7.8 ps, clean-6) but failed electrical slew at `phy_rxd[76]` and `phy_rxd[147]` of every partition (29.2 ps against the views' 20 ps), whose first load inside the partition the setup repair had sized up to `BUFx12f`. The flow is back at release 1.1's until all four databases are rebuilt with commits f583b27 and 816df5c and with the capture paths held through the partition's global-route repair, which kept every first load small in a partition-only run (firstload-1, +1.9 ps setup, +3.2 ps hold) |
