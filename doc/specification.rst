@@ -550,9 +550,12 @@ now held as stated numbers in the floorplan settings: a core of 113.454 x
 114.21 um inside a 0.27 um margin, so a die of 113.994 x 114.75 um
 (13,080.8 um2), with the SRAMs at (0.270, 67.680) mirrored and (80.474,
 67.680). Every pin stands where the partition's frozen pin table puts it. The
-floorplan reports the starting utilization that results from each synthesis
-(52.01% after the reset and credit changes of the closure, against 51.99% at
-freeze), so a change of the netlist never moves an edge of the top. The south band holds the 16
+floorplan reports the starting utilization that results from each synthesis,
+so a change of the netlist never moves an edge of the top. It was 51.99% at
+freeze and 52.01% after the reset and credit changes of the closure. The
+read-wins arbitration of the receive buffer then added 112 um2 of cells, which
+puts it at 52.9%, over the target. That miss is open, and the run records give
+the changes that bring it to 51.5%. The south band holds the 16
 lane slices, about 7.2 um each, in lane order under their PHY pins. The north
 band holds the two SRAMs and the central column. The PHY pins (16 data pins
 and one ``phy_lock`` pin per lane) are on the south edge in lane order, on M3
