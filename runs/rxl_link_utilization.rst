@@ -275,3 +275,16 @@ again, as in clean-3. The partition was not signed off, and the top, the ECOs an
 the sign-offs were not run on it: that rebuild, with the three changes
 together, is the next run.
 
+The same scratch worktree then built the frozen top on firstload-1's views
+(``make views eco-final HANDOFF_ECO=1 THREADS=8``, stopped after the frozen
+top's views). The flow's timing of that top, with the views and the extracted
+parasitics, read +4.4 ps of setup and +6.0 ps of hold, and
+``report_check_types -max_slew -violators`` listed no pin. The top's ECO
+stepped the clocks of ``u_link0``, ``u_link4`` and ``u_link6`` and left those
+of ``u_link2`` and ``u_link3`` where their guard failed::
+
+  eco: u_link4 clock through clk_trunk_1_4 now BUFx12f_ASAP7_75t_R, input setup 14.0 ps
+  eco: u_link2 clock left at BUFx12f_ASAP7_75t_L on clk_trunk_0_1_2
+
+Neither this top nor its ECO was signed off.
+
