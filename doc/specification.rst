@@ -553,9 +553,12 @@ now held as stated numbers in the floorplan settings: a core of 113.454 x
 floorplan reports the starting utilization that results from each synthesis,
 so a change of the netlist never moves an edge of the top. It was 51.99% at
 freeze and 52.01% after the reset and credit changes of the closure. The
-read-wins arbitration of the receive buffer then added 112 um2 of cells, which
-puts it at 52.9%, over the target. That miss is open, and the run records give
-the changes that bring it to 51.5%. The south band holds the 16
+read-wins arbitration of the receive buffer then added 112 um2 of cells
+(52.9%). The partition's synthesis therefore stops ABC's script after the
+mapping step, without the buffering and sizing that the default script ends
+with. Those steps sized the netlist for the load in the synthesis constraints,
+and the floorplan removed their buffers again before placement in any case.
+The starting utilization is then 51.5% (run clean-4). The south band holds the 16
 lane slices, about 7.2 um each, in lane order under their PHY pins. The north
 band holds the two SRAMs and the central column. The PHY pins (16 data pins
 and one ``phy_lock`` pin per lane) are on the south edge in lane order, on M3
@@ -783,7 +786,21 @@ strip's clock branches by up to 37 ps of hold, more than any margin before
 routing could hold, and flat timing read the strip's scan paths 3 ps worse
 than sign-off. The top's ECO then works to 3 ps of setup, 4 ps of hold and
 15 ps of setup on the partitions' inputs, where the flow's extraction and
-sign-off's differed by 10 ps. The kit update adds 10% of wire capacitance later, and its
+sign-off's differed by 10 ps. The ports drive those inputs with no cell of the
+top between, so the top meets that margin by clocking the partition later. The
+ECO steps the first trunk buffer above the partition that is not yet the
+slowest flavor one flavor slower, looking up to four buffers up the trunk,
+and takes up to three such steps while every partition below the buffer keeps
+15 ps of input hold at ``FF`` and of output setup at ``SS``. In run clean-4
+both buffers next to ``u_link4`` were the slowest flavor already, and its PHY
+inputs missed setup by 6.1 ps. Three steps higher up its trunk gave them
++10.8 ps (run clean-6). Inside the partition, the global route's repair leaves
+the capture paths from the ports as the trim made them: in run clean-6 its
+setup repair had sized the hold cells behind ``phy_rxd[76]`` and
+``phy_rxd[147]`` up to ``BUFx12f``, whose input capacitance the top's ports
+could not drive within the 20 ps slew of the views (29.2 ps at sign-off).
+Holding those paths keeps every first load behind a PHY pin an ``HB1xp67`` or
+``HB4xp67`` (run firstload-1). The kit update adds 10% of wire capacitance later, and its
 ECO repairs under that capacitance, so no margin was held back for it. That
 left the top's cross-slice paths in the strip, which run between repair
 buffers in hops of up to 117 um on M2, 25 to 30 ps short under the raised

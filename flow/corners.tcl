@@ -139,7 +139,7 @@ proc path_score {setup hold endpoint ratio {bias 0.0}} {
 
 # Remove the hold cell from each path from the named ports whose removal most raises a score under the target
 # This is the coarse step ahead of balance_port_paths, before routing.
-proc trim_port_paths {ports ratio target pattern {bias 0.0}} {
+proc trim_port_paths {ports ratio target pattern {bias 0.0} {remove remove_buffers}} {
     set setup [endpoint_slacks max slow]
     set hold [endpoint_slacks min fast]
     set names {}
@@ -165,7 +165,7 @@ proc trim_port_paths {ports ratio target pattern {bias 0.0}} {
     }
     # An empty or unmatched list would strip every buffer, the clock tree too.
     if {[llength $names] && [llength [get_cells $names]] == [llength $names]} {
-        remove_buffers {*}$names
+        $remove {*}$names
     }
     puts "balance: [llength $names] cells removed"
 }

@@ -21,8 +21,17 @@ estimate_parasitics -global_routing
 source flow/report.tcl
 report_stage global_route_before
 
-# Repair with global route parasitics
+# Repair with global route parasitics, the capture paths from the ports held as they are
+# The resizer takes a hold cell for a slow buffer and sizes it up: in run clean-4 the setup repair here made the hold
+# cells right behind phy_rxd[76] and phy_rxd[147] BUFx12f, whose input capacitance the top's port buffer cannot drive
+# within the views' 20 ps. The trim and the flavor swaps below balance those paths instead.
+set held {}
+foreach {endpoint cells} [port_chains $capture_ports] {
+    lappend held {*}[get_cells $cells]
+}
+set_dont_touch $held
 repair_both_corners
+unset_dont_touch $held
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt

@@ -228,12 +228,42 @@ repair_design
 repair_timing -setup -setup_margin [expr {$eco_setup_margin + $kit_route_margin}] -skip_last_gasp
 unset_dont_touch $held
 
+# Take buffers out and hang their loads on their input nets
+# remove_buffers joins the two nets' global routes at the buffer's pins, and stopped with GRT-0703 in run util-1 on a
+# pin whose position no segment ends at. The input net is routed again with the other changed nets instead.
+proc detach_buffers {args} {
+    set block [ord::get_db_block]
+    foreach name $args {
+        set inst [$block findInst $name]
+        set input ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$input eq "" || $output eq "" || [llength [$output getBTerms]]} {
+            error "detach_buffers: $name is not a buffer between two inner nets"
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
 # Take hold cells off the capture paths that the raised capacitance leaves short of setup
 # The route takes about as much setup from these paths as kit_route_margin holds back: in run kit-eco-4 a PHY input
 # repaired to +4.9 ps came out at -2.6 ps once routed, with 11.4 ps of hold at FF, and every cell on it was SLVT
 # already, so the flavor swaps after the route could not win it back.
 if {[info exists capture_ports]} {
-    trim_port_paths $capture_ports $balance_ratio $balance_target hold* $kit_route_margin
+    trim_port_paths $capture_ports $balance_ratio $balance_target hold* $kit_route_margin detach_buffers
 }
 
 # Clock a capture lane one flavor later where the raised capacitance leaves it too early

@@ -70,7 +70,11 @@ set liberty_args {}
 foreach lib $std_libs {
     lappend liberty_args -liberty $lib
 }
-abc -D $synth_delay_ps -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
+set abc_args {}
+if {[info exists abc_script]} {
+    lappend abc_args -script $abc_script
+}
+abc -D $synth_delay_ps -constr $out/abc.constr {*}$abc_args {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 

@@ -61,10 +61,10 @@ proc partition_slack {inst side scene direction} {
 }
 
 # Delay a partition's clock where its inputs miss setup
-# Paths from ports to a partition's pins have no cell of the top, so the partition's last trunk buffer goes one
-# flavor slower, if the partition's inputs keep their hold margin and its outputs their setup margin.
-# Where the last trunk buffer is already the slowest flavor, the buffer above it is taken, which also clocks its
-# neighbour later, so both must keep their margins.
+# Paths from ports to a partition's pins have no cell of the top, so the first buffer up the partition's trunk that
+# is not yet the slowest flavor goes one flavor slower, if every partition below it keeps its input hold margin and
+# its output setup margin. In run clean-4 both buffers next to u_link4 were the slowest flavor already, and its PHY
+# inputs missed setup by 6.1 ps.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -74,41 +74,53 @@ proc net_driver {net} {
     return ""
 }
 
+# Tell the trunk buffers above a partition's clock pin, nearest first
+proc trunk_buffers {inst} {
+    global clock_port
+    set buffers {}
+    set driver [net_driver [[$inst findITerm $clock_port] getNet]]
+    while {$driver ne "" && [string match clk_trunk* [$driver getName]] && [llength $buffers] < $::eco_clock_levels} {
+        lappend buffers [$driver getName]
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    return $buffers
+}
+
 foreach inst [find_partitions] {
     set name [$inst getName]
-    if {[partition_slack $name max slow input] >= $eco_clock_setup_margin} {
-        continue
-    }
-    set driver [net_driver [[$inst findITerm $clock_port] getNet]]
-    set flavor [cell_flavor [[$driver getMaster] getName]]
-    if {$flavor ni {SL L}} {
-        set driver [net_driver [[$driver findITerm A] getNet]]
-        if {$driver eq "" || ![string match clk_trunk* [$driver getName]]} {
-            continue
+    for {set step 0} {$step < $eco_clock_steps} {incr step} {
+        set target [expr {$step == 0 ? $eco_clock_setup_margin : $eco_clock_margin}]
+        if {[partition_slack $name max slow input] >= $target} {
+            break
         }
-        set flavor [cell_flavor [[$driver getMaster] getName]]
-        if {$flavor ni {SL L}} {
-            continue
+        set driver ""
+        foreach buffer [trunk_buffers $inst] {
+            set flavor [cell_flavor [get_property [get_cells $buffer] ref_name]]
+            if {$flavor in {SL L}} {
+                set driver $buffer
+                break
+            }
         }
-    }
-    set driver [$driver getName]
-    set master [flavor_swap [get_cells $driver] [dict get {SL L L R} $flavor]]
-    set guard 1e6
-    foreach other [find_partitions] {
-        set other_name [$other getName]
-        set last [net_driver [[$other findITerm $clock_port] getNet]]
-        if {[$last getName] ne $driver && [[net_driver [[$last findITerm A] getNet]] getName] ne $driver} {
-            continue
+        if {$driver eq ""} {
+            break
         }
-        set guard [expr {min($guard, [partition_slack $other_name min fast input],
-                             [partition_slack $other_name max slow output])}]
-    }
-    if {$guard < $eco_clock_margin} {
-        replace_cell [get_cells $driver] [lindex [get_lib_cells */$master] 0]
-        puts "eco: $name clock left at $master"
-    } else {
-        puts [format "eco: %s clock through %s, input setup %.1f ps" $name [get_property [get_cells $driver] ref_name] \
-            [partition_slack $name max slow input]]
+        set master [flavor_swap [get_cells $driver] [dict get {SL L L R} $flavor]]
+        set guard 1e6
+        foreach other [find_partitions] {
+            if {$driver ni [trunk_buffers $other]} {
+                continue
+            }
+            set other_name [$other getName]
+            set guard [expr {min($guard, [partition_slack $other_name min fast input],
+                                 [partition_slack $other_name max slow output])}]
+        }
+        if {$guard < $eco_clock_margin} {
+            replace_cell [get_cells $driver] [lindex [get_lib_cells */$master] 0]
+            puts "eco: $name clock left at $master on $driver"
+            break
+        }
+        puts [format "eco: %s clock through %s now %s, input setup %.1f ps" $name $driver \
+            [get_property [get_cells $driver] ref_name] [partition_slack $name max slow input]]
     }
 }
 

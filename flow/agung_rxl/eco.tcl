@@ -23,6 +23,11 @@ set eco_hold_scenes {fast slow}
 # whose inputs keep their hold takes the slower clock.
 set eco_clock_setup_margin 60
 
+# Further flavor steps, up to three in all, only while a partition's inputs read less setup than eco_clock_margin
+# Each step takes the nearest of the first four trunk buffers above the partition that is not yet the slowest flavor.
+set eco_clock_steps 3
+set eco_clock_levels 4
+
 # A cell farther than this from every tap, in um, gets a tap of its own
 set eco_tap_reach 25
 
