@@ -124,6 +124,83 @@ foreach inst [find_partitions] {
     }
 }
 
+# Launch earlier into a partition's inputs that still miss setup
+# In run firstload-2 the kit update left u_link2/cfg_enable 2.3 ps short at SS. Its launch register in the strip is
+# LVT beside an SLVT inverter, the kit update bans the SLVT twin of that register, and the clock step above was
+# refused, since u_link2's PHY inputs kept only 12.4 ps of hold at FF. The launch register's leaf clock buffer goes
+# one flavor faster, and stays so only if the endpoint gains, setup into the registers that the buffer clocks keeps
+# eco_setup_margin and hold from them keeps eco_hold_margin, at every corner loaded.
+proc launch_register {path_end} {
+    set pins [[$path_end path] pins]
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        set pin [lindex $pins $index]
+        if {[get_property $pin direction] eq "input" && [string match */CLK [get_full_name $pin]]} {
+            return [get_cells -of_objects $pin]
+        }
+    }
+    return ""
+}
+
+proc launch_sinks_worst {buffer} {
+    global eco_setup_margin eco_hold_margin
+    set worst 1e6
+    set output [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]
+    foreach clock_pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin]] {
+            if {[get_property $pin is_clock]} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                set slack [get_property $pin slack_max]
+                set margin $eco_setup_margin
+            } else {
+                set slack [get_property $pin slack_min]
+                set margin $eco_hold_margin
+            }
+            if {$slack ne ""} {
+                set worst [expr {min($worst, $slack - $margin)}]
+            }
+        }
+    }
+    return $worst
+}
+
+set partition_inputs {}
+foreach inst [find_partitions] {
+    lappend partition_inputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+}
+set launches {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -to $partition_inputs -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin * 1e-12}]] {
+    set register [launch_register $path_end]
+    if {$register ne ""} {
+        lappend launches [get_full_name [$path_end pin]] [get_full_name $register]
+    }
+}
+set launch_swapped {}
+foreach {endpoint register} $launches {
+    set buffer [leaf_clock_buffer [get_cells $register]]
+    if {$buffer eq "" || $buffer in $launch_swapped} {
+        continue
+    }
+    set flavor [cell_flavor [get_property [get_cells $buffer] ref_name]]
+    if {$flavor ni {R L}} {
+        continue
+    }
+    set before [get_property [get_pins $endpoint] slack_max]
+    set master [flavor_swap [get_cells $buffer] [dict get $faster $flavor]]
+    set after [get_property [get_pins $endpoint] slack_max]
+    if {$after <= $before || [launch_sinks_worst $buffer] < 0} {
+        replace_cell [get_cells $buffer] [lindex [get_lib_cells */$master] 0]
+        puts [format "eco: %s launch clock %s left at %s" $endpoint $buffer $master]
+        continue
+    }
+    lappend launch_swapped $buffer
+    puts [format "eco: %s launch clock %s now %s, setup %.1f ps from %.1f ps" $endpoint $buffer \
+        [get_property [get_cells $buffer] ref_name] $after $before]
+}
+puts "eco: [llength $launch_swapped] launch clock buffers one flavor faster"
+
 # Add a tap beside each cell that stands too far from one in its row
 # The strip's bottom row has taps only at its ends and over the channels, and the registers fixed there beside the
 # partition pins stood up to 70 um from one, against sign-off's 30 um (run top-6). A tap needs no signal wire.
