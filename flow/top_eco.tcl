@@ -129,7 +129,8 @@ foreach inst [find_partitions] {
 # LVT beside an SLVT inverter, the kit update bans the SLVT twin of that register, and the clock step above was
 # refused, since u_link2's PHY inputs kept only 12.4 ps of hold at FF. The launch register's leaf clock buffer goes
 # one flavor faster, and stays so only if the endpoint gains, setup into the registers that the buffer clocks keeps
-# eco_setup_margin and hold from them keeps eco_hold_margin, at every corner loaded.
+# eco_setup_margin and hold from them keeps eco_hold_margin, at every corner loaded. find_timing_paths takes
+# -slack_max in the session's unit, ps.
 proc launch_register {path_end} {
     set pins [[$path_end path] pins]
     for {set index 1} {$index < [llength $pins]} {incr index} {
@@ -171,7 +172,7 @@ foreach inst [find_partitions] {
 }
 set launches {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -to $partition_inputs -group_path_count 100 \
-        -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin * 1e-12}]] {
+        -endpoint_path_count 1 -slack_max $eco_setup_margin] {
     set register [launch_register $path_end]
     if {$register ne ""} {
         lappend launches [get_full_name [$path_end pin]] [get_full_name $register]
