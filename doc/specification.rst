@@ -786,7 +786,11 @@ strip's clock branches by up to 37 ps of hold, more than any margin before
 routing could hold, and flat timing read the strip's scan paths 3 ps worse
 than sign-off. The top's ECO then works to 3 ps of setup, 4 ps of hold and
 15 ps of setup on the partitions' inputs, where the flow's extraction and
-sign-off's differed by 10 ps. The ports drive those inputs with no cell of the
+sign-off's differed by 10 ps. In the flow as built, the flavor swaps of both
+levels pick the paths to work on at 0 ps rather than at these margins, since
+the margin reaches the path search in the wrong unit; the guards on each swap
+use the margins as stated. That fault is open until the next rebuild of the
+frozen partition. The ports drive those inputs with no cell of the
 top between, so the top meets that margin by clocking the partition later. The
 ECO steps the first trunk buffer above the partition that is not yet the
 slowest flavor one flavor slower, looking up to four buffers up the trunk,

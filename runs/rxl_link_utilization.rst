@@ -288,3 +288,70 @@ of ``u_link2`` and ``u_link3`` where their guard failed::
 
 Neither this top nor its ECO was signed off.
 
+
+Run firstload-2: both ECOs on firstload-1's databases (scratch)
+---------------------------------------------------------------
+
+The scratch worktree of firstload-1 went on with ``make views eco-final
+HANDOFF_ECO=1 THREADS=8``, which found every frozen stage up to date and built
+the partition's and the top's kit-update ECOs (the flow of commit 615580e,
+whose flow files equal that worktree's). Sign-off of each ECO::
+
+  rxl_link-eco   FAIL slack   setup/func/SS: -0.000273 ns, phy_rxd[217] to g_lane[13].u_lane.captured[9]$_DFF_P_/D
+                 FAIL clocks  port_skew/func/SS/lclk: 0.04787 ns (at most 0.04705),
+                              g_lane[10].u_lane.captured[10]$_DFF_P_/CLK at 0.2375, mean 0.2854
+  agung_rxl-eco  FAIL slack   setup/func/SS: -0.002283 ns, g_slice[2].u_slice.cfg_enable$_SDFFE_PN1P_/QN
+                              to u_link2/cfg_enable
+                 electrical   open only on the port-buffer tool: row; no slew violator
+
+(The partition ECO also failed ``record`` on its synthesized size and change
+count, which a recorded run updates, and the top ECO's power, IR and levels
+checks stopped on the missing partition report, since that sign-off ran out of
+the order that ``make signoff`` keeps.) The flow's own timing read each miss as
+sign-off did: -0.3 ps, 47.9 ps and -2.3 ps.
+
+Partition ECO. Every cell on the path into lane 13's capture flop is SLVT
+(``HB4xp67``, ``BUFx2``, ``HB4xp67``, flop ``SDFHx2``), so no flavor swap can
+speed it, while its hold at ``FF`` is +12.3 ps: the lane's clock is early for
+this path. The lane step ahead of the route had left lanes 10 and 13 alone: on
+the estimated wires lane 13 met setup, and every buffer that moved lane 10
+behind its 44.5 ps target cost more hold than the step keeps
+(``kit_lane_hold_margin``, 0.5 ps). On the routed database, one flavor later
+(``BUFx12f`` LVT to RVT, same footprint) gives::
+
+  lane 10   setup  8.8 -> 14.8 ps   hold 1.8 -> -0.9 ps   skew 47.9 -> 42.0 ps
+  lane 13   setup -0.3 ->  6.0 ps   hold 2.4 -> -0.3 ps   skew 42.6 -> 36.6 ps
+
+and the flow's flavor swaps and the fill stage's capture-path balance then take
+the hold back on paths that have the setup for it (a trial in the scratch
+worktree): worst capture setup +1.3 ps (lane 14, as before), hold at ``FF``
++1.8 ps, every lane within 44.9 ps of the mean. The partition ECO's timing
+stage (``flow/kit_eco_lanes.tcl``, commit c0b3db8) now does this for a lane
+that misses setup or stands more than 46 ps ahead of the mean on the routed
+database.
+
+Top ECO. ``u_link2/cfg_enable`` is launched by a strip register clocked at
+649 ps, through one SLVT inverter. The launch register is LVT, and its SLVT
+twin is banned by the kit update; the top ECO's clock step for ``u_link2`` was
+refused, since its PHY inputs kept only 12.4 ps of hold at ``FF`` (the guard
+is 15 ps). The top ECO (commits 8611ab8 and 65ed4f9) now takes the launch
+register's leaf clock buffer one flavor faster for a partition input under the
+setup margin, kept only if the endpoint gains and the buffer's registers keep
+their margins. On firstload-2's databases (the top ECO's timing stage run again
+by hand)::
+
+  eco: u_link7/cfg_enable launch clock clkbuf_leaf_108_lclk_regs now BUFx12f_ASAP7_75t_SL, setup 6.6 ps from 1.7 ps
+  eco: u_link7/cfg_retrain launch clock clkbuf_leaf_109_lclk_regs now BUFx12f_ASAP7_75t_SL, setup 6.7 ps from 2.5 ps
+
+and ``u_link2/cfg_enable`` went from -2.3 ps to +3.5 ps; the top ECO's worst
+setup is then +3.1 ps. On the frozen top the step finds no input under the
+margin, and its timing stage wrote the same database byte for byte.
+
+A weakness found on the way: ``failing_paths`` in ``flow/eco_swaps.tcl``
+passes its margin to ``find_timing_paths -slack_max`` in seconds
+(``$margin * 1e-12``), while that option takes the session's unit, ps. The
+flavor swaps of every level's timing ECO have therefore worked to 0 ps, not to
+``eco_setup_margin`` and ``eco_hold_margin`` as the specification's section
+Repair margins says; the guards that compare ``get_property`` slacks with the
+margins do use ps. Fixing it changes the frozen partition's timing stage and
+so every database after it; it is listed as open for the next rebuild.
