@@ -650,4 +650,94 @@ macros and taps.
      - not run
      - not kept
      - ``rxl_link_utilization.rst``
+   * - firstload-2
+     - rxl_link
+     - the partition's kit-update ECO on firstload-1's databases (scratch); sign-off FAIL on slack (lane 13) and port skew (lane 10)
+     - -0.3
+     - -0.3
+     - +1.8
+     - 0
+     - deck passed
+     - 4,758
+     - ``rxl_link_utilization.rst``
+   * - firstload-2
+     - agung_rxl
+     - the top's kit-update ECO on firstload-2's partition ECO views (scratch); sign-off FAIL on slack at ``u_link2/cfg_enable``, no slew violator
+     - -2.3
+     - -2.3
+     - +8.0
+     - 0
+     - deck passed
+     - 3,819
+     - ``rxl_link_utilization.rst``
+   * - clean-8
+     - rxl_link
+     - both levels in the workspace from an empty build folder, flow of commit c0b3db8; starting utilization 51.5%; sign-off FAIL on port skew (lanes 9 to 11, 47.81 ps)
+     - +1.9
+     - 0
+     - +3.2
+     - 0
+     - deck passed
+     - 4,745
+     - ``rxl_link_utilization.rst``
+   * - clean-8
+     - rxl_link
+     - the partition's kit-update ECO with the routed lane step (lanes 10 and 13); SIGNOFF PASS
+     - +1.4
+     - 0
+     - +2.6
+     - 0
+     - deck passed
+     - 4,758
+     - ``rxl_link_utilization.rst``
+   * - clean-8
+     - agung_rxl
+     - frozen top; slack passes, electrical open only on the tool: row, FAIL on ``levels`` (the partition's report)
+     - +4.4
+     - 0
+     - +8.1
+     - 0
+     - deck passed
+     - 3,808
+     - ``rxl_link_utilization.rst``
+   * - clean-8
+     - agung_rxl
+     - the top's kit-update ECO with the launch-clock step; SIGNOFF OPEN only on the tool: row
+     - +1.2
+     - 0
+     - +8.1
+     - 0
+     - deck passed
+     - 3,817
+     - ``rxl_link_utilization.rst``
+   * - lanestep-1
+     - rxl_link
+     - clean-8's routed partition, the lane step in the frozen flow and the margin unit fixed, trigger at 0 ps (scratch); sign-off passes all but ``record``
+     - +2.4
+     - 0
+     - +3.2
+     - 0
+     - deck passed
+     - 4,745
+     - ``rxl_link_utilization.rst``
+   * - lanestep-1
+     - rxl_link
+     - its kit-update ECO (scratch); sign-off passes all but ``record``
+     - +0.1
+     - 0
+     - +2.0
+     - 0
+     - deck passed
+     - 4,759
+     - ``rxl_link_utilization.rst``
+   * - lanestep-1
+     - rxl_link
+     - as above with the trigger at ``eco_setup_margin`` (scratch); sign-off passes all but ``record``
+     - +3.4
+     - 0
+     - +3.2
+     - 0
+     - deck passed
+     - 4,745
+     - ``rxl_link_utilization.rst``
 

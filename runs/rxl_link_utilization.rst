@@ -355,3 +355,57 @@ flavor swaps of every level's timing ECO have therefore worked to 0 ps, not to
 Repair margins says; the guards that compare ``get_property`` slacks with the
 margins do use ps. Fixing it changes the frozen partition's timing stage and
 so every database after it; it is listed as open for the next rebuild.
+
+Run clean-8: the changes together, rebuilt in the workspace
+------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from an empty build folder in
+the workspace, on the flow of commit c0b3db8 (the log excerpts and how the two
+makes ran are in ``runs/clean8_signoff.txt``). Starting utilization 51.53%,
+and every stage from synthesis to the frozen partition's views gave the same
+timing as firstload-1 and firstload-2::
+
+  rxl_link       SIGNOFF FAIL  clocks: port_skew/func/SS/lclk 0.047806 ns (at most 0.04705),
+                               g_lane[10].u_lane.captured[7]$_DFF_P_/CLK at 0.2309, mean 0.2787;
+                               27 of 1104 port registers over; setup +1.9 ps, hold +3.2 ps
+  rxl_link-eco   SIGNOFF PASS  setup +1.4 ps, hold +2.6 ps, 890 changed cells (sign-off's count)
+  agung_rxl      SIGNOFF FAIL  levels (the partition's report says FAIL); electrical open only on the
+                               port-buffer tool: row; slack 36 of 36, setup +4.4 ps, hold +8.1 ps
+  agung_rxl-eco  SIGNOFF OPEN  electrical open only on the port-buffer tool: row; setup +1.2 ps,
+                               hold +8.1 ps, 285 changed cells (sign-off's count)
+
+The partition ECO's routed lane step took lanes 10 and 13 one flavor later, as
+in the trial on firstload-2, and the top ECO's launch-clock step took
+``u_link2/cfg_enable`` from -0.5 ps to +5.3 ps and ``u_link7/cfg_enable`` from
++3.0 ps to +7.9 ps (flow's timing).
+
+The frozen partition's lanes 9, 10 and 11 stand 47.1 to 47.9 ps ahead of the
+tree's mean at ``SS`` on the routed database, over the limit. The clock tree
+stage places each lane's early buffer for about 40 ps on estimated wires, and
+the kit-update ECO's lane step ahead of its route had moved those very lanes
+(8, 9 and 11) in every ECO run; the frozen flow has no step after the route
+that measures the lanes. The partition ECO, built on this database, passes.
+
+Run lanestep-1: the routed lane step in the frozen flow, and the margin unit (scratch)
+-------------------------------------------------------------------------------------
+
+Two changes, tried on copies of clean-8's routed frozen partition in scratch
+worktrees, each partition sign-off run outside the workspace (so ``lock`` is
+not applicable, and ``record`` compares with the figures recorded before
+clean-8):
+
+* The routed lane step moves from the partition ECO's own script into
+  ``flow/lane_step.tcl``, which ``flow/eco.tcl`` runs after the flavor swaps
+  on any database with capture lanes, so the frozen partition takes it too.
+* ``failing_paths`` passes its margin in ps (the unit fault of run
+  firstload-2).
+
+With the lane step taken where a lane missed setup (trigger at 0 ps), the
+frozen partition's timing stage moved lanes 8, 9, 10 and 11 one flavor later
+(47.1, 47.6, 47.9 and 47.4 ps ahead of the mean, then 41.3 to 42.1 ps); sign-off
+passed every check but ``record`` at +2.4 ps setup and +3.2 ps hold, ports
+within the skew limit. The partition ECO built on it passed every check but
+``record`` at +0.14 ps setup and +1.97 ps hold: the lane step found lane 13 at
++0.2 ps and left it. With the trigger at ``eco_setup_margin`` (3 ps), lane 13
+moved as well in the frozen partition, and sign-off passed every check but
+``record`` at +3.4 ps setup and +3.2 ps hold.
