@@ -700,6 +700,18 @@ while each keeps 0.5 ps of hold at ``FF``, which brought them within 45.9 ps
 (runs kit-eco-10 and clean-3); at 1 ps of hold they stayed just over the limit
 (47.2 ps, run clean-2).
 
+Those steps judge a lane by estimated wires. On the routed database the flow
+reads a lane's skew as sign-off does (47.9 ps against 47.87 ps, run
+firstload-2), so the timing stage of both the frozen partition and its ECO
+then clocks one flavor later each lane that stands more than 46 ps ahead of
+the mean or whose capture paths read less setup than the ECO's setup margin,
+where the lane's hold at ``FF`` stays above minus the hold margin. A flavor of
+the same size needs no new wire, and the flavor swaps and the capture-path
+balance take the hold back on the paths that have setup to spare. In run
+clean-8, built before the frozen flow had that step, lanes 9 to 11 of the frozen
+partition stood 47.1 to 47.9 ps ahead (47.81 ps at sign-off); on a copy of its
+routed database with the step they stood within 42.1 ps (run lanestep-1).
+
 The minimum delays count the same terms early. A partition register may be
 clocked up to 30 ps off the top's mean, and a path from a die port also sees
 the 5% early derate on the top's share of the clock path, so inputs from the
@@ -786,11 +798,12 @@ strip's clock branches by up to 37 ps of hold, more than any margin before
 routing could hold, and flat timing read the strip's scan paths 3 ps worse
 than sign-off. The top's ECO then works to 3 ps of setup, 4 ps of hold and
 15 ps of setup on the partitions' inputs, where the flow's extraction and
-sign-off's differed by 10 ps. In the flow as built, the flavor swaps of both
-levels pick the paths to work on at 0 ps rather than at these margins, since
-the margin reaches the path search in the wrong unit; the guards on each swap
-use the margins as stated. That fault is open until the next rebuild of the
-frozen partition. The ports drive those inputs with no cell of the
+sign-off's differed by 10 ps. Up to run clean-8 the flavor swaps of both levels
+picked the paths to work on at 0 ps rather than at these margins, since the
+margin reached the path search in the wrong unit; the guards on each swap used
+the margins as stated. The flow at the head passes it in ps. It was tried on
+copies of clean-8's routed partition (run lanestep-1), and the next rebuild is
+the first to use it on both levels. The ports drive those inputs with no cell of the
 top between, so the top meets that margin by clocking the partition later. The
 ECO steps the first trunk buffer above the partition that is not yet the
 slowest flavor one flavor slower, looking up to four buffers up the trunk,

@@ -56,8 +56,8 @@ $$($(1)_ECO)/route.spef: $$($(1)_ECO)/extract.stamp
 
 # Setup and hold by the flow's flavor swaps, which need no new wires
 $$($(1)_ECO)/eco.stamp: $$($(1)_ECO)/$(6).spef FORCE
-	@$$(STAMP) $$@ $$($(1)_ECO)/$(6).odb $$($(1)_ECO)/$(6).spef $$($(1)_ECO_BASE) $(2) $(4) $(5) flow/eco.tcl \
-		flow/eco_swaps.tcl
+	@$$(STAMP) $$@ $$($(1)_ECO)/$(6).odb $$($(1)_ECO)/$(6).spef $$($(1)_ECO_BASE) $(2) $(4) $(5) flow/eco_swaps.tcl \
+		flow/lane_step.tcl
 
 $$($(1)_ECO)/eco.odb: $$($(1)_ECO)/eco.stamp
 	@ECO_INPUT=$(6) LEVEL=$(1)_eco $$(RUN) $$($(1)_ECO)/logs/4_eco.log $$(OPENROAD_TCL) $(2)
@@ -110,7 +110,7 @@ eco-final-$(1): $$($(1)_ECO)/final.odb $$($(1)_ECO)/final.gds $$($(1)_ECO)/final
 
 endef
 
-$(eval $(call kit_eco_level,rxl_link,flow/kit_eco_lanes.tcl,flow/fill.tcl,flow/corners.tcl,,route))
+$(eval $(call kit_eco_level,rxl_link,flow/eco.tcl,flow/fill.tcl,flow/corners.tcl,,route))
 $(eval $(call kit_eco_level,agung_rxl,flow/top_eco.tcl,flow/top_fill.tcl,flow/top_corners.tcl,$(rxl_link_ECO_VIEWS),hold))
 
 # Setup and hold repair of the top's ECO on its routed database, with its parasitics, and its nets routed again

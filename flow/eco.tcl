@@ -18,6 +18,14 @@ report_worst_slack -min -digits 1
 # Swap flavors on the failing paths
 source flow/eco_swaps.tcl
 
+# Clock a partition's capture lanes later where they miss setup or skew, then swap again for hold
+if {[llength [get_cells -quiet early_clkbuf_lane_*]]} {
+    source flow/lane_step.tcl
+    if {$lanes_changed} {
+        source flow/eco_swaps.tcl
+    }
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 check_placement -verbose

@@ -28,7 +28,7 @@ proc flavor_swap {cell flavor} {
 proc failing_paths {side scene margin} {
     set paths {}
     foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
-            -slack_max [expr {$margin * 1e-12}]] {
+            -slack_max $margin] {
         set pins [[$path_end path] pins]
         set stages {}
         for {set index 0} {$index + 1 < [llength $pins]} {incr index} {

@@ -150,7 +150,8 @@ build/$(1)/route.spef: build/$(1)/extract.stamp
 
 # Timing ECO on the routed database, with its parasitics
 build/$(1)/eco.stamp: build/$(1)/route.spef FORCE
-	@$$(STAMP) $$@ build/$(1)/route.odb build/$(1)/route.spef $$($(1)_BACK) flow/$(1)/eco.tcl flow/eco.tcl flow/eco_swaps.tcl
+	@$$(STAMP) $$@ build/$(1)/route.odb build/$(1)/route.spef $$($(1)_BACK) flow/$(1)/eco.tcl flow/eco.tcl flow/eco_swaps.tcl \
+		flow/lane_step.tcl
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	@LEVEL=$(1) $$(RUN) build/$(1)/logs/12_eco.log $$(OPENROAD_TCL) flow/eco.tcl

@@ -28,11 +28,6 @@ set kit_port_skew_ps 44.5
 set kit_lane_buffers {BUFx12f BUFx12 BUFx10 BUFx8}
 set kit_lane_hold_margin 0.5
 
-# Port skew at SS over which a capture lane is clocked one flavor later on the routed database, in ps
-# The routed database read lane 10 of run firstload-2 47.9 ps ahead of the mean and sign-off 47.87 ps, so about 1 ps
-# of the limit of 47.05 ps is held back.
-set kit_lane_routed_skew_ps 46
-
 # Keep the banned cells out of repair
 lappend dont_use {*}$kit_banned
 

@@ -740,4 +740,14 @@ macros and taps.
      - deck passed
      - 4,745
      - ``rxl_link_utilization.rst``
+   * - lanestep-1
+     - rxl_link
+     - its kit-update ECO, the trigger at ``eco_setup_margin`` (scratch); sign-off passes all but ``record``
+     - +3.8
+     - 0
+     - +2.4
+     - 0
+     - deck passed
+     - 4,758
+     - ``rxl_link_utilization.rst``
 

@@ -408,4 +408,13 @@ within the skew limit. The partition ECO built on it passed every check but
 ``record`` at +0.14 ps setup and +1.97 ps hold: the lane step found lane 13 at
 +0.2 ps and left it. With the trigger at ``eco_setup_margin`` (3 ps), lane 13
 moved as well in the frozen partition, and sign-off passed every check but
-``record`` at +3.4 ps setup and +3.2 ps hold.
+``record`` at +3.4 ps setup and +3.2 ps hold. The partition ECO built on that
+database (its route, timing stage and fill again, 763 changed instances in the
+flow's count, 818 in sign-off's) moved lane 14 (+1.8 ps of setup) and passed
+every check but ``record`` at +3.8 ps setup and +2.4 ps hold, its lanes within
+the skew limit. ``record`` compared with the figures recorded before clean-8
+(28,825 synthesized cells, 883 changed cells), which clean-8 has since
+recorded anew. The head's flow carries this second form (commit after
+bd817eb). The top was not rebuilt on these partition views, so the launch and
+clock steps of the top's ECO, which also source the flavor swaps, have not run
+with the margin in ps; that and the top's sign-off are the next rebuild's.
