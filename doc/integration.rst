@@ -14,8 +14,12 @@ In release 1.1 (run clean-3) the partition is signed off, both frozen and
 after the kit update. The top is not signed off, frozen or after the kit
 update. Its sign-off is open only on the port-buffer check, which the
 sign-off command cannot judge at this level, and the repository's pending
-list gives that item with the check that stands in for it. Figures below
-name the run they come from.
+list gives that item with the check that stands in for it. Run clean-8
+rebuilt both levels on a later flow that meets the partition's starting
+utilization; its partition ECO is signed off and its top ECO is open only on
+the same item, but its frozen partition misses the port-skew limit (47.81 ps
+against 47.05 ps), so it is not a release. Figures below name the run they
+come from.
 
 Outline
 -------

@@ -558,7 +558,7 @@ read-wins arbitration of the receive buffer then added 112 um2 of cells
 mapping step, without the buffering and sizing that the default script ends
 with. Those steps sized the netlist for the load in the synthesis constraints,
 and the floorplan removed their buffers again before placement in any case.
-The starting utilization is then 51.5% (run clean-4). The south band holds the 16
+The starting utilization is then 51.5% (runs clean-4 and clean-8). The south band holds the 16
 lane slices, about 7.2 um each, in lane order under their PHY pins. The north
 band holds the two SRAMs and the central column. The PHY pins (16 data pins
 and one ``phy_lock`` pin per lane) are on the south edge in lane order, on M3

@@ -543,3 +543,40 @@ sign-off's count           883                 299
 Every moved cell was also resized, so the flow counts 786 and 290 instances,
 while the sign-off's figure is the sum of the four kinds. With eight
 partitions the block changes 6,578 instances (8 x 786 + 290).
+
+Run clean-8: both ECO levels on the flow that meets the starting utilization
+----------------------------------------------------------------------------
+
+Run clean-8 (``runs/clean8_signoff.txt``, ``runs/rxl_link_utilization.rst``)
+rebuilt both levels and both ECOs on the flow of commit c0b3db8. The kit
+update found 382 banned instances in the partition (154 ``OAI22x1``, 49
+``AOI211x1``, 42 ``AOI22x1`` and 137 ``SDFHx1`` SLVT; 6 flops took an allowed
+flavor of their own footprint, 137 cells were swapped and 245 gates split) and
+106 in the top. The partition ECO's new routed lane step took lanes 10 and 13
+one flavor later (lane 10 from 47.9 ps to 42.0 ps ahead of the mean, lane 13
+from -0.3 ps to +6.0 ps of setup), and the top ECO's launch-clock step took
+the strip's launch registers of ``u_link2/cfg_enable`` and
+``u_link7/cfg_enable`` one flavor faster::
+
+  SIGNOFF PASS rxl_link-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN agung_rxl-eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+figure                     rxl_link-eco        agung_rxl-eco
+=========================  ==================  ==================
+setup at SS                +1.4 ps             +1.2 ps
+hold at FF                 +2.6 ps             +8.1 ps
+port skew at SS            44.91 ps            22.92 ps
+changed instances          841                 278
+  added                    245                 128
+  removed                  18                  0
+  resized                  578                 150
+  moved                    49                  7
+nets routed again          1,813               641
+sign-off's count           890                 285
+=========================  ==================  ==================
+
+With eight partitions the block changes 7,006 instances (8 x 841 + 278).
+The frozen partition under these ECOs failed its own sign-off on port skew
+(47.81 ps), which is why clean-8 is not a release; both ECO layouts have no
+banned instance (``make check-banned``).

@@ -386,6 +386,11 @@ the kit-update ECO's lane step ahead of its route had moved those very lanes
 (8, 9 and 11) in every ECO run; the frozen flow has no step after the route
 that measures the lanes. The partition ECO, built on this database, passes.
 
+The pictures ``runs/images/rxl_link_clean8.png`` (frozen partition) and
+``runs/images/agung_rxl_eco_clean8.png`` (top after the kit-update ECO) were
+made from clean-8's GDS by ``flow/layout_picture.py`` with the arguments of
+``make pictures``.
+
 Run lanestep-1: the routed lane step in the frozen flow, and the margin unit (scratch)
 -------------------------------------------------------------------------------------
 
@@ -414,7 +419,10 @@ flow's count, 818 in sign-off's) moved lane 14 (+1.8 ps of setup) and passed
 every check but ``record`` at +3.8 ps setup and +2.4 ps hold, its lanes within
 the skew limit. ``record`` compared with the figures recorded before clean-8
 (28,825 synthesized cells, 883 changed cells), which clean-8 has since
-recorded anew. The head's flow carries this second form (commit after
-bd817eb). The top was not rebuilt on these partition views, so the launch and
-clock steps of the top's ECO, which also source the flavor swaps, have not run
-with the margin in ps; that and the top's sign-off are the next rebuild's.
+recorded anew. The head's flow carries this second form (commit
+f32556d). The top was not rebuilt on these partition views. The frozen top's
+timing stage, which sources the same flavor swaps, was run again by hand on
+clean-8's databases with the margin in ps: its setup rounds took 24 and 6 cells
+faster (24 and 5 in clean-8) and it ended at the same +4.4 ps of setup and
++8.1 ps of hold (flow's timing). The top's sign-off on the head's partition
+views is the next rebuild's.
