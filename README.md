@@ -34,13 +34,15 @@ Every figure below comes from run clean-8 (`runs/clean8_signoff.txt`):
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` in the workspace from an empty
 build folder. It started on commit 615580e; commits 8611ab8, 65ed4f9 and
 c0b3db8 were made while it built the frozen levels, each before the stage
-that reads the changed file, and a second `make signoff` on commit 0c693e0
+that reads the changed file. Make had read its rules at the start, so the
+partition ECO's timing stage ran without the lane step of c0b3db8, and that
+make was stopped in the top ECO's route. A second `make signoff` on commit 0c693e0
 (flow equal to c0b3db8) found every stage before the partition ECO's timing
 stage up to date by content, rebuilt the two ECOs from there and ran the
 sign-offs and the own checks. Release 1.1's figures are in
 `runs/clean3_signoff.txt`. CI (`.ci/run`) passed all 8 steps in a fresh clone
 with an empty HOME on commit 729eef8 (release 1.1's flow) and on commit
-1888d07; its run on commit f32556d (the head's flow) is CI_HEAD_RESULT.
+1888d07; and on commit f32556d, the head's flow (about 16 minutes at 3 jobs).
 
 ## Targets
 
