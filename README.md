@@ -41,8 +41,9 @@ make was stopped in the top ECO's route. A second `make signoff` on commit 0c693
 stage up to date by content, rebuilt the two ECOs from there and ran the
 sign-offs and the own checks. Release 1.1's figures are in
 `runs/clean3_signoff.txt`. CI (`.ci/run`) passed all 8 steps in a fresh clone
-with an empty HOME on commit 729eef8 (release 1.1's flow) and on commit
-1888d07; and on commit f32556d, the head's flow (about 16 minutes at 3 jobs).
+with an empty HOME on commit 729eef8 (release 1.1's flow), on commit
+1888d07, and on commit f32556d, the head's flow (about 16 minutes at 3 jobs);
+the commits after f32556d change only records and documents.
 
 ## Targets
 
