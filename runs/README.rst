@@ -750,4 +750,24 @@ macros and taps.
      - deck passed
      - 4,758
      - ``rxl_link_utilization.rst``
+   * - lanestep-2
+     - rxl_link
+     - the head's frozen partition in the workspace, from clean-8's route (commit f32556d); SIGNOFF PASS
+     - +3.4
+     - 0
+     - +3.2
+     - 0
+     - deck passed
+     - 4,745
+     - ``rxl_link_utilization.rst``
+   * - lanestep-2
+     - rxl_link
+     - its kit-update ECO; sign-off passes all but ``record`` (change count 818 against clean-8's 890)
+     - +3.8
+     - 0
+     - +2.4
+     - 0
+     - deck passed
+     - 4,758
+     - ``rxl_link_utilization.rst``
 

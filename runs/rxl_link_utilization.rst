@@ -426,3 +426,30 @@ clean-8's databases with the margin in ps: its setup rounds took 24 and 6 cells
 faster (24 and 5 in clean-8) and it ended at the same +4.4 ps of setup and
 +8.1 ps of hold (flow's timing). The top's sign-off on the head's partition
 views is the next rebuild's.
+
+Run lanestep-2: the head's partition in the workspace
+-----------------------------------------------------
+
+On the head's flow (commit f32556d), in the workspace and its build folder of
+clean-8, ``make build/rxl_link/final.gds build/rxl_link/final_timing.txt
+routed-views-rxl_link eco-final-rxl_link build/rxl_link_eco/final_timing.txt
+THREADS=8`` found every frozen stage up to the route up to date by content,
+ran the frozen partition's timing stage (lanes 8, 9, 10, 11 and 13 one flavor
+later), fill, GDS and views, and rebuilt the partition ECO from its route
+(lane 14 one flavor later; 763 changed instances in the flow's count, 245
+added, 25 removed, 493 resized, 55 of them also moved, 1,838 nets routed
+again). ``make eco-frozen-except`` wrote the ECO's [frozen] exceptions, and
+each level was signed off with ``--out build/signoff-s11/<level>``, without
+``--record`` (``runs/rxl_link/signoff_lanestep2.txt`` and
+``signoff_lanestep2_eco.txt``)::
+
+  SIGNOFF PASS rxl_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL rxl_link-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+          fail eco_changed_cells: 818, recorded as 890 (within 17.8)
+
+The frozen partition reads +3.4 ps of setup and +3.2 ps of hold with every
+lane within the port-skew limit, and ``lock`` and ``record`` pass. The
+partition ECO passes every other check (+3.8 ps setup, +2.4 ps hold); its
+change count differs from the 890 that clean-8 recorded for the ECO of its own
+frozen partition, and a recorded run writes it anew. The top was not rebuilt
+on these views in this session, so neither top is signed off on them.

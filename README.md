@@ -16,7 +16,7 @@ register port on `rclk` and the token return.
 
 **Release 1.1 (commit 7c4bfd3, run clean-3) is still the release: `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both; `agung_rxl` is not signed off, frozen or ECO, each open only on the port-buffer check, which the command cannot judge at this level (a `tool:` row, with `make check-port-buffers` standing in). Its own checks miss only the partition's starting utilization (52.9% against 52%).**
 
-**Run clean-8 rebuilt both levels from an empty build folder in the workspace on the flow of commit c0b3db8, which meets the starting utilization (51.5%). Every own check passes on its frozen and ECO layouts, `rxl_link-eco` is signed off and `agung_rxl-eco` is open only on the same `tool:` row, but the frozen `rxl_link` fails sign-off on port skew (47.81 ps against 47.05 ps), so the frozen `agung_rxl` fails `levels` as well. Clean-8 is not a release. The flow at the head (commit f32556d) adds the step that fixes that skew on the frozen partition and a unit fix of the flavor swaps' margins; both partition databases passed sign-off with it on copies of clean-8's routed partition (run lanestep-1), and the top has not been rebuilt on it. The next `make signoff` at the head is the rebuild that can close both levels.**
+**Run clean-8 rebuilt both levels from an empty build folder in the workspace on the flow of commit c0b3db8, which meets the starting utilization (51.5%). Every own check passes on its frozen and ECO layouts, `rxl_link-eco` is signed off and `agung_rxl-eco` is open only on the same `tool:` row, but the frozen `rxl_link` fails sign-off on port skew (47.81 ps against 47.05 ps), so the frozen `agung_rxl` fails `levels` as well. Clean-8 is not a release. The flow at the head (commit f32556d) adds the step that fixes that skew on the frozen partition and a unit fix of the flavor swaps' margins; both partition databases passed sign-off with it on copies of clean-8's routed partition (run lanestep-1), and in the workspace, on clean-8's build folder, the head's frozen `rxl_link` is SIGNOFF PASS and its ECO passes every check but `record`, whose change count clean-8 recorded for another flow (run lanestep-2). The top has not been rebuilt on these partition views. The next `make signoff` at the head is the rebuild that can close both levels.**
 
 | level | run clean-8 (flow of c0b3db8) | release 1.1 (run clean-3) |
 |---|---|---|
@@ -143,6 +143,6 @@ through global placement with its constraint checks, the floorplan check, and
 | item | figure | cause |
 |---|---|---|
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6 and clean-8, same result |
-| frozen partition port skew, and with it the frozen top's `levels` | 47.81 ps against 47.05 ps (clean-8, lanes 9 to 11) | the clock tree places each lane's early buffer for about 40 ps ahead of the mean on estimated wires, and only the kit-update ECO had a step that moves lanes. The head (commit f32556d) runs the routed lane step in the frozen partition's timing stage too; on copies of clean-8's routed partition the frozen partition (+3.4 ps setup, +3.2 ps hold) and its ECO (+3.8 ps, +2.4 ps) passed every sign-off check but `record`, whose figures clean-8 has since recorded (run lanestep-1, `runs/rxl_link_utilization.rst`). The top, whose stages from the clock tree on read the partition's views, has not been rebuilt on it: `make signoff` at the head (about 4 h) is the next run |
+| frozen partition port skew, and with it the frozen top's `levels` | 47.81 ps against 47.05 ps (clean-8, lanes 9 to 11) | the clock tree places each lane's early buffer for about 40 ps ahead of the mean on estimated wires, and only the kit-update ECO had a step that moves lanes. The head (commit f32556d) runs the routed lane step in the frozen partition's timing stage too. On copies of clean-8's routed partition the frozen partition (+3.4 ps setup, +3.2 ps hold) and its ECO (+3.8 ps, +2.4 ps) passed every sign-off check but `record` (run lanestep-1), and in the workspace the head's frozen partition is SIGNOFF PASS and its ECO fails only `record` on its change count, 818 against the 890 recorded by clean-8 (run lanestep-2, `runs/rxl_link/signoff_lanestep2.txt`, `runs/rxl_link_utilization.rst`). The top, whose stages from the clock tree on read the partition's views, has not been rebuilt on it: `make signoff` at the head (about 4 h) is the next run |
 | flavor swaps' margins | the swaps picked paths at 0 ps, not at the 3 ps and 4 ps margins | `failing_paths` passed its margin to `find_timing_paths` in seconds where that option takes ps (found in run firstload-2); every database up to clean-8 was built so. Fixed at the head; run on the partition (lanestep-1) and, by hand, on clean-8's frozen top's timing stage, which took one more swap and ended at the same +4.4 ps and +8.1 ps; not yet on the top's kit-update ECO |
 | partition starting utilization, release 1.1 | 52.9% against 52% (clean-3) | met at 51.5% by the flow since commit 615580e (the partition's ABC script ends after mapping; runs clean-4, clean-6 and clean-8); it closes with the next release that signs off. Holding the capture paths through the partition's global-route repair (firstload-1) keeps the PHY pins' first loads small, which removed the top's slew misses of clean-6 (none in clean-8), and the top ECO's launch-clock step (commits 8611ab8 and 65ed4f9) mended clean-8's `u_link2/cfg_enable`, which the kit update had left 2.3 ps short in firstload-2 |
