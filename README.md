@@ -43,7 +43,7 @@ sign-offs and the own checks. Release 1.1's figures are in
 `runs/clean3_signoff.txt`. CI (`.ci/run`) passed all 8 steps in a fresh clone
 with an empty HOME on commit 729eef8 (release 1.1's flow), on commit
 1888d07, and on commit f32556d, the head's flow (about 16 minutes at 3 jobs);
-the commits after f32556d change only records and documents.
+the commits after f32556d change only records, documents and the partition ECO's [frozen] exceptions that the flow writes.
 
 ## Targets
 
