@@ -771,3 +771,43 @@ macros and taps.
      - 4,758
      - ``rxl_link_utilization.rst``
 
+   * - clean-9
+     - rxl_link
+     - both levels in the workspace from an empty build folder, commit e840af1 (release 1.2); lane step on lanes 8 to 11 and 13; SIGNOFF PASS, ``--release`` PASS
+     - +3.4
+     - 0
+     - +3.2
+     - 0
+     - deck passed
+     - 4,745
+     - ``clean9_signoff.txt``
+   * - clean-9
+     - rxl_link
+     - the partition's kit-update ECO (lane step on lane 14); SIGNOFF PASS, ``--release`` PASS
+     - +3.8
+     - 0
+     - +2.4
+     - 0
+     - deck passed
+     - 4,758
+     - ``clean9_signoff.txt``
+   * - clean-9
+     - agung_rxl
+     - frozen top; SIGNOFF OPEN only on the port-buffer tool: row, ``--release`` FAIL on that row
+     - +4.4
+     - 0
+     - +6.0
+     - 0
+     - deck passed
+     - 3,809
+     - ``clean9_signoff.txt``
+   * - clean-9
+     - agung_rxl
+     - the top's kit-update ECO with the launch-clock step (``u_link2/cfg_enable``); SIGNOFF OPEN only on the tool: row, ``--release`` FAIL on that row
+     - +3.5
+     - 0
+     - +8.1
+     - 0
+     - deck passed
+     - 3,819
+     - ``clean9_signoff.txt``

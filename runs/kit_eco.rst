@@ -580,3 +580,40 @@ With eight partitions the block changes 7,006 instances (8 x 841 + 278).
 The frozen partition under these ECOs failed its own sign-off on port skew
 (47.81 ps), which is why clean-8 is not a release; both ECO layouts have no
 banned instance (``make check-banned``).
+
+Run clean-9: both ECO levels of release 1.2
+-------------------------------------------
+
+Run clean-9 (``runs/clean9_signoff.txt``) rebuilt both levels and both ECOs
+from an empty build folder on commit e840af1, whose frozen partition already
+has the routed lane step. The kit update found 387 banned instances in the
+partition (154 ``OAI22x1``, 49 ``AOI211x1``, 42 ``AOI22x1`` and 142
+``SDFHx1`` SLVT; 142 cells were swapped and 245 gates split) and 109 in the
+top (99 ``OAI22x1``, one ``AOI211x1`` and 9 ``SDFHx1`` SLVT). The partition
+ECO's lane step took lane 14 one flavor later (setup from +1.8 ps to +8.0 ps,
+43.0 ps to 37.1 ps ahead of the mean), and the top ECO's launch-clock step
+took the launch register of ``u_link2/cfg_enable`` one flavor faster (setup
+from -2.3 ps to +3.5 ps)::
+
+  SIGNOFF PASS rxl_link-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN agung_rxl-eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+figure                     rxl_link-eco        agung_rxl-eco
+=========================  ==================  ==================
+setup at SS                +3.8 ps             +3.5 ps
+hold at FF                 +2.4 ps             +8.1 ps
+port skew at SS            45.24 ps            24.11 ps
+changed instances          763                 292
+  added                    245                 135
+  removed                  25                  0
+  resized                  493                 157
+  moved                    55                  9
+nets routed again          1,838               711
+sign-off's count           818                 301
+=========================  ==================  ==================
+
+With eight partitions the block changes 6,396 instances (8 x 763 + 292).
+Both ECO layouts have no banned instance (``make check-banned``), and
+``signoff run --release`` passes ``rxl_link-eco`` and fails ``agung_rxl-eco``
+only on the port-buffer ``tool:`` row.

@@ -2,36 +2,36 @@ name,figure,value
 agung_rxl,bench_flits_per_cycle,16
 agung_rxl,bench_full_buffer_flits_per_cycle,2
 agung_rxl,bench_latency_cycles,10
-agung_rxl,cell_area_um2,3807.89
+agung_rxl,cell_area_um2,3808.81
 agung_rxl,core_area_um2,131346
 agung_rxl,die_area_um2,132174
 agung_rxl,excepted_endpoints,300
 agung_rxl,exceptions,16
-agung_rxl,hold_slack_ns,0.008097
+agung_rxl,hold_slack_ns,0.005997
 agung_rxl,max_delays_ns,0.941
 agung_rxl,period_ns,0.941
-agung_rxl,power_mw,250.97
-agung_rxl,setup_slack_ns,0.004406
+agung_rxl,power_mw,250.951
+agung_rxl,setup_slack_ns,0.004389
 agung_rxl,synth_cells,17618
 agung_rxl,timed_endpoints,25748
-agung_rxl,wire_length_um,288901
+agung_rxl,wire_length_um,288905
 agung_rxl-eco,bench_flits_per_cycle,16
 agung_rxl-eco,bench_full_buffer_flits_per_cycle,2
 agung_rxl-eco,bench_latency_cycles,10
-agung_rxl-eco,cell_area_um2,3817.29
+agung_rxl-eco,cell_area_um2,3819.11
 agung_rxl-eco,core_area_um2,131346
 agung_rxl-eco,die_area_um2,132174
-agung_rxl-eco,eco_changed_cells,285
+agung_rxl-eco,eco_changed_cells,301
 agung_rxl-eco,excepted_endpoints,300
 agung_rxl-eco,exceptions,16
-agung_rxl-eco,hold_slack_ns,0.008076
+agung_rxl-eco,hold_slack_ns,0.008066
 agung_rxl-eco,max_delays_ns,0.941
 agung_rxl-eco,period_ns,0.941
-agung_rxl-eco,power_mw,252.769
-agung_rxl-eco,setup_slack_ns,0.001235
+agung_rxl-eco,power_mw,252.817
+agung_rxl-eco,setup_slack_ns,0.003517
 agung_rxl-eco,synth_cells,17618
 agung_rxl-eco,timed_endpoints,25748
-agung_rxl-eco,wire_length_um,288971
+agung_rxl-eco,wire_length_um,288981
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10
@@ -40,26 +40,26 @@ rxl_link,core_area_um2,12957.6
 rxl_link,die_area_um2,13080.8
 rxl_link,excepted_endpoints,0
 rxl_link,exceptions,4
-rxl_link,hold_slack_ns,0.003207
+rxl_link,hold_slack_ns,0.003165
 rxl_link,period_ns,0.941
-rxl_link,power_mw,30.3266
-rxl_link,setup_slack_ns,0.001884
+rxl_link,power_mw,30.3239
+rxl_link,setup_slack_ns,0.003397
 rxl_link,synth_cells,26449
 rxl_link,timed_endpoints,23956
 rxl_link,wire_length_um,164505
 rxl_link-eco,bench_credit_loop_flits_per_cycle,2
 rxl_link-eco,bench_flits_per_cycle,2
 rxl_link-eco,bench_latency_cycles,10
-rxl_link-eco,cell_area_um2,4758.4
+rxl_link-eco,cell_area_um2,4758.21
 rxl_link-eco,core_area_um2,12957.6
 rxl_link-eco,die_area_um2,13080.8
-rxl_link-eco,eco_changed_cells,890
+rxl_link-eco,eco_changed_cells,818
 rxl_link-eco,excepted_endpoints,0
 rxl_link-eco,exceptions,4
-rxl_link-eco,hold_slack_ns,0.002552
+rxl_link-eco,hold_slack_ns,0.002409
 rxl_link-eco,period_ns,0.941
-rxl_link-eco,power_mw,30.5272
-rxl_link-eco,setup_slack_ns,0.001399
+rxl_link-eco,power_mw,30.5329
+rxl_link-eco,setup_slack_ns,0.003831
 rxl_link-eco,synth_cells,26449
 rxl_link-eco,timed_endpoints,23956
-rxl_link-eco,wire_length_um,164770
+rxl_link-eco,wire_length_um,164756
