@@ -10,16 +10,12 @@ switch at the north edge. These notes give what you need to place the block
 in the die and to time it there. The function and the ports are given in the
 Agung-RXL specification and the Agung-RXL interface.
 
-In release 1.1 (run clean-3) the partition is signed off, both frozen and
-after the kit update. The top is not signed off, frozen or after the kit
-update. Its sign-off is open only on the port-buffer check, which the
-sign-off command cannot judge at this level, and the repository's pending
-list gives that item with the check that stands in for it. Run clean-8
-rebuilt both levels on a later flow that meets the partition's starting
-utilization; its partition ECO is signed off and its top ECO is open only on
-the same item, but its frozen partition misses the port-skew limit (47.81 ps
-against 47.05 ps), so it is not a release. Figures below name the run they
-come from.
+In release 1.2 (run clean-9, commit e840af1) the partition is signed off,
+both frozen and after the kit update. The top is not signed off, frozen or
+after the kit update. Its sign-off is open only on the port-buffer check,
+which the sign-off command cannot judge at this level, and the repository's
+pending list gives that item with the check that stands in for it. Every
+figure below names the run it comes from.
 
 Outline
 -------
@@ -175,8 +171,10 @@ bounded to one ``lclk`` period each way and have no hold check.
 Each timing view gives the insertion delay of its clock ports as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the port. Read
 them from the views that you are handed, because they move with every
-closure run. In the routed views of run signoff-10 the partition's rising
-``max_clock_tree_path`` is 245.3 ps at ``SS`` and 161.6 ps at ``FF``.
+closure run. In the routed views of run clean-9 the partition's rising
+``max_clock_tree_path`` on ``lclk`` is 247.4 ps at ``SS`` and 164.5 ps at
+``FF``, and the top's is 598.5 ps and 398.6 ps on ``lclk`` and 61.6 ps and
+41.3 ps on ``rclk``.
 
 The top balances the partitions against its strip at ``SS``. The strip's
 registers get the tree builder's own tree, and the partitions' clock pins hang
@@ -265,10 +263,9 @@ the block. Sign-off feeds the grid at micro-bump points on the column centres.
      - 57
 
 The static drop per rail is budgeted at 3%, shared as 1% inside a partition
-(fed at its M6 pins) and 2% in the top's grid (fed at the bumps). The clean
-rebuild of run top-4 gave 1.61% on ``VSS`` and 1.70% on ``VDD``, summed over
-both levels, at ``SS`` on the throughput workload, where the block takes
-245 mW. Your bumps must stand on the same column centres, or the top's drop
+(fed at its M6 pins) and 2% in the top's grid (fed at the bumps). Run clean-9
+gave 1.85% on ``VSS`` and 1.74% on ``VDD``, summed over both levels, at
+``SS`` on the throughput workload, where the block takes 251 mW. Your bumps must stand on the same column centres, or the top's drop
 must be judged again.
 
 Port budgets
@@ -562,9 +559,10 @@ without it began to build the top again from its floorplan.
        and the ECO layouts
 
 Each target builds whatever it needs from the levels below it. From an
-empty build folder at 8 threads (run clean-3) the frozen partition took
-47 minutes and the frozen top 64, most of it in detailed routing, the
-partition's ECO 18 minutes and the top's 28. The four sign-offs and the own
-checks then took 1 h 15, so ``make signoff`` takes about 4 h.
+empty build folder at 8 threads (run clean-9) the frozen partition took
+45 minutes and the frozen top 71, most of it in detailed routing, the
+partition's ECO 20 minutes and the top's 29. The four sign-offs and the own
+checks then took 1 h 15, so ``make signoff`` takes about 4 h, or 3 h 45
+with the partition's ECO built beside the frozen top.
 The top's hold repair on its routed database routes its new cells' nets again, which took 23
 minutes on 4 threads for top-10's 224 hold cells.

@@ -558,7 +558,7 @@ read-wins arbitration of the receive buffer then added 112 um2 of cells
 mapping step, without the buffering and sizing that the default script ends
 with. Those steps sized the netlist for the load in the synthesis constraints,
 and the floorplan removed their buffers again before placement in any case.
-The starting utilization is then 51.5% (runs clean-4 and clean-8). The south band holds the 16
+The starting utilization is then 51.5% (runs clean-4, clean-8 and clean-9). The south band holds the 16
 lane slices, about 7.2 um each, in lane order under their PHY pins. The north
 band holds the two SRAMs and the central column. The PHY pins (16 data pins
 and one ``phy_lock`` pin per lane) are on the south edge in lane order, on M3
@@ -710,7 +710,9 @@ the same size needs no new wire, and the flavor swaps and the capture-path
 balance take the hold back on the paths that have setup to spare. In run
 clean-8, built before the frozen flow had that step, lanes 9 to 11 of the frozen
 partition stood 47.1 to 47.9 ps ahead (47.81 ps at sign-off); on a copy of its
-routed database with the step they stood within 42.1 ps (run lanestep-1).
+routed database with the step they stood within 42.1 ps (run lanestep-1). In
+run clean-9 the frozen partition's timing stage took lanes 8 to 11 and 13 one
+flavor later, and sign-off read 45.41 ps of port skew.
 
 The minimum delays count the same terms early. A partition register may be
 clocked up to 30 ps off the top's mean, and a path from a die port also sees
@@ -801,9 +803,8 @@ than sign-off. The top's ECO then works to 3 ps of setup, 4 ps of hold and
 sign-off's differed by 10 ps. Up to run clean-8 the flavor swaps of both levels
 picked the paths to work on at 0 ps rather than at these margins, since the
 margin reached the path search in the wrong unit; the guards on each swap used
-the margins as stated. The flow at the head passes it in ps. It was tried on
-copies of clean-8's routed partition (run lanestep-1), and the next rebuild is
-the first to use it on both levels. The ports drive those inputs with no cell of the
+the margins as stated. The flow now passes it in ps, and run clean-9 is the
+first to use it on both levels. The ports drive those inputs with no cell of the
 top between, so the top meets that margin by clocking the partition later. The
 ECO steps the first trunk buffer above the partition that is not yet the
 slowest flavor one flavor slower, looking up to four buffers up the trunk,

@@ -10,62 +10,55 @@ per link. Each link is the hardened partition `rxl_link` (two
 strip along the north edge holds the error counters, the configuration, the
 register port on `rclk` and the token return.
 
-![Routed top agung_rxl after the kit-update ECO, run clean-8](runs/images/agung_rxl_eco_clean8.png)
+![Routed top agung_rxl after the kit-update ECO, run clean-9](runs/images/agung_rxl_eco_clean9.png)
 
 ## Status
 
-**Release 1.1 (commit 7c4bfd3, run clean-3) is still the release: `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both; `agung_rxl` is not signed off, frozen or ECO, each open only on the port-buffer check, which the command cannot judge at this level (a `tool:` row, with `make check-port-buffers` standing in). Its own checks miss only the partition's starting utilization (52.9% against 52%).**
+**Release 1.2 is commit e840af1, built and signed off by run clean-9. `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both. `agung_rxl` is not signed off, frozen or ECO. Each is open only on the port-buffer check, which the command cannot judge at this level (a `tool:` row, with `make check-port-buffers` standing in), and every other check of both top configurations passes. Every own check passes on the frozen and the ECO layouts, and neither ECO layout has a banned instance.**
 
-**Run clean-8 rebuilt both levels from an empty build folder in the workspace on the flow of commit c0b3db8, which meets the starting utilization (51.5%). Every own check passes on its frozen and ECO layouts, `rxl_link-eco` is signed off and `agung_rxl-eco` is open only on the same `tool:` row, but the frozen `rxl_link` fails sign-off on port skew (47.81 ps against 47.05 ps), so the frozen `agung_rxl` fails `levels` as well. Clean-8 is not a release. The flow at the head (commit f32556d) adds the step that fixes that skew on the frozen partition and a unit fix of the flavor swaps' margins; both partition databases passed sign-off with it on copies of clean-8's routed partition (run lanestep-1), and in the workspace, on clean-8's build folder, the head's frozen `rxl_link` is SIGNOFF PASS and its ECO passes every check but `record`, whose change count clean-8 recorded for another flow (run lanestep-2). The top has not been rebuilt on these partition views. The next `make signoff` at the head is the rebuild that can close both levels.**
+Run clean-9 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit
+e840af1 in the workspace, from an empty build folder. The partition's ECO was
+built beside the frozen top by `make eco-final-rxl_link THREADS=8` in the same
+checkout, and `make signoff` found it up to date by content. Each
+configuration was then run with `--release` (`runs/clean9_signoff.txt`).
 
-| level | run clean-8 (flow of c0b3db8) | release 1.1 (run clean-3) |
+| level | run clean-9, `make signoff` | `signoff run --release` |
 |---|---|---|
-| `rxl_link` | SIGNOFF FAIL: 27 checks pass; `clocks` fails on port skew, lanes 9 to 11 at up to 47.81 ps (`runs/rxl_link/signoff_clean8.txt`) | SIGNOFF PASS; `--release` PASS |
-| `agung_rxl` | SIGNOFF FAIL: 27 checks pass, slack among them; `levels` fails on the partition's report; electrical open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean8.txt`) | SIGNOFF OPEN on the `tool:` row; `--release` FAIL on that row |
-| `rxl_link-eco` | SIGNOFF PASS: 29 checks pass (`runs/rxl_link/signoff_clean8_eco.txt`) | SIGNOFF PASS; `--release` PASS |
-| `agung_rxl-eco` | SIGNOFF OPEN: 29 checks pass; open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean8_eco.txt`) | SIGNOFF OPEN on the `tool:` row; `--release` FAIL on that row |
+| `rxl_link` | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean9.txt`) | PASS |
+| `agung_rxl` | SIGNOFF OPEN: 28 checks pass; electrical open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean9.txt`) | FAIL on that row alone |
+| `rxl_link-eco` | SIGNOFF PASS: 29 checks pass (`runs/rxl_link/signoff_clean9_eco.txt`) | PASS |
+| `agung_rxl-eco` | SIGNOFF OPEN: 29 checks pass; open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean9_eco.txt`) | FAIL on that row alone |
 
-`--release` was not run on clean-8, since none of its configurations is a
-release. The own checks of clean-8 pass, 9 of 9 on the frozen layouts and 5 of
-5 on the ECO layouts, and `make check-banned` finds no banned instance
-(`runs/agung_rxl/own_checks_clean8.txt`).
-
-Every figure below comes from run clean-8 (`runs/clean8_signoff.txt`):
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` in the workspace from an empty
-build folder. It started on commit 615580e; commits 8611ab8, 65ed4f9 and
-c0b3db8 were made while it built the frozen levels, each before the stage
-that reads the changed file. Make had read its rules at the start, so the
-partition ECO's timing stage ran without the lane step of c0b3db8, and that
-make was stopped in the top ECO's route. A second `make signoff` on commit 0c693e0
-(flow equal to c0b3db8) found every stage before the partition ECO's timing
-stage up to date by content, rebuilt the two ECOs from there and ran the
-sign-offs and the own checks. Release 1.1's figures are in
-`runs/clean3_signoff.txt`. CI (`.ci/run`) passed all 8 steps in a fresh clone
-with an empty HOME on commit 729eef8 (release 1.1's flow), on commit
-1888d07, and on commit f32556d, the head's flow (about 16 minutes at 3 jobs);
-the commits after f32556d change only records, documents and the partition ECO's [frozen] exceptions that the flow writes.
+The own checks pass, 9 of 9 on the frozen layouts and 5 of 5 on the ECO
+layouts, and `make check-banned` finds no banned instance
+(`runs/agung_rxl/own_checks_clean9.txt`). Release 1.2 replaces release 1.1
+(commit 7c4bfd3, run clean-3), whose partition missed the starting
+utilization (52.9%). CI (`.ci/run`) passed all 8 steps in a fresh clone with
+an empty HOME on commit e840af1, in about 16 minutes at 3 jobs.
 
 ## Targets
 
-| target | limit | frozen (clean-8) | ECO (clean-8) |
+Every figure comes from run clean-9 on commit e840af1.
+
+| target | limit | frozen | ECO |
 |---|---|---|---|
-| setup at `SS`, every mode, partition | 0 | +1.9 ps | +1.4 ps |
-| hold at `FF`, every mode, partition | 0 | +3.2 ps | +2.6 ps |
-| setup at `SS`, every mode, top (partition views) | 0 | +4.4 ps | +1.2 ps |
-| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +8.1 ps | +8.1 ps |
-| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +4.4 ps, hold +5.2 ps; PHY input hold at `FF` +17.3 ps (DR-9; `runs/agung_rxl/flat_timing_clean8.txt`) | setup +1.2 ps, hold +5.3 ps; PHY input hold at `FF` +14.4 ps (`runs/agung_rxl/flat_timing_clean8_eco.txt`) |
-| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | partition 47.81 ps, a miss (lanes 9 to 11); top 21.27 ps | partition 44.91 ps, top 22.92 ps |
+| setup at `SS`, every mode, partition | 0 | +3.4 ps | +3.8 ps |
+| hold at `FF`, every mode, partition | 0 | +3.2 ps | +2.4 ps |
+| setup at `SS`, every mode, top (partition views) | 0 | +4.4 ps | +3.5 ps |
+| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +6.0 ps | +8.1 ps |
+| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +4.4 ps, hold +5.2 ps; PHY input hold at `FF` +16.2 ps (DR-9; `runs/agung_rxl/flat_timing_clean9.txt`) | setup +3.8 ps, hold +5.3 ps; PHY input hold at `FF` +14.2 ps (`runs/agung_rxl/flat_timing_clean9_eco.txt`) |
+| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | partition 45.41 ps, top 23.09 ps | partition 45.24 ps, top 24.11 ps |
 | static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | 1.74% on VDD and 1.85% on VSS | 1.75% on VDD and 1.87% on VSS |
 | power at `SS`, throughput workload | none | 30.3 mW a partition, 251.0 mW the block | 30.5 mW a partition, 252.8 mW the block |
 | throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000; 2.000 after a full buffer | 2.000 and 16.000, and 2.000 after a full buffer, on the ECO netlists (the sign-off's gate-level runs) |
 | latency with an empty buffer | at most 12 cycles | 10 (both levels) | 10 (both ECO netlists) |
-| SLVT share of cells | at most 32% | 10.9% partition, 18.6% top, 11.6% block | 10.5% partition, 18.8% top, 11.2% block |
+| SLVT share of cells | at most 32% | 10.8% partition, 18.7% top, 11.5% block | 10.6% partition, 18.9% top, 11.3% block |
 | partition starting utilization | 52% | 51.5% on the frozen outline | the same outline and start |
 | die area | 13,081 and 132,175 um2 | 13,080.8 and 132,174.9 um2 (frozen outlines) | the same (the ECO keeps both outlines) |
 | channels between partitions | at most 12 um | 10.134 um | 10.134 um |
 | DRC, LVS | a stock block's classes only | both pass (the top's deck on a sample of its windows) | both pass |
 | banned instances | 0 | | 0 in both ECO layouts (`make check-banned`) |
-| changed instances | recorded | | partition 841 (245 added, 18 removed, 578 resized, 49 of them also moved; 1,813 nets routed again), top 278 (128 added, 150 resized, 7 of them also moved; 641 nets), block 7,006 (eight partitions and the top); the sign-off's figure is 890 and 285 |
+| changed instances | recorded | | partition 763 (245 added, 25 removed, 493 resized, 55 of them also moved; 1,838 nets routed again), top 292 (135 added, 157 resized, 9 of them also moved; 711 nets), block 6,396 (eight partitions and the top); the sign-off's figure is 818 and 301 (`runs/kit_eco.rst`) |
 
 | verification | result |
 |---|---|
@@ -82,11 +75,10 @@ the commits after f32556d change only records, documents and the partition ECO's
 | port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition, in the frozen and the ECO layouts (`make check-port-buffers`, `make check-port-buffers ECO=1`); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
 
 Sizes: the partition synthesizes to 26,449 cells at `DESKEW_DEPTH` = 6 with
-the ABC script that ends after mapping (28,825 with the default script in
-release 1.1) and places 32,295 (clean-8), against the planned 27,000 that the
-locked limits state. The top synthesizes to about 17,600 cells and places about
-23,600 against its estimate of 14,000; the specification's Size section gives
-why.
+the ABC script that ends after mapping and places 32,295 (clean-9), against
+the planned 27,000 that the locked limits state. The top synthesizes to
+17,618 cells and places 23,720 against its estimate of 14,000; the
+specification's Size section gives why.
 
 ## Using the repository
 
@@ -142,7 +134,12 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6 and clean-8, same result |
-| frozen partition port skew, and with it the frozen top's `levels` | 47.81 ps against 47.05 ps (clean-8, lanes 9 to 11) | the clock tree places each lane's early buffer for about 40 ps ahead of the mean on estimated wires, and only the kit-update ECO had a step that moves lanes. The head (commit f32556d) runs the routed lane step in the frozen partition's timing stage too. On copies of clean-8's routed partition the frozen partition (+3.4 ps setup, +3.2 ps hold) and its ECO (+3.8 ps, +2.4 ps) passed every sign-off check but `record` (run lanestep-1), and in the workspace the head's frozen partition is SIGNOFF PASS and its ECO fails only `record` on its change count, 818 against the 890 recorded by clean-8 (run lanestep-2, `runs/rxl_link/signoff_lanestep2.txt`, `runs/rxl_link_utilization.rst`). The top, whose stages from the clock tree on read the partition's views, has not been rebuilt on it: `make signoff` at the head (about 4 h) is the next run |
-| flavor swaps' margins | the swaps picked paths at 0 ps, not at the 3 ps and 4 ps margins | `failing_paths` passed its margin to `find_timing_paths` in seconds where that option takes ps (found in run firstload-2); every database up to clean-8 was built so. Fixed at the head; run on the partition (lanestep-1) and, by hand, on clean-8's frozen top's timing stage, which took one more swap and ended at the same +4.4 ps and +8.1 ps; not yet on the top's kit-update ECO |
-| partition starting utilization, release 1.1 | 52.9% against 52% (clean-3) | met at 51.5% by the flow since commit 615580e (the partition's ABC script ends after mapping; runs clean-4, clean-6 and clean-8); it closes with the next release that signs off. Holding the capture paths through the partition's global-route repair (firstload-1) keeps the PHY pins' first loads small, which removed the top's slew misses of clean-6 (none in clean-8), and the top ECO's launch-clock step (commits 8611ab8 and 65ed4f9) mended clean-8's `u_link2/cfg_enable`, which the kit update had left 2.3 ps short in firstload-2 |
+| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8 and clean-9 (twice), same result. Until the command judges these ports, `agung_rxl` is not signed off |
+
+Closed since release 1.1: the partition's starting utilization (51.5%, met
+since commit 615580e by the partition's ABC script that ends after mapping),
+the frozen partition's port skew of run clean-8 (the routed lane step, now in
+the frozen partition's timing stage too, commit f32556d), and the flavor
+swaps' margins, which up to run clean-8 reached the path search in seconds
+instead of ps and so picked paths at 0 ps (fixed in commit f32556d; clean-9 is
+the first build of both levels with it).
