@@ -453,3 +453,38 @@ partition ECO passes every other check (+3.8 ps setup, +2.4 ps hold); its
 change count differs from the 890 that clean-8 recorded for the ECO of its own
 frozen partition, and a recorded run writes it anew. The top was not rebuilt
 on these views in this session, so neither top is signed off on them.
+
+Run clean-9: release 1.2 from an empty build folder
+---------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit e840af1 rebuilt
+both levels and both ECOs from an empty build folder
+(``runs/clean9_signoff.txt``). The frozen partition's timing stage took the
+same lanes one flavor later as in lanestep-2, and the partition and its ECO
+came out with the figures of that run, now recorded. The top, rebuilt from
+its clock tree on these views, kept slack and took its ECO's launch-clock step
+again on ``u_link2/cfg_enable``::
+
+  SIGNOFF PASS rxl_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rxl_link-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN agung_rxl (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN agung_rxl-eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+=============================  ===============  ===============
+figure                         clean-8          clean-9
+=============================  ===============  ===============
+partition setup / hold         +1.9 / +3.2 ps   +3.4 / +3.2 ps
+partition port skew            47.81 ps (miss)  45.41 ps
+partition ECO setup / hold     +1.4 / +2.6 ps   +3.8 / +2.4 ps
+top setup / hold               +4.4 / +8.1 ps   +4.4 / +6.0 ps
+top ECO setup / hold           +1.2 / +8.1 ps   +3.5 / +8.1 ps
+flat setup / hold, frozen      +4.4 / +5.2 ps   +4.4 / +5.2 ps
+flat setup / hold, ECO         +1.2 / +5.3 ps   +3.8 / +5.3 ps
+top ``levels``                 FAIL             PASS
+=============================  ===============  ===============
+
+``signoff run --release`` then passed both partition configurations and
+failed both tops on the port-buffer ``tool:`` row alone. The top's hold at
+``FF`` fell from +8.1 ps to +6.0 ps on the new partition views, which is still
+above the top ECO's 4 ps hold margin. Nothing else was left unchecked in this
+run.
