@@ -486,5 +486,6 @@ top ``levels``                 FAIL             PASS
 ``signoff run --release`` then passed both partition configurations and
 failed both tops on the port-buffer ``tool:`` row alone. The top's hold at
 ``FF`` fell from +8.1 ps to +6.0 ps on the new partition views, which is still
-above the top ECO's 4 ps hold margin. Nothing else was left unchecked in this
-run.
+above the top ECO's 4 ps hold margin. The command's DRC deck ran on a sample
+of windows in each run, 36 of the partition's 144 and 280 of the top's 1,400;
+the other windows were not checked by these runs.
