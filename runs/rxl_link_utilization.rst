@@ -487,5 +487,6 @@ top ``levels``                 FAIL             PASS
 failed both tops on the port-buffer ``tool:`` row alone. The top's hold at
 ``FF`` fell from +8.1 ps to +6.0 ps on the new partition views, which is still
 above the top ECO's 4 ps hold margin. The command's DRC deck ran on a sample
-of windows in each run, 36 of the partition's 144 and 280 of the top's 1,400;
-the other windows were not checked by these runs.
+of windows in each run, 36 of the partition's 144 and 280 of the top's 1,400.
+A second draw (``signoff run --only drc --seed 7``) passed on all four
+layouts. Windows outside both draws were not checked.

@@ -56,7 +56,7 @@ Every figure comes from run clean-9 on commit e840af1.
 | partition starting utilization | 52% | 51.5% on the frozen outline | the same outline and start |
 | die area | 13,081 and 132,175 um2 | 13,080.8 and 132,174.9 um2 (frozen outlines) | the same (the ECO keeps both outlines) |
 | channels between partitions | at most 12 um | 10.134 um | 10.134 um |
-| DRC, LVS | a stock block's classes only | both pass (the top's deck on a sample of its windows) | both pass |
+| DRC, LVS | a stock block's classes only | both pass; the command's deck runs on a sample of windows (36 of the partition's 144, 280 of the top's 1,400), and a second draw (`--seed 7`) passed too | both pass, on both draws of windows |
 | banned instances | 0 | | 0 in both ECO layouts (`make check-banned`) |
 | changed instances | recorded | | partition 763 (245 added, 25 removed, 493 resized, 55 of them also moved; 1,838 nets routed again), top 292 (135 added, 157 resized, 9 of them also moved; 711 nets), block 6,396 (eight partitions and the top); the sign-off's figure is 818 and 301 (`runs/kit_eco.rst`) |
 
