@@ -14,7 +14,7 @@ register port on `rclk` and the token return.
 
 ## Status
 
-**Release 1.2 is commit e840af1, built and signed off by run clean-9. `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both. `agung_rxl` is not signed off, frozen or ECO. Each is open only on the port-buffer check, which the command cannot judge at this level (a `tool:` row, with `make check-port-buffers` standing in), and every other check of both top configurations passes. Every own check passes on the frozen and the ECO layouts, and neither ECO layout has a banned instance.**
+**Release 1.2 is commit e840af1, built and judged by run clean-9. `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both. `agung_rxl` is not signed off, frozen or ECO. Each is open only on the port-buffer check, which the command cannot judge at this level (a `tool:` row, with `make check-port-buffers` standing in), and every other check of both top configurations passes. Every own check passes on the frozen and the ECO layouts, and neither ECO layout has a banned instance.**
 
 Run clean-9 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit
 e840af1 in the workspace, from an empty build folder. The partition's ECO was
@@ -34,7 +34,7 @@ layouts, and `make check-banned` finds no banned instance
 (`runs/agung_rxl/own_checks_clean9.txt`). Release 1.2 replaces release 1.1
 (commit 7c4bfd3, run clean-3), whose partition missed the starting
 utilization (52.9%). CI (`.ci/run`) passed all 8 steps in a fresh clone with
-an empty HOME on commit e840af1, in about 16 minutes at 3 jobs.
+an empty HOME on commit e840af1 and again on f82e014, whose later commits change only records and documents, in about 16 minutes at 3 jobs.
 
 ## Targets
 
