@@ -34,7 +34,7 @@ layouts, and `make check-banned` finds no banned instance
 (`runs/agung_rxl/own_checks_clean9.txt`). Release 1.2 replaces release 1.1
 (commit 7c4bfd3, run clean-3), whose partition missed the starting
 utilization (52.9%). CI (`.ci/run`) passed all 8 steps in a fresh clone with
-an empty HOME on commit e840af1 and again on f82e014, whose later commits change only records and documents, in about 16 minutes at 3 jobs.
+an empty HOME on commit e840af1 and again on f82e014, in about 16 minutes at 3 jobs. The commits after f82e014 change only the README.
 
 ## Targets
 
