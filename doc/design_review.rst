@@ -287,5 +287,5 @@ earlier design gave 1.714, 1.895 and 1.970.
      - None in the RTL. The partition's timing at the macro pins is checked
        after routing.
      - partition timing at the macro input pins
-     - open: global route of the changed partition read +13.3 ps at the SRAM's write data, and its detailed route
-       stopped on one M5 spacing between the ``ret_rrp[7]`` and ``lclk`` pins, so it has no sign-off yet
+     - pass: run clean-9 signed off the partition with the change; in its final timing report the SRAM
+       write data path from ``u_rx_buffer.hold_valid`` is the partition's second-worst setup path, at +4.4 ps
