@@ -10,6 +10,22 @@ gds = "build/rxl_link/final.gds"
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# Rate after credit and arrival gaps, items R4-1 and R4-2 of the design review
+[[extra_bench]]
+top = "rxl_link_credit_gap_tb"
+files = ["tb/rxl_tb_pkg.sv", "tb/rxl_link_credit_gap_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=held_word +pool=8 +pairing=0 +seed=1",
+    "+test=held_word +pool=8 +pairing=1 +seed=2",
+    "+test=held_word +pool=12 +pairing=0 +seed=3",
+    "+test=held_word +pool=16 +pairing=1 +seed=4",
+    "+test=odd_carry +pool=8 +pairing=0 +seed=1",
+    "+test=odd_carry +pool=8 +pairing=1 +seed=2",
+    "+test=odd_carry +pool=10 +pairing=1 +seed=3",
+    "+test=odd_carry +pool=16 +pairing=0 +seed=4",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rxl_link_func.sdc"]
