@@ -259,16 +259,21 @@ earlier design gave 1.714, 1.895 and 1.970.
      - The specification says that a gap in arrivals costs no read, and
        names the two cases that still cost one, after which the rate
        returns to two flits per cycle.
-     - review bench: 36 closed-loop runs with credit gaps return to 2.000
-     - open: no project bench test of this case
+     - extra bench ``rxl_link_credit_gap_tb``, test ``held_word``: 384
+       trials over credit pools of 8, 12 and 16 and both flit pairings,
+       each with the rate measured over 512 cycles from 128 cycles after
+       the gap
+     - pass: 2.000 in every trial (``signoff run --only coverage``)
    * - R4-2
      - A gap in arrivals while the carry holds an odd flit meets a half word
        and its rewrite, which cannot wait, and one send is empty. This was
        so before the change too.
      - low
      - As R4-1.
-     - review bench: runs with odd offsets and credit gaps stay at 2.000
-     - open: no project bench test of this case
+     - extra bench ``rxl_link_credit_gap_tb``, test ``odd_carry``: 504
+       trials with arrival gaps of 2, 3, 4 and 6 flits while the accepted
+       count is odd, and credit gaps around them
+     - pass: 2.000 in every trial (``signoff run --only coverage``)
    * - R4-3
      - The specification said that a word waiting in the holding register
        adds a cycle of latency. A word can wait two cycles, and a flit's
@@ -289,3 +294,17 @@ earlier design gave 1.714, 1.895 and 1.970.
      - partition timing at the macro input pins
      - pass: run clean-9 signed off the partition with the change; in its final timing report the SRAM
        write data path from ``u_rx_buffer.hold_valid`` is the partition's second-worst setup path, at +4.4 ps
+   * - R4-5
+     - Found by the extra bench. When the two flits of a cycle reach the
+       buffer in two cycles (flit offset 8) and the buffer is partly
+       filled, a one-cycle gap in arrivals with an even accepted count cost
+       one send in about half the trials, and up to three sends in the
+       transient. The specification says that such a gap costs no read.
+       The outcome differs between trials that start from the same
+       pointers with the buffer drained.
+     - low
+     - None yet. The rate returns to two flits per cycle in every trial.
+     - extra bench ``rxl_link_credit_gap_tb`` counts these losses and
+       reports them without failing
+     - open: the cause is not found, and the specification's statement
+       does not hold in this case
