@@ -38,6 +38,14 @@ prove-mutant98:
 -include flow/checks.mk
 -include flow/eco.mk
 
+# Power of each level on the workload's activity, at placement, after the tree and on the final database
+-include flow/power.mk
+
+.PHONY: power
+power:
+	$(MAKE) --no-print-directory power-rxl_link
+	$(MAKE) --no-print-directory power-agung_rxl
+
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, constraints and pin order
 include flow/handoff.mk
 
