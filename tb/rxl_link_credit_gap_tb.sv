@@ -18,6 +18,8 @@ module rxl_link_credit_gap_tb;
   localparam int PARTIAL_BACKLOG = 64;
   localparam int STARVE_CYCLES = 1;
   localparam int NO_CREDIT_GAP = 1000;
+  localparam int CREDIT_WINDOW = 8;
+  localparam int CARRY_TRIALS = 126;
 
   logic         lclk;
   logic         rst_n;
@@ -104,15 +106,22 @@ module rxl_link_credit_gap_tb;
   int sends_now;
   longint errors_seen;
   longint full_rate_run;
+  longint cut_flits;
+  int cut_pending;
+  longint given_past[3];
+  longint credits_usable;
 
   // Observations of the current trial
   logic watching;
   longint watch_from;
   longint credit_from;
+  longint credit_short_at;
   longint credit_lost;
   longint other_lost;
+  longint second_lost;
   longint empty_arrivals;
-  longint odd_arrivals;
+  longint carry_arrivals;
+  longint carry_in_use;
   string events;
 
   // The top's accumulator for this link
@@ -131,8 +140,8 @@ module rxl_link_credit_gap_tb;
   // Run summary
   int trials;
   int held_words;
-  int odd_gap_trials;
-  int odd_gap_costs;
+  int carry_trials;
+  int carry_costs;
   real worst_rate;
   longint worst_lost;
 
@@ -168,6 +177,13 @@ module rxl_link_credit_gap_tb;
     return accepted - switch_port.received;
   endfunction
 
+  // Model the carry from the ports
+  // Cut-through flits never move the buffer's pointers, and a drain leaves the pointers where it found them, so at
+  // full rate the carry holds a flit exactly when the flits accepted less those cut through are odd.
+  function automatic logic carry_phase();
+    return 1'(accepted - cut_flits);
+  endfunction
+
   function automatic void reset_return_path();
     for (int i = 0; i < MESSAGE_DELAY; i++) begin
       message_tokens[i] = 0;
@@ -187,6 +203,11 @@ module rxl_link_credit_gap_tb;
     accepted = 0;
     tokens_returned = 0;
     last_rrp = 8'hFF;
+    cut_flits = 0;
+    cut_pending = 0;
+    foreach (given_past[i]) begin
+      given_past[i] = 0;
+    end
   endfunction
 
   // Limit the transmitter's new flits to the mask of the next cycle's two flits
@@ -224,7 +245,10 @@ module rxl_link_credit_gap_tb;
   // Check the outputs of this cycle and step the models
   always @(negedge lclk) begin
     logic [7:0] rrp_delta;
-    logic odd_before;
+    logic empty_before;
+    longint short_credit;
+    longint short_other;
+    logic near_gap;
     if (tx != null) begin
       cycle = cycle + 1;
       tx.cycle_now = cycle;
@@ -250,16 +274,35 @@ module rxl_link_credit_gap_tb;
         end
         tokens_returned = tokens_returned + ret_tokens;
 
+        // Count cut-through flits
+        // A flit accepted while every earlier flit has left cuts through when it is at vs_valid in the next cycle,
+        // one cycle after the accept as the latency table gives. Any other flit waits in the buffer.
+        if (cut_pending > 0) begin
+          cut_flits = cut_flits + ((sends_now < cut_pending) ? sends_now : cut_pending);
+        end
+
+        // Model the credits held when this send was chosen
+        // A credit given in cycle t can be spent from cycle t + 2, and a flit spent in cycle t is at vs_valid in
+        // cycle t + 1.
+        credits_usable = given_past[2] - (switch_port.received - sends_now);
+        if (sends_now > credits_usable) begin
+          bench_fail($sformatf("cycle %0d: %0d flits sent against %0d credits usable", cycle, sends_now,
+                               credits_usable));
+        end
+
         // Accepted flits
         rrp_delta = ret_rrp - last_rrp;
         if ($isunknown(ret_rrp) || rrp_delta > 8'd2 || ret_accept !== (rrp_delta != 0)) begin
           bench_fail($sformatf("cycle %0d: ret_rrp from %0d to %0d with ret_accept %b", cycle, last_rrp, ret_rrp,
                                ret_accept));
         end
-        odd_before = accepted[0];
+        empty_before = (accepted == switch_port.received);
         last_rrp = ret_rrp;
         accepts_now = int'(rrp_delta);
         accepted = accepted + rrp_delta;
+
+        // Note an accept into an empty buffer
+        cut_pending = empty_before ? accepts_now : 0;
         if (backlog() > TOKENS) begin
           bench_fail($sformatf("cycle %0d: %0d flits held, more than 256", cycle, backlog()));
         end
@@ -275,23 +318,41 @@ module rxl_link_credit_gap_tb;
 
         // Short sends and arrivals of the trial
         if (watching && cycle >= watch_from) begin
+          // Charge the credit gap only with the flits that the credits held could not cover
           if (sends_now < 2) begin
-            events = {events, $sformatf(" s%0d:%0d", cycle - watch_from, sends_now)};
-            if (credit_from >= 0 && cycle >= credit_from && cycle <= credit_from + 8) begin
-              credit_lost = credit_lost + 2 - sends_now;
+            short_credit = 0;
+            if (credits_usable < 2) begin
+              short_credit = 2 - ((credits_usable > sends_now) ? credits_usable : sends_now);
+            end
+            short_other = 2 - sends_now - short_credit;
+            events = {events, $sformatf(" %s%0d:%0d", (short_credit > 0) ? "c" : "s", cycle - watch_from,
+                                        sends_now)};
+            near_gap = credit_from >= 0 && cycle >= credit_from && cycle <= credit_from + CREDIT_WINDOW;
+            if (short_credit > 0 && near_gap) begin
+              credit_lost = credit_lost + short_credit;
+              if (credit_short_at < 0) begin
+                credit_short_at = cycle;
+              end
             end else begin
-              other_lost = other_lost + 2 - sends_now;
+              short_other = short_other + short_credit;
+            end
+            other_lost = other_lost + short_other;
+            if (near_gap && credit_short_at >= 0 && cycle > credit_short_at) begin
+              second_lost = second_lost + short_other;
             end
           end
           if (accepts_now < 2 && arrivals_on) begin
             events = {events, $sformatf(" a%0d:%0d", cycle - watch_from, accepts_now)};
           end
 
-          // The carry holds a flit whenever the accepted count is odd
+          // Gaps in arrivals that meet a flit in the carry
           if (accepts_now == 0 && arrivals_on) begin
             empty_arrivals++;
-            if (odd_before && backlog() >= IN_SRAM) begin
-              odd_arrivals++;
+            if (carry_phase()) begin
+              carry_arrivals++;
+              if (backlog() >= IN_SRAM) begin
+                carry_in_use++;
+              end
             end
           end
         end
@@ -363,6 +424,9 @@ module rxl_link_credit_gap_tb;
       phy_rxd = tx.step(cycle, phy_lock);
       vs_credit = (reset_left > 0 || reset_driven) ? 2'b00 : switch_port.grant();
       cfg_train_taken = taken_pipe[0];
+      given_past[2] = given_past[1];
+      given_past[1] = given_past[0];
+      given_past[0] = switch_port.given;
     end
   end
 
@@ -479,14 +543,10 @@ module rxl_link_credit_gap_tb;
   endtask
 
   // Fill the buffer at full rate behind withheld credits, then run the pool
-  task automatic build_backlog(logic odd, logic full, string what);
+  task automatic build_backlog(logic carry, logic full, string what);
     longint start;
     if (flit_mask.size() != 0) begin
       bench_fail($sformatf("%s: flit mask not empty at the start", what));
-    end
-    if (tx.next_new[0] != (odd ^ pairing[0])) begin
-      flit_mask.push_back(1'b1);
-      flit_mask.push_back(1'b0);
     end
     switch_port.mode = CREDIT_STALL;
     arrivals_on = 1'b1;
@@ -509,14 +569,16 @@ module rxl_link_credit_gap_tb;
     switch_port.mode = CREDIT_POOL;
     wait_cycles(STEADY_CYCLES);
 
-    // Tokens can come back one at a time as the pool starts, so a full buffer sets the count afterwards
-    if (accepted[0] != odd) begin
+    // Set the carry with a gap of one flit once the flow is steady
+    // The flits that cut through as the fill starts, and for a full buffer the tokens that can come back one at a
+    // time as the pool starts, leave the carry unknown until then.
+    if (carry_phase() != carry) begin
       void'(arrival_gap(1, 0));
       wait_cycles(SETTLE_CYCLES + STEADY_CYCLES);
     end
-    if (full_rate_run < 16 || accepted[0] != odd) begin
-      bench_fail($sformatf("%s: %0d cycles in a row at two flits in and out, %0d flits accepted", what,
-                           full_rate_run, accepted));
+    if (full_rate_run < 16 || carry_phase() != carry) begin
+      bench_fail($sformatf("%s: %0d cycles in a row at two flits in and out, %0d flits accepted and %0d cut through",
+                           what, full_rate_run, accepted, cut_flits));
     end
   endtask
 
@@ -542,10 +604,13 @@ module rxl_link_credit_gap_tb;
     watching = 1'b1;
     watch_from = cycle + 1;
     credit_from = -1;
+    credit_short_at = -1;
     credit_lost = 0;
     other_lost = 0;
+    second_lost = 0;
     empty_arrivals = 0;
-    odd_arrivals = 0;
+    carry_arrivals = 0;
+    carry_in_use = 0;
     events = "";
   endtask
 
@@ -571,8 +636,11 @@ module rxl_link_credit_gap_tb;
     if (lost > worst_lost) begin
       worst_lost = lost;
     end
-    $display("trial %0d: %s: %0d flits lost to the credit gap and %0d elsewhere, events%s, rate %0.3f over %0d cycles from cycle %0d",
-             trials, what, credit_lost, other_lost, events, rate, cycle - start, start);
+    if (carry_in_use > 0) begin
+      carry_trials++;
+    end
+    $display("trial %0d: %s: %0d flits lost to the credit gap and %0d elsewhere, %0d empty arrival cycles at a carry flit, events%s, rate %0.3f over %0d cycles from cycle %0d",
+             trials, what, credit_lost, other_lost, carry_arrivals, events, rate, cycle - start, start);
     if (flits != 2 * (cycle - start)) begin
       bench_fail($sformatf("%s: %0.3f flits per cycle over %0d cycles from cycle %0d, expected 2.000", what, rate,
                            cycle - start, start));
@@ -580,12 +648,12 @@ module rxl_link_credit_gap_tb;
   endtask
 
   // Run a credit gap after none, one or two gaps in arrivals at full rate
-  task automatic held_word_trial(logic odd, logic full, int gaps, int distance);
+  task automatic held_word_trial(logic carry, logic full, int gaps, int distance);
     string what;
     longint sent;
-    what = $sformatf("%s buffer, %s count, %0d arrival gaps, credit gap at %0d", full ? "full" : "partial",
-                     odd ? "odd" : "even", gaps, distance);
-    build_backlog(odd, full, what);
+    what = $sformatf("%s buffer, %s, %0d arrival gaps, credit gap at %0d", full ? "full" : "partial",
+                     carry ? "flit in the carry" : "empty carry", gaps, distance);
+    build_backlog(carry, full, what);
     begin_watch();
     sent = cycle + 1;
     if (gaps > 0) begin
@@ -603,21 +671,22 @@ module rxl_link_credit_gap_tb;
     end
     measure_rate(what);
 
-    // A held word makes the credit gap cost a second send
-    if (credit_lost > 2 * STARVE_CYCLES) begin
+    // Count a held word when the credit gap is followed by a second short send with credits in stock
+    // Trials with a gap at a carry flit are left out, because a half word and its rewrite also leave a send empty.
+    if (credit_lost > 0 && second_lost > 0 && carry_arrivals == 0) begin
       held_words++;
     end
     drain(what);
   endtask
 
-  // Run a gap in arrivals that meets an odd flit in the carry, with or without a credit gap near it
+  // Run a gap in arrivals that meets a flit in the carry, with or without a credit gap near it
   task automatic odd_carry_trial(logic full, int flits, int slot, int distance);
     string what;
     longint sent;
     what = $sformatf("%s buffer, gap of %0d flits from slot %0d, %s", full ? "full" : "partial", flits, slot,
                      distance == NO_CREDIT_GAP ? "no credit gap" : $sformatf("credit gap at %0d", distance));
 
-    // Slot 1 takes one flit before the gap, so the count starts even
+    // Slot 1 takes one flit before the gap, so the carry starts empty
     build_backlog(slot == 0, full, what);
     begin_watch();
     sent = arrival_gap(flits, slot);
@@ -626,12 +695,8 @@ module rxl_link_credit_gap_tb;
       credit_gap();
     end
     measure_rate(what);
-    if (odd_arrivals == 0) begin
-      bench_fail($sformatf("%s: no empty arrival cycle met an odd count with the buffer in use", what));
-    end
-    odd_gap_trials++;
-    if (other_lost > 0) begin
-      odd_gap_costs++;
+    if (carry_in_use > 0 && other_lost > 0) begin
+      carry_costs++;
     end
     drain(what);
   endtask
@@ -641,15 +706,16 @@ module rxl_link_credit_gap_tb;
     distances = '{0, 1, 2, 3, 5, 8, 12, 20};
     start_link(pool, want_pairing);
     for (int full = 1; full >= 0; full--) begin
-      for (int odd = 0; odd < 2; odd++) begin
+      for (int carry = 0; carry < 2; carry++) begin
         foreach (distances[d]) begin
           for (int gaps = 0; gaps <= 2; gaps++) begin
-            held_word_trial(odd[0], full[0], gaps, distances[d]);
+            held_word_trial(carry[0], full[0], gaps, distances[d]);
           end
         end
       end
     end
-    $display("summary: %0d of %0d credit gaps met a held word and cost a second send", held_words, trials);
+    $display("summary: %0d of %0d credit gaps met a held word and cost a second send with credits in stock",
+             held_words, trials);
     if (held_words == 0) begin
       bench_fail("no credit gap met a held word");
     end
@@ -672,8 +738,11 @@ module rxl_link_credit_gap_tb;
         end
       end
     end
-    $display("summary: %0d gaps met an odd flit in the carry, %0d of them cost a send", odd_gap_trials,
-             odd_gap_costs);
+    $display("summary: %0d of %0d gaps met a flit in the carry with the buffer in use, %0d of them lost a send with credits in stock",
+             carry_trials, trials, carry_costs);
+    if (carry_trials < CARRY_TRIALS) begin
+      bench_fail($sformatf("%0d gaps met a flit in the carry, at least %0d needed", carry_trials, CARRY_TRIALS));
+    end
   endtask
 
   // Main sequence
@@ -698,8 +767,11 @@ module rxl_link_credit_gap_tb;
     sends_now = 0;
     trials = 0;
     held_words = 0;
-    odd_gap_trials = 0;
-    odd_gap_costs = 0;
+    carry_trials = 0;
+    carry_costs = 0;
+    cut_flits = 0;
+    cut_pending = 0;
+    credits_usable = 0;
     worst_rate = 2.0;
     worst_lost = 0;
     phy_rxd = '0;
@@ -726,7 +798,7 @@ module rxl_link_credit_gap_tb;
     tx = new(0, rng, board);
     reset_return_path();
     $display("setup: test %s, seed %0d, pool of %0d credits, pairing %0d", test_name, seed, pool, want_pairing);
-    $display("setup: events are aN:K for K flits accepted and sN:K for K flits sent in cycle N of a trial");
+    $display("setup: events are aN:K for K flits accepted and sN:K for K flits sent in cycle N of a trial, cN:K when short of credits");
     $display("setup: the rate is measured over %0d cycles from %0d cycles after the last gap", RATE_CYCLES,
              SETTLE_CYCLES);
     wait_cycles(4);
@@ -738,8 +810,8 @@ module rxl_link_credit_gap_tb;
     if (errors_seen != 0) begin
       bench_fail($sformatf("%0d lane and CRC errors without injected faults", errors_seen));
     end
-    $display("summary: %0d trials, worst rate %0.3f, at most %0d flits lost after a gap", trials, worst_rate,
-             worst_lost);
+    $display("summary: %0d trials, %0d with an arrival gap at a flit in the carry, worst rate %0.3f, at most %0d flits lost after a gap",
+             trials, carry_trials, worst_rate, worst_lost);
     $display("phase: %s done at cycle %0d, %0d flits delivered", test_name, cycle, board.delivered);
     $display("BENCH PASS");
     $finish;
