@@ -297,14 +297,17 @@ earlier design gave 1.714, 1.895 and 1.970.
    * - R4-5
      - Found by the extra bench. When the two flits of a cycle reach the
        buffer in two cycles (flit offset 8) and the buffer is partly
-       filled, a one-cycle gap in arrivals with an even accepted count cost
-       one send in about half the trials, and up to three sends in the
-       transient. The specification says that such a gap costs no read.
-       The outcome differs between trials that start from the same
-       pointers with the buffer drained.
+       filled, a one-cycle gap in arrivals after an even number of accepted
+       flits cost one send in about half the trials, and the specification
+       said that such a gap costs no read. A trace of the buffer showed the
+       second case of R4-2 in every such trial: flits sent by cut-through
+       do not move the pointers, so after an odd number of them the carry
+       holds a flit at full rate although the accepted count is even. Each
+       fill at this offset sends seven flits by cut-through, so the phase
+       changes from trial to trial.
      - low
-     - None yet. The rate returns to two flits per cycle in every trial.
-     - extra bench ``rxl_link_credit_gap_tb`` counts these losses and
-       reports them without failing
-     - open: the cause is not found, and the specification's statement
-       does not hold in this case
+     - The specification says that the carry's phase follows the
+       pointers, that is the flits accepted less those sent by
+       cut-through. The bench classifies its trials by that count.
+     - extra bench ``rxl_link_credit_gap_tb``
+     - no fault in the RTL; the bench's classification is corrected

@@ -372,7 +372,12 @@ in arrivals empties the holding register without a conflict. Two cases still
 cost one read. A pause on the read side while a word is held (a cycle without
 credits) meets a held word that must be written because a new word is formed
 behind it. A gap in arrivals while the carry holds an odd flit meets a half
-word and its rewrite, which cannot wait. Either leaves one send empty, and the
+word and its rewrite, which cannot wait. At full rate the carry holds a flit
+in every cycle when the pairs reach the SRAM at an odd write pointer. Flits
+sent by cut-through do not move the pointers, and a drain leaves them where
+they were, so this follows the parity of the pointers, that is of the flits
+accepted less those sent by cut-through, and not of the flits accepted. It
+lasts until a cycle with a single arrival. Either case leaves one send empty, and the
 link returns to two flits per cycle, because the empty send leaves its two
 credits in stock and its tokens return as a gap that the holding register
 absorbs. If the write always won, a
