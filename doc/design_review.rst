@@ -271,8 +271,9 @@ earlier design gave 1.714, 1.895 and 1.970.
      - low
      - As R4-1.
      - extra bench ``rxl_link_credit_gap_tb``, test ``odd_carry``: 504
-       trials with arrival gaps of 2, 3, 4 and 6 flits while the accepted
-       count is odd, and credit gaps around them
+       trials with arrival gaps of 2, 3, 4 and 6 flits, each meeting a flit
+       in the carry (modelled from the flits accepted less those sent by
+       cut-through), and credit gaps around them
      - pass: 2.000 in every trial (``signoff run --only coverage``)
    * - R4-3
      - The specification said that a word waiting in the holding register
