@@ -648,6 +648,26 @@ drops add: 1% inside a partition, fed at its M6 pins, and 2% in the top grid,
 fed at micro-bump points on M9 on a 50 um pitch, VDD and VSS alternating.
 Power and drop are taken at ``SS`` in mode ``func`` on the throughput workload.
 
+Power is that of the final netlist with extracted parasitics, on the
+activity of a gate-level run of the workload, plus 5 mW for each SRAM. The
+SRAM figures rest on the macro's single Liberty view and are estimates.
+Release 1.3 lowers the power that is not the SRAMs' fixed 10 mW per
+partition by at least 10% at each level and in both databases:
+
+=================  =====================  =================
+configuration      release 1.2 (clean-9)  release 1.3 target
+=================  =====================  =================
+``rxl_link``       30.32 mW               at most 28.9 mW
+``rxl_link-eco``   30.53 mW               at most 29.1 mW
+``agung_rxl``      250.95 mW              at most 238.6 mW
+``agung_rxl-eco``  252.82 mW              at most 240.3 mW
+=================  =====================  =================
+
+The top's figure is its own cells plus each partition's figure from the
+partition's own run. ``make power`` reports each level's power at placement,
+after the clock tree and on the final database, from the RTL workload's
+activity, so that a change can be judged before routing.
+
 Constraints and budgets
 -----------------------
 
