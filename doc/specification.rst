@@ -527,8 +527,8 @@ an inverted output, so the chains invert. In mode ``shift`` both clocks run at
 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
 Clock gates are ICG cells behind one wrapper, with their test enable on
-``scan_en``. They gate each deskew word, the buffer's staging registers and
-the counters.
+``scan_en``. They gate each deskew word, the buffer's staging registers, the
+counters and each SRAM bank.
 
 Memories
 --------
@@ -540,6 +540,16 @@ partition, mirrored so that its pins face east, and bank 1 flush with the
 north-east corner, with its pins facing west. The column of about 50 um
 between them holds the header check, the buffer and the partition's north
 pins. For IR analysis each macro counts 5 mW.
+
+Each bank's clock passes through a clock gate in the wrapper, enabled by the
+bank's own chip enable, so the macro sees a clock edge only in a cycle in
+which it is read or written. The macro's Liberty view charges its clock pin
+on every edge, enabled or not, and on the throughput workload a bank is
+enabled in about 14% of the cycles. The chip enable still reaches the macro
+as well. In mode ``shift`` the gate's test enable holds the clock on, as
+before. The flow drives the macro's clock pin from an ``ICGx5`` gate and
+hangs the gate on the tree at the register mean less the gate's own delay,
+so the bank is clocked at the mean as before.
 
 Floorplan
 ---------

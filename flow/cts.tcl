@@ -14,12 +14,26 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm $clock_port] getNet]
 unset_dont_touch [get_nets [$clock_net getName]]
 
-# Take the SRAMs and the early registers off the clock net
+# Tell whether an instance is a clock gate in front of an SRAM
+proc gates_macro {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Take the SRAMs' clock gates and the early registers off the clock net
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers. The registers
 # behind the early ports get a branch of their own ahead of the mean, which the hold budget of those ports needs.
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [gates_macro $inst]} {
         lappend macro_clocks $iterm
     }
 }
@@ -124,7 +138,7 @@ set mean [mean_clock_arrival [get_name [get_clocks]] slow]
 puts [format "cts: %d tree nets to hang on, mean arrival %.1f ps at SS, leaf stage %.1f ps" [llength $tree_nets] $mean \
     $stage_delay]
 
-# Hang each SRAM on the leaf net whose buffer stands nearest its clock pin
+# Hang each SRAM or its clock gate on the leaf net whose buffer stands nearest its clock pin
 foreach iterm $macro_clocks {
     set pin [$iterm getBBox]
     set best ""
@@ -138,6 +152,47 @@ foreach iterm $macro_clocks {
     }
     $iterm connect $best
     puts "cts: [pin_name $iterm] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+}
+
+# Size each SRAM's clock gate, then move it up the tree by its own delay, so that the SRAM keeps the mean arrival
+# A later SRAM clock would ask for hold delay on each of its 270 inputs.
+foreach iterm $macro_clocks {
+    set gate [$iterm getInst]
+    if {![[$gate getMaster] isBlock]} {
+        $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set reach [ord::microns_to_dbu $early_reach]
+foreach iterm $macro_clocks {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] isBlock]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    foreach load [$gated_net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set macro_pin [pin_name $load]
+        }
+    }
+    set gate_delay [expr {[slow_arrival $macro_pin] - [slow_arrival [pin_name $iterm]]}]
+    set target [expr {$mean - $gate_delay}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    foreach tree_net $tree_nets {
+        lassign $tree_net net x y arrival registers
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        set cost [expr {abs($arrival - $target) + ($distance > $reach ? 1000.0 : 0.0)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s on %s, gate delay %.1f ps, target %.1f ps, off by %.1f ps" [pin_name $iterm] [$best getName] \
+        $gate_delay $target $best_cost]
 }
 
 # Build the early branch: a buffer for each lane's capture flops, and a trunk buffer for each group of lanes

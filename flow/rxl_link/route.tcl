@@ -8,6 +8,11 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 
+# SRAM clock gates
+# Each drives its macro's 25 fF clock pin alone. ICGx5 in LVT keeps that slew at 55 ps, where the RTL's ICGx1 in RVT
+# gave 295 ps and 203 ps of delay at SS.
+set macro_gate_cell ICGx5_ASAP7_75t_L
+
 # Early capture flops
 # Each lane's capture flops get a buffer, and each four lanes a trunk buffer on the tree net that puts the flops
 # about 40 ps ahead of the mean at SS. An earlier capture clock buys hold at FF for less setup at SS than hold cells

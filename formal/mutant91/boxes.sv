@@ -13,6 +13,7 @@ endmodule
 (* blackbox *)
 module rxl_sram_64x256 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [5:0]   address,

@@ -437,6 +437,7 @@ module rxl_rx_buffer (
 
   rxl_sram_64x256 u_bank0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -446,6 +447,7 @@ module rxl_rx_buffer (
 
   rxl_sram_64x256 u_bank1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
