@@ -25,12 +25,17 @@ report_stage global_route_before
 # The resizer takes a hold cell for a slow buffer and sizes it up: in run clean-4 the setup repair here made the hold
 # cells right behind phy_rxd[76] and phy_rxd[147] BUFx12f, whose input capacitance the top's port buffer cannot drive
 # within the views' 20 ps. The trim and the flavor swaps below balance those paths instead.
+# Their nets are held too: with only the cells held, the hold repair of run power-1 tried to buffer phy_rxd[248] at
+# the port itself and stopped on RSZ-3009.
 set held {}
 foreach {endpoint cells} [port_chains $capture_ports] {
     lappend held {*}[get_cells $cells]
 }
+set held_nets [get_nets -of_objects $held]
 set_dont_touch $held
+set_dont_touch $held_nets
 repair_both_corners
+unset_dont_touch $held_nets
 unset_dont_touch $held
 global_route -start_incremental
 detailed_placement
