@@ -22,6 +22,75 @@ if {[file exists $access_list]} {
     close $list
 }
 
+# Index the gcell lines, where the detailed router's workers end
+set gcells [$block getGCellGrid]
+foreach x [$gcells getGridX] {
+    set gcell_x($x) 1
+}
+foreach y [$gcells getGridY] {
+    set gcell_y($y) 1
+}
+set cut_paths [odb::dbWirePathItr]
+set cut_path [odb::dbWirePath]
+set cut_item [odb::dbWirePathShape]
+
+# Tell a pin of the net on which its wiring is cut at a gcell line, or nothing
+proc cut_pin {net} {
+    global gcell_x gcell_y cut_paths cut_path cut_item
+    set cuts {}
+    $cut_paths begin [$net getWire]
+    while {[$cut_paths getNextPath $cut_path]} {
+        while {[$cut_paths getNextShape $cut_item]} {
+            set shape [odb::dbWirePathShape_shape_get $cut_item]
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            foreach x [list [$shape xMin] [$shape xMax]] {
+                if {[info exists gcell_x($x)]} {
+                    lappend cuts $layer $x [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                }
+            }
+            foreach y [list [$shape yMin] [$shape yMax]] {
+                if {[info exists gcell_y($y)]} {
+                    lappend cuts $layer [expr {([$shape xMin] + [$shape xMax]) / 2}] $y
+                }
+            }
+        }
+    }
+    if {![llength $cuts]} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry pin_layer box
+            foreach {layer x y} $cuts {
+                if {$layer eq [$pin_layer getName] && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y
+                    && $y <= [$box yMax]} {
+                    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Destroy the wiring of each net that an earlier route cut on one of its own pins
+# The detailed router cuts a wire at the edges of its workers. Read back, a cut on a pin gives that pin to the worker on
+# the near side of the line, and the route stops with DRT-1231 when every access point of the pin lies beyond it
+# (net1161 in run clean-9, cut at x = 714.210 um on the SE pin of u_token_return.head[17], whose first access point is
+# at 714.213 um).
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set pin [cut_pin $net]
+    if {$pin ne ""} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco_route: [$net getName] routed afresh, its wire was cut on $pin"
+    }
+}
+
 # Take the tree's double spacing off every net
 # Read back from a routed database, the tree's rule applies to the vias at the clock gates' pins as well, which the
 # first route exempted: the ECO's route on signoff-4's partition started with 148 M1 spacing violations to the rails
