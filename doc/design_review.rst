@@ -312,3 +312,34 @@ earlier design gave 1.714, 1.895 and 1.970.
        cut-through. The bench classifies its trials by that count.
      - extra bench ``rxl_link_credit_gap_tb``
      - no fault in the RTL; the bench's classification is corrected
+
+
+Review of the SRAM clock gate
+-----------------------------
+
+A change for release 1.3 passes each SRAM bank's clock through a clock gate
+enabled by the bank's chip enable, with its test enable on ``scan_en``
+(commit 9cf3cd4). The default build does not take it yet, because the
+partition's kit-update ECO missed timing with it (run power-1). The change
+was reviewed from the specification and the change alone. The gate and the
+macro were simulated against the ungated macro for every combination of
+``scan_en``, ``ce_in`` and ``we_in``, and for about 20,000 random cycles with
+the enable changing at every point of the cycle. The changed receive buffer
+ran beside a copy with the ungated wrapper for 47 seeds (Icarus and
+Verilator), and its outputs were compared every cycle, with order,
+exactly-once delivery and the token count checked. A gate enabled only on
+writes, planted on purpose, differed at cycle 51. The cases worked cycle by
+cycle were the release of ``rst_n`` with and without flits in the first
+cycle, a reset in mid-traffic, scan shift with ``scan_en`` at 1 and the
+return to functional mode, a first burst 3,000 cycles after reset, a half
+word held over 2,000 idle cycles, the full buffer with wrapped pointers and
+a same-bank conflict with the holding register, and read data used in the
+cycle after the read while the bank's clock is gated. No fault was found:
+the macro acts only on an edge with ``ce_in`` at 1, and the gate passes
+exactly those edges.
+
+The review left one question open, the timing of the gate's enable, which
+the flow clocks about 55 ps ahead of the macro. On the partition's global
+route database of run power-1 the enable has 148.2 and 129.7 ps of setup
+slack at ``SS`` and 141.5 and 142.8 ps of hold slack at ``FF`` (banks 0 and
+1), against 201.4 and 183.1 ps of setup at the macro's ``ce_in``.

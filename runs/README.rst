@@ -811,3 +811,53 @@ macros and taps.
      - deck passed
      - 3,819
      - ``clean9_signoff.txt``
+   * - power-1
+     - rxl_link
+     - first attempt with the SRAM clock gates (commit 9cf3cd4): the global route's hold repair stopped on RSZ-3009 at ``phy_rxd[248]``
+     - -17.6
+     - -683.9
+     - -7.8
+     - not run
+     - not run
+     - not kept
+     - ``power.rst``
+   * - power-1
+     - rxl_link
+     - frozen partition with the SRAM clock gates, commit 390d189; SIGNOFF PASS, power 25.52 mW
+     - +2.3
+     - 0
+     - +0.2
+     - 0
+     - deck passed
+     - 4,773
+     - ``power.rst``
+   * - power-1
+     - rxl_link
+     - its kit-update ECO; SIGNOFF FAIL on slack, setup -2.0 ps and hold -1.6 ps on the capture paths of lanes 0 to 3; power 25.75 mW
+     - -2.0
+     - -4.5
+     - -1.6
+     - 0
+     - deck passed
+     - 4,780
+     - ``power.rst``
+   * - power-1
+     - agung_rxl
+     - frozen top on the gated partition; SIGNOFF FAIL on clocks (port skew 55.1 ps at ``u_token_return.head[19]``), open on the tool: row; power 212.67 mW
+     - +8.3
+     - 0
+     - +6.2
+     - 0
+     - deck passed
+     - 3,824
+     - ``power.rst``
+   * - power-1
+     - agung_rxl
+     - its kit-update ECO; SIGNOFF FAIL on clocks (port skew 56.5 ps) and levels, open on the tool: row; power 214.69 mW
+     - +8.4
+     - 0
+     - +8.1
+     - 0
+     - deck passed
+     - 3,834
+     - ``power.rst``

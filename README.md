@@ -34,11 +34,54 @@ layouts, and `make check-banned` finds no banned instance
 (`runs/agung_rxl/own_checks_clean9.txt`). Release 1.2 replaces release 1.1
 (commit 7c4bfd3, run clean-3), whose partition missed the starting
 utilization (52.9%). CI (`.ci/run`) passed all 8 steps in a fresh clone with
-an empty HOME on commit e840af1 and again on f82e014, in about 16 minutes at 3 jobs. The commits after f82e014 change only the README.
+an empty HOME on commit e840af1 and again on f82e014, in about 16 minutes at 3 jobs. The commits after f82e014 add
+`make power`, an extra partition bench (`tb/rxl_link_credit_gap_tb.sv`, the rate after credit and arrival gaps), two
+flow fixes from run power-1 and documents; release 1.2's design is unchanged on main, and no clean build of main's
+head has been made (section Release 1.3 below). CI passed all 8 steps on CIHEAD.
+
+## Release 1.3: power recovery
+
+Release 1.3 is to lower the power on the throughput workload by at least 10%
+of what is not the SRAMs' fixed 10 mW per partition, at both levels and in
+both databases, and keep every other result of release 1.2 (specification,
+section Power and IR drop). It has not been built yet. `make power` reports
+each level's power at placement, after the clock tree and on the final
+database from the RTL workload's activity, so that a change is judged before
+routing (`runs/power.rst`).
+
+The kit's SRAM view charges the macro's clock pin on every edge, and each
+bank was enabled in 14% of the workload's cycles, so 4.9 mW of the
+partition's 20.3 mW above the fixed part went to idle SRAM clock edges.
+Commit 9cf3cd4 gates each bank's clock with its chip enable. Run power-1
+(`make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit 390d189) gave:
+
+| configuration | release 1.2 (clean-9) | power-1 | target | sign-off of power-1 |
+|---|---|---|---|---|
+| `rxl_link` | 30.32 mW | 25.52 mW | at most 28.9 mW | SIGNOFF PASS (`runs/rxl_link/signoff_power1.txt`) |
+| `rxl_link-eco` | 30.53 mW | 25.75 mW | at most 29.1 mW | SIGNOFF FAIL on slack: setup -2.0 ps, hold -1.6 ps on the capture paths of lanes 0 to 3 (`runs/rxl_link/signoff_power1_eco.txt`) |
+| `agung_rxl` | 250.95 mW | 212.67 mW | at most 238.6 mW | SIGNOFF FAIL on clocks: port skew 55.1 ps at `u_token_return.head[19]` against 47.05; open on the port-buffer `tool:` row (`runs/agung_rxl/signoff_power1.txt`) |
+| `agung_rxl-eco` | 252.82 mW | 214.69 mW | at most 240.3 mW | SIGNOFF FAIL on clocks (port skew 56.5 ps, same register) and on levels (the partition's ECO failed); open on the `tool:` row (`runs/agung_rxl/signoff_power1_eco.txt`) |
+
+The power targets are met at every level, by the partitions alone. Two
+clock balances that the change moved block it. The clock tree stage hangs
+the west lanes' early trunk on the tree net whose arrival fits at `SS`
+alone. With the gates on the tree it took a net that clocks lanes 0 to 3
+only 14 ps ahead of the mean at `FF`, against 17 to 23 ps for the other
+lanes, and the ECO's raised capacitance took the rest of their room. At the
+top, the tree balanced against the partition's new view put the top's own
+registers 20 ps earlier than in clean-9, and five port registers beyond the
+skew limit. Until both balances are checked at both corners, the default
+build keeps the ungated banks, and the change stays on its own commit,
+merged into the history without being applied. The run's two flow
+fixes are in the default build: the capture chains' nets are held with
+their cells during the global route's repair (a hold repair stopped on
+RSZ-3009 without it), and the routed ECOs route afresh every net that an
+earlier route cut on one of its own pins, which was the cause of the
+DRT-1231 stop in every top hold route (`runs/agung_rxl_hold_route.rst`).
 
 ## Targets
 
-Every figure comes from run clean-9 on commit e840af1.
+Every figure comes from run clean-9 on commit e840af1, except the figures of run power-1 (commit 390d189, which the default build does not take) in the power rows.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
@@ -49,7 +92,8 @@ Every figure comes from run clean-9 on commit e840af1.
 | flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +4.4 ps, hold +5.2 ps; PHY input hold at `FF` +16.2 ps (DR-9; `runs/agung_rxl/flat_timing_clean9.txt`) | setup +3.8 ps, hold +5.3 ps; PHY input hold at `FF` +14.2 ps (`runs/agung_rxl/flat_timing_clean9_eco.txt`) |
 | port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | partition 45.41 ps, top 23.09 ps | partition 45.24 ps, top 24.11 ps |
 | static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | 1.74% on VDD and 1.85% on VSS | 1.75% on VDD and 1.87% on VSS |
-| power at `SS`, throughput workload | none | 30.3 mW a partition, 251.0 mW the block | 30.5 mW a partition, 252.8 mW the block |
+| power at `SS`, throughput workload, partition | release 1.3: at most 28.9 mW frozen, 29.1 mW ECO | 30.32 mW; 25.52 mW with the SRAM clock gates (run power-1) | 30.53 mW; 25.75 mW with the SRAM clock gates (run power-1) |
+| power at `SS`, throughput workload, block | release 1.3: at most 238.6 mW frozen, 240.3 mW ECO | 250.95 mW; 212.67 mW with the SRAM clock gates (run power-1) | 252.82 mW; 214.69 mW with the SRAM clock gates (run power-1) |
 | throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000; 2.000 after a full buffer | 2.000 and 16.000, and 2.000 after a full buffer, on the ECO netlists (the sign-off's gate-level runs) |
 | latency with an empty buffer | at most 12 cycles | 10 (both levels) | 10 (both ECO netlists) |
 | SLVT share of cells | at most 32% | 10.8% partition, 18.7% top, 11.5% block | 10.6% partition, 18.9% top, 11.3% block |
@@ -63,6 +107,7 @@ Every figure comes from run clean-9 on commit e840af1.
 | verification | result |
 |---|---|
 | benches, partition and top | pass (15 of 15 bench items on the partition, 12 of 12 on the top) |
+| extra partition bench, the rate after credit and arrival gaps (design review R4-1, R4-2) | 8 runs, 888 trials, 2.000 flits per cycle after every gap; runs in the coverage and mutant checks, not at a release |
 | random seeds 1 to 150 of the partition bench | 150 of 150 pass (`make check-bench-seeds`, `runs/bench_seeds.rst`); fails as it should on the earlier bench (`make check-bench-seeds-negative`) |
 | mutants, partition | 30 of 30 caught, control 19 of 20; the survivor is proved equivalent (`make prove-mutant91`, `runs/rxl_link_signoff.rst`) |
 | mutants, top | 29 of 30 caught, control 19 of 20 and 2 proved equivalent by the command; the survivor over all modules is shown equivalent (section Mutant survivor of the top), and the control survivor, the receive buffer's half-word room, is proved unreachable under the link's token rule (`make prove-mutant98`, 5 verdicts as expected in 20 min on commit da89505, and the k-induction and the check without the token rule again after its black boxes were shared; `runs/agung_rxl_signoff.rst`) |
@@ -95,6 +140,7 @@ The protocol models need Debian's `rumur`.
 | `make model` | the Murphi protocol models (a few minutes, not in CI) |
 | `make place-rxl_link`, `make place-agung_rxl` | synthesis, floorplan, scan and placement of a level |
 | `make final-rxl_link`, `make final-agung_rxl` | a level through its clock tree, routing, timing ECO, fill and GDS (at the top, a hold repair on the routed database comes first) |
+| `make power` | each level's power on the workload's activity at placement, after the clock tree and on the final database, by group, unit and cell class, in `build/<level>/power/` |
 | `make pictures` | pictures of both final layouts in `build/<level>/final.png`, as in `runs/images/` |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, pin order of each edge) |
 | `make signoff` | both levels, frozen and ECO, from a clean checkout to GDS, `signoff run` on all four configurations (the partitions side by side, then each top alone), then the own checks on the frozen and the ECO layouts and `make check-banned` side by side (about 4 h at 8 threads); `SIGNOFF_ARGS=--record` records the runs, and each run's log is in `build/signoff-logs/` |
@@ -134,6 +180,7 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
+| release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8 and clean-9 (twice), same result. Until the command judges these ports, `agung_rxl` is not signed off |
 
 Closed since release 1.1: the partition's starting utilization (51.5%, met
