@@ -20,7 +20,8 @@ the trace into each signal bit's transition density and duty
 the clock tree and on the final database (``flow/power_report.tcl``). It
 sets the activity on every register output, input port, clock gate net and
 macro pin and lets OpenSTA propagate the rest, and it reports by group, by
-unit and by cell class. On run clean-9's databases it gave:
+unit and by cell class. On run clean-9's databases it gave
+(``runs/rxl_link/power_clean9_final.txt`` and the others beside it):
 
 ===============  =====  ==========  =============  ======  =======  =====
 partition (mW)   clock  sequential  combinational  macro   leakage  total
