@@ -101,7 +101,7 @@ on ``scan_en``. The clock tree stage sizes the gate to ``ICGx5`` in LVT and
 hangs it on the tree net whose arrival plus the gate's delay meets the
 register mean, so the bank keeps its clock arrival. The RTL's ``ICGx1`` in
 RVT gave 295 ps of slew and 203 ps of delay on the macro's 25 fF clock pin at
-``SS``, and hung on the nearest leaf it clocked the bank 183 ps late::
+``SS`` (``ICGx4`` 65 ps of slew, ``ICGx5`` 55 ps against the tree's 60 ps)::
 
   cts: u_rx_buffer.u_bank1.u_clock_gate.u_icg/CLK on clknet_3_3_0_lclk_regs, gate delay 52.2 ps, target 233.5 ps, off by 6.4 ps
   cts: u_rx_buffer.u_bank0.u_clock_gate.u_icg/CLK on clknet_3_4_0_lclk_regs, gate delay 55.6 ps, target 230.1 ps, off by 1.3 ps
@@ -114,8 +114,8 @@ cells load::
   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'phy_rxd[248]'.
 
 The capture chains' nets are now held with their cells during that repair
-(commit dbd9206), and the balance step after it settles those paths as
-before: the stage then read -5.9 ps of setup (clean-9: -18.8) and -2.7 ps of
+(commit dbd9206), and the capture-path balance after it takes them on as
+before. The stage then read -5.9 ps of setup (clean-9: -18.8) and -2.7 ps of
 hold (-2.4) ahead of routing. The run also carries the pin access fix of the
 routed ECOs (commit 390d189, ``runs/agung_rxl_hold_route.rst``).
 
@@ -124,8 +124,9 @@ folder that already held the partition's stages up to the global route,
 built from the same sources. It was stopped in the top ECO's hold repair
 and started again with ``SIGNOFF_ARGS=--record``, so that its sign-off runs
 record their figures. The second run began that stage again and found every
-earlier stage up to date by content. The flow's report read the partition at 27.68 mW after the
-tree and 27.79 mW on the final database, 4.77 and 4.74 mW below clean-9's.
+earlier stage up to date by content. The flow's report read the partition
+at 27.68 mW after the tree and 27.79 mW on the final database, 4.77 and
+4.74 mW below clean-9's.
 The sign-off read 25.52 mW (``runs/rxl_link/signoff_power1.txt``):
 
 ===============  ========  ========  ======
