@@ -221,6 +221,13 @@ partitions' insertion delay. Both need a check at both corners at the end
 of their stage before the gates can go into the default build. The other
 candidates above stay untried, since the gates alone meet the targets.
 
-Runs not made: the own checks on power-1's layouts were still running when
-this record was written, and the sign-off's ``lock`` check did not compare
-(the run's checkout had no lock folder beside it).
+The own checks on the ECO layouts passed, 5 of 5, and no banned instance
+was found in either. Flat timing of the ECO block passed in ``func`` and
+``shift`` at ``SS`` and ``FF``, with the PHY input hold at ``FF`` at +15.7 ps
+(DR-9), so the west lanes' misses are against the partition's own port
+budgets. On the frozen layouts, four-state reset, scan shift, SLVT share,
+channels, port buffers and flat timing in ``func`` had passed when this
+record was written; the rest of that set (flat timing in ``shift``, summed
+IR drop, the flit rate after a full buffer and the bench seeds) was still
+running and is not recorded here. The sign-off's ``lock`` check did not
+compare, because the run's checkout had no lock folder beside it.

@@ -37,7 +37,7 @@ utilization (52.9%). CI (`.ci/run`) passed all 8 steps in a fresh clone with
 an empty HOME on commit e840af1 and again on f82e014, in about 16 minutes at 3 jobs. The commits after f82e014 add
 `make power`, an extra partition bench (`tb/rxl_link_credit_gap_tb.sv`, the rate after credit and arrival gaps), two
 flow fixes from run power-1 and documents; release 1.2's design is unchanged on main, and no clean build of main's
-head has been made (section Release 1.3 below). CI passed all 8 steps on CIHEAD.
+head has been made (section Release 1.3 below). CI passed all 8 steps on 0eee844 (fresh clone, empty HOME, 3 jobs, about 23 minutes); the commit after it changes only the README and a run record.
 
 ## Release 1.3: power recovery
 
