@@ -58,8 +58,8 @@ pictures: build/rxl_link/final.gds build/agung_rxl/final.gds
 
 # Build both levels, frozen and kit-update ECO, from a clean checkout, sign off all four configurations, then run the
 # own checks on the frozen and on the ECO layouts and look for banned cells in the ECO layouts
-# The partition ECO's [frozen] exceptions are written from its changed cells before its sign-off, and a list that
-# differs from the committed one is reported, to be committed with the run's records.
+# The partition ECO's [frozen] exceptions are written again from its changed cells before its sign-off, and the target
+# fails where they differ from those committed.
 # Every run goes ahead whatever the one before it gave, and the target fails if any failed. A failed build stops the
 # target, since there is nothing to sign off. The two partition sign-offs run side by side, then each top's alone,
 # since four runs at once took 46 of the machine's 48 GB before the tops had reached their timing. The two check sets
@@ -89,8 +89,8 @@ signoff:
 	}; \
 	step "build of the frozen and ECO databases" $(MAKE) --no-print-directory views eco-final HANDOFF_ECO=1; \
 	if [ $$failed -ne 0 ]; then printf '%s\n' "$${results[@]}"; exit 1; fi; \
-	step "frozen exceptions of the partition's ECO" $(MAKE) --no-print-directory eco-frozen-except; \
-	git diff --quiet signoff/rxl_link_eco.toml || echo "signoff: signoff/rxl_link_eco.toml has new frozen exceptions"; \
+	step "frozen exceptions of the partition's ECO against those committed" \
+		$(MAKE) --no-print-directory eco-frozen-check; \
 	for group in "rxl_link rxl_link_eco" agung_rxl agung_rxl_eco; do \
 		for config in $$group; do \
 			start "signoff run signoff/$$config.toml" $$config \

@@ -94,8 +94,9 @@ Links get messages in round-robin order. A link asks for a message when it
 has tokens, a flag or an accepted flit since its last message. After
 ``lrst_n`` each link's first message is the reset message, sent when the link
 first asks for a train message. ``tk_retry`` and ``tk_train`` are both 1 only in
-the reset message. A link stays in down until its train or reset message has
-been taken. With
+the reset message. A link stays in down until its train message has been
+taken. After the reset message it stays in down for 2,048 cycles more and
+then asks for a train message. With
 ``tk_ready`` held at 0 the accumulators keep counting, so no token, flag or
 ``FRP`` is lost.
 
@@ -189,8 +190,10 @@ empty buffer (flits held are lost) and no credits, and every token accumulator
 to a reset message. While the reset is in effect ``vs_valid``, ``tk_valid`` and
 ``phy_lock`` are 0, ``vs_credit`` is not counted and no register request is
 acknowledged. The reset takes effect within 8 ``lclk`` cycles of ``lrst_n``
-falling, and ends within 8 cycles of its rising. A request that was waiting is
-carried out after the reset ends.
+falling, and ends within 8 cycles of its rising. ``rp_ack`` does not rise from
+the first ``rclk`` edge after ``lrst_n`` falls until the reset has ended, even
+for an access that the ``lclk`` side had finished before the reset. A request
+that was waiting is carried out after the reset ends, on the reset state.
 
 ``rrst_n`` (minimum length 4 ``rclk`` cycles) clears the register port only.
 ``rp_ack`` is 0 while it is in effect and ``rp_req`` is ignored. The links, the
@@ -241,7 +244,10 @@ port                     dir    width  function
 =======================  =====  =====  =======================================
 
 Every output of the partition comes from a register. After ``rst_n`` the
-partition is in down. In down it pulses ``ret_train`` once, after at least
-16 cycles and with ``cfg_enable`` at 1, and then waits for ``cfg_train_taken``
-before it enters train. A ``cfg_train_taken`` that arrives while
+partition is in down. In down it pulses ``ret_train`` once, in the 17th cycle
+of down or in the cycle after ``cfg_enable`` returns to 1 if that is later, and
+then waits for ``cfg_train_taken`` before it enters train. The first
+``cfg_train_taken`` after ``rst_n`` answers the reset message: the partition
+stays in down and pulses ``ret_train`` again 2,050 cycles after it, or in the
+cycle after ``cfg_enable`` returns to 1 if that is later. A ``cfg_train_taken`` that arrives while
 ``cfg_enable`` is 0 keeps the link in down, and it asks again later.

@@ -170,10 +170,12 @@ Each link has three states, reported in ``LSTATUS.STATE``.
 state      behaviour
 =========  ===================================================================
 down       ``phy_lock`` is 0, the lane units and the flit aligner are held
-           cleared, the buffer drains. After at least 16 cycles, and once
+           cleared, the buffer drains. After 16 cycles, and once
            ``LCTRL.ENABLE`` is 1, the link asks for a train message and
            waits until the message has been taken on the token return
-           port. Then train.
+           port. Then train. After a reset the first message taken is the
+           reset message, and the link stays in down for 2,048 cycles
+           more before it asks for a train message again.
 train      the lanes synchronize, lock, deskew and wait for the end of
            training. Ends in run, or in down after the train time-out
            ((``LCTRL.TRAIN_TIMEOUT`` + 1) x 256 cycles).
@@ -189,7 +191,17 @@ that trained while the link was held down would otherwise send TS1 symbols,
 on which no lane can seed. A link that left down before its message was taken
 could also be sent back to training by that late message after it had
 trained, again and again while ``tk_ready`` is slow. The partner must start
-its training zeros within 1,000 cycles of taking a train message. The expected ``FRP`` and the buffer's contents are
+its training zeros within 1,000 cycles of taking a train message.
+
+Until it acts on the reset message, the partner may still be sending a
+training that it began for an earlier train message, and the flits after it
+continue its old sequence. The link therefore does not train on the reset
+message itself. It waits 2,048 cycles after the message has been taken, which
+covers the partner's 1,000 cycles and the delay of the line, and then asks for
+a train message. Whatever it trains on after that message has been taken was
+sent after the partner had acted on the reset message. A partner that acted at
+once is sending TS1 symbols by then, on which no lane seeds, and restarts with
+zeros for the new train message. The expected ``FRP`` and the buffer's contents are
 kept through down and train, so the partner's replay after training continues
 the sequence. Retry-pending is cleared in down.
 

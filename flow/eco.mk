@@ -133,12 +133,18 @@ build/agung_rxl_eco/hold.spef: build/agung_rxl_eco/hold_extract.stamp
 	@EXTRACT_STAGE=hold LEVEL=agung_rxl_eco $(RUN) build/agung_rxl_eco/logs/3_hold_extract.log $(OPENROAD_TCL) \
 		flow/kit_extract.tcl
 
-# The partition's [frozen] exceptions, from the ECO's changed cells: each cell that the ECO widened from a banned
-# master and legalization moved. The configuration is committed after each ECO of a new frozen database.
-.PHONY: eco-frozen-except
+# The partition's [frozen] exceptions, from the ECO's changed cells
+# eco-frozen-except writes them into the configuration, to be committed once for each new frozen database.
+# eco-frozen-check, which make signoff runs, fails where they differ from those committed.
+FROZEN_EXCEPT = $(FLOW_PYTHON) flow/frozen_except.py build/rxl_link_eco/eco_changes_cells.txt \
+	build/kit_update/banned.txt build/rxl_link/final.def signoff/rxl_link_eco.toml
+
+.PHONY: eco-frozen-except eco-frozen-check
 eco-frozen-except: build/rxl_link_eco/eco_changes.txt build/kit_update/banned.txt
-	@$(FLOW_PYTHON) flow/frozen_except.py build/rxl_link_eco/eco_changes_cells.txt build/kit_update/banned.txt \
-		signoff/rxl_link_eco.toml
+	@$(FROZEN_EXCEPT)
+
+eco-frozen-check: build/rxl_link_eco/eco_changes.txt build/kit_update/banned.txt
+	@$(FROZEN_EXCEPT) --check build/rxl_link_eco/frozen_except.toml
 
 # GDS of the partition
 build/rxl_link_eco/gds.stamp: build/rxl_link_eco/final.def FORCE

@@ -2,12 +2,15 @@
 # Exceptions of an ECO configuration's [frozen] table, from the ECO's own changes
 #
 # The ECO may move a cell of the frozen layout only where it gave the cell a wider master, in place of a banned one or
-# in its timing repair, and legalization had to shift it, it may remove only hold cells from capture paths, and it may
-# resize only the capture lanes' clock buffers in the clock tree. This writes exactly those cells into the
-# configuration's except list, each with its old and new master, between the marker lines. A cell that moved without a new master is
-# not written, and is printed, so that the sign-off's frozen check still fails on it.
+# in its timing repair, and legalization had to shift it. It may remove only hold cells that stood on a capture path,
+# a chain of buffers from a PHY input to its capture register in the frozen layout, and it may resize only the
+# capture lanes' clock buffers in the clock tree. Any other change is not excepted, and is printed, so that the
+# sign-off's frozen check still fails on it.
 #
-# usage: frozen_except.py CHANGED_CELLS BANNED CONFIG
+# With --check the list is written to OUT and compared with the one committed in CONFIG, which is left as it is, and a
+# difference fails. Without it, the list replaces the committed one between the marker lines.
+#
+# usage: frozen_except.py CHANGED_CELLS BANNED FROZEN_DEF CONFIG [--check OUT]
 
 import re
 import sys
@@ -41,12 +44,84 @@ def read_changes(path):
     return changes
 
 
+def read_capture_paths(path):
+    """{cell: (port, register)} for each buffer between a PHY input and its capture register in a DEF."""
+    nets = {}
+    statement = []
+    section = False
+    with open(path) as source:
+        for line in source:
+            text = line.strip()
+            if not section:
+                section = re.match(r"NETS\s+\d+\s*;", text) is not None
+                continue
+            if text.startswith("END NETS"):
+                break
+            statement.append(text)
+            if not text.endswith(";"):
+                continue
+            body = " ".join(statement)
+            statement = []
+            match = re.match(r"-\s+(\S+)(.*?)(\+\s+(ROUTED|FIXED|COVER|NOSHIELD|USE)\b.*)?;", body)
+            if match:
+                nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+    if not nets:
+        sys.exit(f"frozen_except: no nets in {path}")
+
+    # Index each cell's output net
+    output_net = {}
+    for net, pins in nets.items():
+        for cell, pin in pins:
+            if pin == "Y":
+                output_net[cell] = net
+
+    paths = {}
+    for net, pins in nets.items():
+        ports = [pin for cell, pin in pins if cell == "PIN" and re.fullmatch(r"phy_rxd\\?\[\d+\\?\]", pin)]
+        if not ports:
+            continue
+
+        # Follow the single chain of buffers to the register
+        chain = []
+        current = net
+        register = None
+        while register is None:
+            loads = [(cell, pin) for cell, pin in nets[current] if cell != "PIN"]
+            if len(loads) != 1:
+                break
+            cell, pin = loads[0]
+            if pin == "A" and cell in output_net:
+                chain.append(cell)
+                current = output_net[cell]
+            elif pin == "D" and "u_lane.captured" in cell:
+                register = cell
+            else:
+                break
+        if register is not None:
+            for cell in chain:
+                paths[cell] = (ports[0], register)
+    if not paths:
+        sys.exit(f"frozen_except: no capture path in {path}")
+    return paths
+
+
+def unescape(name):
+    # DEF escapes the brackets of a flattened name; the sign-off names cells as the netlist does
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: frozen_except.py CHANGED_CELLS BANNED CONFIG")
-    changes_path, banned_path, config_path = sys.argv[1:4]
+    arguments = sys.argv[1:]
+    check_path = None
+    if len(arguments) == 6 and arguments[4] == "--check":
+        check_path = arguments[5]
+        arguments = arguments[:4]
+    if len(arguments) != 4:
+        sys.exit("usage: frozen_except.py CHANGED_CELLS BANNED FROZEN_DEF CONFIG [--check OUT]")
+    changes_path, banned_path, frozen_path, config_path = arguments
     banned = read_banned(banned_path)
     changes = read_changes(changes_path)
+    capture_paths = read_capture_paths(frozen_path)
 
     excepted = []
     refused = []
@@ -57,14 +132,18 @@ def main():
             elif old != new and new not in banned:
                 excepted.append((name, old, new, "resized by the repair, now {new}, moved by legalization"))
             else:
-                refused.append((name, old, new))
+                refused.append((kind, name, old, new))
         elif kind == "resized" and re.fullmatch(r"early_clkbuf_lane_\d+", name) and new not in banned:
             excepted.append((name, old, new, "capture lane's clock buffer, taken by the port-skew step to {new}"))
         elif kind == "removed":
-            if re.fullmatch(r"hold\d+", name):
-                excepted.append((name, old, new, "hold cell taken off a capture path"))
+            if re.fullmatch(r"hold\d+", name) and name in capture_paths:
+                port, register = capture_paths[name]
+                excepted.append((name, old, new, f"hold cell taken off the capture path from {unescape(port)} to "
+                                 f"{unescape(register)}"))
             else:
-                refused.append((name, old, new))
+                refused.append((kind, name, old, new))
+        else:
+            refused.append((kind, name, old, new))
 
     # Name each cell once: a lane's clock buffer that legalization also moved is listed for its resize
     unique = {}
@@ -75,8 +154,7 @@ def main():
 
     lines = [BEGIN, "except = ["]
     for name, old, new, why in sorted(excepted):
-        # DEF escapes the brackets of a flattened name; the sign-off names cells as the netlist does
-        name = re.sub(r"\\(.)", r"\1", name)
+        name = unescape(name)
         if new == "-":
             lines.append(f'    "{name}",  # {old}, {why}')
         else:
@@ -87,15 +165,27 @@ def main():
     with open(config_path) as source:
         text = source.read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
-    if not pattern.search(text):
+    committed = pattern.search(text)
+    if not committed:
         sys.exit(f"frozen_except: {config_path} has no generated except block")
-    text = pattern.sub(lambda match: "\n".join(lines), text)
-    with open(config_path, "w") as target:
-        target.write(text)
+    generated = "\n".join(lines)
 
+    for kind, name, old, new in refused:
+        print(f"frozen_except: not excepted: {kind} {unescape(name)} ({old} -> {new})")
+
+    if check_path is not None:
+        with open(check_path, "w") as target:
+            target.write(generated + "\n")
+        if committed.group(0) != generated:
+            print(f"frozen_except: the {len(excepted)} exceptions from the ECO's changes differ from those committed "
+                  f"in {config_path}; see {check_path}")
+            sys.exit(1)
+        print(f"frozen_except: the {len(excepted)} exceptions from the ECO's changes equal those in {config_path}")
+        return
+
+    with open(config_path, "w") as target:
+        target.write(pattern.sub(lambda match: generated, text))
     print(f"frozen_except: {len(excepted)} cells excepted in {config_path}")
-    for name, old, new in refused:
-        print(f"frozen_except: not excepted, moved without a new master: {name} ({old} -> {new})")
 
 
 if __name__ == "__main__":

@@ -53,6 +53,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after global placement"
 
+# The register port follows lrst_n on rclk (interface, Resets), to hold back an acknowledge across the link reset
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n"]
+to = ["u_register_port.link_live_stage1", "u_register_port.link_live"]
+modes = ["func"]
+reason = "lrst_n clears a two-flop chain on rclk, which blocks the register port's completion from the first rclk edge after lrst_n falls and releases it two rclk edges after lrst_n rises"
+
 [[crossing]]
 scheme = "reset"
 from = ["lrst_n", "rrst_n"]

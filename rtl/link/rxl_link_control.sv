@@ -31,6 +31,10 @@ module rxl_link_control (
   logic       go_down;
   logic       ask_train;
   logic       train_asked;
+  logic       message_taken;
+  logic       reset_message_due;
+  logic       reset_wait;
+  logic [10:0] reset_wait_count;
   logic       leave_down;
 
   assign train_expired = (train_prescale == 8'hff) && (train_units >= cfg_train_timeout);
@@ -38,8 +42,9 @@ module rxl_link_control (
   assign leave_run = !cfg_enable || cfg_retrain || hunt_timeout;
   assign go_down = ((state == TRAIN) && leave_train) || ((state == RUN) && leave_run);
   assign enter_run = (state == TRAIN) && !leave_train && training_end;
-  assign ask_train = (state == DOWN) && (down_count == 4'd15) && cfg_enable && !train_asked;
-  assign leave_down = (state == DOWN) && train_asked && cfg_train_taken && cfg_enable;
+  assign ask_train = (state == DOWN) && (down_count == 4'd15) && cfg_enable && !train_asked && !reset_wait;
+  assign message_taken = (state == DOWN) && train_asked && cfg_train_taken;
+  assign leave_down = message_taken && cfg_enable && !reset_message_due;
   assign link_down = (state == DOWN);
 
   // Clear the lanes on the edge that enters down, so that phy_lock and the
@@ -80,6 +85,29 @@ module rxl_link_control (
       ret_train <= 1'b0;
     end else begin
       ret_train <= ask_train;
+    end
+  end
+
+  // Stay in down for 2,048 cycles after the reset message has been taken
+  // The first message that the link asks for after a reset is the top's reset message. The partner may still be
+  // sending a training that it began for an earlier train message until it acts on the reset message, up to 1,000
+  // cycles after taking it, and the flits after that training belong to its old sequence. The link therefore trains
+  // only on the message that it asks for after the wait, and whatever it trains on then was sent after the partner
+  // had acted on the reset message.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_message_due <= 1'b1;
+      reset_wait <= 1'b0;
+      reset_wait_count <= '0;
+    end else if (message_taken && reset_message_due) begin
+      reset_message_due <= 1'b0;
+      reset_wait <= 1'b1;
+      reset_wait_count <= '0;
+    end else if (reset_wait) begin
+      reset_wait_count <= reset_wait_count + 11'd1;
+      if (reset_wait_count == 11'd2047) begin
+        reset_wait <= 1'b0;
+      end
     end
   end
 

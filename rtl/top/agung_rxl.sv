@@ -427,6 +427,7 @@ module agung_rxl (
   rxl_register_port u_register_port (
     .rclk            (rclk),
     .rst_n           (register_rst_n),
+    .link_async_rst_n (lrst_n),
     .rp_req          (rp_req),
     .rp_we           (rp_we),
     .rp_addr         (rp_addr),

@@ -3,6 +3,7 @@
 module rxl_register_port (
   input  logic        rclk,
   input  logic        rst_n,
+  input  logic        link_async_rst_n,
 
   // Four-phase port
   input  logic        rp_req,
@@ -25,6 +26,9 @@ module rxl_register_port (
   logic       acknowledge_synced;
   logic [1:0] settle_count;
   logic       settled;
+  logic       link_live_stage1;
+  logic       link_live;
+  logic       link_reset_seen;
   logic       launch;
   logic       complete;
 
@@ -50,9 +54,36 @@ module rxl_register_port (
 
   assign settled = &settle_count;
 
+  // Follow the link reset on the register clock
+  // The pair is cleared by lrst_n itself, so a completion is blocked from the first rclk edge after lrst_n falls,
+  // before the link side's reset has taken effect, and is released two rclk edges after lrst_n rises.
+  always_ff @(posedge rclk or negedge link_async_rst_n) begin
+    if (!link_async_rst_n) begin
+      link_live_stage1 <= 1'b0;
+      link_live <= 1'b0;
+    end else begin
+      link_live_stage1 <= 1'b1;
+      link_live <= link_live_stage1;
+    end
+  end
+
+  // Block the completion from a link reset until the acknowledge from before it has dropped
+  // An acknowledge that the link side raised before its reset may still be in the synchronizer. The access it
+  // answers was undone by the reset, so the request stays up and the link side carries it out again on its reset
+  // state once its reset has ended.
+  always_ff @(posedge rclk) begin
+    if (!rst_n) begin
+      link_reset_seen <= 1'b1;
+    end else if (!link_live) begin
+      link_reset_seen <= 1'b1;
+    end else if (!acknowledge_synced) begin
+      link_reset_seen <= 1'b0;
+    end
+  end
+
   // Start a request once the link side is idle
   assign launch = settled && rp_req && !rp_ack && !request && !acknowledge_synced;
-  assign complete = request && acknowledge_synced;
+  assign complete = request && acknowledge_synced && link_live && !link_reset_seen;
 
   always_ff @(posedge rclk) begin
     if (!rst_n) begin
