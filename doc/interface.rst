@@ -54,7 +54,8 @@ In functional use ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1
 the reset synchronizers are bypassed: ``lrst_n`` and ``rrst_n`` are then taken
 on the rising edge of their clocks like data, through the two plain flops that
 follow each synchronizer, so a low pulse that spans no rising edge has no
-effect. With ``test_mode`` at 0 any low pulse resets its domain.
+effect, and the register port does not hold back its acknowledge across
+``lrst_n``. With ``test_mode`` at 0 any low pulse resets its domain.
 
 Vault switch port
 -----------------
@@ -136,8 +137,13 @@ bits     field            function
                           it there
 1        RETRAIN          writing 1 takes a link in train or run to down; no
                           effect in down; reads 0
-15:8     RETRY_TIMEOUT    retry time-out of (RETRY_TIMEOUT + 1) x 16 cycles
-23:16    TRAIN_TIMEOUT    train time-out of (TRAIN_TIMEOUT + 1) x 256 cycles
+15:8     RETRY_TIMEOUT    retry time-out of (RETRY_TIMEOUT + 1) x 16 cycles;
+                          a value written below the running count fires
+                          only after the count wraps, up to 4,096 cycles
+                          later
+23:16    TRAIN_TIMEOUT    train time-out of (TRAIN_TIMEOUT + 1) x 256 cycles;
+                          a value written below the running count ends the
+                          training at the next 256-cycle step
 others                    read 0
 =======  ===============  ====================================================
 
@@ -150,7 +156,9 @@ bits     field            function
 2        FLIT_LOCK        flit aligner locked
 3        RETRY_PENDING    retry-pending
 7:4      FLIT_OFFSET      flit aligner offset
-31:16    LANE_LOCK        lane bit lock, lane *n* at bit 16 + *n*
+31:16    LANE_LOCK        lane bit lock, lane *n* at bit 16 + *n*, one
+                          cycle after ``phy_lock``, so it can read 1 with
+                          STATE 0 in the first cycle of down
 =======  ===============  ====================================================
 
 CRCERR and LANEERR*n* are 16-bit counters in bits 15:0 that stop at
@@ -196,6 +204,8 @@ for an access that the ``lclk`` side had finished before the reset. A request
 that was waiting is carried out after the reset ends, on the reset state.
 
 ``rrst_n`` (minimum length 4 ``rclk`` cycles) clears the register port only.
+It takes effect within 3 ``rclk`` cycles of falling and ends within 4 to 5
+cycles of its rising, and a new request is taken 3 cycles after that.
 ``rp_ack`` is 0 while it is in effect and ``rp_req`` is ignored. The links, the
 configuration and the counters are not touched. A write that had reached
 ``lclk`` before the reset is carried out; otherwise it is lost. A request
@@ -207,6 +217,7 @@ Partition ports
 
 The partition ``rxl_link`` has one link's share of the top's ports and its
 boundary to the strip. All ports are on ``lclk``. ``rst_n`` is synchronous.
+The ``cfg_`` inputs act in the cycle in which they are driven.
 
 =======================  =====  =====  =======================================
 port                     dir    width  function
@@ -232,7 +243,8 @@ port                     dir    width  function
 ``sts_flit_lock``        out    1      LSTATUS.FLIT_LOCK
 ``sts_retry_pending``    out    1      LSTATUS.RETRY_PENDING
 ``sts_flit_offset``      out    4      LSTATUS.FLIT_OFFSET
-``sts_lane_lock``        out    16     LSTATUS.LANE_LOCK
+``sts_lane_lock``        out    16     LSTATUS.LANE_LOCK, ``phy_lock`` one
+                                       cycle later
 ``err_lane``             out    16     one-cycle pulse per lane error
 ``err_crc``              out    2      one bit per slot with a CRC failure
                                        while locked

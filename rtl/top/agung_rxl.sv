@@ -428,6 +428,7 @@ module agung_rxl (
     .rclk            (rclk),
     .rst_n           (register_rst_n),
     .link_async_rst_n (lrst_n),
+    .test_mode       (test_mode),
     .rp_req          (rp_req),
     .rp_we           (rp_we),
     .rp_addr         (rp_addr),

@@ -4,6 +4,7 @@ module rxl_register_port (
   input  logic        rclk,
   input  logic        rst_n,
   input  logic        link_async_rst_n,
+  input  logic        test_mode,
 
   // Four-phase port
   input  logic        rp_req,
@@ -26,6 +27,7 @@ module rxl_register_port (
   logic       acknowledge_synced;
   logic [1:0] settle_count;
   logic       settled;
+  logic       link_clear_n;
   logic       link_live_stage1;
   logic       link_live;
   logic       link_reset_seen;
@@ -56,9 +58,12 @@ module rxl_register_port (
 
   // Follow the link reset on the register clock
   // The pair is cleared by lrst_n itself, so a completion is blocked from the first rclk edge after lrst_n falls,
-  // before the link side's reset has taken effect, and is released two rclk edges after lrst_n rises.
-  always_ff @(posedge rclk or negedge link_async_rst_n) begin
-    if (!link_async_rst_n) begin
+  // before the link side's reset has taken effect, and is released two rclk edges after lrst_n rises. Test mode
+  // holds the clear off, since the link side then takes lrst_n like data and ignores a pulse between its edges.
+  assign link_clear_n = link_async_rst_n || test_mode;
+
+  always_ff @(posedge rclk or negedge link_clear_n) begin
+    if (!link_clear_n) begin
       link_live_stage1 <= 1'b0;
       link_live <= 1'b0;
     end else begin
