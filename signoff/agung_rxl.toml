@@ -17,6 +17,13 @@ lef = "build/rxl_link/views/rxl_link.lef"
 gds = "build/rxl_link/final.gds"
 lib = { slow = "build/rxl_link/views/rxl_link_SS.lib", typical = "build/rxl_link/views/rxl_link_TT.lib", fast = "build/rxl_link/views/rxl_link_FF.lib" }
 
+# Register access that meets lrst_n (interface, Requests that meet and Resets)
+[[extra_bench]]
+top = "agung_rxl_reset_access_tb"
+files = ["tb/rxl_tb_pkg.sv", "tb/agung_rxl_reset_access_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/agung_rxl_func.sdc"]

@@ -26,6 +26,22 @@ plusargs = [
     "+test=odd_carry +pool=16 +pairing=0 +seed=4",
 ]
 
+# Training after the reset message (specification, Link states; interface, Partition ports)
+[[extra_bench]]
+top = "rxl_link_reset_train_tb"
+files = ["tb/rxl_tb_pkg.sv", "tb/rxl_link_reset_train_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+delay=0 +seed=1",
+    "+delay=1 +seed=2",
+    "+delay=400 +seed=3",
+    "+delay=800 +seed=1",
+    "+delay=999 +seed=4",
+    "+delay=800 +reset_at=1100 +seed=5",
+    "+delay=999 +reset_at=1300 +seed=6",
+    "+delay=400 +reset_at=200 +seed=7",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rxl_link_func.sdc"]

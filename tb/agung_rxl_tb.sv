@@ -13,6 +13,10 @@ module agung_rxl_tb;
   localparam int RESET_EFFECT_CYCLES = 8;
   localparam int LOCK_DELAY = 3;
 
+  // Token return path: a register stage every two partitions each way, the arbiter's round and the skid buffer
+  localparam int MESSAGE_CYCLES = 2 * (LINKS / 2 + 2) + LINKS;
+  localparam int RESET_MESSAGE_CYCLES = RESET_RETRAIN_CYCLES + MESSAGE_CYCLES;
+
   logic          lclk;
   logic          rclk;
   logic          lrst_n;
@@ -103,6 +107,10 @@ module agung_rxl_tb;
   logic judging;
   logic [15:0] last_lock[LINKS];
   logic awaiting_reset[LINKS];
+  logic reset_wait[LINKS];
+  longint reset_taken_cycle[LINKS];
+  logic reset_ready_held[LINKS];
+  longint reset_gap_worst;
   logic flag_watch[LINKS];
   logic [1:0] watched_flags[LINKS];
   logic held_valid;
@@ -199,6 +207,40 @@ module agung_rxl_tb;
     end
   end
 
+  // Hold rp_ack from the first rclk edge after lrst_n falls until the reset has ended
+  // The end of the reset is not seen at the ports, so only the edges up to the rise of lrst_n are judged.
+  realtime lrst_fall_time;
+  realtime lrst_rise_time;
+  realtime rclk_edge_time;
+  int edges_since_fall;
+  logic fall_in_test_mode;
+  logic last_rp_ack;
+
+  always @(negedge lrst_n) begin
+    lrst_fall_time = $realtime;
+    edges_since_fall = 0;
+    fall_in_test_mode = test_mode;
+  end
+
+  always @(posedge lrst_n) begin
+    lrst_rise_time = $realtime;
+  end
+
+  always @(posedge rclk) begin
+    rclk_edge_time = $realtime;
+    edges_since_fall++;
+  end
+
+  always @(negedge rclk) begin
+    if (rp_ack === 1'b1 && last_rp_ack === 1'b0 && lrst_fall_time >= 0 && !fall_in_test_mode
+        && rclk_edge_time > lrst_fall_time
+        && (edges_since_fall == 1 || lrst_rise_time < lrst_fall_time || rclk_edge_time <= lrst_rise_time)) begin
+      bench_fail($sformatf("rclk cycle %0d: rp_ack rose %0d rclk edges after lrst_n fell at %0t, before the reset ended",
+                           rclk_cycle, edges_since_fall, lrst_fall_time));
+    end
+    last_rp_ack = rp_ack;
+  end
+
   // Check the outputs of this cycle and step the models
   always @(negedge lclk) begin
     logic [127:0] flit;
@@ -218,6 +260,7 @@ module agung_rxl_tb;
             tx[l].link_down();
             tx[l].lock_watch = 1'b0;
             awaiting_reset[l] = 1'b1;
+            reset_wait[l] = 1'b0;
           end
         end
         lrst_low = 1'b1;
@@ -242,6 +285,13 @@ module agung_rxl_tb;
         for (int n = 0; n < 16; n++) begin
           if (!judging) begin
             break;
+          end
+          if (reset_wait[l] && !in_effect && phy_lock[16 * l + n]) begin
+            bench_fail($sformatf("cycle %0d: link %0d lane %0d locked %0d cycles after the reset message, before the train message",
+                                 cycle, l, n, cycle - reset_taken_cycle[l]));
+          end
+          if (reset_wait[l]) begin
+            continue;
           end
           if (phy_lock[16 * l + n] && !last_lock[l][n]) begin
             if (tx[l].lock_cycle[n] < 0 || cycle != tx[l].lock_cycle[n] + LOCK_DELAY) begin
@@ -277,6 +327,10 @@ module agung_rxl_tb;
                 bench_fail($sformatf("link %0d cycle %0d: flit delivered after lrst_n before the reset message was taken",
                                      l, cycle));
               end
+              if (reset_wait[l]) begin
+                bench_fail($sformatf("link %0d cycle %0d: flit delivered %0d cycles after the reset message, before the train message",
+                                     l, cycle, cycle - reset_taken_cycle[l]));
+              end
               board[l].deliver(flit, cycle, slot);
               delivered_total++;
               if (board[l].measure_latency) begin
@@ -296,6 +350,11 @@ module agung_rxl_tb;
       end
 
       // Token return messages
+      if (!tk_ready) begin
+        for (int l = 0; l < LINKS; l++) begin
+          reset_ready_held[l] = 1'b0;
+        end
+      end
       message = {tk_link, tk_tokens, tk_rrp, tk_retry, tk_train};
       if (held_valid && (tk_valid !== 1'b1 || message !== held_message) && !lrst_low
           && cycle > lrst_rise_cycle + RESET_EFFECT_CYCLES) begin
@@ -320,8 +379,14 @@ module agung_rxl_tb;
           end
           if (tk_retry && tk_train) begin
             awaiting_reset[link] = 1'b0;
+            reset_wait[link] = 1'b1;
+            reset_taken_cycle[link] = cycle;
+            reset_ready_held[link] = 1'b1;
             reset_messages[link]++;
             $display("event: link %0d reset message at cycle %0d", link, cycle);
+          end else if (reset_wait[link] && !tk_train) begin
+            bench_fail($sformatf("cycle %0d: link %0d message retry %b train %b between its reset message and its train message",
+                                 cycle, link, tk_retry, tk_train));
           end else if (tk_retry) begin
             retry_messages[link]++;
             retry_message_gap[link] = cycle - retry_message_cycle[link];
@@ -330,6 +395,9 @@ module agung_rxl_tb;
           end else if (tk_train) begin
             train_messages[link]++;
             $display("event: link %0d train at cycle %0d", link, cycle);
+            if (reset_wait[link]) begin
+              check_reset_gap(link);
+            end
           end
           tx[link].message(int'(tk_tokens), tk_rrp, tk_retry, tk_train);
         end else begin
@@ -353,6 +421,22 @@ module agung_rxl_tb;
       end
     end
   end
+
+  // Train message after the reset message: 2,050 cycles after it was taken, plus the path both ways
+  // The upper bound holds only while tk_ready has stayed 1, since a held port delays the request as well.
+  function automatic void check_reset_gap(int link);
+    longint gap;
+    gap = cycle - reset_taken_cycle[link];
+    reset_wait[link] = 1'b0;
+    if (gap > reset_gap_worst) begin
+      reset_gap_worst = gap;
+    end
+    $display("event: link %0d train message %0d cycles after its reset message", link, gap);
+    if (gap < RESET_RETRAIN_CYCLES || (reset_ready_held[link] && gap > RESET_RETRAIN_CYCLES + MESSAGE_CYCLES)) begin
+      bench_fail($sformatf("cycle %0d: link %0d train message %0d cycles after its reset message, expected %0d to %0d",
+                           cycle, link, gap, RESET_RETRAIN_CYCLES, RESET_RETRAIN_CYCLES + MESSAGE_CYCLES));
+    end
+  endfunction
 
   // Test steps
 
@@ -617,7 +701,7 @@ module agung_rxl_tb;
     #(3ns);
     rrst_n = 1'b1;
     register_expect(16'h0000, ID_VALUE, what);
-    wait_run_all(3000, what);
+    wait_run_all(3000 + RESET_MESSAGE_CYCLES, what);
   endtask
 
   // Sustained full-rate traffic on every link
@@ -626,13 +710,13 @@ module agung_rxl_tb;
     longint window_start;
     longint delivered_start;
     real rate;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 30000 + RESET_MESSAGE_CYCLES;
     start_links("workload");
     for (int l = 0; l < LINKS; l++) begin
       register_expect(link_base(l), LCTRL_RESET, "workload");
     end
     check_status_run("workload");
-    expect_messages(1, 0, 1, "workload training");
+    expect_messages(1, 1, 1, "workload training");
 
     // Full load on every link
     for (int l = 0; l < LINKS; l++) begin
@@ -685,7 +769,7 @@ module agung_rxl_tb;
     $display("phase: every buffer full behind a switch stall at cycle %0d", cycle);
     wait_cycles(300);
     drain_all(3000, "workload");
-    expect_messages(1, 0, 1, "workload");
+    expect_messages(1, 1, 1, "workload");
 
     // No lane or CRC error in flit traffic
     expect_no_errors("workload");
@@ -699,7 +783,7 @@ module agung_rxl_tb;
     int counts[LINKS];
     int index;
     logic done;
-    watchdog_cycles = 25000;
+    watchdog_cycles = 25000 + 32 * RESET_MESSAGE_CYCLES;
     worst = 0;
     for (int l = 0; l < LINKS; l++) begin
       tx[l].lone_mode = 1'b1;
@@ -785,7 +869,7 @@ module agung_rxl_tb;
     realtime released;
     int lane_zero[LINKS][16];
     int crc_zero[LINKS];
-    watchdog_cycles = 50000;
+    watchdog_cycles = 50000 + 4 * RESET_MESSAGE_CYCLES;
     start_links("resets");
     for (int l = 0; l < LINKS; l++) begin
       tx[l].load_percent = 80;
@@ -810,8 +894,8 @@ module agung_rxl_tb;
     port_free_time = $realtime;
     register_expect(link_base(2), LCTRL_RESET, "first access after lrst_n");
     register_expect(16'h0000, ID_VALUE, "after lrst_n");
-    wait_run_all(3000, "after lrst_n");
-    expect_messages(1, 0, 1, "lrst_n alone");
+    wait_run_all(3000 + RESET_MESSAGE_CYCLES, "after lrst_n");
+    expect_messages(1, 1, 1, "lrst_n alone");
     wait_cycles(300);
 
     // A write raised while lrst_n is in effect waits for its end
@@ -836,8 +920,8 @@ module agung_rxl_tb;
     end
     register_expect(link_base(5), 32'h0011_0201, "write during lrst_n");
     register_write(link_base(5), LCTRL_RESET);
-    wait_run_all(3000, "after a long lrst_n");
-    expect_messages(1, 0, 1, "long lrst_n");
+    wait_run_all(3000 + RESET_MESSAGE_CYCLES, "after a long lrst_n");
+    expect_messages(1, 1, 1, "long lrst_n");
     wait_cycles(300);
 
     // rrst_n alone in traffic leaves the links and their configuration alone
@@ -974,8 +1058,8 @@ module agung_rxl_tb;
     repeat (RRST_MIN_CYCLES) @(posedge rclk);
     lrst_n = 1'b1;
     rrst_n = 1'b1;
-    wait_run_all(4000, "after both resets");
-    expect_messages(1, 0, 1, "after both resets");
+    wait_run_all(4000 + RESET_MESSAGE_CYCLES, "after both resets");
+    expect_messages(1, 1, 1, "after both resets");
     wait_cycles(300);
     drain_all(3000, "resets");
     for (int l = 0; l < LINKS; l++) begin
@@ -989,7 +1073,7 @@ module agung_rxl_tb;
 
   // Both resets at their minimum length from the power-up state
   task automatic test_random_start();
-    watchdog_cycles = 25000;
+    watchdog_cycles = 25000 + RESET_MESSAGE_CYCLES;
     stage_random_all();
     clear_messages();
     fork
@@ -1012,8 +1096,8 @@ module agung_rxl_tb;
       register_expect(link_base(l), LCTRL_RESET, "random start");
       register_expect(link_base(l) + 16'h02, 32'h0, "random start CRCERR");
     end
-    wait_run_all(4000, "random start");
-    expect_messages(1, 0, 1, "random start");
+    wait_run_all(4000 + RESET_MESSAGE_CYCLES, "random start");
+    expect_messages(1, 1, 1, "random start");
     check_status_run("random start");
     for (int l = 0; l < LINKS; l++) begin
       tx[l].load_percent = 90;
@@ -1038,7 +1122,7 @@ module agung_rxl_tb;
     longint retry_base;
     longint start;
     logic [31:0] status;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 50000 + RESET_MESSAGE_CYCLES;
 
     // TS1 errors after lock on several lanes, and errors before lock
     for (int l = 0; l < LINKS; l++) begin
@@ -1067,7 +1151,8 @@ module agung_rxl_tb;
       tx[l].ts1_corrupt_early = '0;
       tx[l].check_fault_lanes = '0;
       for (int n = 0; n < 16; n++) begin
-        if (tx[l].check_faults[n] != 1) begin
+        // The partner also trains on the reset message, while the link waits in down and counts nothing
+        if (tx[l].check_faults[n] != 2) begin
           bench_fail($sformatf("TS1 errors: %0d check failures made on link %0d lane %0d", tx[l].check_faults[n], l, n));
         end
         tx[l].quiet_words[n] = 0;
@@ -1089,7 +1174,7 @@ module agung_rxl_tb;
       switch_port[l].mode = CREDIT_RANDOM;
       switch_port[l].percent = 90;
       retries_expected[l] = 1;
-      trains_expected[l] = 0;
+      trains_expected[l] = 1;
       resets_expected[l] = 1;
     end
     tk_ready_percent = 85;
@@ -1299,7 +1384,7 @@ module agung_rxl_tb;
     logic [31:0] status;
     logic quiet_lock;
     int injected_before;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 16000 + 2 * RESET_MESSAGE_CYCLES;
     start_links("faults");
     for (int l = 0; l < LINKS; l++) begin
       tx[l].load_percent = 85;
@@ -1408,7 +1493,7 @@ module agung_rxl_tb;
     while (tk_ready_hold > 0) begin
       @(posedge lclk);
     end
-    wait_run_all(3000, "reset message held");
+    wait_run_all(3000 + RESET_MESSAGE_CYCLES, "reset message held");
     for (int l = 0; l < LINKS; l++) begin
       tx[l].load_percent = 85;
     end
@@ -1450,7 +1535,7 @@ module agung_rxl_tb;
     real rates[2];
     real worst;
     int link;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 12000 + RESET_MESSAGE_CYCLES;
     filled = '{4, 5};
     loads = '{55, 100};
     start_links("full buffer");
@@ -1560,7 +1645,7 @@ module agung_rxl_tb;
       $display("phase: link %0d delivered %0d flits in order in this test", link,
                board[link].delivered - delivered_before[link]);
     end
-    expect_messages(1, 0, 1, "full buffer");
+    expect_messages(1, 1, 1, "full buffer");
   endtask
 
   // Register map and requests that meet
@@ -1570,7 +1655,7 @@ module agung_rxl_tb;
     longint received_before[LINKS];
     longint start;
     int unmapped[7];
-    watchdog_cycles = 20000;
+    watchdog_cycles = 20000 + 2 * RESET_MESSAGE_CYCLES;
     unmapped = '{16'h0001, 16'h00FF, 16'h0103, 16'h0120, 16'h013F, 16'h0300, 16'hFFFF};
     start_links("registers");
 
@@ -1717,8 +1802,8 @@ module agung_rxl_tb;
     @(negedge rclk);
     port_free_time = $realtime;
     register_expect(link_base(3), LCTRL_RESET, "lrst_n pulse");
-    wait_run_all(3000, "after an lrst_n pulse");
-    expect_messages(1, 0, 1, "lrst_n pulse");
+    wait_run_all(3000 + RESET_MESSAGE_CYCLES, "after an lrst_n pulse");
+    expect_messages(1, 1, 1, "lrst_n pulse");
     drain_all(3000, "registers");
   endtask
 
@@ -1755,6 +1840,13 @@ module agung_rxl_tb;
     lrst_glitch = 1'b0;
     tally_links = '0;
     lock_checks = 0;
+    reset_gap_worst = 0;
+    lrst_fall_time = -1.0;
+    lrst_rise_time = -1.0;
+    rclk_edge_time = 0;
+    edges_since_fall = 0;
+    fall_in_test_mode = 1'b0;
+    last_rp_ack = 1'b0;
     tk_ready = 1'b1;
     messages = 0;
     held_valid = 1'b0;
@@ -1785,6 +1877,9 @@ module agung_rxl_tb;
       retry_message_gap[l] = 0;
       last_lock[l] = '0;
       awaiting_reset[l] = 1'b0;
+      reset_wait[l] = 1'b0;
+      reset_taken_cycle[l] = -1;
+      reset_ready_held[l] = 1'b0;
       flag_watch[l] = 1'b0;
       watched_flags[l] = '0;
       last_new_sent[l] = 0;

@@ -11,6 +11,7 @@ module rxl_link_credit_gap_tb;
   localparam int REQUEST_RETRY = 1;
   localparam int REQUEST_TRAIN = 2;
   localparam int REQUEST_RESET = 3;
+  localparam int RESET_MESSAGE_CYCLES = RESET_RETRAIN_CYCLES + MESSAGE_DELAY + TAKEN_DELAY;
   localparam int STEADY_CYCLES = 64;
   localparam int SETTLE_CYCLES = 128;
   localparam int RATE_CYCLES = 512;
@@ -506,7 +507,7 @@ module rxl_link_credit_gap_tb;
       switch_port.mode = CREDIT_POOL;
       arrivals_on = 1'b0;
       reset_dut(4);
-      wait_run(1500, "training");
+      wait_run(1500 + RESET_MESSAGE_CYCLES, "training");
       while (tx.preamble_left > 0) begin
         @(posedge lclk);
       end

@@ -14,6 +14,7 @@ module rxl_link_tb;
   localparam logic [7:0] RETRY_TIMEOUT_RESET = 8'h1F;
   localparam logic [7:0] TRAIN_TIMEOUT_RESET = 8'h3F;
   localparam int LOCK_DELAY = 3;
+  localparam int RESET_MESSAGE_CYCLES = RESET_RETRAIN_CYCLES + MESSAGE_DELAY + TAKEN_DELAY;
 
   logic         lclk;
   logic         rst_n;
@@ -143,7 +144,13 @@ module rxl_link_tb;
   logic held_armed;
   int message_hold;
   logic taken_pipe[TAKEN_DELAY];
+  logic reset_taken_pipe[TAKEN_DELAY];
   longint train_messages;
+
+  // Wait in down after the reset message
+  longint reset_taken_cycle;
+  longint reset_retrain_due;
+  longint reset_retrains;
 
   // Clock from +period_ns
   initial begin
@@ -225,7 +232,10 @@ module rxl_link_tb;
     end
     for (int i = 0; i < TAKEN_DELAY; i++) begin
       taken_pipe[i] = 1'b0;
+      reset_taken_pipe[i] = 1'b0;
     end
+    reset_taken_cycle = -1;
+    reset_retrain_due = -1;
     held_tokens = 0;
     held_rrp = 8'hFF;
     held_accept = 1'b0;
@@ -375,6 +385,19 @@ module rxl_link_tb;
           bench_fail($sformatf("cycle %0d: no retry request at the flit lock of cycle %0d", cycle,
                                lock_retry_due));
         end
+        // Ask again exactly 2,050 cycles after the reset message was taken, or once ENABLE is back
+        if (reset_retrain_due >= 0) begin
+          if (ret_train !== (cycle >= reset_retrain_due && cfg_enable)) begin
+            bench_fail($sformatf("cycle %0d: ret_train %b after the reset message taken in cycle %0d, expected it first in cycle %0d with ENABLE %b",
+                                 cycle, ret_train, reset_taken_cycle, reset_retrain_due, cfg_enable));
+          end
+          if (ret_train) begin
+            reset_retrains++;
+            reset_retrain_due = -1;
+            $display("event: train request %0d cycles after the reset message was taken",
+                     cycle - reset_taken_cycle);
+          end
+        end
         if (ret_train) begin
           if (train_outstanding) begin
             bench_fail($sformatf("cycle %0d: second train request before the first was taken", cycle));
@@ -434,6 +457,10 @@ module rxl_link_tb;
           if (state == STATE_TRAIN) begin
             train_entry_cycle = cycle;
           end
+          if (state != STATE_DOWN && reset_retrain_due >= 0) begin
+            bench_fail($sformatf("cycle %0d: link in %s %0d cycles after its reset message was taken, expected down for %0d",
+                                 cycle, state_name(state), cycle - reset_taken_cycle, RESET_WAIT));
+          end
           if (state == STATE_TRAIN && train_outstanding) begin
             bench_fail($sformatf("cycle %0d: link left down before its train message was taken", cycle));
           end
@@ -457,7 +484,7 @@ module rxl_link_tb;
             lock_checks++;
           end else if (!phy_lock[n] && tx.lock_watch && tx.lock_cycle[n] >= 0
                        && cycle == tx.lock_cycle[n] + LOCK_DELAY && state == STATE_TRAIN
-                       && train_entry_cycle >= tx.restart_cycle && train_entry_cycle <= tx.restart_cycle + 16) begin
+                       && train_entry_cycle <= tx.restart_cycle + 16) begin
             bench_fail($sformatf("cycle %0d: lane %0d not locked four TS1 matches after its first", cycle, n));
           end
         end
@@ -505,8 +532,10 @@ module rxl_link_tb;
       message_valid[MESSAGE_DELAY - 1] = !in_reset;
       for (int i = 0; i < TAKEN_DELAY - 1; i++) begin
         taken_pipe[i] = taken_pipe[i + 1];
+        reset_taken_pipe[i] = reset_taken_pipe[i + 1];
       end
       taken_pipe[TAKEN_DELAY - 1] = 1'b0;
+      reset_taken_pipe[TAKEN_DELAY - 1] = 1'b0;
       if (message_hold > 0) begin
         message_hold--;
       end else if (held_armed && (held_tokens != 0 || held_accept || held_request != REQUEST_NONE)) begin
@@ -514,6 +543,7 @@ module rxl_link_tb;
                    held_request == REQUEST_TRAIN || held_request == REQUEST_RESET);
         if (held_request == REQUEST_TRAIN || held_request == REQUEST_RESET) begin
           taken_pipe[TAKEN_DELAY - 1] = 1'b1;
+          reset_taken_pipe[TAKEN_DELAY - 1] = held_request == REQUEST_RESET;
           train_messages++;
         end
         held_tokens = 0;
@@ -550,6 +580,11 @@ module rxl_link_tb;
       cfg_train_taken = taken_pipe[0];
       if (taken_pipe[0]) begin
         train_outstanding = 1'b0;
+      end
+      if (taken_pipe[0] && reset_taken_pipe[0]) begin
+        reset_taken_cycle = cycle;
+        reset_retrain_due = cycle + RESET_RETRAIN_CYCLES;
+        $display("event: reset message taken at cycle %0d", cycle);
       end
       retrain_request = 1'b0;
       if (cfg_retry_timeout != retry_timeout_setting) begin
@@ -625,6 +660,24 @@ module rxl_link_tb;
       end
     end
     $display("phase: %s, training done at cycle %0d (flit offset %0d)", what, cycle, sts_flit_offset);
+  endtask
+
+  // Hold in down with nothing accepted until the train message after the reset message is taken
+  task automatic expect_down_until_train(string what);
+    longint start;
+    start = cycle;
+    while (reset_taken_cycle < 0 || reset_retrain_due >= 0 || train_outstanding) begin
+      @(posedge lclk);
+      if (sts_state != 2'd0 || accepted != 0 || phy_lock != 16'h0000) begin
+        bench_fail($sformatf("%s: state %0d, %0d flits accepted and phy_lock %h at cycle %0d, before the train message after the reset message",
+                             what, sts_state, accepted, phy_lock, cycle));
+      end
+      if (cycle - start > RESET_MESSAGE_CYCLES + 400) begin
+        bench_fail($sformatf("%s: train message after the reset message not taken %0d cycles after cycle %0d",
+                             what, RESET_MESSAGE_CYCLES + 400, start));
+      end
+    end
+    $display("phase: %s, down until the train message taken at cycle %0d", what, cycle);
   endtask
 
   task automatic retrain();
@@ -713,16 +766,16 @@ module rxl_link_tb;
     int window;
     int pad;
     real rate;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 20000 + RESET_MESSAGE_CYCLES;
     pad = rng.below(16);
     random_setup(DESKEW_DEPTH - 2, 15);
     tx.stage(setup_skew, setup_shift, pad, rng.below(32));
     reset_dut(4);
-    wait_run(1500, "workload");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "workload");
     check_offset(pad, "workload");
-    if (trains != 1) begin
-      bench_fail($sformatf("workload: %0d train requests in the training after rst_n, expected 1",
-                           trains));
+    if (trains != 2 || reset_retrains != 1) begin
+      bench_fail($sformatf("workload: %0d train requests after rst_n, %0d of them after the reset message, expected 2 and 1",
+                           trains, reset_retrains));
     end
     clear_observations();
 
@@ -766,7 +819,7 @@ module rxl_link_tb;
     longint received_start;
     longint given_start;
     real rate;
-    watchdog_cycles = 4000;
+    watchdog_cycles = 4000 + RESET_MESSAGE_CYCLES;
     random_setup(DESKEW_DEPTH - 2, 15);
     tx.stage(setup_skew, setup_shift, rng.below(16), rng.below(32));
     tx.load_percent = 100;
@@ -774,7 +827,7 @@ module rxl_link_tb;
     switch_port.return_delay = 1;
     switch_port.mode = CREDIT_POOL;
     reset_dut(4);
-    wait_run(1500, "credit loop");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "credit loop");
     clear_observations();
     if (switch_port.given != switch_port.pool || switch_port.received != 0) begin
       bench_fail($sformatf("credit loop: %0d credits given and %0d flits delivered before traffic, expected the pool of %0d and none",
@@ -810,8 +863,9 @@ module rxl_link_tb;
     int worst;
     int cases;
     int case_worst;
+    int limit;
     string line;
-    watchdog_cycles = 160000;
+    watchdog_cycles = 160000 + RESET_MESSAGE_CYCLES;
     worst = 0;
     cases = 0;
     tx.lone_mode = 1'b1;
@@ -828,11 +882,13 @@ module rxl_link_tb;
         tx.stage(setup_skew, setup_shift, pad, rng.below(32));
         if (shift == first_shift && pad == 0) begin
           reset_dut(4);
+          limit = 1500 + RESET_MESSAGE_CYCLES;
         end else begin
           retrain();
           wait (sts_state != 2'd2);
+          limit = 1500;
         end
-        wait_run(1500, $sformatf("latency shift %0d pad %0d", shift, pad));
+        wait_run(limit, $sformatf("latency shift %0d pad %0d", shift, pad));
         check_offset(pad, "latency");
         board.measure_latency = 1'b1;
         board.latency_worst = 0;
@@ -868,14 +924,14 @@ module rxl_link_tb;
     longint held;
     longint before_credit;
     longint start;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 12000 + 7 * RESET_MESSAGE_CYCLES;
     odd_counts = '{1, 3, 7, 129, 2};
 
     // Fill exactly 256 behind withheld credits
     switch_port.mode = CREDIT_STALL;
     tx.new_limit = 256;
     reset_dut(4);
-    wait_run(1500, "full buffer");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "full buffer");
     wait_accepted(256, 1000, "full buffer");
     wait_cycles(100);
     if (switch_port.received != 0 || tokens_returned != 0 || tx.tokens != 0) begin
@@ -893,7 +949,7 @@ module rxl_link_tb;
     foreach (odd_counts[i]) begin
       tx.new_limit = 0;
       reset_dut(4);
-      wait_run(1500, $sformatf("half word %0d", odd_counts[i]));
+      wait_run(1500 + RESET_MESSAGE_CYCLES, $sformatf("half word %0d", odd_counts[i]));
       tx.load_percent = 30;
       send_flits(odd_counts[i], 2000, "light traffic");
       drain(1000, "light traffic");
@@ -920,7 +976,7 @@ module rxl_link_tb;
     // Retrain with a full buffer: 266 flits through a 256-flit buffer
     switch_port.mode = CREDIT_STALL;
     reset_dut(4);
-    wait_run(1500, "retrain full");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "retrain full");
     wait_accepted(256, 1000, "retrain full");
     wait_cycles(20);
     retrain();
@@ -986,7 +1042,7 @@ module rxl_link_tb;
     longint received_start;
     int settle;
     int window;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 20000 + 2 * RESET_MESSAGE_CYCLES;
     settle = 1000;
     window = 4000;
     modes = '{CREDIT_FULL, CREDIT_POOL};
@@ -1006,7 +1062,7 @@ module rxl_link_tb;
       // Fill exactly 256 behind withheld credits
       switch_port.mode = CREDIT_STALL;
       reset_dut(4);
-      wait_run(1500, "full buffer rate");
+      wait_run(1500 + RESET_MESSAGE_CYCLES, "full buffer rate");
       clear_observations();
       wait_accepted(TOKENS, 1000, "full buffer rate");
       wait_cycles(20);
@@ -1083,9 +1139,9 @@ module rxl_link_tb;
     longint latency;
     longint target;
     int timeout;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 10000 + RESET_MESSAGE_CYCLES;
     reset_dut(4);
-    wait_run(1500, "retry");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "retry");
     clear_observations();
     tx.load_percent = 75;
     switch_port.mode = CREDIT_RANDOM;
@@ -1275,11 +1331,11 @@ module rxl_link_tb;
     int expected[16];
     int pad;
     int restarts_before;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 10000 + RESET_MESSAGE_CYCLES;
     starts = '{0, 7, 11, 13, 15, 17, 19, 24};
     overflow_starts = '{0, 14, 18};
     reset_dut(4);
-    wait_run(1500, "deskew");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "deskew");
 
     // Tolerated skew locks
     foreach (starts[i]) begin
@@ -1357,10 +1413,11 @@ module rxl_link_tb;
     longint down_before;
     longint start;
     longint train_time;
+    longint resets_before;
     int expected[16];
-    watchdog_cycles = 12000;
+    watchdog_cycles = 12000 + 6 * RESET_MESSAGE_CYCLES + 5 * PARTNER_ACT_LIMIT;
     reset_dut(4);
-    wait_run(1500, "faults");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "faults");
     tx.load_percent = 80;
     switch_port.mode = CREDIT_RANDOM;
     switch_port.percent = 85;
@@ -1392,14 +1449,14 @@ module rxl_link_tb;
       bench_fail($sformatf("full traffic: vs_valid %b", vs_valid));
     end
     reset_dut(3);
-    wait_run(1500, "reset in full traffic");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "reset in full traffic");
     switch_port.mode = CREDIT_RANDOM;
 
     // Reset in mid-traffic
     tx.load_percent = 90;
     wait_cycles(200);
     reset_dut(3);
-    wait_run(1500, "reset in traffic");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "reset in traffic");
     wait_cycles(300);
     drain(2000, "reset in traffic");
     expect_clean("reset in traffic");
@@ -1436,17 +1493,63 @@ module rxl_link_tb;
       bench_fail($sformatf("taken while disabled: %0d train requests, expected 3", trains - trains_before));
     end
 
-    // Reset with the token port held: nothing is accepted before the reset message
+    // Reset with the token port held: nothing is accepted before the train message after the reset message
     message_hold = 300;
     reset_dut(3);
     wait_cycles(250);
     if (sts_state != 2'd0 || accepted != 0) begin
       bench_fail($sformatf("reset with a held port: state %0d, %0d flits accepted", sts_state, accepted));
     end
-    wait_run(1500, "reset with a held port");
+    expect_down_until_train("reset with a held port");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "reset with a held port");
     tx.load_percent = 80;
     wait_cycles(200);
     drain(2000, "held port");
+
+    // Late partner: every restart comes 1,000 cycles after its message
+    tx.act_delay = PARTNER_ACT_LIMIT;
+    trains_before = trains;
+    resets_before = reset_retrains;
+    retrain();
+    wait (sts_state == 2'd1);
+    start = cycle;
+    wait_run(1500 + PARTNER_ACT_LIMIT, "late partner after a retrain");
+    if (cycle - start < PARTNER_ACT_LIMIT || trains != trains_before + 1) begin
+      bench_fail($sformatf("late partner: trained %0d cycles after entering train, %0d train requests",
+                           cycle - start, trains - trains_before));
+    end
+
+    // Reset in the partner's training: it keeps sending its TS1 symbols until it acts on the reset message
+    retrain();
+    wait (sts_state == 2'd1);
+    while (tx.phase != PHASE_TS1) begin
+      @(posedge lclk);
+    end
+    wait_cycles(20);
+    reset_dut(3);
+    expect_down_until_train("reset in a late partner's training");
+    wait_run(1500 + PARTNER_ACT_LIMIT, "reset in a late partner's training");
+
+    // Reset in traffic with ENABLE 0 across the end of the wait: the partner's old flits are never accepted
+    tx.load_percent = 90;
+    wait_cycles(300);
+    reset_dut(3);
+    wait (reset_retrain_due >= 0);
+    while (cycle < reset_retrain_due - 10) begin
+      @(posedge lclk);
+    end
+    enable_setting = 1'b0;
+    wait_cycles(40);
+    enable_setting = 1'b1;
+    expect_down_until_train("reset in a late partner's traffic");
+    wait_run(1500 + PARTNER_ACT_LIMIT, "reset in a late partner's traffic");
+    if (reset_retrains != resets_before + 2 || tx.late_acts != 6) begin
+      bench_fail($sformatf("late partner: %0d train requests after a reset message and %0d late restarts, expected 2 and 6",
+                           reset_retrains - resets_before, tx.late_acts));
+    end
+    tx.act_delay = 0;
+    wait_cycles(300);
+    drain(2000, "late partner");
 
     // Quiet lane at the start of training seeds late, without a time-out
     @(posedge lclk);
@@ -1530,9 +1633,9 @@ module rxl_link_tb;
     int parity_losses[2];
     longint start;
     longint hunt_cycles;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 40000 + RESET_MESSAGE_CYCLES;
     reset_dut(4);
-    wait_run(1500, "aligner");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "aligner");
     tx.load_percent = 60;
     switch_port.mode = CREDIT_RANDOM;
     switch_port.percent = 90;
@@ -1645,10 +1748,10 @@ module rxl_link_tb;
   task automatic test_random();
     int action;
     int injected_total;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 30000 + RESET_MESSAGE_CYCLES;
     reset_dut(4);
     tx.preamble_flits = rng.below(200);
-    wait_run(1500, "random");
+    wait_run(1500 + RESET_MESSAGE_CYCLES, "random");
     for (int step = 0; step < 80; step++) begin
       action = rng.below(12);
       case (action)
@@ -1744,6 +1847,7 @@ module rxl_link_tb;
     lock_checks = 0;
     message_hold = 0;
     train_messages = 0;
+    reset_retrains = 0;
     cfg_train_taken = 1'b0;
     last_flit_lock = 1'b0;
     last_phy_lock = '0;

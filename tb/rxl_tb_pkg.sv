@@ -7,6 +7,11 @@ package rxl_tb_pkg;
   localparam int TOKENS = 256;
   localparam int WINDOW = 255;
 
+  // Down after the reset message: ret_train again 2,050 cycles after its cfg_train_taken
+  localparam int RESET_WAIT = 2048;
+  localparam int RESET_RETRAIN_CYCLES = 2050;
+  localparam int PARTNER_ACT_LIMIT = 1000;
+
   localparam int STATE_DOWN = 0;
   localparam int STATE_TRAIN = 1;
   localparam int STATE_RUN = 2;
@@ -331,6 +336,12 @@ package rxl_tb_pkg;
     longint training_done_cycle;
     longint restart_cycle;
 
+    // Late partner: acts on a train or reset message act_delay cycles after taking it
+    int act_delay;
+    longint act_cycle;
+    logic act_reset;
+    longint late_acts;
+
     // Descrambler check failure two words after the first seed behind the quiet words
     logic [15:0] check_fault_lanes;
     int check_fault_seed[16];
@@ -438,6 +449,10 @@ package rxl_tb_pkg;
       model_until = -1;
       lock_watch = 1'b0;
       restart_cycle = -1;
+      act_delay = 0;
+      act_cycle = -1;
+      act_reset = 1'b0;
+      late_acts = 0;
       corrupt_parity = -1;
       corrupt_burst = 0;
       burst_started = 1'b0;
@@ -557,6 +572,27 @@ package rxl_tb_pkg;
       restart_training();
     endfunction
 
+    // Act on the message taken act_delay cycles ago
+    function void act();
+      if (act_reset) begin
+        reset_link();
+      end else begin
+        restart_training();
+      end
+      act_cycle = -1;
+      act_reset = 1'b0;
+      late_acts++;
+    endfunction
+
+    // Put off the restart, acting first on a message still waiting
+    function void defer(logic reset);
+      if (act_cycle >= 0) begin
+        act();
+      end
+      act_cycle = cycle_now + act_delay;
+      act_reset = reset;
+    endfunction
+
     function int unacknowledged();
       return int'(next_new - acked - 1);
     endfunction
@@ -570,7 +606,11 @@ package rxl_tb_pkg;
                                cycle_now, message_tokens));
         end
         reset_messages++;
-        reset_link();
+        if (act_delay > 0) begin
+          defer(1'b1);
+        end else begin
+          reset_link();
+        end
         return;
       end
       tokens = tokens + message_tokens;
@@ -597,7 +637,11 @@ package rxl_tb_pkg;
       end
       if (train) begin
         train_messages++;
-        restart_training();
+        if (act_delay > 0) begin
+          defer(1'b0);
+        end else begin
+          restart_training();
+        end
       end
     endfunction
 
@@ -870,6 +914,9 @@ package rxl_tb_pkg;
       int delay;
       cycle_now = cycle;
       lock = lane_lock;
+      if (act_cycle >= 0 && cycle >= act_cycle) begin
+        act();
+      end
       while (columns.size() < 16) begin
         produce();
       end
