@@ -131,7 +131,11 @@ receiver in retry-pending for ever. While retry-pending, a timer counts cycles,
 and when it reaches the retry time-out ((``LCTRL.RETRY_TIMEOUT`` + 1) x 16
 cycles) another retry is requested. The timer counts only while the flit
 aligner is locked, and restarts at each request and when the flit aligner
-locks.
+locks. A time-out that expires in the cycle in which a ``MARK`` flit ends
+retry-pending still requests a retry. An idle link can also stay
+retry-pending, with a retry at each time-out, until the next data flit, which
+carries ``MARK``. This happens when the retry of a lock reaches the partner
+after the first marked flit after training has been accepted.
 
 The transmitter rules that the receiver relies on:
 
@@ -170,8 +174,9 @@ Each link has three states, reported in ``LSTATUS.STATE``.
 state      behaviour
 =========  ===================================================================
 down       ``phy_lock`` is 0, the lane units and the flit aligner are held
-           cleared, the buffer drains. After 16 cycles, and once
-           ``LCTRL.ENABLE`` is 1, the link asks for a train message and
+           cleared, the buffer drains. In the 16th cycle of down, or
+           once ``LCTRL.ENABLE`` is 1 if that is later, the link asks for
+           a train message (``ret_train`` follows one cycle later) and
            waits until the message has been taken on the token return
            port. Then train. After a reset the first message taken is the
            reset message, and the link stays in down for 2,048 cycles
@@ -323,8 +328,10 @@ The header CRC of both flits is checked in the following stage. The aligner:
   the offset's results, and then locks after 4 cycles in a row in which both
   headers pass. Any failing header moves it to the next offset. The offset
   changes at the end of the failing cycle and the lane copies one cycle later,
-  which gives exactly the 3 ignored cycles. The pair checked in the cycle that
-  completes the lock is still discarded. Hunting for 512 cycles, wait cycles
+  which gives exactly the 3 ignored cycles. Each pair's header results are
+  counted one cycle after the pair is checked, so the pair whose headers
+  complete the lock and the pair behind it are both discarded, and the
+  sequence rules start with the next pair. Hunting for 512 cycles, wait cycles
   included, takes the link down.
 * is locked: flits are checked against the sequence rules. 4 cycles in a row in
   which both headers fail send it back to hunting, starting at the locked
