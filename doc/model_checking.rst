@@ -50,7 +50,10 @@ the token return between them.
        ``MARK`` on the first data flit after a retry request and after
        training. At most ``MODULUS`` - 1 flits unacknowledged. Tokens and
        window kept through retraining, restart from full tokens and ``FRP``
-       0 only on a reset message.
+       0 only on a reset message. Acts on a reset message up to 1 tick after
+       taking it. Until then it carries on with its old sequence and any
+       training it has begun, and ignores the tokens and ``tk_rrp`` of later
+       messages.
    * - wire
      - Data flits in order. Any flit may arrive with a CRC error, a corrupted
        NULL may arrive at any time, and a flit may vanish without a CRC error
@@ -72,11 +75,23 @@ the token return between them.
        partner train while in run goes down by hunting time-out.
    * - reset
      - ``lrst_n`` at any time: empty buffer, expected ``FRP`` 0, reset
-       message.
+       message. Once the reset message has been taken, the link stays in
+       down for 2 ticks and then asks for a train message.
 
 Each flit also carries a sequence number modulo 2 x ``MODULUS`` that no
 decision of the receiver reads. The checker uses it to tell a replayed or
-stale flit from the expected one with the same ``FRP``.
+stale flit from the expected one with the same ``FRP``. A flit also records
+whether it was sent before the partner acted on the latest reset message.
+
+Time is counted only where the reset depends on it. The event "time passes"
+ages the partner's pending reset and counts down the link's wait, and it
+cannot occur while the partner is at the end of its delay. A wait of 2 ticks
+against a delay of 1 therefore stands for the 2,048 cycles that exceed the
+partner's 1,000 and the line delay. Every other event is untimed, and the
+partner acts on train and retry messages when it takes them. A version that
+also delayed train messages, without a bound, found no safety error in
+40,030,000 states, but its liveness check would not fit in the time limit,
+so it is not kept.
 
 ======================================  =============  ==========
 quantity                                design         model
@@ -86,6 +101,8 @@ unacknowledged flits, at most           255            3
 buffer size and initial tokens          256            4
 flits on the wire                       many           2
 messages after the accumulator          2 and wire     2
+partner's delay on a reset message      1,000 cycles   1 tick
+link's wait after the reset message     2,048 cycles   2 ticks
 ======================================  =============  ==========
 
 The model has two phases. Until the event "faults stop", flits can be corrupted
@@ -97,8 +114,10 @@ longer than the round trip would.
 The checks:
 
 * every accepted flit is the next in sequence, so none is lost, repeated or
-  taken out of order, and none was sent before a reset that the transmitter
-  has not yet seen;
+  taken out of order;
+* no flit sent before the partner acted on the latest reset message is
+  accepted (invariant "no flit accepted from before the partner acted on the
+  reset");
 * the buffer never takes a flit when full;
 * token conservation: the transmitter's tokens, the flits sent and not
   accepted, the flits in the buffer and the tokens in the accumulator and the
@@ -111,7 +130,10 @@ The checks:
 * progress: from every state the link can drain, return every token and
   accept further flits (liveness property "link drains and returns every
   token at sequence 1");
-* after faults stop, at most 2 retries are requested.
+* after faults stop, at most 2 retries are requested;
+* a partner that acts on the reset message at once still trains with the
+  link and has a flit accepted (cover property "link trains after a partner
+  that acted on the reset at once").
 
 The model leaves out the other seven links and the round-robin arbiter, which
 appear only as an arbitrary delay before a grant. Flits are handled one at a
@@ -251,13 +273,14 @@ Results
 -------
 
 Both models were run with rumur v2025.02.02 with 4 threads, and the fault
-runs with 1 thread. The time of the message model varied from 86 s to 118 s
-between runs on the same machine, against the limit of 300 s.
+runs with 1 thread. The message model took 167 s and 178 s in two runs on
+the same machine, against the limit of 300 s, and its fault 6 run takes
+about 90 s.
 
 ============================  ============  ===========  ======  ==========
 run                           states        rules        time    result
 ============================  ============  ===========  ======  ==========
-link message model            9,390,142     42,835,029   86 s    no error
+link message model            14,120,229    73,377,647   178 s   no error
 buffer pipeline model         18,544        111,960      1 s     no error
 ============================  ============  ===========  ======  ==========
 
@@ -309,8 +332,8 @@ are those of the Agung-RXL design review.
      - new
      - A retry time-out sets the retry flag, then the link goes down before
        the message is granted. The message carries both flags and reads as a
-       reset, and the transmitter drops its window (invariant "replay
-       window within limit").
+       reset, and the transmitter drops the token it returns (invariant
+       "token conservation").
    * - message 6
      - link leaves down before its train message is taken
      - new
@@ -323,7 +346,23 @@ are those of the Agung-RXL design review.
      - new
      - After ``lrst_n`` the link trains with a partner that has not yet taken
        the reset message, and a flit from before the reset is accepted
-       ("flit sent before the reset accepted").
+       (invariant "no flit accepted from before the partner acted on the
+       reset").
+   * - message 8
+     - link leaves down once its reset message is taken
+     - new
+     - The partner takes the reset message while still in its earlier
+       training, and the link trains on that training at once. Flit 0 of
+       the old sequence is accepted before the partner acts on the reset
+       (same invariant).
+   * - message 9
+     - wait after the reset message of 1 tick, no longer than the
+       partner's delay
+     - new
+     - One tick after the reset message is taken, the link asks for a train
+       message while the partner has yet to act. The link trains on the
+       old training and accepts flit 0 of the old sequence (same
+       invariant).
    * - buffer 1
      - pointers wrap at the capacity
      - DR-1
@@ -376,8 +415,9 @@ The models confirm the four answers of the specification:
   not;
 * the ``MARK`` bit ends the retry chain that a corrupted NULL starts.
 
-The following rules are not yet in the specification, and the RTL depends on
-them.
+The models also gave the rules below, on which the RTL depends. The
+specification states items 1, 2, 3 and 5, and the buffer rules of item 6 in
+its section Receive flit buffer. Items 4 and 7 are given here only.
 
 #. **Retry and train flags.** The accumulator holds one of four values per
    link: none, retry, train or reset. A train request replaces a pending
@@ -386,14 +426,17 @@ them.
    are sent together only for the reset message. Without this rule a retry
    followed by a link down reads as a reset (message fault 5).
 #. **Down until the message is taken.** A link leaves down only after its
-   train or reset message has been taken (``tk_valid`` and ``tk_ready``).
-   The top can hold the partition's ``cfg_enable`` at 0 while the link's
-   accumulator or the skid buffer holds a train or reset flag for it. The
-   model treats the message as acted on when it is taken, so the
-   specification must also bound the partner's reaction time by the time
-   the link stays in down. Without the rule, a late train message retrains a
-   running link for ever (message fault 6), and a reset can accept old flits
-   (message fault 7).
+   train message has been taken (``tk_valid`` and ``tk_ready``). The top
+   can hold the partition's ``cfg_enable`` at 0 while the link's
+   accumulator or the skid buffer holds a train or reset flag for it.
+   Without the rule, a late train message retrains a running link for ever
+   (message fault 6). After the reset message has been taken, the link
+   must stay in down for longer than the partner's delay in acting on it
+   plus the line delay, and then ask for a train message. The partner may
+   still be in a training begun for an earlier message, and a link that
+   trains on it accepts flits of the old sequence (message faults 7, 8 and
+   9). The model delays only the reset message, and the partner's delay on
+   a train message is not checked.
 #. **Silent loss only while retry-pending.** A flit may be discarded without
    a CRC failure only while the receiver is retry-pending. Hunting follows
    failing headers, which request a retry, or the start of run, which is
@@ -403,21 +446,19 @@ them.
 #. **Retry time-out.** The retry time-out must be longer than the round trip
    of a retry message and its replay. An earlier time-out sends duplicate
    replays, each of which costs another retry. The time-out may run in
-   every link state. The specification gives the time-out as
-   ``LCTRL.RETRY_TIMEOUT`` times 16 cycles, and the interface description as
-   (``RETRY_TIMEOUT`` + 1) x 16 cycles. The specification should follow the
-   interface, so that a value of 0 is not a zero time-out. The train
-   time-out has the same difference.
-#. **Where a token is freed.** The specification says a token returns when
-   its flit leaves the receive buffer. The RTL should free it when the flit
-   is sent on ``vs_flit``, so ``ret_tokens`` is the number of ``vs_valid``
+   every link state. The specification and the interface give it as
+   (``LCTRL.RETRY_TIMEOUT`` + 1) x 16 cycles, and the train time-out as
+   (``LCTRL.TRAIN_TIMEOUT`` + 1) x 256 cycles, so that a value of 0 is not a
+   zero time-out, and the design counts both so.
+#. **Where a token is freed.** A token returns when its flit is loaded into
+   the ``vs_flit`` register, so ``ret_tokens`` is the number of ``vs_valid``
    bits. The queue, the read data and the carry then hold some of the 256
    flits, and the SRAM never holds more than 254 (checked at 8 and 16 flits,
    always the capacity less 2). The full SRAM of DR-1 and the half-word case
    of DR-2 then cannot occur, and the bench tests for them cannot reach
-   their target state. Keep the 9-bit pointers and the half-word rule
-   anyway. If tokens are freed at the SRAM read, both cases occur and both
-   rules are needed (buffer faults 1 and 2).
+   their target state. The 9-bit pointers and the half-word rule are kept
+   anyway. If tokens were freed at the SRAM read, both cases would occur and
+   both rules would be needed (buffer faults 1 and 2).
 #. **Buffer cycle rules.** The rules in the section Buffer cycle rules above
    are those the model was checked with: the three carry states, the
    half-word condition on the read pointer at the start of the cycle,

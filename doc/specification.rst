@@ -488,7 +488,8 @@ After ``lrst_n`` every accumulator starts with a reset pending, and asks for
 no message until its link's first train event arrives. When a message with a
 train or reset request is taken at the port, the top tells the link
 (``cfg_train_taken``), one stage every two partitions back along the strip,
-and the link leaves down.
+and the link leaves down, or after the reset message waits in down and asks
+again (section Link states).
 
 Register block
 ~~~~~~~~~~~~~~

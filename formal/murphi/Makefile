@@ -15,9 +15,11 @@ EXPECT_link_messages_fault1 := retries settle after faults stop
 EXPECT_link_messages_fault2 := accepted flit is not the next in sequence
 EXPECT_link_messages_fault3 := token conservation
 EXPECT_link_messages_fault4 := deadlock
-EXPECT_link_messages_fault5 := replay window within limit
+EXPECT_link_messages_fault5 := token conservation
 EXPECT_link_messages_fault6 := retries settle after faults stop
-EXPECT_link_messages_fault7 := flit sent before the reset accepted
+EXPECT_link_messages_fault7 := no flit accepted from before the partner acted on the reset
+EXPECT_link_messages_fault8 := no flit accepted from before the partner acted on the reset
+EXPECT_link_messages_fault9 := no flit accepted from before the partner acted on the reset
 EXPECT_buffer_pipeline_fault1 := flits inside are accounted for
 EXPECT_buffer_pipeline_fault2 := flit at the switch holds data never written
 EXPECT_buffer_pipeline_fault3 := deadlock

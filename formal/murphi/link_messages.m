@@ -7,12 +7,20 @@ const
   QUEUE_DEPTH : 2;
   RETRY_BOUND : 2;
 
+  -- Ticks of abstract time. The link's wait after its reset message must be
+  -- longer than the partner's delay, as 2,048 cycles are longer than the
+  -- partner's 1,000 and the line.
+  PARTNER_DELAY : 1;
+  RESET_WAIT : PARTNER_DELAY + 1;
+
   -- Planted faults, 0 for the design as specified:
   -- 1 the receiver ignores MARK, 2 window of MODULUS flits,
   -- 3 tokens reloaded on a train message, 4 no retry time-out,
   -- 5 retry and train flags merge into a reset message,
   -- 6 the link leaves down before its train message is taken,
-  -- 7 the link leaves down before its reset message is taken
+  -- 7 the link leaves down before its reset message is taken,
+  -- 8 the link leaves down once its reset message is taken,
+  -- 9 the wait after the reset message is only the partner's delay
   FAULT : 0;
 
   WINDOW : MODULUS - 1;
@@ -23,6 +31,15 @@ type
   Frp : 0..MODULUS - 1;
   Count : 0..CAPACITY;
   Flags : enum { NO_FLAG, RETRY_FLAG, TRAIN_FLAG, RESET_FLAG };
+  Age : 0..PARTNER_DELAY;
+
+  -- A reset message taken and not yet acted on. Current is a ghost, cleared
+  -- by a receiver reset, so that acting on an older reset message ends nothing.
+  Action : record
+    due : boolean;
+    age : Age;
+    current : boolean;
+  end;
 
   -- Tag is a ghost sequence number. The wire carries only tag mod MODULUS.
   Flit : record
@@ -45,6 +62,7 @@ var
   tx_next : Tag;
   tx_send : Tag;
   tx_mark : boolean;
+  tx_reset : Action;
 
   -- wire
   link : array [0..LINK_DEPTH - 1] of Flit;
@@ -55,6 +73,7 @@ var
   rx_expected : Tag;
   rx_pending : boolean;
   buffer_count : Count;
+  reset_wait : 0..RESET_WAIT;
 
   -- token return
   acc_tokens : Count;
@@ -63,9 +82,14 @@ var
   queue : array [0..QUEUE_DEPTH - 1] of Message;
   queue_count : 0..QUEUE_DEPTH;
 
-  -- A reset of the receiver leaves the transmitter stale until it takes the
+  -- A reset of the receiver leaves the transmitter stale until it acts on the
   -- reset message. Conservation holds only between the two of them after that.
+  -- Every flit sent in the meantime is marked stale and must never be accepted.
   reset_pending : boolean;
+  stale_accepted : boolean;
+
+  -- Set when the partner acts on the reset message before any time passes
+  prompt_reset : boolean;
 
   -- Faults stop once calm is set. Retries after that are counted.
   calm : boolean;
@@ -119,9 +143,17 @@ begin
   return false;
 end;
 
+function WaitLength() : 0..RESET_WAIT;
+begin
+  if FAULT = 9 then
+    return PARTNER_DELAY;
+  end;
+  return RESET_WAIT;
+end;
+
 function ReplayUnderway() : boolean;
 begin
-  if acc_flags != NO_FLAG | tx_mark | !tx_running then
+  if acc_flags != NO_FLAG | tx_mark | !tx_running | tx_reset.due then
     return true;
   end;
   for i : 0..QUEUE_DEPTH - 1 do
@@ -194,12 +226,12 @@ end;
 
 -- Receiver
 
+-- A stale flit's tag belongs to the old sequence, so only the ghost is set.
 procedure Accept(f : Flit);
 begin
   if f.stale then
-    error "flit sent before the reset accepted";
-  end;
-  if f.tag != rx_expected then
+    stale_accepted := true;
+  elsif f.tag != rx_expected then
     error "accepted flit is not the next in sequence";
   end;
   if buffer_count = CAPACITY then
@@ -234,32 +266,34 @@ end;
 procedure TakeMessage(m : Message);
 var acked : 0..MODULUS - 1;
 begin
+  -- Restart the delay on a second reset message, and answer both at once
   if m.flags = RESET_FLAG then
-    tx_running := false;
-    tx_tokens := CAPACITY;
-    tx_base := 0;
-    tx_next := 0;
-    tx_send := 0;
-    tx_mark := false;
-    reset_pending := false;
+    tx_reset.due := true;
+    tx_reset.age := 0;
+    tx_reset.current := true;
     return;
   end;
 
-  -- Return tokens
-  if tx_tokens + m.tokens > CAPACITY then
-    error "transmitter holds more tokens than the buffer size";
-  end;
-  tx_tokens := tx_tokens + m.tokens;
+  -- Ignore returns until the reset is acted on, since it restarts from full
+  -- tokens and FRP 0
+  if !tx_reset.due then
 
-  -- Acknowledge up to tk_rrp
-  acked := (m.rrp + 1 + TAGS - tx_base) % MODULUS;
-  if acked > Distance(tx_base, tx_next) then
-    error "tk_rrp acknowledges a flit not yet sent";
+    -- Return tokens
+    if tx_tokens + m.tokens > CAPACITY then
+      error "transmitter holds more tokens than the buffer size";
+    end;
+    tx_tokens := tx_tokens + m.tokens;
+
+    -- Acknowledge up to tk_rrp
+    acked := (m.rrp + 1 + TAGS - tx_base) % MODULUS;
+    if acked > Distance(tx_base, tx_next) then
+      error "tk_rrp acknowledges a flit not yet sent";
+    end;
+    if Distance(tx_base, tx_send) < acked then
+      tx_send := Advance(tx_base, acked);
+    end;
+    tx_base := Advance(tx_base, acked);
   end;
-  if Distance(tx_base, tx_send) < acked then
-    tx_send := Advance(tx_base, acked);
-  end;
-  tx_base := Advance(tx_base, acked);
 
   -- Replay or train
   switch m.flags
@@ -277,6 +311,13 @@ begin
   end;
 end;
 
+procedure Settle();
+begin
+  tx_reset.due := false;
+  tx_reset.age := 0;
+  tx_reset.current := false;
+end;
+
 startstate
 begin
   tx_running := false;
@@ -285,6 +326,7 @@ begin
   tx_next := 0;
   tx_send := 0;
   tx_mark := false;
+  Settle();
 
   undefine link;
   link_count := 0;
@@ -293,6 +335,7 @@ begin
   rx_expected := 0;
   rx_pending := true;
   buffer_count := 0;
+  reset_wait := 0;
 
   acc_tokens := 0;
   acc_flags := RESET_FLAG;
@@ -301,6 +344,8 @@ begin
   queue_count := 0;
 
   reset_pending := true;
+  stale_accepted := false;
+  prompt_reset := false;
   calm := false;
   calm_retries := 0;
 end;
@@ -340,6 +385,47 @@ begin
   undefine queue[QUEUE_DEPTH - 1];
   queue_count := queue_count - 1;
   TakeMessage(m);
+
+  -- Wait out the partner's delay before asking to train
+  if m.flags = RESET_FLAG & FAULT != 8 then
+    reset_wait := WaitLength();
+  end;
+end;
+
+-- Until it acts, the partner carries on with its old sequence and any
+-- training it has begun for an earlier train message.
+rule "partner acts on reset message"
+  tx_reset.due
+==>
+begin
+  if tx_reset.current then
+    reset_pending := false;
+    prompt_reset := tx_reset.age = 0;
+  end;
+  tx_running := false;
+  tx_tokens := CAPACITY;
+  tx_base := 0;
+  tx_next := 0;
+  tx_send := 0;
+  tx_mark := false;
+  Settle();
+end;
+
+-- Stop the clock while the partner is at the end of its delay
+rule "time passes"
+  (tx_reset.due | reset_wait > 0) &
+  !(tx_reset.due & tx_reset.age = PARTNER_DELAY)
+==>
+begin
+  if tx_reset.due then
+    tx_reset.age := tx_reset.age + 1;
+  end;
+  if reset_wait > 0 then
+    reset_wait := reset_wait - 1;
+    if reset_wait = 0 then
+      RequestTrain();
+    end;
+  end;
 end;
 
 -- Wire and receiver rules
@@ -434,17 +520,19 @@ begin
 end;
 
 rule "train time-out"
-  !calm & !rx_running & !TrainMessagePending()
+  !calm & !rx_running & !TrainMessagePending() & reset_wait = 0
 ==>
 begin
   RequestTrain();
 end;
 
--- Training flushes the wire and needs the transmitter training. The link
--- stays in down until its own train or reset message has been taken, so that
--- no stale train message restarts the partner after the link is up again.
+-- Training flushes the wire and needs the transmitter training, also one
+-- begun for an earlier message. The link stays in down until its own train
+-- message has been taken, so that no stale train message restarts the
+-- partner after the link is up again.
 rule "training completes"
-  !rx_running & !tx_running & link_count = 0 & !TrainMessagePending()
+  !rx_running & !tx_running & link_count = 0 & !TrainMessagePending() &
+  reset_wait = 0
 ==>
 begin
   rx_running := true;
@@ -462,12 +550,15 @@ begin
   rx_expected := 0;
   rx_pending := true;
   buffer_count := 0;
+  reset_wait := 0;
   acc_tokens := 0;
   acc_flags := RESET_FLAG;
   acc_accepted := false;
   undefine queue;
   queue_count := 0;
   reset_pending := true;
+  tx_reset.current := false;
+  prompt_reset := false;
   for i : 0..LINK_DEPTH - 1 do
     if i < link_count then
       link[i].stale := true;
@@ -481,6 +572,7 @@ rule "faults stop"
 begin
   calm := true;
   calm_retries := 0;
+  prompt_reset := false;
 end;
 
 -- Properties
@@ -499,7 +591,15 @@ invariant "token conservation"
 invariant "retries settle after faults stop"
   calm_retries <= RETRY_BOUND;
 
+invariant "no flit accepted from before the partner acted on the reset"
+  !stale_accepted;
+
 -- Reaching sequence 1 from every state needs at least one more accepted flit.
 liveness "link drains and returns every token at sequence 1"
   rx_expected = 1 & !reset_pending & rx_running & tx_running & !rx_pending &
   buffer_count = 0 & tx_tokens = CAPACITY & tx_base = tx_next;
+
+-- Cleared when faults stop, so that the ghost does not double the states
+-- after that
+cover "link trains after a partner that acted on the reset at once"
+  prompt_reset & rx_running & tx_running & rx_expected = 1;
