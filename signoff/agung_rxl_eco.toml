@@ -39,12 +39,20 @@ gds = "build/rxl_link_eco/final.gds"
 lib = { slow = "build/rxl_link_eco/views/rxl_link_SS.lib", typical = "build/rxl_link_eco/views/rxl_link_TT.lib", fast = "build/rxl_link_eco/views/rxl_link_FF.lib" }
 report = "build/signoff/rxl_link-eco/report.json"
 
-# Register access that meets lrst_n (interface, Requests that meet and Resets)
+# Register access that meets lrst_n (interface, Requests that meet and Resets), and an lrst_n pulse between two
+# lclk edges in test mode (interface, the test_mode paragraph under Top ports)
 [[extra_bench]]
 top = "agung_rxl_reset_access_tb"
 files = ["tb/rxl_tb_pkg.sv", "tb/agung_rxl_reset_access_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+plusargs = [
+    "+seed=1",
+    "+seed=2",
+    "+seed=3",
+    "+test_mode_pulse +seed=1",
+    "+test_mode_pulse +seed=2",
+    "+test_mode_pulse +seed=3",
+]
 
 [[mode]]
 name = "func"

@@ -13,6 +13,13 @@ module agung_rxl_reset_access_tb;
   localparam int RCLK_PS = 8013;
   localparam int ACCESS_LIMIT = 400;
   localparam int SETTLE_CYCLES = 24;
+  localparam int PULSE_PS = 200;
+  localparam int PULSE_STEP = 3;
+
+  // Allow one rclk cycle over a normal access
+  // The sweep's accesses acknowledged before lrst_n fell take 38 to 39 lclk cycles at 0.941 ns, which is the fifth
+  // rclk edge after rp_req rises, at the rclk phase of every seed from 1 to 8.
+  localparam int PULSE_ACK_LIMIT = 6;
 
   logic          lclk;
   logic          rclk;
@@ -37,6 +44,7 @@ module agung_rxl_reset_access_tb;
   logic          rp_ack;
   logic [31:0]   rp_rdata;
   logic [72:0]   scan_out;
+  logic          test_mode;
 
   agung_rxl dut (
     .lclk      (lclk),
@@ -62,7 +70,7 @@ module agung_rxl_reset_access_tb;
     .rp_ack    (rp_ack),
     .rp_rdata  (rp_rdata),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   ('0),
     .scan_out  (scan_out)
   );
@@ -80,6 +88,7 @@ module agung_rxl_reset_access_tb;
   logic last_ack;
   realtime ack_rise_time;
   longint ack_rise_cycle;
+  longint ack_rise_rclk;
   realtime fall_time;
   realtime rise_time;
   longint fall_cycle_seen;
@@ -95,6 +104,7 @@ module agung_rxl_reset_access_tb;
   int acked_after;
   int write_trials;
   int read_trials;
+  longint slowest_ack;
   string failure_list[$];
 
   // Clocks: lclk from +period_ns, rclk at 8.013 ns from a phase set by +seed
@@ -145,6 +155,7 @@ module agung_rxl_reset_access_tb;
     if (rp_ack === 1'b1 && last_ack !== 1'b1) begin
       ack_rise_time = rclk_edge_time;
       ack_rise_cycle = rclk_edge_cycle;
+      ack_rise_rclk = rclk_cycle;
     end
     last_ack = rp_ack;
   end
@@ -336,12 +347,158 @@ module agung_rxl_reset_access_tb;
     end
   endtask
 
+  // Time one undisturbed access in rclk and lclk cycles
+  task automatic timed_access(logic write, logic [31:0] data, string what, output longint ack_rclk,
+                              output longint ack_cycle);
+    longint request_rclk;
+    longint request_cycle;
+    ack_rise_rclk = -1;
+    ack_rise_cycle = -1;
+    raise_request(write, LCTRL_LINK2, data);
+    request_rclk = rclk_cycle;
+    request_cycle = cycle;
+    @(negedge rclk);
+    finish_request(what);
+    ack_rclk = ack_rise_rclk - request_rclk;
+    ack_cycle = ack_rise_cycle - request_cycle;
+    if (!access_timed_out && ack_rclk > PULSE_ACK_LIMIT) begin
+      note_failure($sformatf("%s: rp_ack rose %0d rclk cycles after rp_req, limit %0d", what, ack_rclk,
+                             PULSE_ACK_LIMIT));
+    end
+  endtask
+
+  // One access of LCTRL of link 2 in test mode that meets a short lrst_n pulse
+  task automatic run_pulse_trial(logic write, int fall_at, int offset_ps);
+    string what;
+    string kind;
+    longint request_rclk;
+    longint request_cycle;
+    longint ack_rclk;
+    longint ack_cycle;
+    logic [31:0] expected;
+    int failures_before;
+    kind = write ? "write" : "read";
+    failures_before = failures;
+    what = $sformatf("test mode trial %0d (%s, lrst_n low %0d ps from cycle %0d + %0d ps)", trials, kind,
+                     PULSE_PS, fall_at, offset_ps);
+
+    // Set the value from before
+    register_access(1'b1, LCTRL_LINK2, OLD_VALUE, {what, ", setup write"});
+    register_expect(LCTRL_LINK2, OLD_VALUE, {what, ", setup read"});
+    if (access_timed_out) begin
+      reset_all();
+      failed_trials++;
+      trials++;
+      return;
+    end
+
+    // Start the access and the pulse against it
+    ack_rise_rclk = -1;
+    ack_rise_cycle = -1;
+    raise_request(write, LCTRL_LINK2, NEW_VALUE);
+    request_rclk = rclk_cycle;
+    request_cycle = cycle;
+    fork
+      begin
+        repeat (fall_at) @(posedge lclk);
+        #(offset_ps * 1ps);
+        lrst_n = 1'b0;
+        fall_cycle_seen = cycle;
+        #(PULSE_PS * 1ps);
+        lrst_n = 1'b1;
+        rise_cycle_seen = cycle;
+      end
+      begin
+        @(negedge rclk);
+        finish_request(what);
+      end
+    join
+    if (rise_cycle_seen != fall_cycle_seen) begin
+      note_failure($sformatf("%s: the pulse spans a rising lclk edge", what));
+    end
+    if (access_timed_out) begin
+      reset_all();
+      failed_trials++;
+      trials++;
+      return;
+    end
+
+    // Judge the acknowledge time
+    ack_rclk = ack_rise_rclk - request_rclk;
+    ack_cycle = ack_rise_cycle - request_cycle;
+    if (ack_rclk > slowest_ack) begin
+      slowest_ack = ack_rclk;
+    end
+    if (ack_rclk > PULSE_ACK_LIMIT) begin
+      note_failure($sformatf("%s: rp_ack rose %0d rclk cycles after rp_req, limit %0d", what, ack_rclk,
+                             PULSE_ACK_LIMIT));
+    end
+    wait_cycles(SETTLE_CYCLES);
+
+    // Judge the data, which the pulse must leave alone
+    if (write) begin
+      write_trials++;
+      expected = NEW_VALUE;
+      if (access_data !== 32'h0) begin
+        note_failure($sformatf("%s: rp_rdata %h after a write", what, access_data));
+      end
+    end else begin
+      read_trials++;
+      expected = OLD_VALUE;
+      if (access_data !== OLD_VALUE) begin
+        note_failure($sformatf("%s: read returned %h, expected %h", what, access_data, OLD_VALUE));
+      end
+    end
+    register_expect(LCTRL_LINK2, expected, {what, ", check read"});
+    if (failures > failures_before) begin
+      failed_trials++;
+    end
+    $display("trial %0d: %s, lrst_n low in cycle %0d + %0d ps, rp_ack %0d rclk cycles after rp_req (lclk cycle %0d), value %h",
+             trials, kind, fall_cycle_seen - request_cycle, offset_ps, ack_rclk, ack_cycle, access_data);
+    trials++;
+    if (access_timed_out) begin
+      reset_all();
+    end
+  endtask
+
+  // Short lrst_n pulses in test mode, at several points of the access and of the lclk cycle
+  task automatic run_pulse_case();
+    longint write_rclk;
+    longint write_cycle;
+    longint read_rclk;
+    longint read_cycle;
+    int last_fall;
+    int offsets[3];
+
+    // Time the normal access in test mode
+    timed_access(1'b1, OLD_VALUE, "test mode reference write", write_rclk, write_cycle);
+    timed_access(1'b0, 32'h0, "test mode reference read", read_rclk, read_cycle);
+    if (access_timed_out || failures > 0) begin
+      return;
+    end
+    $display("reference: write acknowledged after %0d rclk cycles (lclk cycle %0d), read after %0d (lclk cycle %0d), limit %0d rclk cycles",
+             write_rclk, write_cycle, read_rclk, read_cycle, PULSE_ACK_LIMIT);
+
+    // Place the pulses up to the lclk cycle before rp_ack
+    last_fall = int'(write_cycle < read_cycle ? write_cycle : read_cycle) - 1;
+    offsets = '{lclk_ps / 10, (lclk_ps - PULSE_PS) / 2, lclk_ps - PULSE_PS - lclk_ps / 10};
+    for (int fall_at = 1; fall_at <= last_fall; fall_at += PULSE_STEP) begin
+      foreach (offsets[position]) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          run_pulse_trial(kind == 0, fall_at, offsets[position]);
+        end
+      end
+      $display("progress: pulses up to cycle %0d done, %0d trials, %0d failed", fall_at, trials, failed_trials);
+    end
+  endtask
+
   // Main sequence
   initial begin
     int first_fall;
     int last_fall;
     int lengths[4];
     int offset_ps;
+    bit pulse_case;
     cycle = 0;
     rclk_cycle = 0;
     last_ack = 1'b0;
@@ -352,6 +509,9 @@ module agung_rxl_reset_access_tb;
     acked_after = 0;
     write_trials = 0;
     read_trials = 0;
+    slowest_ack = 0;
+    pulse_case = $test$plusargs("test_mode_pulse");
+    test_mode = pulse_case;
     lrst_n = 1'b0;
     rrst_n = 1'b0;
     rp_req = 1'b0;
@@ -367,13 +527,34 @@ module agung_rxl_reset_access_tb;
     void'($value$plusargs("last_fall=%d", last_fall));
     lengths = '{4, 5, 6, 40};
     #(1ps);
-    $display("setup: seed %0d, lclk %0d ps, rclk %0d ps from %0d ps, lrst_n falls in cycles %0d to %0d",
-             seed, lclk_ps, RCLK_PS, rclk_start_ps, first_fall, last_fall);
+    if (pulse_case) begin
+      $display("setup: seed %0d, lclk %0d ps, rclk %0d ps from %0d ps, test mode, lrst_n pulses of %0d ps",
+               seed, lclk_ps, RCLK_PS, rclk_start_ps, PULSE_PS);
+      if (lclk_ps - PULSE_PS < lclk_ps / 5) begin
+        $fatal(1, "lclk period %0d ps leaves no room for a %0d ps pulse", lclk_ps, PULSE_PS);
+      end
+    end else begin
+      $display("setup: seed %0d, lclk %0d ps, rclk %0d ps from %0d ps, lrst_n falls in cycles %0d to %0d",
+               seed, lclk_ps, RCLK_PS, rclk_start_ps, first_fall, last_fall);
+    end
 
     // Start both domains
     reset_all();
     register_expect(ID_ADDRESS, ID_VALUE, "after start");
     register_expect(LCTRL_LINK2, LCTRL_RESET, "after start");
+
+    // Run the test mode case in place of the sweep
+    if (pulse_case) begin
+      run_pulse_case();
+      $display("summary: %0d test mode trials (%0d writes, %0d reads), slowest rp_ack %0d rclk cycles after rp_req, %0d trials failed",
+               trials, write_trials, read_trials, slowest_ack, failed_trials);
+      if (failures > 0) begin
+        $display("BENCH FAIL %0d of %0d trials failed, first: %s", failed_trials, trials, failure_list[0]);
+        $fatal(1, "register access across an lrst_n pulse in test mode failed");
+      end
+      $display("BENCH PASS");
+      $finish;
+    end
 
     // Sweep the fall of lrst_n, its length and the kind of access
     for (int fall_at = first_fall; fall_at <= last_fall; fall_at++) begin
