@@ -86,7 +86,7 @@ def read_capture_paths(path):
         current = net
         register = None
         while register is None:
-            loads = [(cell, pin) for cell, pin in nets[current] if cell != "PIN"]
+            loads = [(cell, pin) for cell, pin in nets[current] if cell != "PIN" and pin != "Y"]
             if len(loads) != 1:
                 break
             cell, pin = loads[0]
