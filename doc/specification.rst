@@ -504,6 +504,16 @@ back to ``rclk``. The ``rclk`` side then takes the read data and raises
 ``rp_ack``. Each crossing is bounded by ``set_max_delay`` of one ``lclk``
 period.
 
+An acknowledge that the ``lclk`` side raised just before ``lrst_n`` can still
+be in the synchronizer when the reset has undone its access. The ``rclk``
+side therefore follows ``lrst_n`` through a two-flop chain that ``lrst_n``
+clears directly, and completes no request from the first ``rclk`` edge after
+``lrst_n`` falls until the chain is released and the acknowledge from before
+the reset has dropped. The request stays up, and the ``lclk`` side carries it
+out again once its own reset has ended. If ``lrst_n`` falls within a setup
+time of the ``rclk`` edge at which a request would complete, that edge may or
+may not complete it, and ``rp_ack`` can be late by a flop's resolution time.
+
 Resets
 ~~~~~~
 
@@ -545,8 +555,10 @@ capture flops of every partition sit at the top's mean arrival within 30 ps.
 ``rclk`` drives only the register block at the east end.
 
 Scan is full, with synchronous resets, because no ASAP7 scan flop has an
-asynchronous reset. Only the reset synchronizers are left out of the chains,
-and ``test_mode`` bypasses them. Chains never mix clocks. Each partition has 8
+asynchronous reset. Only the reset synchronizers and the register port's
+two-flop chain that follows ``lrst_n`` on ``rclk`` are left out of the chains.
+``test_mode`` bypasses the synchronizers and holds the chain's clear off.
+Chains never mix clocks. Each partition has 8
 chains, the top 8 on ``lclk`` and one on ``rclk``. ASAP7 scan flops have only
 an inverted output, so the chains invert. In mode ``shift`` both clocks run at
 10 ns with ``scan_en`` and ``test_mode`` at 1.
