@@ -4,8 +4,8 @@
 # The ECO may move a cell of the frozen layout only where it gave the cell a wider master, in place of a banned one or
 # in its timing repair, and legalization had to shift it. It may remove only hold cells that stood on a capture path,
 # a chain of buffers from a PHY input to its capture register in the frozen layout, and it may resize only the
-# capture lanes' clock buffers in the clock tree. Any other change is not excepted, and is printed, so that the
-# sign-off's frozen check still fails on it.
+# capture lanes' clock buffers in the clock tree. Added cells and cells resized in place need no exception. Any other
+# moved or removed cell is not excepted, and is printed, so that the sign-off's frozen check still fails on it.
 #
 # With --check the list is written to OUT and compared with the one committed in CONFIG, which is left as it is, and a
 # difference fails. Without it, the list replaces the committed one between the marker lines.
@@ -142,8 +142,6 @@ def main():
                                  f"{unescape(register)}"))
             else:
                 refused.append((kind, name, old, new))
-        else:
-            refused.append((kind, name, old, new))
 
     # Name each cell once: a lane's clock buffer that legalization also moved is listed for its resize
     unique = {}
