@@ -90,3 +90,13 @@ four listed kinds is printed and left out. ``make signoff`` runs
 ``make eco-frozen-check``, which writes the list to
 ``build/rxl_link_eco/frozen_except.toml`` and fails where it differs from the
 committed one.
+
+On run clean-10 the check failed as it should: release 1.2's committed list
+against the new ECO gave ``the 129 exceptions from the ECO's changes differ
+from those committed``. ``make eco-frozen-except`` then wrote the new list
+(124 cells widened or resized and moved by legalization, the clock buffers of
+lanes 8 and 11, and ``hold7911`` and ``hold7952``, confirmed on the capture
+paths of ``phy_rxd[221]`` and ``phy_rxd[233]``), and the check passes on it.
+A changed-cell list with an extra ``removed hold999999`` line, a hold cell on
+no capture path, gave ``not excepted: removed hold999999``, and the cell stays
+out of the list, so that the sign-off's frozen check fails on it.
