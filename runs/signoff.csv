@@ -35,31 +35,31 @@ agung_rxl-eco,wire_length_um,288981
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10
-rxl_link,cell_area_um2,4744.78
+rxl_link,cell_area_um2,4712.17
 rxl_link,core_area_um2,12957.6
 rxl_link,die_area_um2,13080.8
 rxl_link,excepted_endpoints,0
 rxl_link,exceptions,4
-rxl_link,hold_slack_ns,0.003165
+rxl_link,hold_slack_ns,0.000967
 rxl_link,period_ns,0.941
-rxl_link,power_mw,30.3239
-rxl_link,setup_slack_ns,0.003397
-rxl_link,synth_cells,26449
-rxl_link,timed_endpoints,23956
-rxl_link,wire_length_um,164505
+rxl_link,power_mw,28.5776
+rxl_link,setup_slack_ns,0.006008
+rxl_link,synth_cells,26470
+rxl_link,timed_endpoints,24008
+rxl_link,wire_length_um,167685
 rxl_link-eco,bench_credit_loop_flits_per_cycle,2
 rxl_link-eco,bench_flits_per_cycle,2
 rxl_link-eco,bench_latency_cycles,10
-rxl_link-eco,cell_area_um2,4758.21
+rxl_link-eco,cell_area_um2,4719.88
 rxl_link-eco,core_area_um2,12957.6
 rxl_link-eco,die_area_um2,13080.8
-rxl_link-eco,eco_changed_cells,818
+rxl_link-eco,eco_changed_cells,636
 rxl_link-eco,excepted_endpoints,0
 rxl_link-eco,exceptions,4
-rxl_link-eco,hold_slack_ns,0.002409
+rxl_link-eco,hold_slack_ns,0.000345
 rxl_link-eco,period_ns,0.941
-rxl_link-eco,power_mw,30.5329
-rxl_link-eco,setup_slack_ns,0.003831
-rxl_link-eco,synth_cells,26449
-rxl_link-eco,timed_endpoints,23956
-rxl_link-eco,wire_length_um,164756
+rxl_link-eco,power_mw,28.7892
+rxl_link-eco,setup_slack_ns,0.002057
+rxl_link-eco,synth_cells,26470
+rxl_link-eco,timed_endpoints,24008
+rxl_link-eco,wire_length_um,168074
