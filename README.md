@@ -14,37 +14,54 @@ register port on `rclk` and the token return.
 
 ## Status
 
-**Release 1.2 is commit e840af1, built and judged by run clean-9. `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both. `agung_rxl` is not signed off, frozen or ECO. Each is open only on the port-buffer check, which the command cannot judge at this level (a `tool:` row, with `make check-port-buffers` standing in), and every other check of both top configurations passes. Every own check passes on the frozen and the ECO layouts, and neither ECO layout has a banned instance.**
+**Release 1.2.1 repairs three faults of release 1.2: a register access acknowledged across `lrst_n`, flits of the partner's old sequence accepted after a reset, and a frozen check of the partition's ECO that its own changes wrote (`runs/repairs.rst`). Run clean-10 builds it from an empty build folder. `rxl_link` is signed off, frozen and after the kit-update ECO. `agung_rxl` of release 1.2.1 is not built yet (section Run clean-10 below), so the top's last sign-off is release 1.2's.**
 
-Run clean-9 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit
-e840af1 in the workspace, from an empty build folder. The partition's ECO was
-built beside the frozen top by `make eco-final-rxl_link THREADS=8` in the same
-checkout, and `make signoff` found it up to date by content. Each
-configuration was then run with `--release` (`runs/clean9_signoff.txt`).
+Release 1.2 is commit e840af1, built and judged by run clean-9. Its
+`rxl_link` was signed off, frozen and after the kit-update ECO, and
+`--release` passed both. Its `agung_rxl` was open, frozen and ECO, only on
+the port-buffer check, which the command cannot judge at this level (a
+`tool:` row, with `make check-port-buffers` standing in). Every other check
+of both top configurations passed, every own check passed on the frozen and
+the ECO layouts, and neither ECO layout had a banned instance
+(`runs/clean9_signoff.txt`).
 
-| level | run clean-9, `make signoff` | `signoff run --release` |
+### Run clean-10
+
+Run clean-10 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` started on
+commit 44a914f from an empty build folder. Its build step laid out the
+partition from that commit's RTL, which no later commit changes, and began
+the top after commit b5d7fa3 (the register port's test mode), so every stage
+has the inputs of this commit. Once the frozen partition's views were
+written, `make eco-final-rxl_link THREADS=8` built the partition's ECO beside
+the top, and each partition configuration was signed off with `--record` by
+`make signoff-config` while the top was built, in place of `make signoff`'s
+own sign-off step, to save time on this machine.
+
+| configuration | run clean-10 | figures |
 |---|---|---|
-| `rxl_link` | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean9.txt`) | PASS |
-| `agung_rxl` | SIGNOFF OPEN: 28 checks pass; electrical open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean9.txt`) | FAIL on that row alone |
-| `rxl_link-eco` | SIGNOFF PASS: 29 checks pass (`runs/rxl_link/signoff_clean9_eco.txt`) | PASS |
-| `agung_rxl-eco` | SIGNOFF OPEN: 29 checks pass; open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean9_eco.txt`) | FAIL on that row alone |
+| `rxl_link` | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean10.txt`) | setup +6.0 ps, hold +0.97 ps, 28.58 mW |
+| `rxl_link-eco` | SIGNOFF PASS: 29 checks pass, frozen with the 129 committed exceptions (`runs/rxl_link/signoff_clean10_eco.txt`) | setup +2.1 ps, hold +0.35 ps, 28.79 mW, 636 changed cells |
+| `agung_rxl` | not built yet: detailed routing of the top | |
+| `agung_rxl-eco` | not built yet | |
 
-The own checks pass, 9 of 9 on the frozen layouts and 5 of 5 on the ECO
-layouts, and `make check-banned` finds no banned instance
-(`runs/agung_rxl/own_checks_clean9.txt`). Release 1.2 replaces release 1.1
-(commit 7c4bfd3, run clean-3), whose partition missed the starting
-utilization (52.9%). CI (`.ci/run`) passed all 8 steps in a fresh clone with
-an empty HOME on commit e840af1 and again on f82e014, in about 16 minutes at 3 jobs. The commits after f82e014 add
-`make power`, an extra partition bench (`tb/rxl_link_credit_gap_tb.sv`, the rate after credit and arrival gaps), two
-flow fixes from run power-1 and documents; release 1.2's design is unchanged on main, and no clean build of main's
-head has been made (section Release 1.3 below). CI passed all 8 steps on 0eee844 (fresh clone, empty HOME, 3 jobs, about 23 minutes); the commit after it changes only the README and a run record.
+CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
+commit 0eee844 (release 1.2's design, about 23 minutes at 3 jobs). It has
+not been run on this commit; `signoff run --only
+lock,design,bench,coverage,mutants` passed on both levels on commit 0054179
+(the function checks of CI).
 
 ## Release 1.3: power recovery
 
 Release 1.3 is to lower the power on the throughput workload by at least 10%
 of what is not the SRAMs' fixed 10 mW per partition, at both levels and in
 both databases, and keep every other result of release 1.2 (specification,
-section Power and IR drop). It has not been built yet. `make power` reports
+section Power and IR drop). It has not been built yet, and waits until the
+repairs of release 1.2.1 are built at both levels. The partition's sign-off
+power of run clean-10 (28.58 and 28.79 mW) is below release 1.2's, but not
+by any saving: the workload run now spends the 2,048-cycle wait after its
+reset message idle (the sign-off's workload is 7,212 ns long), which lowers
+its average. The release 1.3 targets were set on release 1.2's workload, so
+the figures must be compared over the same window. `make power` reports
 each level's power at placement, after the clock tree and on the final
 database from the RTL workload's activity, so that a change is judged before
 routing (`runs/power.rst`).
@@ -81,12 +98,12 @@ DRT-1231 stop in every top hold route (`runs/agung_rxl_hold_route.rst`).
 
 ## Targets
 
-Every figure comes from run clean-9 on commit e840af1, except the figures of run power-1 (commit 390d189, which the default build does not take) in the power rows.
+The partition's timing rows come from run clean-10 (release 1.2.1). Every other figure comes from run clean-9 on commit e840af1 (release 1.2), whose top has the register port without the repair, except the figures of run power-1 (commit 390d189, which the default build does not take) in the power rows.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| setup at `SS`, every mode, partition | 0 | +3.4 ps | +3.8 ps |
-| hold at `FF`, every mode, partition | 0 | +3.2 ps | +2.4 ps |
+| setup at `SS`, every mode, partition | 0 | +6.0 ps (clean-10; +3.4 ps in clean-9) | +2.1 ps (clean-10; +3.8 ps in clean-9) |
+| hold at `FF`, every mode, partition | 0 | +0.97 ps (clean-10; +3.2 ps in clean-9) | +0.35 ps (clean-10; +2.4 ps in clean-9) |
 | setup at `SS`, every mode, top (partition views) | 0 | +4.4 ps | +3.5 ps |
 | hold at `FF` and `SS`, every mode, top (partition views) | 0 | +6.0 ps | +8.1 ps |
 | flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +4.4 ps, hold +5.2 ps; PHY input hold at `FF` +16.2 ps (DR-9; `runs/agung_rxl/flat_timing_clean9.txt`) | setup +3.8 ps, hold +5.3 ps; PHY input hold at `FF` +14.2 ps (`runs/agung_rxl/flat_timing_clean9_eco.txt`) |
@@ -102,19 +119,21 @@ Every figure comes from run clean-9 on commit e840af1, except the figures of run
 | channels between partitions | at most 12 um | 10.134 um | 10.134 um |
 | DRC, LVS | a stock block's classes only | both pass; the command's deck runs on a sample of windows (36 of the partition's 144, 280 of the top's 1,400), and a second draw (`--seed 7`) passed too | both pass, on both draws of windows |
 | banned instances | 0 | | 0 in both ECO layouts (`make check-banned`) |
-| changed instances | recorded | | partition 763 (245 added, 25 removed, 493 resized, 55 of them also moved; 1,838 nets routed again), top 292 (135 added, 157 resized, 9 of them also moved; 711 nets), block 6,396 (eight partitions and the top); the sign-off's figure is 818 and 301 (`runs/kit_eco.rst`) |
+| changed instances | recorded | | clean-10: partition 511 (116 added, 2 removed, 393 resized, 125 moved; 1,320 nets routed again), the sign-off's figure 636. Clean-9: partition 763 (245 added, 25 removed, 493 resized, 55 of them also moved; 1,838 nets routed again), top 292 (135 added, 157 resized, 9 of them also moved; 711 nets), block 6,396 (eight partitions and the top); the sign-off's figure is 818 and 301 (`runs/kit_eco.rst`) |
 
 | verification | result |
 |---|---|
 | benches, partition and top | pass (15 of 15 bench items on the partition, 12 of 12 on the top) |
 | extra partition bench, the rate after credit and arrival gaps (design review R4-1, R4-2) | 8 runs, 888 trials, 2.000 flits per cycle after every gap; runs in the coverage and mutant checks, not at a release |
+| extra partition bench, training after the reset message (`tb/rxl_link_reset_train_tb.sv`) | 8 runs with the partner acting 0 to 999 cycles after each message: no flit of its old sequence accepted, new `FRP` 0 first, `ret_train` 2,050 cycles after the reset message; fails 8 of 8 on release 1.2's RTL (`runs/repairs.rst`) |
+| extra top bench, register access across `lrst_n` (`tb/agung_rxl_reset_access_tb.sv`) | 3 seeds of 240 trials pass, and 3 seeds of 78 test-mode pulses; fails 154 to 156 trials a seed on release 1.2's RTL (`runs/repairs.rst`) |
 | random seeds 1 to 150 of the partition bench | 150 of 150 pass (`make check-bench-seeds`, `runs/bench_seeds.rst`); fails as it should on the earlier bench (`make check-bench-seeds-negative`) |
 | mutants, partition | 30 of 30 caught, control 19 of 20; the survivor is proved equivalent (`make prove-mutant91`, `runs/rxl_link_signoff.rst`) |
 | mutants, top | 29 of 30 caught, control 19 of 20 and 2 proved equivalent by the command; the survivor over all modules is shown equivalent (section Mutant survivor of the top), and the control survivor, the receive buffer's half-word room, is proved unreachable under the link's token rule (`make prove-mutant98`, 5 verdicts as expected in 20 min on commit da89505, and the k-induction and the check without the token rule again after its black boxes were shared; `runs/agung_rxl_signoff.rst`) |
 | coverage, partition | lines 99.5%, branches 99.1% |
-| coverage, top | lines 100.0%, branches 99.4% |
+| coverage, top | lines 99.6%, branches 99.1% by the main bench alone (commit 0054179; 100.0% and 99.4% in release 1.2, before the register port's new branches, which the extra bench reaches) |
 | reference model | 284 tests pass |
-| protocol models | both pass on the read-wins arbitration (link messages 9.4 million states, buffer pipeline 18,544); 13 planted faults caught (`make model`, `make model-fault`) |
+| protocol models | both pass (link messages 14.1 million states with the partner acting late on a reset message, buffer pipeline 18,544); 15 planted faults caught (`make model`, `make model-fault`); the link message model does not delay train messages |
 | scan shift, both levels | every chain returns the pattern (73 at the top, 8 in the partition; `make check-scan STAGE=final`) |
 | four-state reset | no control output is X or Z after reset, both levels (`make check-four-state`) |
 | port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition, in the frozen and the ECO layouts (`make check-port-buffers`, `make check-port-buffers ECO=1`); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
@@ -147,7 +166,8 @@ The protocol models need Debian's `rumur`.
 | `make kit-update` | the kit update derived from the installed kit into `build/kit_update/` (banned cells, raised capacitance) |
 | `make eco-final-rxl_link`, `make eco-final-agung_rxl` | the kit-update ECO of a level on its frozen final database, in `build/<level>_eco/` (`runs/kit_eco.rst`) |
 | `make check-banned` | no banned cell in either ECO layout |
-| `make eco-frozen-except` | the partition ECO's `[frozen]` exceptions written into `signoff/rxl_link_eco.toml` from the ECO's changed cells |
+| `make eco-frozen-except` | the partition ECO's `[frozen]` exceptions written into `signoff/rxl_link_eco.toml` from the ECO's changed cells, once for each frozen database |
+| `make eco-frozen-check` | fails where the exceptions from the ECO's changed cells differ from those committed (`make signoff` runs it) |
 | `make prove-mutant91` | the equivalence proof of the partition's surviving mutant (a few minutes, not in CI) |
 | `make prove-mutant98` | the proof that the top's control survivor cannot be reached under the token rule (20 minutes, not in CI) |
 | `make checks STAGE=final` | the project's own checks (scan shift, four-state reset, SLVT share, channels, port buffers, flat timing, summed IR drop, flit rate after a full buffer, random seeds of the partition bench) |
@@ -180,6 +200,9 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
+| release 1.2.1: the top, frozen and ECO, with the repaired register port | not built yet | run clean-10's top was in detailed routing when this commit was made; the top's stages run at 6 threads and took over twice clean-9's time on this machine |
+| release 1.2.1: own checks, `make check-banned` and `--release` runs | not run yet | they need the top's layouts |
+| register port across `lrst_n` | one window | if `lrst_n` falls within a setup time of the `rclk` edge at which a request would complete, that edge may or may not complete it, and `rp_ack` can be late by a flop's resolution time (specification, Register block) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8 and clean-9 (twice), same result. Until the command judges these ports, `agung_rxl` is not signed off |
 
