@@ -861,3 +861,23 @@ macros and taps.
      - deck passed
      - 3,834
      - ``power.rst``
+   * - clean-10
+     - rxl_link
+     - release 1.2.1's repairs, from an empty build folder (``make signoff`` started on commit 44a914f); lane step on lanes 0 to 3, 9, 10, 12 and 13; SIGNOFF PASS; power 28.58 mW over a workload that now holds the 2,048-cycle wait
+     - +6.0
+     - 0
+     - +0.97
+     - 0
+     - deck passed
+     - 4,712
+     - ``repairs.rst``, ``rxl_link/signoff_clean10.txt``
+   * - clean-10
+     - rxl_link
+     - its kit-update ECO (lane step on lanes 8 and 11), 129 frozen exceptions from the new check; SIGNOFF PASS; 636 changed cells
+     - +2.1
+     - 0
+     - +0.35
+     - 0
+     - deck passed
+     - 4,720
+     - ``repairs.rst``, ``rxl_link/signoff_clean10_eco.txt``
