@@ -37,12 +37,12 @@ the top, and each partition configuration was signed off with `--record` by
 `make signoff-config` while the top was built, in place of `make signoff`'s
 own sign-off step, to save time on this machine.
 
-| configuration | run clean-10 | figures |
-|---|---|---|
-| `rxl_link` | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean10.txt`) | setup +6.0 ps, hold +0.97 ps, 28.58 mW |
-| `rxl_link-eco` | SIGNOFF PASS: 29 checks pass, frozen with the 129 committed exceptions (`runs/rxl_link/signoff_clean10_eco.txt`) | setup +2.1 ps, hold +0.35 ps, 28.79 mW, 636 changed cells |
-| `agung_rxl` | not built yet: detailed routing of the top | |
-| `agung_rxl-eco` | not built yet | |
+| configuration | run clean-10 | `signoff run --release` | figures |
+|---|---|---|---|
+| `rxl_link` | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean10.txt`) | PASS (`runs/clean10_release.txt`) | setup +6.0 ps, hold +0.97 ps, 28.58 mW |
+| `rxl_link-eco` | SIGNOFF PASS: 29 checks pass, frozen with the 129 committed exceptions (`runs/rxl_link/signoff_clean10_eco.txt`) | PASS | setup +2.1 ps, hold +0.35 ps, 28.79 mW, 636 changed cells |
+| `agung_rxl` | not built yet: detailed routing of the top | not run | |
+| `agung_rxl-eco` | not built yet | not run | |
 
 CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
 commit 0eee844 (release 1.2's design, about 23 minutes at 3 jobs). It has
@@ -201,7 +201,7 @@ through global placement with its constraint checks, the floorplan check, and
 | item | figure | cause |
 |---|---|---|
 | release 1.2.1: the top, frozen and ECO, with the repaired register port | not built yet | run clean-10's top was in detailed routing when this commit was made; the top's stages run at 6 threads and took over twice clean-9's time on this machine |
-| release 1.2.1: own checks, `make check-banned` and `--release` runs | not run yet | they need the top's layouts |
+| release 1.2.1: own checks, `make check-banned` and the tops' `--release` runs | not run yet | they need the top's layouts |
 | register port across `lrst_n` | one window | if `lrst_n` falls within a setup time of the `rclk` edge at which a request would complete, that edge may or may not complete it, and `rp_ack` can be late by a flop's resolution time (specification, Register block) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8 and clean-9 (twice), same result. Until the command judges these ports, `agung_rxl` is not signed off |
