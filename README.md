@@ -14,7 +14,7 @@ register port on `rclk` and the token return.
 
 ## Status
 
-**Release 1.2.1 repairs three faults of release 1.2: a register access acknowledged across `lrst_n`, flits of the partner's old sequence accepted after a reset, and a frozen check of the partition's ECO that its own changes wrote (`runs/repairs.rst`). Run clean-10 builds it from an empty build folder. `rxl_link` is signed off, frozen and after the kit-update ECO. `agung_rxl` of release 1.2.1 is not built yet (section Run clean-10 below), so the top's last sign-off is release 1.2's.**
+**Release 1.2.1 repairs three faults of release 1.2: a register access acknowledged across `lrst_n`, flits of the partner's old sequence accepted after a reset, and a frozen check of the partition's ECO that its own changes wrote (`runs/repairs.rst`). Run clean-10 builds it from an empty build folder. `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both. `agung_rxl` of release 1.2.1 is not built yet (section Run clean-10 below), so the top's last sign-off is release 1.2's.**
 
 Release 1.2 is commit e840af1, built and judged by run clean-9. Its
 `rxl_link` was signed off, frozen and after the kit-update ECO, and
