@@ -45,10 +45,8 @@ own sign-off step, to save time on this machine.
 | `agung_rxl-eco` | not built yet | not run | |
 
 CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
-commit 0eee844 (release 1.2's design, about 23 minutes at 3 jobs). It has
-not been run on this commit; `signoff run --only
-lock,design,bench,coverage,mutants` passed on both levels on commit 0054179
-(the function checks of CI).
+commit 9f1f9c4, in about 61 minutes at 2 jobs beside the top's build. The
+commits after it change only the README and run records.
 
 ## Release 1.3: power recovery
 
