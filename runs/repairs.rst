@@ -100,3 +100,35 @@ paths of ``phy_rxd[221]`` and ``phy_rxd[233]``), and the check passes on it.
 A changed-cell list with an extra ``removed hold999999`` line, a hold cell on
 no capture path, gave ``not excepted: removed hold999999``, and the cell stays
 out of the list, so that the sign-off's frozen check fails on it.
+
+Run clean-10
+------------
+
+Run clean-10 built both levels from an empty build folder
+(``runs/clean10_signoff.txt``). The partition was signed off, frozen and
+after the kit-update ECO, and ``--release`` passed both:
+
+=================  ==========  =========  ===========  =============
+configuration      setup (ps)  hold (ps)  power (mW)   changed cells
+=================  ==========  =========  ===========  =============
+``rxl_link``       +6.0        +0.97      28.58        
+``rxl_link-eco``   +2.1        +0.35      28.79        636
+=================  ==========  =========  ===========  =============
+
+The frozen top failed the sign-off's slew limit on one pin, besides the
+port-buffer ``tool:`` row:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst wire4004/A 0.3811 ns (at most 0.32)
+
+``wire4004`` is a leaf driver of the top's tree at x = 407 um. The split of
+wide clock nets after the tree (``flow/clock_split.tcl``) had put two clones
+of it at 549 and 622 um, fed from its own input net, so that net
+(``clknet_2_2_0_lclk``, driven by ``clkbuf_2_2_0_lclk`` at 714 um) runs
+307 um west to its last load. The timing ECO gave the driver its fastest
+flavor, which left 381 ps at the far end. The split shortens each clone's
+output net but does not look at the input net that the clones then share.
+The next run must split or drive that input net again where it grows past
+the span limit, keeping the upper levels' two-way branches that the split
+leaves alone today, and then route the top and its ECO again.

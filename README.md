@@ -14,7 +14,7 @@ register port on `rclk` and the token return.
 
 ## Status
 
-**Release 1.2.1 repairs three faults of release 1.2: a register access acknowledged across `lrst_n`, flits of the partner's old sequence accepted after a reset, and a frozen check of the partition's ECO that its own changes wrote (`runs/repairs.rst`). Run clean-10 builds it from an empty build folder. `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both. `agung_rxl` of release 1.2.1 is not built yet (section Run clean-10 below), so the top's last sign-off is release 1.2's.**
+**Release 1.2.1 repairs three faults of release 1.2: a register access acknowledged across `lrst_n`, flits of the partner's old sequence accepted after a reset, and a frozen check of the partition's ECO that its own changes wrote (`runs/repairs.rst`). Run clean-10 builds it from an empty build folder. `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both. `agung_rxl` of release 1.2.1 is built frozen but not signed off: besides the port-buffer `tool:` row it fails on one pin's slew and one register's clock slew, both on one clock net that the tree's split left 307 um long (`runs/repairs.rst`). Its ECO was still being built at this commit. The top's last sign-off is therefore release 1.2's.**
 
 Release 1.2 is commit e840af1, built and judged by run clean-9. Its
 `rxl_link` was signed off, frozen and after the kit-update ECO, and
@@ -41,8 +41,8 @@ own sign-off step, to save time on this machine.
 |---|---|---|---|
 | `rxl_link` | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean10.txt`) | PASS (`runs/clean10_release.txt`) | setup +6.0 ps, hold +0.97 ps, 28.58 mW |
 | `rxl_link-eco` | SIGNOFF PASS: 29 checks pass, frozen with the 129 committed exceptions (`runs/rxl_link/signoff_clean10_eco.txt`) | PASS | setup +2.1 ps, hold +0.35 ps, 28.79 mW, 636 changed cells |
-| `agung_rxl` | not built yet: detailed routing of the top | not run | |
-| `agung_rxl-eco` | not built yet | not run | |
+| `agung_rxl` | SIGNOFF FAIL: electrical on the slew at `wire4004/A` (381.1 ps at `SS` against 320) and on the port-buffer `tool:` row, clocks on the clock slew at `g_slice[2].u_slice.lane_clear[11]` (64.7 ps at `TT` against 60); every other check that had ended passes (`runs/agung_rxl/signoff_clean10.txt`) | not run | |
+| `agung_rxl-eco` | being built (detailed routing of its ECO) | not run | |
 
 CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
 commit 9f1f9c4, in about 61 minutes at 2 jobs beside the top's build. The
@@ -198,8 +198,8 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| release 1.2.1: the top, frozen and ECO, with the repaired register port | not built yet | run clean-10's top was in detailed routing when this commit was made; the top's stages run at 6 threads and took over twice clean-9's time on this machine |
-| release 1.2.1: own checks, `make check-banned` and the tops' `--release` runs | not run yet | they need the top's layouts |
+| release 1.2.1: the frozen top's slew (`agung_rxl:electrical:slew/*`, `agung_rxl:clocks:slew/*`) | 381.1 ps at `wire4004/A` against 320; 64.7 ps at `g_slice[2].u_slice.lane_clear[11]/CLK` against 60 (run clean-10) | the clock split after the top's tree hangs the clones of `wire4004` on its own input net, which then runs 307 um from `clkbuf_2_2_0_lclk`; the timing ECO's flavor swap of the driver is not enough. The split must also split or drive again an input net that grows past its span limit, and the top and its ECO must be routed again (`runs/repairs.rst`) |
+| release 1.2.1: the top's ECO, own checks on the ECO layouts, `make check-banned` and the tops' `--release` runs | not run yet | the top's ECO was still being built when this commit was made; the top's stages run at 6 threads and took 2 to 3 times clean-9's time on this machine |
 | register port across `lrst_n` | one window | if `lrst_n` falls within a setup time of the `rclk` edge at which a request would complete, that edge may or may not complete it, and `rp_ack` can be late by a flop's resolution time (specification, Register block) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8 and clean-9 (twice), same result. Until the command judges these ports, `agung_rxl` is not signed off |
