@@ -202,7 +202,7 @@ through global placement with its constraint checks, the floorplan check, and
 | release 1.2.1: the top's ECO, own checks on the ECO layouts, `make check-banned` and the tops' `--release` runs | not run yet | the top's ECO was still being built when this commit was made; the top's stages run at 6 threads and took 2 to 3 times clean-9's time on this machine |
 | register port across `lrst_n` | one window | if `lrst_n` falls within a setup time of the `rclk` edge at which a request would complete, that edge may or may not complete it, and `rp_ack` can be late by a flop's resolution time (specification, Register block) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
-| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8 and clean-9 (twice), same result. Until the command judges these ports, `agung_rxl` is not signed off |
+| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1 and clean-10, same result. Until the command judges these ports, `agung_rxl` is not signed off |
 
 Closed since release 1.1: the partition's starting utilization (51.5%, met
 since commit 615580e by the partition's ABC script that ends after mapping),
