@@ -881,3 +881,13 @@ macros and taps.
      - deck passed
      - 4,720
      - ``repairs.rst``, ``rxl_link/signoff_clean10_eco.txt``
+   * - clean-10
+     - agung_rxl
+     - frozen top with the repaired register port; SIGNOFF FAIL on electrical (slew 381.1 ps at ``wire4004/A``), clocks (clock slew 64.7 ps at one strip register) and the port-buffer tool: row; the ECO was still being built
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - not read
+     - ``repairs.rst``, ``agung_rxl/signoff_clean10.txt``
