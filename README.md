@@ -41,18 +41,18 @@ own sign-off step, to save time on this machine.
 |---|---|---|---|
 | `rxl_link` | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean10.txt`) | PASS (`runs/clean10_release.txt`) | setup +6.0 ps, hold +0.97 ps, 28.58 mW |
 | `rxl_link-eco` | SIGNOFF PASS: 29 checks pass, frozen with the 129 committed exceptions (`runs/rxl_link/signoff_clean10_eco.txt`) | PASS | setup +2.1 ps, hold +0.35 ps, 28.79 mW, 636 changed cells |
-| `agung_rxl` | SIGNOFF FAIL: electrical on the slew at `wire4004/A` (381.1 ps at `SS` against 320) and on the port-buffer `tool:` row, clocks on the clock slew at `g_slice[2].u_slice.lane_clear[11]` (64.7 ps at `TT` against 60); every other check that had ended passes (`runs/agung_rxl/signoff_clean10.txt`) | not run | |
+| `agung_rxl` | SIGNOFF FAIL: 27 checks pass; electrical fails on the slew at `wire4004/A` (381.1 ps at `SS` against 320) and on the port-buffer `tool:` row, clocks on the clock slew at `g_slice[2].u_slice.lane_clear[11]` (64.7 ps at `TT` against 60) (`runs/agung_rxl/signoff_clean10.txt`) | not run | setup +4.3 ps, hold +7.9 ps, 237.05 mW |
 | `agung_rxl-eco` | being built (detailed routing of its ECO) | not run | |
 
 The own checks on the frozen layouts (`make checks STAGE=final`, run
-beside the top's sign-off) passed 8 of 9: four-state reset, scan shift (8
+beside the top's sign-off) passed 8 of 9 at first: four-state reset, scan shift (8
 and 73 chains), SLVT share, channels, port buffers, flat timing (setup
 +5.3 ps at `SS`, hold +6.0 ps at `FF`, PHY input hold +17.3 ps at `FF`, and
 the new `lrst_n` path into the register port's chain timed as a recovery
 with 324 ps to spare), the flit rate after a full buffer (2.000) and 150
 random seeds. The summed IR drop check failed only because it ran before the
-top's sign-off had written its report, and was not run again
-(`runs/agung_rxl/own_checks_clean10.txt`).
+top's sign-off had written its report, and passed when run again after it
+(1.66% on VDD, 1.56% on VSS; `runs/agung_rxl/own_checks_clean10.txt`).
 
 CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
 commit 9f1f9c4, in about 61 minutes at 2 jobs beside the top's build. The
