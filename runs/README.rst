@@ -884,10 +884,10 @@ macros and taps.
    * - clean-10
      - agung_rxl
      - frozen top with the repaired register port; SIGNOFF FAIL on electrical (slew 381.1 ps at ``wire4004/A``), clocks (clock slew 64.7 ps at one strip register) and the port-buffer tool: row; the ECO was still being built
-     - see record
-     - see record
-     - see record
+     - +4.3
      - 0
-     - see record
-     - not read
+     - +7.9
+     - 0
+     - deck passed
+     - 3,804
      - ``repairs.rst``, ``agung_rxl/signoff_clean10.txt``
