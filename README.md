@@ -56,7 +56,7 @@ top's sign-off had written its report, and passed when run again after it
 
 CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
 commit 9f1f9c4, in about 61 minutes at 2 jobs beside the top's build. The
-commits after it change only the README and run records.
+commits after it change only the README, run records and the pending list.
 
 ## Release 1.3: power recovery
 
