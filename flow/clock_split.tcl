@@ -99,7 +99,15 @@ proc split_clock_net {block net max_span pass min_buffer_loads} {
     set ys [lmap load $loads {lindex $load 1}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= $max_span} {
+
+    # Move a leaf driver that stands far from its loads, even when they need no split
+    # wire4006 stood 99 um east of its four registers and gave them 64.7 ps of slew at TT after routing, where 60 is
+    # the limit (run clean-10).
+    lassign [iterm_xy $driver] driver_x driver_y
+    set reach [tcl::mathfunc::max {*}[lmap load $loads {
+        expr {abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y)}
+    }]]
+    if {$span <= $max_span && ($pass ne "leaf" || $reach <= $max_span)} {
         return 0
     }
 
@@ -121,14 +129,28 @@ proc split_clock_net {block net max_span pass min_buffer_loads} {
     }
     lappend groups $members
 
-    # Place the driver at its first group, and a clone fed from its input net at each other group
-    set input [[$inst findITerm A] getNet]
-    set clones 0
-    set group_index 0
+    # Keep the driver with the group nearest to it, so that its input wire grows least
+    set centers {}
+    set kept 0
+    set nearest 1e9
     foreach members $groups {
         set cx [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / [llength $members]}]
         set cy [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
-        if {$group_index == 0} {
+        set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set kept [llength $centers]
+        }
+        lappend centers [list $cx $cy]
+    }
+
+    # Place the driver at its group, and a clone fed from its input net at each other group
+    set input [[$inst findITerm A] getNet]
+    set clones 0
+    set group_index 0
+    foreach members $groups center $centers {
+        lassign $center cx cy
+        if {$group_index == $kept} {
             set target $inst
         } else {
             set target [odb::dbInst_create $block $master [$inst getName]_split_$group_index]
@@ -148,4 +170,105 @@ proc split_clock_net {block net max_span pass min_buffer_loads} {
         incr group_index
     }
     return $clones
+}
+
+# Repeat every clock net whose driver stands more than max_reach um from a load, in x plus y
+# A split hangs clones on the driver's input net, which can then run far: wire4004 and its two clones stood 106 to
+# 306 um from their driver, and the wire, routed on M4, gave 381 ps of slew at SS where 320 is the limit (run
+# clean-10). A repeater halfway to the far loads' centre takes them over, and its own net is checked again.
+# Returns the number of repeaters.
+proc repeat_long_clock_nets {max_reach skip} {
+    set block [ord::get_db_block]
+    set repeaters 0
+    set pending [clock_nets $skip]
+    for {set round 0} {$round < 6 && [llength $pending] > 0} {incr round} {
+        set next {}
+        foreach net $pending {
+            set repeater [repeat_clock_net $block $net $max_reach $round]
+            if {$repeater ne ""} {
+                incr repeaters
+                lappend next $net [[$repeater findITerm Y] getNet]
+            }
+        }
+        set pending $next
+    }
+    return $repeaters
+}
+
+# Give the loads of one net that lie beyond max_reach a repeater, and return it, or "" where none is needed
+proc repeat_clock_net {block net max_reach round} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    lassign [iterm_xy $driver] driver_x driver_y
+    set far {}
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $max_reach} {
+            lappend far [list $x $y $iterm]
+        }
+    }
+    if {[llength $far] == 0} {
+        return ""
+    }
+
+    # Take the driver's own buffer where it is one, else the tree's
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+        set master [[ord::get_db] findMaster [lindex $::cts_buffers 0]]
+    }
+    set fx [expr {[tcl::mathop::+ {*}[lmap m $far {lindex $m 0}]] / [llength $far]}]
+    set fy [expr {[tcl::mathop::+ {*}[lmap m $far {lindex $m 1}]] / [llength $far]}]
+    set name [$net getName]_repeat_$round
+    set repeater [odb::dbInst_create $block $master $name]
+    [$repeater findITerm A] connect $net
+    set out_net [odb::dbNet_create $block ${name}_net]
+    $out_net setSigType CLOCK
+    [$repeater findITerm Y] connect $out_net
+    foreach member $far {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+    $repeater setLocation [ord::microns_to_dbu [expr {($driver_x + $fx) / 2}]] \
+        [ord::microns_to_dbu [expr {($driver_y + $fy) / 2}]]
+    $repeater setPlacementStatus PLACED
+    return $repeater
+}
+
+# Print the worst slews at the clock tree's buffer inputs and at its other clock pins, at the slow corner
+proc report_clock_slews {count} {
+    set buffers {}
+    set sinks {}
+    foreach net [clock_nets {}] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin eq ""} {
+                continue
+            }
+            set row [list [get_property $pin slew_max] [$iterm getName]]
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffers $row
+            } else {
+                lappend sinks $row
+            }
+        }
+    }
+    foreach kind {buffers sinks} {
+        foreach row [lrange [lsort -real -decreasing -index 0 [set $kind]] 0 [expr {$count - 1}]] {
+            puts [format "cts: clock slew %.1f ps at %s (%s)" {*}$row $kind]
+        }
+    }
 }

@@ -117,8 +117,13 @@ puts [format "cts: %d port registers, %d leaf buffers moved up a stage" [llength
 # slew at SS after routing (top-8).
 puts "cts: [split_heavy_clock_nets $cts_leaf_span {clk_trunk* clk_strip*} 8] clock buffer clones on heavy nets"
 detailed_placement
+
+# Repeat the nets that the splits left long
+puts "cts: [repeat_long_clock_nets $cts_wire_reach {clk_trunk* clk_strip*}] clock repeaters"
+detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+report_clock_slews 3
 
 # Build the partition trunk: a binary tree over the partitions' clock pins with repeaters at most trunk_step apart
 # Every branch of one level has the same length and the same repeaters, so the pins stay in step.
@@ -304,5 +309,6 @@ source flow/report.tcl
 report_stage cts
 report_clock_skew -setup -digits 1 >> $out/cts_timing.txt
 report_clock_skew -hold -digits 1 >> $out/cts_timing.txt
+report_clock_slews 5
 
 write_db $out/cts.odb

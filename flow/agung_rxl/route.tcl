@@ -11,6 +11,11 @@ set cts_cluster_size 10
 set cts_cluster_diameter 20
 set cts_leaf_span 60
 
+# A clock buffer drives no load farther than this, in x plus y
+# At 307 um, the longest net of the clean-10 tree ran 256 um on M4 and gave 381 ps of slew at SS, against 320. The
+# next longest, 293 um, gave 169 ps.
+set cts_wire_reach 200
+
 # Port registers standing this far after the strip's mean at SS move up a stage of the tree
 # At 25 ps, the token return's registers stood up to 44.4 ps after the mean at global route, against sign-off's
 # 47.05 ps (top-8 tree), and the register access's 62.4 ps at sign-off (run top-6).
