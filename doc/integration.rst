@@ -177,7 +177,12 @@ closure run. In the routed views of run clean-9 the partition's rising
 41.3 ps on ``rclk``.
 
 The top balances the partitions against its strip at ``SS``. The strip's
-registers get the tree builder's own tree, and the partitions' clock pins hang
+registers get the tree builder's own tree. The flow then splits its wide nets
+among copies of their drivers and puts a repeater on any net whose driver
+stands more than 200 um from a load. A leaf buffer that stands more than 60 um
+from one of its registers moves to their centre. Both keep the clock pins
+within their slew limits. The
+partitions' clock pins hang
 on a binary trunk of ``BUFx12f`` repeaters, one every 62.5 um or less, along
 the bottom row of the strip. Delay buffers at the root of the earlier branch
 then bring each partition's capture flops (its pin arrival plus its insertion
@@ -511,7 +516,10 @@ clock buffer, while the lane keeps 0.5 ps of hold. The changed cells are
 legalized alone and their nets routed again. The top then repairs setup and
 hold once more with the routed parasitics and routes those nets again. Both
 levels finish with flavor swaps, fill, GDS and extraction under the raised
-capacitance. The partition's ``[frozen]`` exceptions are written from its
+capacitance. Where a register of the top's strip still misses setup after the
+swaps, the leaf clock buffer of its launch register goes one flavor faster and
+its own one flavor slower, each only where the other registers on that buffer
+keep 3 ps of setup and 4 ps of hold. The partition's ``[frozen]`` exceptions are written from its
 changed cells (``make eco-frozen-except``).
 
 Rebuilding the databases

@@ -20,7 +20,8 @@ $(KIT_UPDATE) &: build/kit_update/kit_update.stamp
 kit-update: $(KIT_UPDATE)
 
 # ECO stages of one level: $(1) level, $(2) flavor swap script, $(3) fill script, $(4) timing corners script,
-# $(5) inputs from other levels, $(6) routed database that the flavor swaps take (route, or hold after a routed repair)
+# $(5) inputs from other levels, $(6) routed database that the flavor swaps take (route, or hold after a routed repair),
+# $(7) scripts that the flavor swap script sources
 define kit_eco_level
 
 $(1)_ECO = build/$(1)_eco
@@ -57,7 +58,7 @@ $$($(1)_ECO)/route.spef: $$($(1)_ECO)/extract.stamp
 # Setup and hold by the flow's flavor swaps, which need no new wires
 $$($(1)_ECO)/eco.stamp: $$($(1)_ECO)/$(6).spef FORCE
 	@$$(STAMP) $$@ $$($(1)_ECO)/$(6).odb $$($(1)_ECO)/$(6).spef $$($(1)_ECO_BASE) $(2) $(4) $(5) flow/eco_swaps.tcl \
-		flow/lane_step.tcl
+		flow/lane_step.tcl $(7)
 
 $$($(1)_ECO)/eco.odb: $$($(1)_ECO)/eco.stamp
 	@ECO_INPUT=$(6) LEVEL=$(1)_eco $$(RUN) $$($(1)_ECO)/logs/4_eco.log $$(OPENROAD_TCL) $(2)
@@ -111,7 +112,8 @@ eco-final-$(1): $$($(1)_ECO)/final.odb $$($(1)_ECO)/final.gds $$($(1)_ECO)/final
 endef
 
 $(eval $(call kit_eco_level,rxl_link,flow/eco.tcl,flow/fill.tcl,flow/corners.tcl,,route))
-$(eval $(call kit_eco_level,agung_rxl,flow/top_eco.tcl,flow/top_fill.tcl,flow/top_corners.tcl,$(rxl_link_ECO_VIEWS),hold))
+$(eval $(call kit_eco_level,agung_rxl,flow/top_kit_eco.tcl,flow/top_fill.tcl,flow/top_corners.tcl,$(rxl_link_ECO_VIEWS),hold,\
+	flow/top_eco.tcl))
 
 # Setup and hold repair of the top's ECO on its routed database, with its parasitics, and its nets routed again
 # The strip's long paths need new buffers and sizes once their new gates are routed, which flavor swaps cannot give.

@@ -279,3 +279,76 @@ later, and the PHY inputs read -27.2 ps at global route (TNS -33,138 ps).
 At global route of top-9 the 43 port registers stand from -35.1 to +14.0 ps of
 the mean at ``SS`` (placement parasitics). Top-9 was then routed and judged
 (``runs/agung_rxl_signoff.rst``).
+
+Run top-12, long clock nets repeated
+------------------------------------
+
+Run clean-10's top failed sign-off on one slew and one clock slew, both in
+the strip's tree::
+
+  fail slew/func/SS: 1 pins over; worst wire4004/A 0.3811 ns (at most 0.32)
+  fail slew/func/TT: 64.746 ps (at most 60), g_slice[2].u_slice.lane_clear[11]$_SDFF_PN0_/CLK
+
+``wire4004`` is a repeater that the tree builder put between
+``clkbuf_2_2_0_lclk`` (x = 714 um) and a leaf buffer. The leaf split hung
+two clones of that leaf buffer on the repeater's net, the upper pass then
+split that net, and the repeater went to its westmost group at 407 um with
+two clones at 549 and 622 um, all fed from ``clknet_2_2_0_lclk``. That net
+then ran 307 um, 256 um of it on M4. No pass looked at the distance from a
+driver to its loads, only at the span of the loads. The second miss is the
+same fault at a leaf: ``wire4006`` stood 99 um from its four registers, whose
+span (49 um) needed no split, and they saw 64.7 ps at ``TT``.
+
+The tree stage now has three rules for that distance
+(``flow/clock_split.tcl``):
+
+- A split driver stays with its nearest group, and clones take the others,
+  so its input wire grows least.
+- The leaf pass also moves a leaf driver that stands more than 60 um from one
+  of its registers to their centre, with no split.
+- After the heavy-net split, every clock net whose driver stands more than
+  200 um (x plus y) from a load gets a repeater halfway to the far loads'
+  centre, which takes them over, and both nets are checked again. The longest
+  net of clean-10's tree that passed (293 um) gave 169 ps at ``SS``.
+
+On the same placement the tree stage added 4 repeaters, and the longest
+driver-to-load distance fell from 307 to 200 um. The worst buffer input slew
+that the stage estimates at ``SS`` is 178 ps (``runs/agung_rxl/cts12_log_lines.txt``).
+The faster tree moved the strip's mean earlier, and the root took a fourth
+delay buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repeaters
+     - longest reach (um)
+     - WNS after the tree (ps)
+     - WNS at global route (ps)
+     - TNS at global route (ps)
+     - hold at global route (ps)
+     - overflow
+   * - clean-10
+     - 0
+     - 307
+     - +9.6
+     - not kept
+     - not kept
+     - not kept
+     - 0
+   * - top-12
+     - 4
+     - 200
+     - -12.9
+     - -2.5
+     - -9.6
+     - +12.0
+     - 0
+
+After the tree, ``g_slice[0].u_slice.cfg_train_timeout[2]`` into ``u_link0``
+missed by 12.9 ps: its launch clock came 6 ps later against the mean, and
+the hold repair had put a third load on its output (+15 ps). Global route's
+repair brought the worst path to -2.5 ps (``cfg_train_timeout[0]`` of slice 5
+into ``u_link5``) and the PHY inputs to -1.7 ps, with no overflow
+(``runs/agung_rxl/gr12_metrics.txt``, ``gr12_congestion.txt``), and the top
+was routed from there.

@@ -122,13 +122,11 @@ port-buffer ``tool:`` row:
 
     fail slew/func/SS: 1 pins over; worst wire4004/A 0.3811 ns (at most 0.32)
 
-``wire4004`` is a leaf driver of the top's tree at x = 407 um. The split of
-wide clock nets after the tree (``flow/clock_split.tcl``) had put two clones
-of it at 549 and 622 um, fed from its own input net, so that net
-(``clknet_2_2_0_lclk``, driven by ``clkbuf_2_2_0_lclk`` at 714 um) runs
-307 um west to its last load. The timing ECO gave the driver its fastest
-flavor, which left 381 ps at the far end. The split shortens each clone's
-output net but does not look at the input net that the clones then share.
-The next run must split or drive that input net again where it grows past
-the span limit, keeping the upper levels' two-way branches that the split
-leaves alone today, and then route the top and its ECO again.
+``wire4004`` is a repeater of the top's tree between ``clkbuf_2_2_0_lclk``
+(x = 714 um) and a leaf buffer. The split of wide clock nets after the tree
+(``flow/clock_split.tcl``) moved it to 407 um and put two clones at 549 and
+622 um, all fed from ``clknet_2_2_0_lclk``, which then ran 307 um. The
+timing ECO gave the driver its fastest flavor, which left 381 ps at the far
+end. The clock slew miss was a leaf repeater standing 99 um from its
+registers. Run top-12 mends both in the tree stage
+(``runs/agung_rxl_cts.rst``).

@@ -2,19 +2,19 @@ name,figure,value
 agung_rxl,bench_flits_per_cycle,16
 agung_rxl,bench_full_buffer_flits_per_cycle,2
 agung_rxl,bench_latency_cycles,10
-agung_rxl,cell_area_um2,3804.01
+agung_rxl,cell_area_um2,3781.61
 agung_rxl,core_area_um2,131346
 agung_rxl,die_area_um2,132174
 agung_rxl,excepted_endpoints,310
 agung_rxl,exceptions,16
-agung_rxl,hold_slack_ns,0.007899
+agung_rxl,hold_slack_ns,0.004949
 agung_rxl,max_delays_ns,0.941
 agung_rxl,period_ns,0.941
-agung_rxl,power_mw,237.048
-agung_rxl,setup_slack_ns,0.004267
+agung_rxl,power_mw,237.046
+agung_rxl,setup_slack_ns,0.004151
 agung_rxl,synth_cells,17620
 agung_rxl,timed_endpoints,25757
-agung_rxl,wire_length_um,286751
+agung_rxl,wire_length_um,285907
 agung_rxl-eco,bench_flits_per_cycle,16
 agung_rxl-eco,bench_full_buffer_flits_per_cycle,2
 agung_rxl-eco,bench_latency_cycles,10
