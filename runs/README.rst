@@ -891,3 +891,33 @@ macros and taps.
      - deck passed
      - 3,804
      - ``repairs.rst``, ``agung_rxl/signoff_clean10.txt``
+   * - top-12
+     - agung_rxl
+     - the top rebuilt from its tree stage with repeaters on long clock nets (commit eb3d985), on clean-10's partition; global route
+     - -2.5
+     - -9.6
+     - +12.0
+     - 0
+     - 
+     - 3,763
+     - ``agung_rxl_cts.rst``, ``agung_rxl/gr12_metrics.txt``
+   * - top-12
+     - agung_rxl
+     - frozen top, routed; SIGNOFF OPEN, 28 checks pass, open only on the port-buffer tool: row
+     - +4.2
+     - 0
+     - +4.9
+     - 0
+     - deck passed
+     - 3,782
+     - ``agung_rxl_cts.rst``, ``agung_rxl/signoff_top12.txt``
+   * - top-12
+     - agung_rxl
+     - its kit-update ECO with the new leaf-clock step (commit 0ac5946); SIGNOFF OPEN, 29 checks pass, open only on the port-buffer tool: row; 316 changed cells
+     - +3.6
+     - 0
+     - +6.2
+     - 0
+     - deck passed
+     - 3,791
+     - ``kit_eco.rst``, ``agung_rxl/signoff_top12_eco.txt``

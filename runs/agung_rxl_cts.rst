@@ -352,3 +352,8 @@ repair brought the worst path to -2.5 ps (``cfg_train_timeout[0]`` of slice 5
 into ``u_link5``) and the PHY inputs to -1.7 ps, with no overflow
 (``runs/agung_rxl/gr12_metrics.txt``, ``gr12_congestion.txt``), and the top
 was routed from there.
+
+Routed and signed off (``runs/agung_rxl/signoff_top12.txt``), the frozen top
+passes the slew limits at every corner, and its worst register clock pin
+reads 27.8 ps at ``TT`` against 60 (64.7 ps in clean-10). The electrical and
+clock slew rows of clean-10 left the pending list.

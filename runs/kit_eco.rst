@@ -617,3 +617,62 @@ With eight partitions the block changes 6,396 instances (8 x 763 + 292).
 Both ECO layouts have no banned instance (``make check-banned``), and
 ``signoff run --release`` passes ``rxl_link-eco`` and fails ``agung_rxl-eco``
 only on the port-buffer ``tool:`` row.
+
+Run top-12: the top's ECO on the rebuilt frozen top
+----------------------------------------------------
+
+Run top-12 rebuilt the frozen top from its tree stage (``runs/agung_rxl_cts.rst``)
+and then its ECO on clean-10's partition ECO. The kit update banned 122
+instances of the top (88 ``OAI22x1`` RVT, 12 ``OAI22x1`` SLVT and 22
+``SDFHx1`` SLVT): 22 cells were swapped and 100 gates split. After the
+routed repair and its hold route, the flavor swaps stopped at -4.7 ps on
+``u_token_return.spare[7]``::
+
+  eco: setup round 1, 2 cells faster, worst -4.7 ps
+  ...
+  eco: setup round 7, 1 cells faster, worst -4.7 ps
+
+Every data cell on that path was SLVT already, and the gate that drives its
+longest wire (``_15015_``, ``OAI21x1``, 15.8 fF, 178 ps of slew) is the
+largest of its kind. The launch register ``u_token_return.tokens[24]``,
+on a leaf of ten registers, was clocked at 620.7 ps at ``SS`` and the
+capture register at 525.3 ps, so the path lost 95 ps to the tree. The ECO stage of this level
+(``flow/top_kit_eco.tcl``) now ends with a clock step for such registers: the
+launch register's leaf clock buffer goes one flavor faster, then the capture
+register's one flavor slower, and each swap stays only if the endpoint gains
+and the other registers on that buffer keep 3 ps of setup and 4 ps of hold
+where the swap takes from them. The first version judged every pin in both
+directions, so the failing path itself refused the launch swap; a clock that
+comes earlier only takes setup from the paths that its registers capture and
+hold from those that they launch::
+
+  eco: u_token_return.spare[7]$_DFF_P_/D clock clkbuf_leaf_40_lclk_regs now BUFx12f_ASAP7_75t_SL, setup -3.6 ps from -4.7 ps
+  eco: u_token_return.spare[7]$_DFF_P_/D clock clkbuf_leaf_135_lclk_regs now BUFx12f_ASAP7_75t_R, setup 3.6 ps from -3.6 ps
+
+The frozen top's ECO stage is unchanged, and its frozen database was kept.
+
+Sign-off (``runs/agung_rxl/signoff_top12_eco.txt``) gave SIGNOFF OPEN, with
+29 checks passing, the frozen check among them, and only the port-buffer
+``tool:`` row open::
+
+  SIGNOFF OPEN agung_rxl-eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+=========================  ==================
+figure                     agung_rxl-eco
+=========================  ==================
+setup at SS                +3.6 ps
+hold at FF                 +6.2 ps
+port skew at SS            38.76 ps
+changed instances          296
+  added                    126
+  removed                  0
+  resized                  170
+  moved                    20 (also resized)
+nets routed again          702
+sign-off's count           316
+=========================  ==================
+
+With eight partitions of clean-10 (511 changed instances each) the block
+changes 4,384 instances. Neither ECO layout has a banned instance
+(``make check-banned``), and the own checks passed on both ECO layouts
+(``runs/agung_rxl/own_checks_top12_eco.txt``).

@@ -130,3 +130,33 @@ timing ECO gave the driver its fastest flavor, which left 381 ps at the far
 end. The clock slew miss was a leaf repeater standing 99 um from its
 registers. Run top-12 mends both in the tree stage
 (``runs/agung_rxl_cts.rst``).
+
+Run top-12
+----------
+
+Run top-12 rebuilt the top in clean-10's build folder from its tree stage,
+with the mended tree (commit eb3d985), and then its kit-update ECO, whose
+last step now moves the leaf clocks of a strip register that still misses
+setup (commit 0ac5946, ``runs/kit_eco.rst``). The stages before the tree kept
+their inputs, so make kept their databases. Both tops are open only on the
+port-buffer ``tool:`` row, the verdict of release 1.2:
+
+::
+
+    SIGNOFF OPEN agung_rxl (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN agung_rxl-eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+=================  ==========  =========  ===========  =============
+configuration      setup (ps)  hold (ps)  power (mW)   changed cells
+=================  ==========  =========  ===========  =============
+``agung_rxl``      +4.2        +4.9       237.05
+``agung_rxl-eco``  +3.6        +6.2       238.95       316
+=================  ==========  =========  ===========  =============
+
+The electrical and clock slews pass at every corner. The frozen top's
+worst register clock pin reads 27.8 ps at ``TT`` against 60
+(``g_slice[6].u_slice.error_lane[5]``; 64.7 ps in clean-10). The own checks
+passed on the frozen and the ECO layouts (``agung_rxl/own_checks_top12.txt``,
+``agung_rxl/own_checks_top12_eco.txt``), and neither ECO layout has a banned
+instance. ``signoff run --release`` was not run on the tops, since the
+``tool:`` row keeps them open.

@@ -18,20 +18,20 @@ agung_rxl,wire_length_um,285907
 agung_rxl-eco,bench_flits_per_cycle,16
 agung_rxl-eco,bench_full_buffer_flits_per_cycle,2
 agung_rxl-eco,bench_latency_cycles,10
-agung_rxl-eco,cell_area_um2,3819.11
+agung_rxl-eco,cell_area_um2,3790.81
 agung_rxl-eco,core_area_um2,131346
 agung_rxl-eco,die_area_um2,132174
-agung_rxl-eco,eco_changed_cells,301
-agung_rxl-eco,excepted_endpoints,300
+agung_rxl-eco,eco_changed_cells,316
+agung_rxl-eco,excepted_endpoints,310
 agung_rxl-eco,exceptions,16
-agung_rxl-eco,hold_slack_ns,0.008066
+agung_rxl-eco,hold_slack_ns,0.006246
 agung_rxl-eco,max_delays_ns,0.941
 agung_rxl-eco,period_ns,0.941
-agung_rxl-eco,power_mw,252.817
-agung_rxl-eco,setup_slack_ns,0.003517
-agung_rxl-eco,synth_cells,17618
-agung_rxl-eco,timed_endpoints,25748
-agung_rxl-eco,wire_length_um,288981
+agung_rxl-eco,power_mw,238.95
+agung_rxl-eco,setup_slack_ns,0.003594
+agung_rxl-eco,synth_cells,17620
+agung_rxl-eco,timed_endpoints,25757
+agung_rxl-eco,wire_length_um,286037
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10

@@ -10,63 +10,66 @@ per link. Each link is the hardened partition `rxl_link` (two
 strip along the north edge holds the error counters, the configuration, the
 register port on `rclk` and the token return.
 
-![Routed top agung_rxl after the kit-update ECO, run clean-9](runs/images/agung_rxl_eco_clean9.png)
+![Routed top agung_rxl after the kit-update ECO, run top-12](runs/images/agung_rxl_eco_top12.png)
 
 ## Status
 
-**Release 1.2.1 repairs three faults of release 1.2: a register access acknowledged across `lrst_n`, flits of the partner's old sequence accepted after a reset, and a frozen check of the partition's ECO that its own changes wrote (`runs/repairs.rst`). Run clean-10 builds it from an empty build folder. `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both. `agung_rxl` of release 1.2.1 is built frozen but not signed off: besides the port-buffer `tool:` row it fails on one pin's slew and one register's clock slew, both on one clock net that the tree's split left 307 um long (`runs/repairs.rst`). Its ECO was still being built at this commit. The top's last sign-off is therefore release 1.2's.**
+**Release 1.2.1 is commit 0ac5946. It repairs three faults of release 1.2: a register access acknowledged across `lrst_n`, flits of the partner's old sequence accepted after a reset, and a frozen check of the partition's ECO that its own changes wrote (`runs/repairs.rst`). `rxl_link` is signed off, frozen and after the kit-update ECO, and `--release` passes both (run clean-10). `agung_rxl` is open, frozen and ECO, only on the port-buffer check, which the command cannot judge at this level (a `tool:` row, with `make check-port-buffers` standing in), so it is not signed off (run top-12). These are the verdicts of release 1.2.**
 
-Release 1.2 is commit e840af1, built and judged by run clean-9. Its
-`rxl_link` was signed off, frozen and after the kit-update ECO, and
-`--release` passed both. Its `agung_rxl` was open, frozen and ECO, only on
-the port-buffer check, which the command cannot judge at this level (a
-`tool:` row, with `make check-port-buffers` standing in). Every other check
-of both top configurations passed, every own check passed on the frozen and
-the ECO layouts, and neither ECO layout had a banned instance
-(`runs/clean9_signoff.txt`).
+Release 1.2 is commit e840af1, built and judged by run clean-9 with the same
+verdicts (`runs/clean9_signoff.txt`).
 
-### Run clean-10
+### Runs clean-10 and top-12
 
 Run clean-10 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` started on
 commit 44a914f from an empty build folder. Its build step laid out the
-partition from that commit's RTL, which no later commit changes, and began
-the top after commit b5d7fa3 (the register port's test mode), so every stage
-has the inputs of this commit. Once the frozen partition's views were
-written, `make eco-final-rxl_link THREADS=8` built the partition's ECO beside
-the top, and each partition configuration was signed off with `--record` by
-`make signoff-config` while the top was built, in place of `make signoff`'s
-own sign-off step, to save time on this machine.
+partition from that commit's RTL, which no later commit changes, and the top
+after commit b5d7fa3 (the register port's test mode). The partition's ECO
+was built by `make eco-final-rxl_link THREADS=8` beside the top, and each
+configuration was signed off with `--record` by `make signoff-config` while
+the next was built, in place of `make signoff`'s own sign-off step, to save
+time on this machine. The frozen top of clean-10 failed on one slew and one
+clock slew in the strip's clock tree (`runs/repairs.rst`).
 
-| configuration | run clean-10 | `signoff run --release` | figures |
+Run top-12 rebuilt the top in clean-10's build folder from its clock tree
+stage on, with the tree's long nets repeated (commit eb3d985,
+`runs/agung_rxl_cts.rst`), and then its kit-update ECO, whose new last step
+moves the leaf clocks of a strip register that still misses setup (commit
+0ac5946, `runs/kit_eco.rst`). The stages before the tree have the same
+inputs at this commit, so make kept them. No `make signoff` from an empty
+build folder has run on this commit.
+
+| configuration | run | sign-off | figures |
 |---|---|---|---|
-| `rxl_link` | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean10.txt`) | PASS (`runs/clean10_release.txt`) | setup +6.0 ps, hold +0.97 ps, 28.58 mW |
-| `rxl_link-eco` | SIGNOFF PASS: 29 checks pass, frozen with the 129 committed exceptions (`runs/rxl_link/signoff_clean10_eco.txt`) | PASS | setup +2.1 ps, hold +0.35 ps, 28.79 mW, 636 changed cells |
-| `agung_rxl` | SIGNOFF FAIL: 27 checks pass; electrical fails on the slew at `wire4004/A` (381.1 ps at `SS` against 320) and on the port-buffer `tool:` row, clocks on the clock slew at `g_slice[2].u_slice.lane_clear[11]` (64.7 ps at `TT` against 60) (`runs/agung_rxl/signoff_clean10.txt`) | not run | setup +4.3 ps, hold +7.9 ps, 237.05 mW |
-| `agung_rxl-eco` | being built (detailed routing of its ECO) | not run | |
+| `rxl_link` | clean-10 | SIGNOFF PASS: 28 checks pass (`runs/rxl_link/signoff_clean10.txt`); `--release` PASS (`runs/clean10_release.txt`) | setup +6.0 ps, hold +0.97 ps, 28.58 mW |
+| `rxl_link-eco` | clean-10 | SIGNOFF PASS: 29 checks pass, frozen with the 129 committed exceptions (`runs/rxl_link/signoff_clean10_eco.txt`); `--release` PASS | setup +2.1 ps, hold +0.35 ps, 28.79 mW, 636 changed cells |
+| `agung_rxl` | top-12 | SIGNOFF OPEN: 28 checks pass, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_top12.txt`) | setup +4.2 ps, hold +4.9 ps, 237.05 mW |
+| `agung_rxl-eco` | top-12 | SIGNOFF OPEN: 29 checks pass, frozen included, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_top12_eco.txt`) | setup +3.6 ps, hold +6.2 ps, 238.95 mW, 316 changed cells |
 
-The own checks on the frozen layouts (`make checks STAGE=final`, run
-beside the top's sign-off) passed 8 of 9 at first: four-state reset, scan shift (8
-and 73 chains), SLVT share, channels, port buffers, flat timing (setup
-+5.3 ps at `SS`, hold +6.0 ps at `FF`, PHY input hold +17.3 ps at `FF`, and
-the new `lrst_n` path into the register port's chain timed as a recovery
-with 324 ps to spare), the flit rate after a full buffer (2.000) and 150
-random seeds. The summed IR drop check failed only because it ran before the
-top's sign-off had written its report, and passed when run again after it
-(1.66% on VDD, 1.56% on VSS; `runs/agung_rxl/own_checks_clean10.txt`).
+`signoff run --release` was not run on the two tops: with the `tool:` row
+open it fails by definition, as it did on release 1.2's.
+
+The own checks passed 9 of 9 on the frozen layouts and 5 of 5 on the ECO
+layouts (`runs/agung_rxl/own_checks_top12.txt`, `own_checks_top12_eco.txt`):
+four-state reset, scan shift (8 and 73 chains), SLVT share, channels, port
+buffers, flat timing, the summed IR drop, the flit rate after a full buffer
+(2.000) and 150 random seeds. Each target was run by make on its own, with
+the summed IR drop last, once the top's sign-off had written its report.
+Neither ECO layout has a banned instance (`make check-banned`).
 
 CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
-commit 9f1f9c4, in about 61 minutes at 2 jobs beside the top's build. The
-commits after it change only the README, run records and the pending list.
+commit 0ac5946, in about 21 minutes. The commits after it change only the
+README, run records and the pending list.
 
 ## Release 1.3: power recovery
 
 Release 1.3 is to lower the power on the throughput workload by at least 10%
 of what is not the SRAMs' fixed 10 mW per partition, at both levels and in
 both databases, and keep every other result of release 1.2 (specification,
-section Power and IR drop). It has not been built yet, and waits until the
-repairs of release 1.2.1 are built at both levels. The partition's sign-off
-power of run clean-10 (28.58 and 28.79 mW) is below release 1.2's, but not
-by any saving: the workload run now spends the 2,048-cycle wait after its
+section Power and IR drop). It has not been built yet, and is the next work
+now that release 1.2.1 is built. The sign-off power of release 1.2.1 (28.58
+and 28.79 mW for the partition in run clean-10, 237.05 mW for the frozen top
+in run top-12) is below release 1.2's, but not by any saving: the workload run now spends the 2,048-cycle wait after its
 reset message idle (the sign-off's workload is 7,212 ns long), which lowers
 its average. The release 1.3 targets were set on release 1.2's workload, so
 the figures must be compared over the same window. `make power` reports
@@ -106,28 +109,28 @@ DRT-1231 stop in every top hold route (`runs/agung_rxl_hold_route.rst`).
 
 ## Targets
 
-The partition's timing rows come from run clean-10 (release 1.2.1). Every other figure comes from run clean-9 on commit e840af1 (release 1.2), whose top has the register port without the repair, except the figures of run power-1 (commit 390d189, which the default build does not take) in the power rows.
+The partition's figures come from run clean-10 and the top's and the block's from run top-12 (release 1.2.1), except where a row names run clean-9 (commit e840af1, release 1.2) or run power-1 (commit 390d189, which the default build does not take).
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
 | setup at `SS`, every mode, partition | 0 | +6.0 ps (clean-10; +3.4 ps in clean-9) | +2.1 ps (clean-10; +3.8 ps in clean-9) |
 | hold at `FF`, every mode, partition | 0 | +0.97 ps (clean-10; +3.2 ps in clean-9) | +0.35 ps (clean-10; +2.4 ps in clean-9) |
-| setup at `SS`, every mode, top (partition views) | 0 | +4.4 ps | +3.5 ps |
-| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +6.0 ps | +8.1 ps |
-| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +4.4 ps, hold +5.2 ps; PHY input hold at `FF` +16.2 ps (DR-9; `runs/agung_rxl/flat_timing_clean9.txt`) | setup +3.8 ps, hold +5.3 ps; PHY input hold at `FF` +14.2 ps (`runs/agung_rxl/flat_timing_clean9_eco.txt`) |
-| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | partition 45.41 ps, top 23.09 ps | partition 45.24 ps, top 24.11 ps |
-| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | 1.74% on VDD and 1.85% on VSS | 1.75% on VDD and 1.87% on VSS |
-| power at `SS`, throughput workload, partition | release 1.3: at most 28.9 mW frozen, 29.1 mW ECO | 30.32 mW; 25.52 mW with the SRAM clock gates (run power-1) | 30.53 mW; 25.75 mW with the SRAM clock gates (run power-1) |
-| power at `SS`, throughput workload, block | release 1.3: at most 238.6 mW frozen, 240.3 mW ECO | 250.95 mW; 212.67 mW with the SRAM clock gates (run power-1) | 252.82 mW; 214.69 mW with the SRAM clock gates (run power-1) |
+| setup at `SS`, every mode, top (partition views) | 0 | +4.2 ps | +3.6 ps |
+| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +4.9 ps | +6.2 ps |
+| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +4.2 ps, hold +4.9 ps; PHY input hold at `FF` +19.3 ps (DR-9; `runs/agung_rxl/flat_timing_top12.txt`) | setup +3.6 ps, hold +6.1 ps; PHY input hold at `FF` +18.0 ps (`runs/agung_rxl/flat_timing_top12_eco.txt`) |
+| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | partition 45.86 ps, top 35.68 ps | partition 44.49 ps, top 38.76 ps |
+| static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | 1.66% on VDD and 1.56% on VSS | 1.67% on VDD and 1.57% on VSS |
+| power at `SS`, throughput workload, partition | release 1.3: at most 28.9 mW frozen, 29.1 mW ECO | 28.58 mW over the longer workload of release 1.2.1, not comparable with the target (Release 1.3 above); 30.32 mW in clean-9; 25.52 mW with the SRAM clock gates (run power-1) | 28.79 mW; 30.53 mW in clean-9; 25.75 mW with the SRAM clock gates (run power-1) |
+| power at `SS`, throughput workload, block | release 1.3: at most 238.6 mW frozen, 240.3 mW ECO | 237.05 mW over the longer workload; 250.95 mW in clean-9; 212.67 mW with the SRAM clock gates (run power-1) | 238.95 mW; 252.82 mW in clean-9; 214.69 mW with the SRAM clock gates (run power-1) |
 | throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000; 2.000 after a full buffer | 2.000 and 16.000, and 2.000 after a full buffer, on the ECO netlists (the sign-off's gate-level runs) |
 | latency with an empty buffer | at most 12 cycles | 10 (both levels) | 10 (both ECO netlists) |
-| SLVT share of cells | at most 32% | 10.8% partition, 18.7% top, 11.5% block | 10.6% partition, 18.9% top, 11.3% block |
-| partition starting utilization | 52% | 51.5% on the frozen outline | the same outline and start |
+| SLVT share of cells | at most 32% | 12.1% partition, 18.3% top, 12.6% block | 11.9% partition, 18.5% top, 12.4% block |
+| partition starting utilization | 52% | 51.7% on the frozen outline (`make check-channels`) | the same outline and start |
 | die area | 13,081 and 132,175 um2 | 13,080.8 and 132,174.9 um2 (frozen outlines) | the same (the ECO keeps both outlines) |
 | channels between partitions | at most 12 um | 10.134 um | 10.134 um |
-| DRC, LVS | a stock block's classes only | both pass; the command's deck runs on a sample of windows (36 of the partition's 144, 280 of the top's 1,400), and a second draw (`--seed 7`) passed too | both pass, on both draws of windows |
+| DRC, LVS | a stock block's classes only | both pass; the command's deck runs on a sample of windows (36 of the partition's 144, 280 of the top's 1,400), and a second draw (`--seed 7`) passed too in clean-9 | both pass, and on the second draw in clean-9 |
 | banned instances | 0 | | 0 in both ECO layouts (`make check-banned`) |
-| changed instances | recorded | | clean-10: partition 511 (116 added, 2 removed, 393 resized, 125 moved; 1,320 nets routed again), the sign-off's figure 636. Clean-9: partition 763 (245 added, 25 removed, 493 resized, 55 of them also moved; 1,838 nets routed again), top 292 (135 added, 157 resized, 9 of them also moved; 711 nets), block 6,396 (eight partitions and the top); the sign-off's figure is 818 and 301 (`runs/kit_eco.rst`) |
+| changed instances | recorded | | partition 511 (clean-10: 116 added, 2 removed, 393 resized, 125 of them also moved; 1,320 nets routed again), top 296 (top-12: 126 added, 170 resized, 20 of them also moved; 702 nets routed again), block 4,384 (eight partitions and the top); the sign-off's figures are 636 and 316 (`runs/kit_eco.rst`) |
 
 | verification | result |
 |---|---|
@@ -146,10 +149,10 @@ The partition's timing rows come from run clean-10 (release 1.2.1). Every other 
 | four-state reset | no control output is X or Z after reset, both levels (`make check-four-state`) |
 | port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition, in the frozen and the ECO layouts (`make check-port-buffers`, `make check-port-buffers ECO=1`); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
 
-Sizes: the partition synthesizes to 26,449 cells at `DESKEW_DEPTH` = 6 with
-the ABC script that ends after mapping and places 32,295 (clean-9), against
+Sizes: the partition synthesizes to 26,470 cells at `DESKEW_DEPTH` = 6 with
+the ABC script that ends after mapping and places 32,693 (clean-10), against
 the planned 27,000 that the locked limits state. The top synthesizes to
-17,618 cells and places 23,720 against its estimate of 14,000; the
+17,620 cells and places 23,549 (top-12) against its estimate of 14,000; the
 specification's Size section gives why.
 
 ## Using the repository
@@ -208,11 +211,13 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| release 1.2.1: the frozen top's slew (`agung_rxl:electrical:slew/*`, `agung_rxl:clocks:slew/*`) | 381.1 ps at `wire4004/A` against 320; 64.7 ps at `g_slice[2].u_slice.lane_clear[11]/CLK` against 60 (run clean-10) | the clock split after the top's tree hangs the clones of `wire4004` on its own input net, which then runs 307 um from `clkbuf_2_2_0_lclk`; the timing ECO's flavor swap of the driver is not enough. The split must also split or drive again an input net that grows past its span limit, and the top and its ECO must be routed again (`runs/repairs.rst`) |
-| release 1.2.1: the top's ECO, own checks on the ECO layouts, `make check-banned` and the tops' `--release` runs | not run yet | the top's ECO was still being built when this commit was made; the top's stages run at 6 threads and took 2 to 3 times clean-9's time on this machine |
 | register port across `lrst_n` | one window | if `lrst_n` falls within a setup time of the `rclk` edge at which a request would complete, that edge may or may not complete it, and `rp_ack` can be late by a flop's resolution time (specification, Register block) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
-| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1 and clean-10, same result. Until the command judges these ports, `agung_rxl` is not signed off |
+| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1, clean-10 and top-12, same result. Until the command judges these ports, `agung_rxl` is not signed off |
+
+Closed in release 1.2.1: the frozen top's slew and clock slew of run clean-10
+(381.1 ps at `wire4004/A` against 320, 64.7 ps at one strip register against
+60), by repeaters on the tree's long nets (run top-12, `runs/agung_rxl_cts.rst`).
 
 Closed since release 1.1: the partition's starting utilization (51.5%, met
 since commit 615580e by the partition's ABC script that ends after mapping),
