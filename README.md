@@ -59,7 +59,7 @@ Neither ECO layout has a banned instance (`make check-banned`).
 
 CI (`.ci/run`) passed all 8 steps in a fresh clone with an empty HOME on
 commit 0ac5946, in about 21 minutes. The commits after it change only the
-README, run records and the pending list.
+README and the run records.
 
 ## Release 1.3: power recovery
 
