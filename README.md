@@ -66,8 +66,7 @@ README and the run records.
 Release 1.3 is to lower the power on the throughput workload by at least 10%
 of what is not the SRAMs' fixed 10 mW per partition, at both levels and in
 both databases, and keep every other result of release 1.2 (specification,
-section Power and IR drop). It has not been built yet, and is the next work
-now that release 1.2.1 is built. The sign-off power of release 1.2.1 (28.58
+section Power and IR drop). It has not been built yet. The sign-off power of release 1.2.1 (28.58
 and 28.79 mW for the partition in run clean-10, 237.05 mW for the frozen top
 in run top-12) is below release 1.2's, but not by any saving: the workload run now spends the 2,048-cycle wait after its
 reset message idle (the sign-off's workload is 7,212 ns long), which lowers
