@@ -81,7 +81,8 @@ set_input_delay {*}$register -min 0 -add_delay [get_ports {scan_en test_mode}]
 # Resets
 # Both resets assert asynchronously and are released through a synchronizer in their own domain, so their ports
 # are bounded to one link clock period and have no hold check. Each is referred to its own domain's clock. lrst_n
-# also clears the register port's chain on rclk, and the same bound covers that crossing.
+# is also data to the register port's synchronizer on rclk (u_link_live_sync), whose output link_live alone decides
+# whether request, rp_ack and rp_rdata may complete. The same bound covers that crossing.
 set_input_delay {*}$link 0 [get_ports lrst_n]
 set_input_delay {*}$register 0 [get_ports rrst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {lrst_n rrst_n}]

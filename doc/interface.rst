@@ -182,9 +182,12 @@ ENABLE written 0 while RETRAIN is written 1        the link goes to down and
                                                    stays there
 a request while ``lrst_n`` is in effect            not acknowledged until the
                                                    reset has ended; then carried
-                                                   out on the reset state
-a write acknowledged before ``lrst_n``             lost with the rest of the
-                                                   configuration
+                                                   out on the reset state, unless
+                                                   it is acknowledged in the
+                                                   window after ``lrst_n`` falls
+                                                   (section Resets)
+a write acknowledged before ``lrst_n``, or in the  lost with the rest of the
+window after its fall                              configuration
 =================================================  =============================
 
 Resets
@@ -197,11 +200,19 @@ configuration to its reset values, counters to 0, every link to down with an
 empty buffer (flits held are lost) and no credits, and every token accumulator
 to a reset message. While the reset is in effect ``vs_valid``, ``tk_valid`` and
 ``phy_lock`` are 0, ``vs_credit`` is not counted and no register request is
-acknowledged. The reset takes effect within 8 ``lclk`` cycles of ``lrst_n``
-falling, and ends within 8 cycles of its rising. ``rp_ack`` does not rise from
-the first ``rclk`` edge after ``lrst_n`` falls until the reset has ended, even
-for an access that the ``lclk`` side had finished before the reset. A request
-that was waiting is carried out after the reset ends, on the reset state.
+acknowledged after the window below. The reset takes effect within 8 ``lclk``
+cycles of ``lrst_n`` falling, and ends within 8 cycles of its rising.
+
+The register port samples ``lrst_n`` on ``rclk`` through a two-flop
+synchronizer, so it sees the reset late. An access that the ``lclk`` side
+finished before its reset took effect can still be acknowledged at the first
+two ``rclk`` edges after ``lrst_n`` falls, and also at the third if ``lrst_n``
+fell within a setup time of the first. ``rp_rdata`` then holds that access's
+own read data, and a write so acknowledged was carried out before the reset.
+From then on ``rp_ack`` does not rise until the reset has ended. A request that
+was waiting is carried out after the reset ends, on the reset state. Every
+request is acknowledged exactly once, with its own data, in one of these two
+ways.
 
 ``rrst_n`` (minimum length 4 ``rclk`` cycles) clears the register port only.
 It takes effect within 3 ``rclk`` cycles of falling and ends within 4 to 5

@@ -506,13 +506,20 @@ period.
 
 An acknowledge that the ``lclk`` side raised just before ``lrst_n`` can still
 be in the synchronizer when the reset has undone its access. The ``rclk``
-side therefore follows ``lrst_n`` through a two-flop chain that ``lrst_n``
-clears directly, and completes no request from the first ``rclk`` edge after
-``lrst_n`` falls until the chain is released and the acknowledge from before
-the reset has dropped. The request stays up, and the ``lclk`` side carries it
-out again once its own reset has ended. If ``lrst_n`` falls within a setup
-time of the ``rclk`` edge at which a request would complete, that edge may or
-may not complete it, and ``rp_ack`` can be late by a flop's resolution time.
+side therefore follows ``lrst_n`` through a two-flop synchronizer of its own,
+which samples ``lrst_n`` like data, so that the request flag, ``rp_ack`` and
+the read data register always decide on the same settled value. From the edge
+at which the synchronizer shows the reset, no request completes until it shows
+``lrst_n`` high again and the acknowledge from before the reset has dropped.
+The request stays up, and the ``lclk`` side carries it out again once its own
+reset has ended.
+
+The synchronizer shows the reset two or three ``rclk`` edges after ``lrst_n``
+falls, and an acknowledge already in its own synchronizer can complete the
+request at those edges (interface, Resets). The read data is then that of the
+access that the ``lclk`` side finished before its reset took effect, because
+the ``lclk`` side starts no access for 31 cycles after its reset and its
+holding register has no reset.
 
 Resets
 ~~~~~~
@@ -555,9 +562,9 @@ capture flops of every partition sit at the top's mean arrival within 30 ps.
 ``rclk`` drives only the register block at the east end.
 
 Scan is full, with synchronous resets, because no ASAP7 scan flop has an
-asynchronous reset. Only the reset synchronizers and the register port's
-two-flop chain that follows ``lrst_n`` on ``rclk`` are left out of the chains.
-``test_mode`` bypasses the synchronizers and holds the chain's clear off.
+asynchronous reset. Only the reset synchronizers are left out of the chains,
+and ``test_mode`` bypasses them. It also holds the input of the register
+port's synchronizer of ``lrst_n`` high.
 Chains never mix clocks. Each partition has 8
 chains, the top 8 on ``lclk`` and one on ``rclk``. ASAP7 scan flops have only
 an inverted output, so the chains invert. In mode ``shift`` both clocks run at

@@ -19,7 +19,7 @@ ECO_DATABASES = $(if $(CHECK_ECO), --rxl_link build/rxl_link_eco/$(STAGE).odb \
 ECO_REPORTS = $(if $(CHECK_ECO), --rxl_link $(SIGNOFF_OUT)/rxl_link-eco --agung_rxl $(SIGNOFF_OUT)/agung_rxl-eco)
 
 .PHONY: checks check-scan check-four-state check-slvt check-channels check-flat-timing check-ir check-port-buffers \
-	check-port-buffers-negative
+	check-port-buffers-negative check-async-clear check-async-clear-negative
 
 # Shift a pattern through every chain (BLACKBOX=1 stubs the partitions at the top)
 check-scan:
@@ -58,6 +58,32 @@ check-port-buffers:
 # Expect check-port-buffers to fail on spoiled copies of the databases
 check-port-buffers-negative:
 	@$(PORT_BUFFERS) --negative --out $(CHECK_OUT)/port_buffers_negative
+
+# No register but a synchronizer's first flop takes an asynchronously cleared output, at either level
+# The top's partitions are black boxes whose pin directions come from the partition's RTL.
+ASYNC_CLEAR_FOLDER = $(if $(CHECK_ECO),$${level}_eco,$$level)
+ASYNC_CLEAR = $(CHECK_PYTHON) scripts/async_clear_check.py --macro-rtl rtl/link/rxl_link.sv
+
+check-async-clear:
+	@for level in rxl_link agung_rxl; do \
+		$(ASYNC_CLEAR) --top $$level --odb build/$(ASYNC_CLEAR_FOLDER)/$(STAGE).odb \
+			--out $(CHECK_WORK)/async_clear/$$level || exit 1; \
+	done
+
+# Expect check-async-clear to fail on a netlist whose completion register takes a cleared output
+ASYNC_CLEAR_NEGATIVE = $(CHECK_OUT)/async_clear_negative
+
+check-async-clear-negative:
+	@mkdir -p $(ASYNC_CLEAR_NEGATIVE)
+	@if $(ASYNC_CLEAR) --top async_clear_fault --netlist tests/cases/async_clear_fault.v \
+			--out $(ASYNC_CLEAR_NEGATIVE) > $(ASYNC_CLEAR_NEGATIVE)/check.log 2>&1; then \
+		cat $(ASYNC_CLEAR_NEGATIVE)/check.log; echo "async_clear: FAIL the faulty netlist passed"; exit 1; \
+	elif grep -q 'done$$_DFF_P_ pin D (data) takes live$$_DFF_PN0_' $(ASYNC_CLEAR_NEGATIVE)/check.log; then \
+		echo "async_clear: PASS the faulty netlist fails on its completion register, as it must"; \
+	else \
+		cat $(ASYNC_CLEAR_NEGATIVE)/check.log; echo "async_clear: FAIL the faulty netlist failed for another reason"; \
+		exit 1; \
+	fi
 
 # Static drop summed over the levels, from the sign-off reports
 check-ir:
@@ -103,10 +129,10 @@ signoff-config:
 	@signoff run signoff/$(SIGNOFF_CONFIG).toml --out $(SIGNOFF_OUT)/$(subst _eco,-eco,$(SIGNOFF_CONFIG)) $(SIGNOFF_ARGS)
 
 # Run every check and count them
-# On the ECO layouts (ECO=1) only the layout checks run. The rest judge the RTL or the frozen layouts.
+# On the ECO layouts (ECO=1) only the layout and netlist checks run. The rest judge the RTL or the frozen layouts.
 CHECK_TARGETS = check-four-state check-scan check-slvt check-channels check-port-buffers check-flat-timing check-ir \
-	check-buffer-throughput check-bench-seeds
-ECO_CHECK_TARGETS = check-slvt check-channels check-port-buffers check-flat-timing check-ir
+	check-buffer-throughput check-bench-seeds check-async-clear
+ECO_CHECK_TARGETS = check-slvt check-channels check-port-buffers check-flat-timing check-ir check-async-clear
 
 checks:
 	@passed=0; failed=0; failures=""; \

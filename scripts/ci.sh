@@ -51,6 +51,9 @@ step floorplan-rxl_link /usr/bin/python3 scripts/check_floorplan.py rxl_link --o
 step early-rxl_link signoff_step build/ci/early-rxl_link.log \
     signoff/rxl_link.toml --early build/rxl_link/ci/3_place.odb --out build/signoff-ci/early-rxl_link
 step synth-agung_rxl make synth-agung_rxl
+step async-clear-agung_rxl /usr/bin/python3 scripts/async_clear_check.py --top agung_rxl \
+    --netlist build/agung_rxl/synth.v --macro-rtl rtl/link/rxl_link.sv --out build/ci/async_clear
+step async-clear-negative make check-async-clear-negative
 step early-agung_rxl signoff_step build/ci/early-agung_rxl.log \
     signoff/agung_rxl.toml --early build/agung_rxl/synth.v --out build/signoff-ci/early-agung_rxl
 

@@ -68,13 +68,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after global placement"
 
-# The register port follows lrst_n on rclk (interface, Resets), to hold back an acknowledge across the link reset
+# The register port samples lrst_n on rclk (interface, Resets), to hold back an acknowledge across the link reset
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["lrst_n"]
-to = ["u_register_port.link_live_stage1", "u_register_port.link_live"]
+to = ["u_register_port.u_link_live_sync.sync_stage1"]
 modes = ["func"]
-reason = "lrst_n clears a two-flop chain on rclk, which blocks the register port's completion from the first rclk edge after lrst_n falls and releases it two rclk edges after lrst_n rises"
+reason = "lrst_n is data to the register port's two-flop synchronizer on rclk; its output link_live decides whether request, rp_ack and rp_rdata complete a request, and sets link_reset_seen"
 
 [[crossing]]
 scheme = "reset"

@@ -15,6 +15,11 @@ module agung_rxl_reset_access_tb;
   localparam int SETTLE_CYCLES = 24;
   localparam int PULSE_PS = 200;
   localparam int PULSE_STEP = 3;
+  localparam int WINDOW_EDGES = 2;
+
+  // Grant a third window edge when lrst_n falls at most 20 ps before the first rclk edge after it
+  // The bench has no metastability, so this stands in for the synchronizer's setup time.
+  localparam int SETUP_PS = 20;
 
   // Allow one rclk cycle over a normal access
   // The sweep's accesses acknowledged before lrst_n fell take 38 to 39 lclk cycles at 0.941 ns, which is the fifth
@@ -91,16 +96,25 @@ module agung_rxl_reset_access_tb;
   longint ack_rise_rclk;
   realtime fall_time;
   realtime rise_time;
+  longint fall_edge_ps;
+  int window_edges;
   longint fall_cycle_seen;
   longint rise_cycle_seen;
   logic access_timed_out;
   logic [31:0] access_data;
+
+  // Acknowledge watch
+  logic watch_ack;
+  int ack_rises;
+  int rises_at_request;
+  string last_access;
 
   // Results
   int trials;
   int failures;
   int failed_trials;
   int acked_before;
+  int acked_window;
   int acked_after;
   int write_trials;
   int read_trials;
@@ -160,6 +174,20 @@ module agung_rxl_reset_access_tb;
     last_ack = rp_ack;
   end
 
+  // Count every rise of rp_ack
+  always @(posedge rp_ack) begin
+    if (watch_ack) begin
+      ack_rises++;
+      if (rp_req !== 1'b1) begin
+        note_failure($sformatf("rp_ack rose at %0.3f ns with rp_req 0, after %s", $realtime, last_access));
+      end
+      if ((to_ps($realtime) - rclk_start_ps) % RCLK_PS != 0) begin
+        note_failure($sformatf("rp_ack rose at %0.3f ns, off the rising rclk edges, after %s", $realtime,
+                               last_access));
+      end
+    end
+  end
+
   // Keep the links quiet
   always @(negedge lclk) begin
     phy_rxd = '0;
@@ -173,6 +201,29 @@ module agung_rxl_reset_access_tb;
     $display("error: %s", reason);
   endfunction
 
+  // Convert a time to picoseconds
+  function automatic longint to_ps(realtime at);
+    return longint'(at / 1ps);
+  endfunction
+
+  // Find the first rising rclk edge at or after a time
+  function automatic longint next_rclk_edge(longint at_ps);
+    if (at_ps <= rclk_start_ps) begin
+      return rclk_start_ps;
+    end
+    return rclk_start_ps + (at_ps - rclk_start_ps + RCLK_PS - 1) / RCLK_PS * RCLK_PS;
+  endfunction
+
+  // Number an rclk edge from the fall of lrst_n, 0 before it
+  function automatic longint edge_after_fall(realtime edge_time);
+    longint edge_ps;
+    edge_ps = to_ps(edge_time);
+    if (edge_ps < fall_edge_ps) begin
+      return 0;
+    end
+    return (edge_ps - fall_edge_ps) / RCLK_PS + 1;
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge lclk);
   endtask
@@ -184,12 +235,22 @@ module agung_rxl_reset_access_tb;
     rp_addr = address;
     rp_wdata = data;
     rp_req = 1'b1;
+    rises_at_request = ack_rises;
   endtask
+
+  // Hold rp_rdata for as long as rp_ack is 1
+  function automatic void check_held_data(string what);
+    if (rp_ack === 1'b1 && rp_rdata !== access_data) begin
+      note_failure($sformatf("%s: rp_rdata changed from %h to %h while rp_ack was 1", what, access_data,
+                             rp_rdata));
+    end
+  endfunction
 
   task automatic finish_request(string what);
     longint start;
     start = rclk_cycle;
     access_timed_out = 1'b0;
+    last_access = what;
     while (rp_ack !== 1'b1) begin
       @(negedge rclk);
       if (rclk_cycle - start > ACCESS_LIMIT) begin
@@ -201,16 +262,23 @@ module agung_rxl_reset_access_tb;
     end
     access_data = rp_rdata;
     @(negedge rclk);
+    check_held_data(what);
     rp_req = 1'b0;
     start = rclk_cycle;
     while (rp_ack !== 1'b0) begin
       @(negedge rclk);
+      check_held_data(what);
       if (rclk_cycle - start > ACCESS_LIMIT) begin
         access_timed_out = 1'b1;
         note_failure($sformatf("%s: rp_ack still 1 %0d rclk cycles after rp_req fell", what,
                                ACCESS_LIMIT));
         return;
       end
+    end
+
+    // Expect one rise for the request
+    if (ack_rises - rises_at_request != 1) begin
+      note_failure($sformatf("%s: rp_ack rose %0d times for one request", what, ack_rises - rises_at_request));
     end
   endtask
 
@@ -245,9 +313,11 @@ module agung_rxl_reset_access_tb;
     string what;
     string kind;
     string order;
+    string timing;
     longint request_cycle;
     longint ack_cycle;
-    logic early;
+    longint ack_edge;
+    logic done_before;
     logic [31:0] after_value;
     int failures_before;
     kind = write ? "write" : "read";
@@ -279,6 +349,8 @@ module agung_rxl_reset_access_tb;
         lrst_n = 1'b0;
         fall_time = $realtime;
         fall_cycle_seen = cycle;
+        fall_edge_ps = next_rclk_edge(to_ps(fall_time));
+        window_edges = fall_edge_ps - to_ps(fall_time) <= SETUP_PS ? WINDOW_EDGES + 1 : WINDOW_EDGES;
         repeat (low_cycles) @(posedge lclk);
         #(offset_ps * 1ps);
         lrst_n = 1'b1;
@@ -298,19 +370,33 @@ module agung_rxl_reset_access_tb;
     end
     wait_cycles(SETTLE_CYCLES);
 
-    // Judge the acknowledge against the reset
+    // Place the acknowledge against the reset
     ack_cycle = ack_rise_cycle - request_cycle;
-    early = ack_rise_time < fall_time;
-    order = early ? "before" : "after";
-    if (!early && ack_rise_time <= rise_time) begin
-      note_failure($sformatf("%s: rp_ack rose at %0.3f ns in lclk cycle %0d, inside lrst_n (low from cycle %0d to %0d)",
-                             what, ack_rise_time, ack_cycle,
-                             fall_cycle_seen - request_cycle, rise_cycle_seen - request_cycle));
-    end
-    if (early) begin
+    ack_edge = edge_after_fall(ack_rise_time);
+    if (ack_edge == 0) begin
+      order = "before";
+      timing = "before lrst_n fell";
       acked_before++;
+    end else if (ack_edge <= window_edges) begin
+      order = "window";
+      timing = $sformatf("at rclk edge %0d of a window of %0d after lrst_n fell", ack_edge, window_edges);
+      acked_window++;
     end else begin
+      order = "after";
+      if (ack_rise_time > rise_time) begin
+        timing = $sformatf("%0d after lrst_n rose", ack_cycle + request_cycle - rise_cycle_seen);
+      end else begin
+        timing = $sformatf("at rclk edge %0d after lrst_n fell, while it was low", ack_edge);
+      end
       acked_after++;
+    end
+    done_before = order != "after";
+
+    // Fail a late acknowledge inside lrst_n
+    if (order == "after" && ack_rise_time <= rise_time) begin
+      note_failure($sformatf("%s: rp_ack rose at %0.3f ns in lclk cycle %0d, rclk edge %0d after lrst_n fell, past the window of %0d and inside lrst_n (low from cycle %0d to %0d)",
+                             what, ack_rise_time, ack_cycle, ack_edge, window_edges,
+                             fall_cycle_seen - request_cycle, rise_cycle_seen - request_cycle));
     end
 
     // Judge the data against the state that the access met
@@ -319,28 +405,29 @@ module agung_rxl_reset_access_tb;
       if (access_data !== 32'h0) begin
         note_failure($sformatf("%s: rp_rdata %h after a write", what, access_data));
       end
-      after_value = early ? LCTRL_RESET : NEW_VALUE;
+      after_value = done_before ? LCTRL_RESET : NEW_VALUE;
       register_access(1'b0, LCTRL_LINK2, 32'h0, {what, ", check read"});
       if (!access_timed_out && access_data !== after_value) begin
-        note_failure($sformatf("%s: LCTRL reads %h after the reset, expected %h (write acknowledged %s lrst_n fell)",
-                               what, access_data, after_value, order));
+        note_failure($sformatf("%s: LCTRL reads %h after the reset, expected %h (write acknowledged %s)",
+                               what, access_data, after_value, timing));
       end
     end else begin
       read_trials++;
-      after_value = early ? OLD_VALUE : LCTRL_RESET;
-      if (access_data !== after_value) begin
-        note_failure($sformatf("%s: read returned %h, expected %h (acknowledged %s lrst_n fell)", what,
-                               access_data, after_value, order));
+      after_value = done_before ? OLD_VALUE : LCTRL_RESET;
+      if (access_data !== OLD_VALUE && access_data !== LCTRL_RESET) begin
+        note_failure($sformatf("%s: read returned %h, neither the value from before (%h) nor the reset value (%h)",
+                               what, access_data, OLD_VALUE, LCTRL_RESET));
+      end else if (access_data !== after_value) begin
+        note_failure($sformatf("%s: read returned %h, expected %h (acknowledged %s)", what,
+                               access_data, after_value, timing));
       end
     end
     if (failures > failures_before) begin
       failed_trials++;
     end
-    $display("trial %0d: %s, lrst_n cycles %0d to %0d, rp_ack in cycle %0d (%s), value %h",
+    $display("trial %0d: %s, lrst_n cycles %0d to %0d, rp_ack in cycle %0d (%s: %s), value %h",
              trials, kind, fall_cycle_seen - request_cycle,
-             rise_cycle_seen - request_cycle, ack_cycle,
-             early ? "before lrst_n" : $sformatf("%0d after lrst_n rose", ack_cycle + request_cycle - rise_cycle_seen),
-             access_data);
+             rise_cycle_seen - request_cycle, ack_cycle, order, timing, access_data);
     trials++;
     if (access_timed_out) begin
       reset_all();
@@ -506,7 +593,12 @@ module agung_rxl_reset_access_tb;
     failures = 0;
     failed_trials = 0;
     acked_before = 0;
+    acked_window = 0;
     acked_after = 0;
+    watch_ack = 1'b0;
+    ack_rises = 0;
+    rises_at_request = 0;
+    last_access = "the start";
     write_trials = 0;
     read_trials = 0;
     slowest_ack = 0;
@@ -540,6 +632,7 @@ module agung_rxl_reset_access_tb;
 
     // Start both domains
     reset_all();
+    watch_ack = 1'b1;
     register_expect(ID_ADDRESS, ID_VALUE, "after start");
     register_expect(LCTRL_LINK2, LCTRL_RESET, "after start");
 
@@ -568,8 +661,8 @@ module agung_rxl_reset_access_tb;
     end
 
     // Summary
-    $display("summary: %0d trials (%0d writes, %0d reads), %0d acknowledged before lrst_n fell, %0d after the reset, %0d trials failed",
-             trials, write_trials, read_trials, acked_before, acked_after, failed_trials);
+    $display("summary: %0d trials (%0d writes, %0d reads), %0d acknowledged before lrst_n fell, %0d in the window after its fall, %0d after the reset, %0d trials failed",
+             trials, write_trials, read_trials, acked_before, acked_window, acked_after, failed_trials);
     if (failures > 0) begin
       $display("BENCH FAIL %0d of %0d trials failed, first: %s", failed_trials, trials, failure_list[0]);
       $fatal(1, "register access across lrst_n failed");

@@ -207,12 +207,18 @@ module agung_rxl_tb;
     end
   end
 
-  // Hold rp_ack from the first rclk edge after lrst_n falls until the reset has ended
-  // The end of the reset is not seen at the ports, so only the edges up to the rise of lrst_n are judged.
+  // Hold rp_ack from the end of the window after lrst_n falls until the reset has ended
+  // The port can still acknowledge at the first two rclk edges after the fall, or three when lrst_n fell within a
+  // setup time (20 ps here) of the first. The end of the reset is not seen at the ports, so only the edges up to the
+  // rise of lrst_n are judged.
+  localparam realtime WINDOW_SETUP = 20ps;
+
   realtime lrst_fall_time;
   realtime lrst_rise_time;
   realtime rclk_edge_time;
+  realtime first_edge_gap;
   int edges_since_fall;
+  int window_edges;
   logic fall_in_test_mode;
   logic last_rp_ack;
 
@@ -229,14 +235,18 @@ module agung_rxl_tb;
   always @(posedge rclk) begin
     rclk_edge_time = $realtime;
     edges_since_fall++;
+    if (edges_since_fall == 1) begin
+      first_edge_gap = rclk_edge_time - lrst_fall_time;
+    end
   end
 
   always @(negedge rclk) begin
+    window_edges = (first_edge_gap <= WINDOW_SETUP) ? 3 : 2;
     if (rp_ack === 1'b1 && last_rp_ack === 1'b0 && lrst_fall_time >= 0 && !fall_in_test_mode
-        && rclk_edge_time > lrst_fall_time
-        && (edges_since_fall == 1 || lrst_rise_time < lrst_fall_time || rclk_edge_time <= lrst_rise_time)) begin
-      bench_fail($sformatf("rclk cycle %0d: rp_ack rose %0d rclk edges after lrst_n fell at %0t, before the reset ended",
-                           rclk_cycle, edges_since_fall, lrst_fall_time));
+        && rclk_edge_time > lrst_fall_time && edges_since_fall > window_edges
+        && (lrst_rise_time < lrst_fall_time || rclk_edge_time <= lrst_rise_time)) begin
+      bench_fail($sformatf("rclk cycle %0d: rp_ack rose %0d rclk edges after lrst_n fell at %0t, past the window of %0d and before the reset ended",
+                           rclk_cycle, edges_since_fall, lrst_fall_time, window_edges));
     end
     last_rp_ack = rp_ack;
   end

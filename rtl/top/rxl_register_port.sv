@@ -27,8 +27,7 @@ module rxl_register_port (
   logic       acknowledge_synced;
   logic [1:0] settle_count;
   logic       settled;
-  logic       link_clear_n;
-  logic       link_live_stage1;
+  logic       link_running;
   logic       link_live;
   logic       link_reset_seen;
   logic       launch;
@@ -57,25 +56,24 @@ module rxl_register_port (
   assign settled = &settle_count;
 
   // Follow the link reset on the register clock
-  // The pair is cleared by lrst_n itself, so a completion is blocked from the first rclk edge after lrst_n falls,
-  // before the link side's reset has taken effect, and is released two rclk edges after lrst_n rises. Test mode
-  // holds the clear off, since the link side then takes lrst_n like data and ignores a pulse between its edges.
-  assign link_clear_n = link_async_rst_n || test_mode;
+  // lrst_n is sampled like data, so that request, rp_ack and rp_rdata all decide on one settled value. The port
+  // therefore sees a fall of lrst_n two or three rclk edges late. Test mode holds the input high, since the link side
+  // then takes lrst_n like data and ignores a pulse between its edges.
+  assign link_running = link_async_rst_n || test_mode;
 
-  always_ff @(posedge rclk or negedge link_clear_n) begin
-    if (!link_clear_n) begin
-      link_live_stage1 <= 1'b0;
-      link_live <= 1'b0;
-    end else begin
-      link_live_stage1 <= 1'b1;
-      link_live <= link_live_stage1;
-    end
-  end
+  rxl_sync #(
+    .WIDTH (1)
+  ) u_link_live_sync (
+    .clk      (rclk),
+    .rst_n    (rst_n),
+    .async_in (link_running),
+    .sync_out (link_live)
+  );
 
   // Block the completion from a link reset until the acknowledge from before it has dropped
-  // An acknowledge that the link side raised before its reset may still be in the synchronizer. The access it
-  // answers was undone by the reset, so the request stays up and the link side carries it out again on its reset
-  // state once its reset has ended.
+  // Once the port has seen the link reset, an acknowledge that the link side raised before it may still be in the
+  // synchronizer. The access it answers was undone by the reset, so the request stays up and the link side carries
+  // it out again on its reset state once its reset has ended.
   always_ff @(posedge rclk) begin
     if (!rst_n) begin
       link_reset_seen <= 1'b1;

@@ -210,7 +210,7 @@ through global placement with its constraint checks, the floorplan check, and
 
 | item | figure | cause |
 |---|---|---|
-| register port across `lrst_n` | one window | if `lrst_n` falls within a setup time of the `rclk` edge at which a request would complete, that edge may or may not complete it, and `rp_ack` can be late by a flop's resolution time (specification, Register block) |
+| register port across `lrst_n` | a window of two `rclk` edges, or three | the port samples `lrst_n` through a synchronizer, so an access that the `lclk` side finished before its reset took effect can still be acknowledged, with its own read data, at the first two `rclk` edges after `lrst_n` falls, and at the third if `lrst_n` fell within a setup time of the first (interface, Resets) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1, clean-10 and top-12, same result. Until the command judges these ports, `agung_rxl` is not signed off |
 
