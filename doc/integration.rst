@@ -230,6 +230,12 @@ at the partitions too. This register was added after run top-4, in which the
 east pair took ``rst_n`` straight from the synchronizer, 208 ps against the
 partition's 150 ps budget.
 
+The register port also samples ``lrst_n`` on ``rclk`` through a two-flop
+synchronizer, and decides on its output alone whether a request completes.
+An access that the ``lclk`` side finished before its reset took effect can
+therefore still be acknowledged at the first two or three ``rclk`` edges after
+``lrst_n`` falls (interface, Resets).
+
 With ``test_mode`` at 1 the synchronizers are bypassed, and each reset is then
 taken on the rising edge of its clock like data, so a low pulse that spans no
 rising edge has no effect. The top's reset ports are bounded to 941 ps with

@@ -42,6 +42,11 @@ ps, low 4 cycles): LCTRL reads 003f1f01 after the reset, expected 00334401
 trials at 44a914f, the first form of the repair, whose chain ``lrst_n``
 cleared in test mode too (``no rp_ack after 400 rclk cycles``).
 
+The chain of this repair was itself a fault: ``lrst_n`` cleared it at a time
+unrelated to ``rclk``, and its output reached 35 ``rclk`` flops through
+logic. Commit 245c807 replaced it with a synchronizer
+(``register_port_reset.rst``).
+
 Training after the reset message
 ---------------------------------
 

@@ -136,7 +136,8 @@ The partition's figures come from run clean-10 and the top's and the block's fro
 | benches, partition and top | pass (15 of 15 bench items on the partition, 12 of 12 on the top) |
 | extra partition bench, the rate after credit and arrival gaps (design review R4-1, R4-2) | 8 runs, 888 trials, 2.000 flits per cycle after every gap; runs in the coverage and mutant checks, not at a release |
 | extra partition bench, training after the reset message (`tb/rxl_link_reset_train_tb.sv`) | 8 runs with the partner acting 0 to 999 cycles after each message: no flit of its old sequence accepted, new `FRP` 0 first, `ret_train` 2,050 cycles after the reset message; fails 8 of 8 on release 1.2's RTL (`runs/repairs.rst`) |
-| extra top bench, register access across `lrst_n` (`tb/agung_rxl_reset_access_tb.sv`) | 3 seeds of 240 trials pass, and 3 seeds of 78 test-mode pulses; fails 154 to 156 trials a seed on release 1.2's RTL (`runs/repairs.rst`) |
+| extra top bench, register access across `lrst_n` (`tb/agung_rxl_reset_access_tb.sv`) | 3 seeds of 240 trials pass (135 to 138 of them acknowledged in the window after the fall), and 3 seeds of 78 test-mode pulses; fails 18 to 21 trials a seed on release 1.2's RTL, and passes on release 1.2.1's, whose fault only the netlist check shows (`runs/register_port_reset.rst`) |
+| asynchronous clears (`make check-async-clear`) | no register but a synchronizer's first flop, or one that the same clear clears, takes an asynchronously cleared output through logic: passes on the synthesized top of commit 245c807 (4 cleared registers, those of the two reset synchronizers); fails on release 1.2.1's synthesized and routed tops (35 registers of the register port) and on a small faulty netlist (`make check-async-clear-negative`) |
 | random seeds 1 to 150 of the partition bench | 150 of 150 pass (`make check-bench-seeds`, `runs/bench_seeds.rst`); fails as it should on the earlier bench (`make check-bench-seeds-negative`) |
 | mutants, partition | 30 of 30 caught, control 19 of 20; the survivor is proved equivalent (`make prove-mutant91`, `runs/rxl_link_signoff.rst`) |
 | mutants, top | 29 of 30 caught, control 19 of 20 and 2 proved equivalent by the command; the survivor over all modules is shown equivalent (section Mutant survivor of the top), and the control survivor, the receive buffer's half-word room, is proved unreachable under the link's token rule (`make prove-mutant98`, 5 verdicts as expected in 20 min on commit da89505, and the k-induction and the check without the token rule again after its black boxes were shared; `runs/agung_rxl_signoff.rst`) |
@@ -180,13 +181,14 @@ The protocol models need Debian's `rumur`.
 | `make eco-frozen-check` | fails where the exceptions from the ECO's changed cells differ from those committed (`make signoff` runs it) |
 | `make prove-mutant91` | the equivalence proof of the partition's surviving mutant (a few minutes, not in CI) |
 | `make prove-mutant98` | the proof that the top's control survivor cannot be reached under the token rule (20 minutes, not in CI) |
-| `make checks STAGE=final` | the project's own checks (scan shift, four-state reset, SLVT share, channels, port buffers, flat timing, summed IR drop, flit rate after a full buffer, random seeds of the partition bench) |
-| `make checks ECO=1` | the layout checks (SLVT share, channels, port buffers, flat timing, summed IR drop) on the ECO databases |
+| `make checks STAGE=final` | the project's own checks (scan shift, four-state reset, SLVT share, channels, port buffers, flat timing, summed IR drop, flit rate after a full buffer, random seeds of the partition bench, asynchronous clears) |
+| `make checks ECO=1` | the layout and netlist checks (SLVT share, channels, port buffers, flat timing, summed IR drop, asynchronous clears) on the ECO databases |
 
 `make ci` runs the reference model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's flow
-through global placement with its constraint checks, the floorplan check, and
-`signoff run --early` on both levels.
+through global placement with its constraint checks, the floorplan check,
+`signoff run --early` on both levels, and the check of asynchronous clears on
+the synthesized top and on its faulty netlist.
 
 ## Layout of the repository
 
