@@ -51,6 +51,7 @@ netlist                                result                          record
 =====================================  ==============================  ==========
 release 1.2.1's top, synthesized       FAIL, 35 registers              ``agung_rxl/async_clear_release121_synth.txt``
 release 1.2.1's top, routed (top-12)   FAIL, 35 registers              ``agung_rxl/async_clear_release121_final.txt``
+release 1.2.1's top after the ECO      FAIL, 35 registers              ``agung_rxl/async_clear_release121_eco.txt``
 commit 245c807's top, synthesized      PASS, 4 cleared registers       ``agung_rxl/async_clear_245c807_synth.txt``
 ``tests/cases/async_clear_fault.v``    FAIL on ``done``, as it must    ``make check-async-clear-negative``
 =====================================  ==============================  ==========
