@@ -72,8 +72,11 @@ First review
      - Train, run and down states, hunt time-out, train message, hunting only
        after the end of training.
      - bench: bit slip on one lane in mid-traffic; ``lrst_n`` alone in
-       mid-traffic.
-     - pass: partition and top ``link_faults``
+       mid-traffic; at every partition run entry, run exactly 6 cycles after
+       the fifth EOT symbol is complete on the line; a link held in train
+       through 1,000 TS1 words after lock.
+     - pass: partition and top ``link_faults``; every partition bench run;
+       top ``registers``
    * - DR-7
      - A reset of ``rclk`` alone restores default configuration in ``rclk``
        while the link runs on the old copy.

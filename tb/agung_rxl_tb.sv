@@ -12,6 +12,7 @@ module agung_rxl_tb;
   localparam int RRST_MIN_CYCLES = 4;
   localparam int RESET_EFFECT_CYCLES = 8;
   localparam int LOCK_DELAY = 3;
+  localparam int LONG_TS1_WORDS = 1000;
 
   // Token return path: a register stage every two partitions each way, the arbiter's round and the skid buffer
   localparam int MESSAGE_CYCLES = 2 * (LINKS / 2 + 2) + LINKS;
@@ -1664,6 +1665,8 @@ module agung_rxl_tb;
     longint trains_before;
     longint received_before[LINKS];
     longint start;
+    int long_reads;
+    int ts1_words_before;
     int unmapped[7];
     watchdog_cycles = 20000 + 2 * RESET_MESSAGE_CYCLES;
     unmapped = '{16'h0001, 16'h00FF, 16'h0103, 16'h0120, 16'h013F, 16'h0300, 16'hFFFF};
@@ -1715,6 +1718,45 @@ module agung_rxl_tb;
       bench_fail($sformatf("enable: %0d train messages, expected 1", train_messages[2] - trains_before));
     end
     register_write(link_base(2), LCTRL_RESET);
+
+    // Hold a retrained link in train through TS1 symbols that outlast the hunting time-out
+    ts1_words_before = tx[5].ts1_lock_words;
+    tx[5].ts1_lock_words = LONG_TS1_WORDS;
+    trains_before = train_messages[5];
+    register_write(link_base(5), LCTRL_RESET | 32'h2);
+    start = cycle;
+    while (!(tx[5].phase == PHASE_TS1 && tx[5].lock == 16'hFFFF)) begin
+      @(posedge lclk);
+      if (cycle - start > 1500) begin
+        bench_fail($sformatf("long training: link 5 lanes %h not locked after %0d cycles", tx[5].lock,
+                             cycle - start));
+      end
+    end
+    long_reads = 0;
+    while (tx[5].phase == PHASE_TS1) begin
+      register_read(link_base(5) + 16'h01, data);
+      if (tx[5].phase != PHASE_TS1) begin
+        break;
+      end
+      long_reads++;
+      if (data[1:0] != 2'd1 || data[2] || data[31:16] != 16'hFFFF) begin
+        bench_fail($sformatf("long training: link 5 LSTATUS %h while TS1 symbols are sent, expected train with every lane locked",
+                             data));
+      end
+    end
+    if (long_reads < 8) begin
+      bench_fail($sformatf("long training: only %0d LSTATUS reads during the TS1 symbols", long_reads));
+    end
+    if (train_messages[5] != trains_before + 1) begin
+      bench_fail($sformatf("long training: %0d train messages during training, expected 1",
+                           train_messages[5] - trains_before));
+    end
+    wait_run_link(5, 1500, "long training");
+    if (train_messages[5] != trains_before + 1) begin
+      bench_fail($sformatf("long training: %0d train messages, expected 1", train_messages[5] - trains_before));
+    end
+    tx[5].ts1_lock_words = ts1_words_before;
+    $display("phase: link 5 in train through %0d LSTATUS reads during TS1, in run by cycle %0d", long_reads, cycle);
 
     // Write a register in the first cycle after the previous acknowledge fell
     for (int i = 0; i < 16; i++) begin

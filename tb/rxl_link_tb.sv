@@ -16,6 +16,9 @@ module rxl_link_tb;
   localparam int LOCK_DELAY = 3;
   localparam int RESET_MESSAGE_CYCLES = RESET_RETRAIN_CYCLES + MESSAGE_DELAY + TAKEN_DELAY;
 
+  // Capture, descrambler, bit aligner, deskew write and read, then the link state
+  localparam int RUN_DELAY = 6;
+
   logic         lclk;
   logic         rst_n;
   logic [255:0] phy_rxd;
@@ -453,6 +456,10 @@ module rxl_link_tb;
           end
           if (state == STATE_RUN) begin
             run_entries++;
+            if (tx.eot_ready < 0 || cycle != tx.eot_ready + RUN_DELAY) begin
+              bench_fail($sformatf("cycle %0d: link in run, expected %0d cycles after the fifth EOT symbol, which is complete on the line at cycle %0d",
+                                   cycle, RUN_DELAY, tx.eot_ready));
+            end
           end
           if (state == STATE_TRAIN) begin
             train_entry_cycle = cycle;

@@ -22,6 +22,9 @@ package rxl_tb_pkg;
   localparam int PHASE_EOT = 3;
   localparam int PHASE_FLITS = 4;
 
+  // Column tag of the last bit of the fifth EOT symbol
+  localparam int FIFTH_EOT_END = -2;
+
   localparam int CREDIT_FULL = 0;
   localparam int CREDIT_STALL = 1;
   localparam int CREDIT_RANDOM = 2;
@@ -335,6 +338,7 @@ package rxl_tb_pkg;
     int ts1_corrupt_early_word;
     longint training_done_cycle;
     longint restart_cycle;
+    longint eot_ready;
 
     // Late partner: acts on a train or reset message act_delay cycles after taking it
     int act_delay;
@@ -486,6 +490,7 @@ package rxl_tb_pkg;
       tokens_back = 0;
       last_retry_cycle = 0;
       training_done_cycle = -1;
+      eot_ready = -1;
       for (int i = 0; i < 256; i++) begin
         window[i] = '0;
         arrival[i] = 0;
@@ -544,6 +549,7 @@ package rxl_tb_pkg;
       ts1_sequence = ts1_start;
       restarts++;
       training_done_cycle = -1;
+      eot_ready = -1;
       restart_cycle = cycle_now;
       flit_index = 0;
       burst_started = 1'b0;
@@ -846,6 +852,9 @@ package rxl_tb_pkg;
         PHASE_EOT: begin
           push_same(EOT_SYMBOL);
           phase_words++;
+          if (phase_words == 5) begin
+            column_flits[column_flits.size() - 1] = FIFTH_EOT_END;
+          end
           if (phase_words >= 8) begin
             for (int b = 0; b < pad_bits; b++) begin
               columns.push_back(16'h0000);
@@ -935,6 +944,18 @@ package rxl_tb_pkg;
             end
           end
           arrival[flit_index] = cycle + last_word;
+        end
+
+        // A symbol that fills a whole line word is selected one cycle later, from the older word
+        if (flit_index == FIFTH_EOT_END) begin
+          last_word = 0;
+          for (int n = 0; n < 16; n++) begin
+            delay = (j + 1 + lane_delay(n)) / 16;
+            if (delay > last_word) begin
+              last_word = delay;
+            end
+          end
+          eot_ready = cycle + last_word;
         end
       end
 

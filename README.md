@@ -129,6 +129,7 @@ Figures come from run clean-13 (commit 77a8ff2), except where a row names run cl
 | extra top bench, register access across `lrst_n` (`tb/agung_rxl_reset_access_tb.sv`) | 3 seeds of 240 trials pass (135 to 138 of them acknowledged in the window after the fall), and 3 seeds of 78 test-mode pulses; fails 18 to 21 trials a seed on release 1.2's RTL, and passes on release 1.2.1's, whose fault only the netlist check shows (`runs/register_port_reset.rst`) |
 | asynchronous clears (`make check-async-clear`) | no register but a synchronizer's first flop, or one that the same clear clears, takes an asynchronously cleared output through logic: passes on the synthesized top of commit 245c807 (4 cleared registers, those of the two reset synchronizers) and on both levels' frozen and ECO layouts of run clean-13; fails on release 1.2.1's synthesized and routed tops (35 registers of the register port) and on a small faulty netlist (`make check-async-clear-negative`) |
 | random seeds 1 to 150 of the partition bench | 150 of 150 pass (`make check-bench-seeds`, `runs/bench_seeds.rst`); fails as it should on the earlier bench (`make check-bench-seeds-negative`) |
+| end of training, both levels | the partition enters run exactly 6 cycles after the fifth EOT symbol at all 396 entries of its bench, and link 5 of the top stays in train through 16 `LSTATUS` reads during 1,000 TS1 words after lock; both fail on a copy of the RTL whose EOT count clears on the wrong word (run eot-1, `runs/training_end.rst`) |
 | mutants, partition | 30 of 30 caught, control 19 of 20; the survivor is proved equivalent (`make prove-mutant91`, `runs/rxl_link_signoff.rst`) |
 | mutants, top | 29 of 30 caught, control 19 of 20 and 2 proved equivalent by the command; the survivor over all modules is shown equivalent (section Mutant survivor of the top), and the control survivor, the receive buffer's half-word room, is proved unreachable under the link's token rule (`make prove-mutant98`, 5 verdicts as expected in 20 min on commit da89505, and the k-induction and the check without the token rule again after its black boxes were shared; `runs/agung_rxl_signoff.rst`) |
 | coverage, partition | lines 99.5%, branches 99.1% |
