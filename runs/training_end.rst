@@ -25,8 +25,9 @@ Two checks were added:
 Run eot-1
 ---------
 
-``signoff run --only bench`` on both levels, with the RTL unchanged and on a
-scratch copy with the fault above (line 54, ``if (!(!all_eot)) begin``):
+``signoff run --only bench`` on both levels, with the benches of commit
+7c8a84a, on the RTL as committed and on a scratch copy with the fault above
+(line 54, ``if (!(!all_eot)) begin``):
 
 .. list-table::
    :header-rows: 1
@@ -55,4 +56,9 @@ From the logs::
   BENCH FAIL long training: link 5 LSTATUS ffff00da while TS1 symbols are sent, expected train with every lane locked
 
 The sweep of seeds 1 to 150 of the partition bench's random test
-(``make check-bench-seeds``) passes 150 of 150 with the new check.
+(``make check-bench-seeds``) passes 150 of 150 with the new check. CI on
+commit 7c8a84a, in a fresh clone with an empty ``HOME``, passed 10 of 10 steps
+in 15 minutes. Its mutant and coverage figures are those of the earlier
+commits: 30 of 30 and control 19 of 20 on the partition, 29 of 30 and control
+19 of 20 on the top, with the same survivors, and lines and branches at 99.5%
+and 99.1% on the partition, 99.6% and 99.1% on the top.

@@ -48,8 +48,12 @@ two, are in `runs/register_port_reset.rst`, and release 1.2.1's runs
 clean-10 and top-12 in `runs/repairs.rst`.
 
 CI (`.ci/run`) passed all 10 steps on commit 77a8ff2 in a fresh clone with an
-empty HOME, in about 22 minutes beside run clean-13's build. The commits
-after 77a8ff2 change only the README, the run records and the pending list.
+empty HOME, in about 22 minutes beside run clean-13's build, and again on
+commit 7c8a84a in 15 minutes. The commits after 77a8ff2 change only the
+benches (commit 7c8a84a adds the end-of-training checks, `runs/training_end.rst`),
+the documents, the run records and the pending list. Run clean-13 ran the
+earlier benches, so the new checks have run on the RTL alone, not yet in the
+sign-off's gate-level runs.
 
 ## Release 1.3: power recovery
 
@@ -98,7 +102,7 @@ DRT-1231 stop in every top hold route (`runs/agung_rxl_hold_route.rst`).
 
 ## Targets
 
-Figures come from run clean-13 (commit 77a8ff2), except where a row names run clean-9 (commit e840af1, release 1.2) or run power-1 (commit 390d189, which the default build does not take).
+Figures come from run clean-13 (commit 77a8ff2), except where a row names run clean-9 (commit e840af1, release 1.2), run power-1 (commit 390d189, which the default build does not take) or run eot-1 (commit 7c8a84a, which changes only the benches and documents).
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
