@@ -2,13 +2,14 @@ End of training in the benches
 ==============================
 
 The link must stay in train until the fifth EOT word is read from the deskew
-FIFOs (specification, Deskew FIFO). Before run eot-1 no bench looked at the
-cycle in which a link entered run. A copy of the RTL in which the EOT count
-of ``rxl_deskew_control`` was cleared on an all-EOT word instead of on any
-other word passed every bench of both levels. That copy enters run after
-four TS1 words have been read, about 64 cycles early, and its flit aligner
-hunts on TS1 symbols. It later locks on the flits, so no delivered flit, count
-or message differed.
+FIFOs (specification, Deskew FIFO). Before run eot-1 no bench compared the
+cycle in which a link entered run with the EOT symbols it was sent. A copy of
+the RTL in which the EOT count of ``rxl_deskew_control`` was cleared on an
+all-EOT word instead of on any other word passed every bench of both levels.
+That copy enters run after four TS1 words have been read (cycle 2156 instead
+of 2220 in the partition's ``deskew`` test), and its flit aligner hunts on
+TS1 symbols. It later locks on the flits, and every check of the benches
+passed.
 
 Two checks were added:
 
