@@ -52,8 +52,19 @@ empty HOME, in about 22 minutes beside run clean-13's build, and again on
 commit 7c8a84a in 15 minutes. The commits after 77a8ff2 change only the
 benches (commit 7c8a84a adds the end-of-training checks, `runs/training_end.rst`),
 the documents, the run records and the pending list. Run clean-13 ran the
-earlier benches, so the new checks have run on the RTL alone, not yet in the
-sign-off's gate-level runs.
+earlier benches. Run clean-14 (`make -j2 signoff` on commit 4e616ee, flow and
+RTL as in clean-13, `runs/clean14_signoff.txt`) ran the new checks in the
+sign-off's gate-level runs, which passed on all four configurations (16, 16,
+24 and 24 items). Its build did not repeat clean-13's layouts, although no
+input of the flow changed: the partition came out with setup +6.1 ps and hold
++1.1 ps but failed the clock slew check at `TT` (63.1 ps against at most 60
+on 3 of 5,518 clock pins, `u_flit_accept.retry_units[2]`), its ECO failed
+the same check (63.9 ps, 8 pins) and the frozen check (3 clock-tree and 15
+placement changes outside the committed exceptions, 4 exceptions unmatched),
+and both tops failed only on the levels check, which takes the partition's
+verdict, beside the port-buffer `tool:` row. Why the build differs from
+clean-13 has not been found yet, and these misses are not yet rows of the
+pending list. The figures above stay those of clean-13.
 
 ## Release 1.3: power recovery
 
@@ -209,7 +220,8 @@ the synthesized top and on its faulty netlist.
 |---|---|---|
 | register port across `lrst_n` | a window of two `rclk` edges, or three | the port samples `lrst_n` through a synchronizer, so an access that the `lclk` side finished before its reset took effect can still be acknowledged, with its own read data, at the first two `rclk` edges after `lrst_n` falls, and at the third if `lrst_n` fell within a setup time of the first (interface, Resets) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
-| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1, clean-10, top-12, clean-11, top-13 and clean-13, same result. Until the command judges these ports, `agung_rxl` is not signed off |
+| repeat of the build (run clean-14, commit 4e616ee) | partition clock slew at `TT` 63.1 ps (ECO 63.9 ps) against at most 60; partition ECO frozen check: 3 clock-tree and 15 placement changes outside the committed exceptions | the same flow inputs as clean-13 gave other layouts; the cause is not yet found, and the misses are not yet in the pending list (Status) |
+| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1, clean-10, top-12, clean-11, top-13, clean-13 and clean-14, same result. Until the command judges these ports, `agung_rxl` is not signed off |
 
 Closed by run clean-13: the partition ECO's hold miss at `FF` of run
 clean-11 (-0.48 ps at `g_lane[15].u_lane.captured[13]`), by the ECO's finer
