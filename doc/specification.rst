@@ -310,8 +310,8 @@ The read pointer reads address 0 in the cycle after the last sequence-0
 write, and the read register holds the word one cycle later. Training ends at
 the first read word that follows at least 4 read words in which every lane
 holds the EOT symbol (the fifth of the eight EOT words). The link is in run
-from the next cycle. Counted as latency is, that is 6 cycles after the fifth
-EOT symbol is complete on ``phy_rxd`` in every lane. A lane in which that
+from the next cycle, which is 6 cycles after the fifth EOT symbol is complete
+on ``phy_rxd`` in every lane, counted as for latency. A lane in which that
 symbol fills one whole word counts one cycle later, since the bit aligner
 then selects it from the older word.
 
