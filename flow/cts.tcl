@@ -1,6 +1,7 @@
 # Clock tree and repair
 
 source flow/load.tcl
+source flow/mirror.tcl
 source flow/corners.tcl
 source flow/$level/route.tcl
 read_db $out/place.odb
@@ -282,7 +283,7 @@ foreach corner [dict keys $repair_corners] {
 # Repair both corners
 repair_both_corners
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

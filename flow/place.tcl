@@ -1,6 +1,7 @@
 # Placement repair and legalization
 
 source flow/load.tcl
+source flow/mirror.tcl
 read_db $out/stitched.odb
 read_timing_views
 read_flow_constraints
@@ -33,7 +34,7 @@ if {$repair_setup} {
 
 # Legalize
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

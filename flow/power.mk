@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 OPENROAD_TCL ?= $(OPENROAD) -no_splash -exit
 RUN ?= flow/run.sh
 STAMP ?= $(FLOW_PYTHON) flow/stamp.py
-FLOW_BASE ?= flow/kit.tcl flow/load.tcl flow/session.py flow/run.sh THREADS=$(THREADS)
+FLOW_BASE ?= flow/kit.tcl flow/load.tcl flow/mirror.tcl flow/session.py flow/run.sh THREADS=$(THREADS)
 export THREADS
 
 .PHONY: FORCE

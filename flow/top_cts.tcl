@@ -1,6 +1,7 @@
 # Clock tree and repair of the top
 
 source flow/load.tcl
+source flow/mirror.tcl
 source flow/top_corners.tcl
 source flow/$level/route.tcl
 read_db $out/place.odb
@@ -298,7 +299,7 @@ report_balance $out/cts_balance.txt
 # Repair both corners
 repair_both_corners
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 
