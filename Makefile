@@ -107,5 +107,27 @@ signoff:
 	printf '%s\n' "$${results[@]}"; \
 	exit $$failed
 
+# Build the partition, frozen and ECO, a second time from an empty folder at the commit checked out, and compare its
+# results with those of build/ stage by stage (outside CI, about as long as the partition's own build)
+# repeat-build and repeat-compare run the two halves, so that the second build can run beside make signoff.
+REPEAT_ROOT ?= build/repeat
+REPEAT_LEVELS = kit_update rxl_link rxl_link_eco
+
+.PHONY: check-repeat repeat-build repeat-compare
+check-repeat:
+	@$(MAKE) --no-print-directory repeat-build
+	@$(MAKE) --no-print-directory repeat-compare
+
+repeat-build:
+	@rm -rf $(REPEAT_ROOT)
+	@mkdir -p $(REPEAT_ROOT)/checkout $(REPEAT_ROOT)/build
+	@git archive HEAD | tar -x -C $(REPEAT_ROOT)/checkout
+	@ln -s $(abspath $(REPEAT_ROOT))/build $(REPEAT_ROOT)/checkout/build
+	@echo "repeat: building the partition at $$(git rev-parse --short HEAD) in $(REPEAT_ROOT)"
+	@$(MAKE) --no-print-directory -C $(REPEAT_ROOT)/checkout final-rxl_link eco-final-rxl_link THREADS=$(THREADS)
+
+repeat-compare:
+	@$(PYTHON) scripts/repeat_check.py build $(REPEAT_ROOT)/build $(REPEAT_LEVELS)
+
 clean:
 	rm -rf build/*
