@@ -124,7 +124,8 @@ repeat-build:
 	@git archive HEAD | tar -x -C $(REPEAT_ROOT)/checkout
 	@ln -s $(abspath $(REPEAT_ROOT))/build $(REPEAT_ROOT)/checkout/build
 	@echo "repeat: building the partition at $$(git rev-parse --short HEAD) in $(REPEAT_ROOT)"
-	@$(MAKE) --no-print-directory -C $(REPEAT_ROOT)/checkout final-rxl_link eco-final-rxl_link THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory -C $(REPEAT_ROOT)/checkout views-rxl_link final-rxl_link \
+		routed-views-rxl_link eco-final-rxl_link THREADS=$(THREADS)
 
 repeat-compare:
 	@$(PYTHON) scripts/repeat_check.py build $(REPEAT_ROOT)/build $(REPEAT_LEVELS)
