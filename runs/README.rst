@@ -1041,3 +1041,83 @@ macros and taps.
      - deck passed
      - 3,804
      - ``clean13_signoff.txt``, ``agung_rxl/signoff_clean13_eco.txt``
+   * - clean-14
+     - rxl_link
+     - the same flow inputs as clean-13, from an empty build folder (``make signoff`` on commit 4e616ee); SIGNOFF FAIL on the clock slew at TT (63.1 ps against 60 at 3 pins); the layout differs from clean-13's
+     - +6.1
+     - 0
+     - +1.1
+     - 0
+     - deck passed
+     - 4,713
+     - ``clean14_signoff.txt``
+   * - clean-14
+     - rxl_link
+     - its kit-update ECO; SIGNOFF FAIL on the clock slew at TT (63.9 ps) and on frozen (changes outside the committed exceptions)
+     - +0.4
+     - 0
+     - +0.74
+     - 0
+     - deck passed
+     - not kept
+     - ``clean14_signoff.txt``
+   * - clean-14
+     - agung_rxl
+     - frozen and ECO tops; SIGNOFF FAIL only on levels, which takes the partition's verdict, beside the port-buffer tool: row
+     - +9.4, +4.4
+     - 0
+     - +7.9, +3.9
+     - 0
+     - deck passed
+     - not kept
+     - ``clean14_signoff.txt``
+   * - repeat-1
+     - rxl_link
+     - a second partition build on commit fcb496b (clean-14's flow inputs), compared with clean-14's; it differs from ``place.odb`` on, through ``optimize_mirroring``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - ``build_repeat.rst``, ``rxl_link/repeat1_compare.txt``
+   * - repeat-2
+     - rxl_link
+     - two partition builds from empty folders on commit d0037ee (the flow's own mirroring); all 62 results agree; SIGNOFF PASS on the first
+     - +5.6
+     - 0
+     - +3.4
+     - 0
+     - deck passed
+     - 4,712
+     - ``build_repeat.rst``, ``rxl_link/repeat2_compare.txt``, ``rxl_link/signoff_repeat2.txt``
+   * - repeat-2
+     - rxl_link
+     - its kit-update ECO; every check passes but record (586 changed cells against clean-13's 621); frozen with 125 exceptions written from it
+     - +4.2
+     - 0
+     - +2.4
+     - 0
+     - deck passed
+     - 4,719
+     - ``rxl_link/signoff_repeat2_eco.txt``
+   * - clean-15
+     - rxl_link
+     - the flow's own mirroring, from an empty build folder (``make signoff`` on commit 62920f8, stopped in the top's detailed route); SIGNOFF PASS; equal to repeat-2's and repeat-3's partition
+     - +5.6
+     - 0
+     - +3.4
+     - 0
+     - deck passed
+     - 4,712
+     - ``clean15_signoff.txt``, ``rxl_link/signoff_clean15.txt``, ``rxl_link/repeat3_compare.txt``
+   * - clean-15
+     - rxl_link
+     - its kit-update ECO; SIGNOFF PASS, frozen with the 125 committed exceptions; 462 changed instances (586 by the sign-off's count)
+     - +4.2
+     - 0
+     - +2.4
+     - 0
+     - deck passed
+     - 4,719
+     - ``rxl_link/signoff_clean15_eco.txt``

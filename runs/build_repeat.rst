@@ -78,8 +78,15 @@ Run clean-15 was ``make -j2 signoff THREADS=8 "SIGNOFF_ARGS=--record -j 8"``
 from an empty build folder on commit 62920f8, and run repeat-3 its
 ``make repeat-build`` beside it. Clean-15 built the partition, frozen and
 ECO, and was stopped in the top's detailed route, since it could not end in
-the time left. Its partition equals repeat-2's and repeat-3's. The
-sign-offs of its partition and the comparison are in the README's Status.
+the time left. Signed off on its build, ``rxl_link`` passes (setup +5.6 ps,
+hold +3.4 ps) and ``rxl_link-eco`` passes with the 125 exceptions (setup
++4.2 ps, hold +2.4 ps, 586 changed cells), and ``make eco-frozen-check``
+passes (``runs/rxl_link/signoff_clean15.txt``, ``signoff_clean15_eco.txt``).
+Repeat-3 built the partition's views by hand, as ``make repeat-build`` does
+from commit c9664bf, and ``make repeat-compare`` found all 70 results the
+same, eight databases by their DEF and guides
+(``runs/rxl_link/repeat3_compare.txt``). Clean-15's partition also equals
+repeat-2's in every result that repeat-2 built.
 
 .. list-table::
    :header-rows: 1
@@ -99,4 +106,4 @@ sign-offs of its partition and the comparison are in the README's Status.
    * - clean-15, repeat-3
      - 62920f8
      - ``make signoff`` and ``make repeat-build``
-     - partition built twice; top not built
+     - partition built twice, 70 results agree, both configurations pass; top not built

@@ -35,31 +35,31 @@ agung_rxl-eco,wire_length_um,290803
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10
-rxl_link,cell_area_um2,4712.58
+rxl_link,cell_area_um2,4711.64
 rxl_link,core_area_um2,12957.6
 rxl_link,die_area_um2,13080.8
 rxl_link,excepted_endpoints,0
 rxl_link,exceptions,4
-rxl_link,hold_slack_ns,0.000776
+rxl_link,hold_slack_ns,0.003447
 rxl_link,period_ns,0.941
-rxl_link,power_mw,28.5821
-rxl_link,setup_slack_ns,0.000927
+rxl_link,power_mw,28.574
+rxl_link,setup_slack_ns,0.00555
 rxl_link,synth_cells,26470
 rxl_link,timed_endpoints,24008
-rxl_link,wire_length_um,167678
+rxl_link,wire_length_um,167668
 rxl_link-eco,bench_credit_loop_flits_per_cycle,2
 rxl_link-eco,bench_flits_per_cycle,2
 rxl_link-eco,bench_latency_cycles,10
-rxl_link-eco,cell_area_um2,4720.22
+rxl_link-eco,cell_area_um2,4719.36
 rxl_link-eco,core_area_um2,12957.6
 rxl_link-eco,die_area_um2,13080.8
-rxl_link-eco,eco_changed_cells,621
+rxl_link-eco,eco_changed_cells,586
 rxl_link-eco,excepted_endpoints,0
 rxl_link-eco,exceptions,4
-rxl_link-eco,hold_slack_ns,0.000289
+rxl_link-eco,hold_slack_ns,0.00242
 rxl_link-eco,period_ns,0.941
-rxl_link-eco,power_mw,28.7793
-rxl_link-eco,setup_slack_ns,0.001804
+rxl_link-eco,power_mw,28.7869
+rxl_link-eco,setup_slack_ns,0.004235
 rxl_link-eco,synth_cells,26470
 rxl_link-eco,timed_endpoints,24008
-rxl_link-eco,wire_length_um,168018
+rxl_link-eco,wire_length_um,168041

@@ -10,61 +10,51 @@ per link. Each link is the hardened partition `rxl_link` (two
 strip along the north edge holds the error counters, the configuration, the
 register port on `rclk` and the token return.
 
-![Routed top agung_rxl after the kit-update ECO, run clean-13](runs/images/agung_rxl_eco_clean13.png)
+![Routed top agung_rxl after the kit-update ECO, run clean-13 (commit 77a8ff2)](runs/images/agung_rxl_eco_clean13.png)
 
 ## Status
 
-**Commit 77a8ff2 is built and signed off by run clean-13, `make signoff` from an empty build folder: `rxl_link` is signed off, frozen and after the kit update, and `agung_rxl` is not signed off, since frozen and ECO it is open on the port-buffer `tool:` row alone (Open items). Every other check of the command and every own check passes at both levels, and every target of the requirements' item 7 holds.**
+**Since commit d0037ee the partition build repeats: two builds from empty folders give the same layout at every stage (`make check-repeat`). On commit 62920f8, `rxl_link` is signed off, frozen and after the kit update, on run clean-15's build. The tops have not been built since that change, so neither `agung_rxl` nor `agung_rxl-eco` has a verdict on 62920f8, and no `make signoff` from an empty build folder has yet run to its end on it. The last one that did is clean-13 on commit 77a8ff2, whose partition layout the same inputs did not give again (run clean-14).**
 
 | configuration | sign-off | figures |
 |---|---|---|
-| `rxl_link` | SIGNOFF PASS: 27 checks pass (`runs/rxl_link/signoff_clean13.txt`) | setup +0.93 ps, hold +0.78 ps, 28.58 mW |
-| `rxl_link-eco` | SIGNOFF PASS: 28 checks pass, frozen with the 123 committed exceptions (`runs/rxl_link/signoff_clean13_eco.txt`) | setup +1.8 ps, hold +0.29 ps, 28.78 mW, 621 changed cells |
-| `agung_rxl` | SIGNOFF OPEN: 27 checks pass, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean13.txt`) | setup +6.1 ps, hold +4.6 ps, 237.06 mW |
-| `agung_rxl-eco` | SIGNOFF OPEN: 28 checks pass, frozen included, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean13_eco.txt`) | setup +10.8 ps, hold +4.2 ps, 238.82 mW, 336 changed cells |
+| `rxl_link` | SIGNOFF PASS on clean-15's build: 27 checks pass (`runs/rxl_link/signoff_clean15.txt`) | setup +5.6 ps, hold +3.4 ps, 28.57 mW |
+| `rxl_link-eco` | SIGNOFF PASS on clean-15's build: 28 checks pass, frozen with the 125 committed exceptions (`runs/rxl_link/signoff_clean15_eco.txt`) | setup +4.2 ps, hold +2.4 ps, 28.79 mW, 586 changed cells (462 by the flow's count) |
+| `agung_rxl` | not run on 62920f8; clean-13 on 77a8ff2: SIGNOFF OPEN, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean13.txt`) | clean-13: setup +6.1 ps, hold +4.6 ps, 237.06 mW |
+| `agung_rxl-eco` | not run on 62920f8; clean-13 on 77a8ff2: SIGNOFF OPEN, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean13_eco.txt`) | clean-13: setup +10.8 ps, hold +4.2 ps, 238.82 mW, 336 changed cells |
 
-Run clean-13 was `make -j2 signoff THREADS=8 "SIGNOFF_ARGS=--record -j 8"`
-in a clean worktree of commit 77a8ff2, from 03:37 to 07:51 UTC on
-2026-12-29 (`runs/clean13_signoff.txt`). It built every database itself. The
-worktree lay outside the project's workspace, where the command's lock check
-does not apply; `signoff run --only lock` on each configuration in the
-workspace passed. The own checks passed 10 of 10 on the frozen layouts and
-the layout and netlist checks passed on the ECO layouts
-(`runs/agung_rxl/own_checks_clean13.txt`, `own_checks_clean13_eco.txt`),
-the netlist check of asynchronous clears among them, and neither ECO layout
-has a banned instance (`make check-banned`).
+Runs clean-13 and clean-14 built the partition from empty build folders on
+the same flow inputs and got two layouts, and clean-14's failed the clock
+slew check at `TT` and the ECO's frozen check (`runs/clean14_signoff.txt`).
+The cause was `optimize_mirroring`, which flips cells in an order that
+changes from one process to the next (`runs/build_repeat.rst`). The flow
+now flips cells itself in a fixed order (`flow/mirror.tcl`, at both levels).
+The global route stage still writes databases that differ from run to run
+in the numbering of a few instances' pin access patterns, with the same DEF,
+guides and parasitics. That is a fault of OpenROAD, and `make check-repeat`
+compares such databases by their DEF and guides and names them.
 
-The build holds three changes since release 1.2.1 (commit 0ac5946). The
-register port decides a completion on `lrst_n` sampled through a two-flop
-synchronizer behind `rxl_sync`, and a netlist check fails any register but a
-synchronizer's first flop that takes an asynchronously cleared output
-(commit 245c807, `runs/register_port_reset.rst`). The top's clock trunk gets
-the tree's double spacing at the global route, which holds the partitions'
-clock pins within 5.2 ps of each other at `FF` (commit dac6daf). Under the
-kit update, the partition ECO first tries a capture flop's own flavors and
-clocks a lane later only where it keeps 0.5 ps of hold at `FF` (commit
-6df4191, `runs/kit_eco.rst`). Runs clean-11 and top-13, which led to the last
-two, are in `runs/register_port_reset.rst`, and release 1.2.1's runs
-clean-10 and top-12 in `runs/repairs.rst`.
+Run clean-15 was `make -j2 signoff THREADS=8 "SIGNOFF_ARGS=--record -j 8"`
+from an empty build folder on commit 62920f8. It built the partition, frozen
+and ECO, and was stopped in the top's detailed route, since it could not end
+in the time left. The partition's two configurations were then signed off on
+its build with `signoff run --record`, and `make eco-frozen-check` passed
+(125 exceptions). Its worktree lay outside the workspace, where the
+command's lock check does not apply; `signoff lock` passes in the workspace. Run repeat-3, `make repeat-build` beside it, built
+the partition a second time, with its views built by hand as the later
+`make repeat-build` does, and `make repeat-compare` passed: 70 results of the
+kit update, the partition and its ECO agree, eight databases by their DEF and
+guides (`runs/rxl_link/repeat3_compare.txt`, `runs/clean15_signoff.txt`).
+The own checks and `make check-banned` were not run on this build.
 
-CI (`.ci/run`) passed all 10 steps on commit 77a8ff2 in a fresh clone with an
-empty HOME, in about 22 minutes beside run clean-13's build, and again on
-commit 7c8a84a in 15 minutes. The commits after 77a8ff2 change only the
-benches (commit 7c8a84a adds the end-of-training checks, `runs/training_end.rst`),
-the documents, the run records and the pending list. Run clean-13 ran the
-earlier benches. Run clean-14 (`make -j2 signoff` on commit 4e616ee, flow and
-RTL as in clean-13, `runs/clean14_signoff.txt`) ran the new checks in the
-sign-off's gate-level runs, which passed on all four configurations (16, 16,
-24 and 24 items). Its build did not repeat clean-13's layouts, although no
-input of the flow changed: the partition came out with setup +6.1 ps and hold
-+1.1 ps but failed the clock slew check at `TT` (63.1 ps against at most 60
-on 3 of 5,518 clock pins, `u_flit_accept.retry_units[2]`), its ECO failed
-the same check (63.9 ps, 8 pins) and the frozen check (3 clock-tree and 15
-placement changes outside the committed exceptions, 4 exceptions unmatched),
-and both tops failed only on the levels check, which takes the partition's
-verdict, beside the port-buffer `tool:` row. Why the build differs from
-clean-13 has not been found yet, and these misses are not yet rows of the
-pending list. The figures above stay those of clean-13.
+The Targets table below still gives clean-13's figures, which were measured
+on the earlier partition layout. The partition's figures on the repeatable
+layout are those of the table above.
+
+CI (`.ci/run`) passed all 10 steps on commit 77a8ff2 and on commit 7c8a84a in
+fresh clones with an empty HOME; it has not run on the commits since, which
+change the flow's mirroring step, the exceptions, the documents and records,
+and add `make check-repeat`, none of which CI runs.
 
 ## Release 1.3: power recovery
 
@@ -184,6 +174,7 @@ The protocol models need Debian's `rumur`.
 | `make eco-final-rxl_link`, `make eco-final-agung_rxl` | the kit-update ECO of a level on its frozen final database, in `build/<level>_eco/` (`runs/kit_eco.rst`) |
 | `make check-banned` | no banned cell in either ECO layout |
 | `make eco-frozen-except` | the partition ECO's `[frozen]` exceptions written into `signoff/rxl_link_eco.toml` from the ECO's changed cells, once for each frozen database |
+| `make check-repeat` | the partition, frozen and ECO with its views, built a second time from an empty folder at the checked-out commit (`REPEAT_ROOT`, default `build/repeat`) and compared with `build/` stage by stage; `make repeat-build` and `make repeat-compare` run its two halves (`runs/build_repeat.rst`, not in CI) |
 | `make eco-frozen-check` | fails where the exceptions from the ECO's changed cells differ from those committed (`make signoff` runs it) |
 | `make prove-mutant91` | the equivalence proof of the partition's surviving mutant (a few minutes, not in CI) |
 | `make prove-mutant98` | the proof that the top's control survivor cannot be reached under the token rule (20 minutes, not in CI) |
@@ -220,7 +211,7 @@ the synthesized top and on its faulty netlist.
 |---|---|---|
 | register port across `lrst_n` | a window of two `rclk` edges, or three | the port samples `lrst_n` through a synchronizer, so an access that the `lclk` side finished before its reset took effect can still be acknowledged, with its own read data, at the first two `rclk` edges after `lrst_n` falls, and at the third if `lrst_n` fell within a setup time of the first (interface, Resets) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
-| repeat of the build (run clean-14, commit 4e616ee) | partition clock slew at `TT` 63.1 ps (ECO 63.9 ps) against at most 60; partition ECO frozen check: 3 clock-tree and 15 placement changes outside the committed exceptions | the same flow inputs as clean-13 gave other layouts; the cause is not yet found, and the misses are not yet in the pending list (Status) |
+| tops on the repeatable partition (commit 62920f8) | not built | run clean-15 was stopped in the top's detailed route for lack of time; `make signoff` from an empty build folder has to run to its end on this commit, with `make check-repeat` beside it (Status) |
 | top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1, clean-10, top-12, clean-11, top-13, clean-13 and clean-14, same result. Until the command judges these ports, `agung_rxl` is not signed off |
 
 Closed by run clean-13: the partition ECO's hold miss at `FF` of run
