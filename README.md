@@ -51,10 +51,8 @@ The Targets table below still gives clean-13's figures, which were measured
 on the earlier partition layout. The partition's figures on the repeatable
 layout are those of the table above.
 
-CI (`.ci/run`) passed all 10 steps on commit 77a8ff2 and on commit 7c8a84a in
-fresh clones with an empty HOME; it has not run on the commits since, which
-change the flow's mirroring step, the exceptions, the documents and records,
-and add `make check-repeat`, none of which CI runs.
+CI (`.ci/run`) passed on commit d02aa8d in a fresh clone with an empty HOME
+on this machine, in 18 minutes.
 
 ## Release 1.3: power recovery
 
