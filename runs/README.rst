@@ -1121,3 +1121,63 @@ macros and taps.
      - deck passed
      - 4,719
      - ``rxl_link/signoff_clean15_eco.txt``
+   * - clean-16
+     - rxl_link
+     - the repeatable partition and the first tops on it, from an empty build folder (``make signoff`` on commit 89d70c2, 4 h 00 min); SIGNOFF PASS; equal to clean-15's and repeat-4's partition
+     - +5.6
+     - 0
+     - +3.4
+     - 0
+     - deck passed
+     - 4,712
+     - ``clean16_signoff.txt``, ``rxl_link/signoff_clean16.txt``, ``rxl_link/repeat4_compare.txt``
+   * - clean-16
+     - rxl_link
+     - its kit-update ECO; SIGNOFF PASS, frozen with the 125 committed exceptions; 462 changed instances (586 by the sign-off's count)
+     - +4.2
+     - 0
+     - +2.4
+     - 0
+     - deck passed
+     - 4,719
+     - ``rxl_link/signoff_clean16_eco.txt``
+   * - clean-16
+     - agung_rxl
+     - frozen top; SIGNOFF OPEN, 27 checks pass, open only on the port-buffer tool: row
+     - +3.1
+     - 0
+     - +7.4
+     - 0
+     - deck passed
+     - 3,799
+     - ``clean16_signoff.txt``, ``agung_rxl/signoff_clean16.txt``
+   * - clean-16
+     - agung_rxl
+     - its kit-update ECO on commit 89d70c2; SIGNOFF FAIL on slack at ``u_link0/cfg_train_timeout[0]``, beside the tool: row
+     - -1.1
+     - -1.1
+     - +8.0
+     - 0
+     - deck passed
+     - 3,809
+     - ``kit_eco.rst``, ``agung_rxl/signoff_clean16_eco_first.txt``
+   * - clean-16
+     - agung_rxl
+     - the same ECO built again from its timing ECO on commit 697ca1f (the launch clock one level up); SIGNOFF OPEN, 28 checks pass, frozen included, open only on the tool: row; 315 changed instances (348 by the sign-off's count)
+     - +7.1
+     - 0
+     - +8.0
+     - 0
+     - deck passed
+     - 3,809
+     - ``kit_eco.rst``, ``agung_rxl/signoff_clean16_eco.txt``
+   * - repeat-4
+     - rxl_link
+     - a second partition build from an empty folder on commit 89d70c2 beside clean-16; all 70 results agree
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - ``build_repeat.rst``, ``rxl_link/repeat4_compare.txt``

@@ -88,6 +88,17 @@ same, eight databases by their DEF and guides
 (``runs/rxl_link/repeat3_compare.txt``). Clean-15's partition also equals
 repeat-2's in every result that repeat-2 built.
 
+Run clean-16 was the same command on commit 89d70c2, whose flow inputs equal
+62920f8's, and it ran to its end (4 h 00 min). Run repeat-4 was
+``make repeat-build`` beside it on the same commit, and ``make
+repeat-compare`` found all 70 results of the kit update, the partition and
+its ECO the same, eight databases by their DEF and guides
+(``runs/rxl_link/repeat4_compare.txt``). Compared by
+``scripts/repeat_check.py``, clean-16's partition also equals clean-15's in
+all 70 results (``runs/rxl_link/clean15_clean16_compare.txt``), so three
+builds from empty folders gave one partition layout. Both partition
+configurations pass on clean-16's build (``runs/clean16_signoff.txt``).
+
 .. list-table::
    :header-rows: 1
 
@@ -107,3 +118,7 @@ repeat-2's in every result that repeat-2 built.
      - 62920f8
      - ``make signoff`` and ``make repeat-build``
      - partition built twice, 70 results agree, both configurations pass; top not built
+   * - clean-16, repeat-4
+     - 89d70c2
+     - ``make signoff`` and ``make repeat-build``
+     - partition built twice, 70 results agree, and equal to clean-15's; both partition configurations pass

@@ -729,3 +729,58 @@ stage -23.4 ps of setup and -27.5 ps of hold; final report setup +0.9 ps at
 
 The frozen level has no banned cells, and both changes are taken only under
 the kit update, so the frozen partition's timing stage is as signed off.
+
+Run clean-16: a partition input of the top ECO after the repeatable partition
+----------------------------------------------------------------------------
+
+Clean-16 was the first top built on the repeatable partition. Its top ECO
+failed sign-off's slack check by one endpoint::
+
+    fail setup/func/SS: -0.001093 ns (at least 0), g_slice[0].u_slice.cfg_train_timeout[0]$_SDFFE_PN1P_/QN to u_link0/cfg_train_timeout[0]; 1 of 10556 endpoints miss
+
+The partition's ECO view gives that input a setup arc of 512.4 ps at ``SS``
+(498.9 ps in the frozen view), so the path from the strip register has
+84 ps of data against a capture clock that reaches the partition 317 ps
+before the strip's leaf. The ECO stage had already taken the launch
+register's leaf clock buffer to SLVT (-6.2 to -1.1 ps). Every data cell on
+the path was SLVT, and the four trunk buffers above ``u_link0`` were already
+RVT, so neither the flavor swaps nor the partition's clock step had anything
+left to give::
+
+    eco: u_link0/cfg_train_timeout[0] launch clock clkbuf_leaf_181_lclk_regs now BUFx12f_ASAP7_75t_SL, setup -1.1 ps from -6.2 ps
+
+The launch clock's buffer one level up, ``clkbuf_4_0__f_lclk_regs_split_0``,
+took 84.7 ps at a 79 ps input slew. Commit 697ca1f adds a step to the top's
+kit-update ECO alone: where a partition input still has less than the ECO's
+setup margin after the leaf step, the leaf's driver goes one flavor faster,
+and it stays only if the endpoint gains and each of the registers below it
+keeps the setup and hold margins of the other swaps at both corners. The
+frozen top's timing stage is unchanged, so only the top ECO's stages from
+``4_eco`` on ran again in clean-16's build folder::
+
+    eco: u_link0/cfg_train_timeout[0] upper launch clock clkbuf_4_0__f_lclk_regs_split_0 now BUFx24_ASAP7_75t_SL (41 registers), setup 9.5 ps from -1.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``agung_rxl-eco``
+     - before (commit 89d70c2)
+     - after (commit 697ca1f)
+   * - sign-off
+     - FAIL on slack, open on the ``tool:`` row
+     - OPEN, only on the ``tool:`` row
+   * - setup at ``SS``
+     - -1.1 ps
+     - +7.1 ps (``u_link1/cfg_train_timeout[0]``)
+   * - hold
+     - +8.0 ps
+     - +8.0 ps
+   * - changed cells, flow and sign-off
+     - 314 and 347
+     - 315 and 348
+
+Flat timing of the old ECO layout had passed this path, since it reads the
+partition's own wires in place of the view's margins
+(``runs/agung_rxl/signoff_clean16_eco_first.txt``,
+``runs/agung_rxl/signoff_clean16_eco.txt``). No ``make signoff`` from an
+empty build folder has run on commit 697ca1f yet.

@@ -2,36 +2,36 @@ name,figure,value
 agung_rxl,bench_flits_per_cycle,16
 agung_rxl,bench_full_buffer_flits_per_cycle,2
 agung_rxl,bench_latency_cycles,10
-agung_rxl,cell_area_um2,3793.23
+agung_rxl,cell_area_um2,3799.43
 agung_rxl,core_area_um2,131346
 agung_rxl,die_area_um2,132174
 agung_rxl,excepted_endpoints,306
 agung_rxl,exceptions,16
-agung_rxl,hold_slack_ns,0.00459
+agung_rxl,hold_slack_ns,0.007444
 agung_rxl,max_delays_ns,0.941
 agung_rxl,period_ns,0.941
-agung_rxl,power_mw,237.056
-agung_rxl,setup_slack_ns,0.006064
+agung_rxl,power_mw,236.969
+agung_rxl,setup_slack_ns,0.003122
 agung_rxl,synth_cells,17636
 agung_rxl,timed_endpoints,25761
-agung_rxl,wire_length_um,290797
+agung_rxl,wire_length_um,289709
 agung_rxl-eco,bench_flits_per_cycle,16
 agung_rxl-eco,bench_full_buffer_flits_per_cycle,2
 agung_rxl-eco,bench_latency_cycles,10
-agung_rxl-eco,cell_area_um2,3803.6
+agung_rxl-eco,cell_area_um2,3809.35
 agung_rxl-eco,core_area_um2,131346
 agung_rxl-eco,die_area_um2,132174
-agung_rxl-eco,eco_changed_cells,336
+agung_rxl-eco,eco_changed_cells,348
 agung_rxl-eco,excepted_endpoints,306
 agung_rxl-eco,exceptions,16
-agung_rxl-eco,hold_slack_ns,0.004184
+agung_rxl-eco,hold_slack_ns,0.008045
 agung_rxl-eco,max_delays_ns,0.941
 agung_rxl-eco,period_ns,0.941
-agung_rxl-eco,power_mw,238.819
-agung_rxl-eco,setup_slack_ns,0.010789
+agung_rxl-eco,power_mw,238.88
+agung_rxl-eco,setup_slack_ns,0.007068
 agung_rxl-eco,synth_cells,17636
 agung_rxl-eco,timed_endpoints,25761
-agung_rxl-eco,wire_length_um,290803
+agung_rxl-eco,wire_length_um,289785
 rxl_link,bench_credit_loop_flits_per_cycle,2
 rxl_link,bench_flits_per_cycle,2
 rxl_link,bench_latency_cycles,10

@@ -10,49 +10,51 @@ per link. Each link is the hardened partition `rxl_link` (two
 strip along the north edge holds the error counters, the configuration, the
 register port on `rclk` and the token return.
 
-![Routed top agung_rxl after the kit-update ECO, run clean-13 (commit 77a8ff2)](runs/images/agung_rxl_eco_clean13.png)
+![Routed top agung_rxl after the kit-update ECO, run clean-16 (commit 697ca1f)](runs/images/agung_rxl_eco_clean16.png)
 
 ## Status
 
-**Since commit d0037ee the partition build repeats: two builds from empty folders give the same layout at every stage (`make check-repeat`). On commit 62920f8, `rxl_link` is signed off, frozen and after the kit update, on run clean-15's build. The tops have not been built since that change, so neither `agung_rxl` nor `agung_rxl-eco` has a verdict on 62920f8, and no `make signoff` from an empty build folder has yet run to its end on it. The last one that did is clean-13 on commit 77a8ff2, whose partition layout the same inputs did not give again (run clean-14).**
+**Run clean-16 (`make -j2 signoff THREADS=8 "SIGNOFF_ARGS=--record -j 8"` from an empty build folder on commit 89d70c2) signed off `rxl_link` and `rxl_link-eco`, left `agung_rxl` open only on the port-buffer `tool:` row, and failed `agung_rxl-eco` on one endpoint (setup -1.1 ps). Commit 697ca1f adds a step to the top's kit-update ECO, and the top ECO, built again from that stage in the same folder, is open only on the `tool:` row. No `make signoff` from an empty build folder has yet run on 697ca1f.**
 
 | configuration | sign-off | figures |
 |---|---|---|
-| `rxl_link` | SIGNOFF PASS on clean-15's build: 27 checks pass (`runs/rxl_link/signoff_clean15.txt`) | setup +5.6 ps, hold +3.4 ps, 28.57 mW |
-| `rxl_link-eco` | SIGNOFF PASS on clean-15's build: 28 checks pass, frozen with the 125 committed exceptions (`runs/rxl_link/signoff_clean15_eco.txt`) | setup +4.2 ps, hold +2.4 ps, 28.79 mW, 586 changed cells (462 by the flow's count) |
-| `agung_rxl` | not run on 62920f8; clean-13 on 77a8ff2: SIGNOFF OPEN, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean13.txt`) | clean-13: setup +6.1 ps, hold +4.6 ps, 237.06 mW |
-| `agung_rxl-eco` | not run on 62920f8; clean-13 on 77a8ff2: SIGNOFF OPEN, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean13_eco.txt`) | clean-13: setup +10.8 ps, hold +4.2 ps, 238.82 mW, 336 changed cells |
+| `rxl_link` | SIGNOFF PASS, 27 checks (`runs/rxl_link/signoff_clean16.txt`) | setup +5.6 ps, hold +3.4 ps, 28.57 mW |
+| `rxl_link-eco` | SIGNOFF PASS, 28 checks, frozen with the 125 committed exceptions (`runs/rxl_link/signoff_clean16_eco.txt`) | setup +4.2 ps, hold +2.4 ps, 28.79 mW, 586 changed cells (462 by the flow's count) |
+| `agung_rxl` | SIGNOFF OPEN, 27 checks pass, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean16.txt`) | setup +3.1 ps, hold +7.4 ps, 236.97 mW |
+| `agung_rxl-eco` | clean-16 on 89d70c2: SIGNOFF FAIL on slack, setup -1.1 ps at `u_link0/cfg_train_timeout[0]` (`runs/agung_rxl/signoff_clean16_eco_first.txt`); on 697ca1f: SIGNOFF OPEN, 28 checks pass, frozen included, open only on the port-buffer `tool:` row (`runs/agung_rxl/signoff_clean16_eco.txt`) | on 697ca1f: setup +7.1 ps, hold +8.0 ps, 238.88 mW, 348 changed cells (315 by the flow's count) |
 
-Runs clean-13 and clean-14 built the partition from empty build folders on
-the same flow inputs and got two layouts, and clean-14's failed the clock
-slew check at `TT` and the ECO's frozen check (`runs/clean14_signoff.txt`).
-The cause was `optimize_mirroring`, which flips cells in an order that
-changes from one process to the next (`runs/build_repeat.rst`). The flow
-now flips cells itself in a fixed order (`flow/mirror.tcl`, at both levels).
-The global route stage still writes databases that differ from run to run
-in the numbering of a few instances' pin access patterns, with the same DEF,
-guides and parasitics. That is a fault of OpenROAD, and `make check-repeat`
-compares such databases by their DEF and guides and names them.
+The own checks on the frozen layouts (10 of 10) and on the ECO layouts
+(6 of 6, also after the top ECO was built again), `make eco-frozen-check`
+and `make check-banned` pass (`runs/clean16_signoff.txt`,
+`runs/agung_rxl/own_checks_clean16.txt`,
+`runs/agung_rxl/own_checks_clean16_eco_first.txt`, `runs/agung_rxl/own_checks_clean16_eco.txt`).
 
-Run clean-15 was `make -j2 signoff THREADS=8 "SIGNOFF_ARGS=--record -j 8"`
-from an empty build folder on commit 62920f8. It built the partition, frozen
-and ECO, and was stopped in the top's detailed route, since it could not end
-in the time left. The partition's two configurations were then signed off on
-its build with `signoff run --record`, and `make eco-frozen-check` passed
-(125 exceptions). Its worktree lay outside the workspace, where the
-command's lock check does not apply; `signoff lock` passes in the workspace. Run repeat-3, `make repeat-build` beside it, built
-the partition a second time, with its views built by hand as the later
-`make repeat-build` does, and `make repeat-compare` passed: 70 results of the
-kit update, the partition and its ECO agree, eight databases by their DEF and
-guides (`runs/rxl_link/repeat3_compare.txt`, `runs/clean15_signoff.txt`).
-The own checks and `make check-banned` were not run on this build.
+The top ECO's miss was a partition input whose launch register's leaf
+clock buffer was already SLVT, with every data cell SLVT and the
+partition's trunk buffers already RVT. The new step takes the buffer one
+level up one flavor faster where every register below it keeps its margins
+(`runs/kit_eco.rst`, section Run clean-16). The frozen top's stages are
+unchanged by it, and make's content stamps re-ran only the top ECO's stages
+from its timing ECO on.
 
-The Targets table below still gives clean-13's figures, which were measured
-on the earlier partition layout. The partition's figures on the repeatable
-layout are those of the table above.
+The partition build repeats. Two partition builds from empty folders on
+89d70c2 (clean-16 and `make repeat-build`, run repeat-4) agree in all 70
+results of the kit update, the partition and its ECO, and both equal
+clean-15's build of 62920f8, whose flow inputs are the same
+(`runs/build_repeat.rst`). The flow flips cells in a fixed order
+(`flow/mirror.tcl`, at both levels) in place of `optimize_mirroring`, whose
+order changed from one process to the next. The global route stage still
+writes databases that differ from run to run in the numbering of a few
+instances' pin access patterns, with the same DEF, guides and parasitics.
+That is a fault of OpenROAD, and `make check-repeat` compares such databases
+by their DEF and guides and names them. The top's build has not been
+compared with a second build.
 
-CI (`.ci/run`) passed on commit d02aa8d in a fresh clone with an empty HOME
-on this machine, in 18 minutes.
+Clean-16's worktree lay outside the workspace, where the command's lock
+check does not apply; `signoff lock` passes in the workspace. Commits after
+697ca1f change only documents, run records and the reasons of the pending
+list. CI (`.ci/run`) passed on commit 697ca1f in a fresh clone with an
+empty HOME on this machine.
 
 ## Release 1.3: power recovery
 
@@ -101,28 +103,28 @@ DRT-1231 stop in every top hold route (`runs/agung_rxl_hold_route.rst`).
 
 ## Targets
 
-Figures come from run clean-13 (commit 77a8ff2), except where a row names run clean-9 (commit e840af1, release 1.2), run power-1 (commit 390d189, which the default build does not take) or run eot-1 (commit 7c8a84a, which changes only the benches and documents).
+Figures come from run clean-16: `make signoff` from an empty build folder on commit 89d70c2, with the top ECO built again from its timing ECO and signed off on commit 697ca1f (Status). Rows that name run clean-9 (commit e840af1, release 1.2) or run power-1 (commit 390d189, which the default build does not take) give those runs' figures.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| setup at `SS`, every mode, partition | 0 | +0.93 ps | +1.8 ps |
-| hold at `FF`, every mode, partition | 0 | +0.78 ps | +0.29 ps |
-| setup at `SS`, every mode, top (partition views) | 0 | +6.1 ps | +10.8 ps |
-| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +4.6 ps | +4.2 ps |
-| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +6.1 ps, hold +4.6 ps; PHY input hold at `FF` +19.0 ps (DR-9) | setup +10.8 ps, hold +4.2 ps; PHY input hold at `FF` +17.0 ps |
-| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | partition 45.86 ps, top 31.75 ps | partition 42.36 ps, top 36.11 ps |
+| setup at `SS`, every mode, partition | 0 | +5.6 ps | +4.2 ps |
+| hold at `FF`, every mode, partition | 0 | +3.4 ps | +2.4 ps |
+| setup at `SS`, every mode, top (partition views) | 0 | +3.1 ps | +7.1 ps |
+| hold at `FF` and `SS`, every mode, top (partition views) | 0 | +7.4 ps | +8.0 ps |
+| flat timing of the whole block, `SS` and `FF`, `func` and `shift`, one corner a session | 0 | setup +3.1 ps, hold +5.9 ps; PHY input hold at `FF` +20.8 ps (DR-9) | setup +5.4 ps, hold +5.9 ps; PHY input hold at `FF` +19.4 ps |
+| port skew at `SS`, registers on port paths | at most 47.05 ps from the mean | partition 45.54 ps, top 31.73 ps | partition 44.54 ps, top 35.72 ps |
 | static IR drop per rail, summed over the levels | at most 3% (1% partition, 2% top) | 1.66% on VDD and 1.56% on VSS | 1.67% on VDD and 1.57% on VSS |
-| power at `SS`, throughput workload, partition | release 1.3: at most 28.9 mW frozen, 29.1 mW ECO | 28.58 mW over the longer workload of release 1.2.1, not comparable with the target (Release 1.3 above); 30.32 mW in clean-9; 25.52 mW with the SRAM clock gates (run power-1) | 28.78 mW; 30.53 mW in clean-9; 25.75 mW with the SRAM clock gates (run power-1) |
-| power at `SS`, throughput workload, block | release 1.3: at most 238.6 mW frozen, 240.3 mW ECO | 237.06 mW over the longer workload; 250.95 mW in clean-9; 212.67 mW with the SRAM clock gates (run power-1) | 238.82 mW; 252.82 mW in clean-9; 214.69 mW with the SRAM clock gates (run power-1) |
+| power at `SS`, throughput workload, partition | release 1.3: at most 28.9 mW frozen, 29.1 mW ECO | 28.57 mW over the longer workload of release 1.2.1, not comparable with the target (Release 1.3 above); 30.32 mW in clean-9; 25.52 mW with the SRAM clock gates (run power-1) | 28.79 mW; 30.53 mW in clean-9; 25.75 mW with the SRAM clock gates (run power-1) |
+| power at `SS`, throughput workload, block | release 1.3: at most 238.6 mW frozen, 240.3 mW ECO | 236.97 mW over the longer workload; 250.95 mW in clean-9; 212.67 mW with the SRAM clock gates (run power-1) | 238.88 mW; 252.82 mW in clean-9; 214.69 mW with the SRAM clock gates (run power-1) |
 | throughput, partition and top benches | 2 and 16 flits per cycle | 2.000 and 16.000; 2.000 after a full buffer | 2.000 and 16.000, and 2.000 after a full buffer, on the ECO netlists (the sign-off's gate-level runs) |
 | latency with an empty buffer | at most 12 cycles | 10 (both levels) | 10 (both ECO netlists) |
-| SLVT share of cells | at most 32% | 12.2% partition, 18.7% top, 12.8% block | 12.1% partition, 18.9% top, 12.7% block |
+| SLVT share of cells | at most 32% | 12.1% partition, 18.9% top, 12.6% block | 12.0% partition, 19.1% top, 12.6% block |
 | partition starting utilization | 52% | 51.7% on the frozen outline (`make check-channels`) | the same outline and start |
 | die area | 13,081 and 132,175 um2 | 13,080.8 and 132,174.9 um2 (frozen outlines) | the same (the ECO keeps both outlines) |
 | channels between partitions | at most 12 um | 10.134 um | 10.134 um |
 | DRC, LVS | a stock block's classes only | both pass; the command's deck runs on a sample of windows (36 of the partition's 144, 280 of the top's 1,400), and a second draw (`--seed 7`) passed too in clean-9 | both pass, and on the second draw in clean-9 |
 | banned instances | 0 | | 0 in both ECO layouts (`make check-banned`) |
-| changed instances | recorded | | partition 500 (116 added, 1 removed, 383 resized, 121 moved; 1,327 nets routed again), top 309 (142 added, 167 resized, 27 of them also moved; 838 nets routed again), block 4,309 (eight partitions and the top); the sign-off's figures are 621 and 336 (`runs/clean13_signoff.txt`) |
+| changed instances | recorded | | partition 462 (115 added, 0 removed, 347 resized, 124 moved; 1,300 nets routed again), top 315 (134 added, 181 resized, 33 of them moved; 826 nets routed again), block 4,011 (eight partitions and the top); the sign-off's figures are 586 and 348 |
 
 | verification | result |
 |---|---|
@@ -130,7 +132,7 @@ Figures come from run clean-13 (commit 77a8ff2), except where a row names run cl
 | extra partition bench, the rate after credit and arrival gaps (design review R4-1, R4-2) | 8 runs, 888 trials, 2.000 flits per cycle after every gap; runs in the coverage and mutant checks, not at a release |
 | extra partition bench, training after the reset message (`tb/rxl_link_reset_train_tb.sv`) | 8 runs with the partner acting 0 to 999 cycles after each message: no flit of its old sequence accepted, new `FRP` 0 first, `ret_train` 2,050 cycles after the reset message; fails 8 of 8 on release 1.2's RTL (`runs/repairs.rst`) |
 | extra top bench, register access across `lrst_n` (`tb/agung_rxl_reset_access_tb.sv`) | 3 seeds of 240 trials pass (135 to 138 of them acknowledged in the window after the fall), and 3 seeds of 78 test-mode pulses; fails 18 to 21 trials a seed on release 1.2's RTL, and passes on release 1.2.1's, whose fault only the netlist check shows (`runs/register_port_reset.rst`) |
-| asynchronous clears (`make check-async-clear`) | no register but a synchronizer's first flop, or one that the same clear clears, takes an asynchronously cleared output through logic: passes on the synthesized top of commit 245c807 (4 cleared registers, those of the two reset synchronizers) and on both levels' frozen and ECO layouts of run clean-13; fails on release 1.2.1's synthesized and routed tops (35 registers of the register port) and on a small faulty netlist (`make check-async-clear-negative`) |
+| asynchronous clears (`make check-async-clear`) | no register but a synchronizer's first flop, or one that the same clear clears, takes an asynchronously cleared output through logic: passes on the synthesized top of commit 245c807 (4 cleared registers, those of the two reset synchronizers) and on both levels' frozen and ECO layouts of run clean-16; fails on release 1.2.1's synthesized and routed tops (35 registers of the register port) and on a small faulty netlist (`make check-async-clear-negative`) |
 | random seeds 1 to 150 of the partition bench | 150 of 150 pass (`make check-bench-seeds`, `runs/bench_seeds.rst`); fails as it should on the earlier bench (`make check-bench-seeds-negative`) |
 | end of training, both levels | the partition enters run exactly 6 cycles after the fifth EOT symbol at all 396 entries of its bench, and link 5 of the top stays in train through 16 `LSTATUS` reads during 1,000 TS1 words after lock; both fail on a copy of the RTL whose EOT count clears on the wrong word (run eot-1, `runs/training_end.rst`) |
 | mutants, partition | 30 of 30 caught, control 19 of 20; the survivor is proved equivalent (`make prove-mutant91`, `runs/rxl_link_signoff.rst`) |
@@ -144,9 +146,9 @@ Figures come from run clean-13 (commit 77a8ff2), except where a row names run cl
 | port buffers | each of the 4,256 top ports of `phy_*` and `vs_*` meets only its partition pin, and that pin one buffer inside the partition, in the frozen and the ECO layouts (`make check-port-buffers`, `make check-port-buffers ECO=1`); fails as it should on three spoiled copies (`make check-port-buffers-negative`) |
 
 Sizes: the partition synthesizes to 26,470 cells at `DESKEW_DEPTH` = 6 with
-the ABC script that ends after mapping and places 32,697 (clean-13), against
+the ABC script that ends after mapping and places 32,687 (clean-16), against
 the planned 27,000 that the locked limits state. The top synthesizes to
-17,636 cells and places 23,599 (clean-13) against its estimate of 14,000; the
+17,636 cells and places 23,656 (clean-16) against its estimate of 14,000; the
 specification's Size section gives why.
 
 ## Using the repository
@@ -167,7 +169,7 @@ The protocol models need Debian's `rumur`.
 | `make power` | each level's power on the workload's activity at placement, after the clock tree and on the final database, by group, unit and cell class, in `build/<level>/power/` |
 | `make pictures` | pictures of both final layouts in `build/<level>/final.png`, as in `runs/images/` |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, pin order of each edge) |
-| `make signoff` | both levels, frozen and ECO, from a clean checkout to GDS, `signoff run` on all four configurations (the partitions side by side, then each top alone), then the own checks on the frozen and the ECO layouts and `make check-banned` side by side (run clean-13, `make -j2 signoff THREADS=8`, took 4 h 14 min on this machine); `SIGNOFF_ARGS=--record` records the runs, and each run's log is in `build/signoff-logs/` |
+| `make signoff` | both levels, frozen and ECO, from a clean checkout to GDS, `signoff run` on all four configurations (the partitions side by side, then each top alone), then the own checks on the frozen and the ECO layouts and `make check-banned` side by side (run clean-16, `make -j2 signoff THREADS=8`, took 4 h 00 min on this machine); `SIGNOFF_ARGS=--record` records the runs, and each run's log is in `build/signoff-logs/` |
 | `make kit-update` | the kit update derived from the installed kit into `build/kit_update/` (banned cells, raised capacitance) |
 | `make eco-final-rxl_link`, `make eco-final-agung_rxl` | the kit-update ECO of a level on its frozen final database, in `build/<level>_eco/` (`runs/kit_eco.rst`) |
 | `make check-banned` | no banned cell in either ECO layout |
@@ -209,8 +211,10 @@ the synthesized top and on its faulty netlist.
 |---|---|---|
 | register port across `lrst_n` | a window of two `rclk` edges, or three | the port samples `lrst_n` through a synchronizer, so an access that the `lclk` side finished before its reset took effect can still be acknowledged, with its own read data, at the first two `rclk` edges after `lrst_n` falls, and at the third if `lrst_n` fell within a setup time of the first (interface, Resets) |
 | release 1.3: SRAM clock gates (commit 9cf3cd4, not in the default build) | partition ECO setup -2.0 ps and hold -1.6 ps on lanes 0 to 3; top port skew 55.1 ps (frozen) and 56.5 ps (ECO) against 47.05 | the early trunk of lanes 0 to 3 is chosen at `SS` alone, and the top's tree is balanced once against the partition's view (`runs/power.rst`); the power targets themselves are met (25.52 and 212.67 mW frozen) |
-| tops on the repeatable partition (commit 62920f8) | not built | run clean-15 was stopped in the top's detailed route for lack of time; `make signoff` from an empty build folder has to run to its end on this commit, with `make check-repeat` beside it (Status) |
-| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1, clean-10, top-12, clean-11, top-13, clean-13 and clean-14, same result. Until the command judges these ports, `agung_rxl` is not signed off |
+| `make signoff` from an empty build folder on commit 697ca1f | not run | clean-16 ran on 89d70c2, and only the top ECO's stages from its timing ECO on were built on 697ca1f; the top's build has not been compared with a second build (Status) |
+| top port buffers (`agung_rxl:electrical`, `agung_rxl-eco:electrical`) | 4,256 ports | `tool:` the command takes a partition pin as logic; `make check-port-buffers` stands in and passes on the frozen and the ECO layouts; tried again with signoff 1.6d on top-9, top-10, top-11, clean-2, clean-3 (twice), clean-4, clean-6, clean-8, clean-9 (twice), power-1, clean-10, top-12, clean-11, top-13, clean-13, clean-14 and clean-16 (both configurations), same result. Until the command judges these ports, `agung_rxl` is not signed off |
+
+Closed by run clean-16: the partition layout that did not repeat (runs clean-13 and clean-14), by the flow's own cell flipping (commit d0037ee), with both partition configurations signed off on a build that three builds from empty folders repeat.
 
 Closed by run clean-13: the partition ECO's hold miss at `FF` of run
 clean-11 (-0.48 ps at `g_lane[15].u_lane.captured[13]`), by the ECO's finer
