@@ -54,7 +54,7 @@ Clean-16's worktree lay outside the workspace, where the command's lock
 check does not apply; `signoff lock` passes in the workspace. Commits after
 697ca1f change only documents, run records and the reasons of the pending
 list. CI (`.ci/run`) passed on commit 697ca1f in a fresh clone with an
-empty HOME on this machine.
+empty HOME on this machine, in 14 minutes.
 
 ## Release 1.3: power recovery
 
